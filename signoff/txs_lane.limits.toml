@@ -1,0 +1,38 @@
+# Maas-Ymir TXS lane partition: limits from the specification
+
+kind = "block"
+kit = "asap7"
+cells = 52000                       # ceiling: twice the planned 26,000
+
+[limits]
+ir_drop_pct = 0.75                  # the lane's share of 2.5% per rail
+
+[routing]
+top_layer = "M5"
+top_supply_layer = "M5"
+
+# Functional mode
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["func"]
+period_ns = 1.01725                 # 983.04 MHz
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = ["lane_clk"]
+modes = ["func"]
+period_ns = 2.0345                  # 491.52 MHz
+uncertainty_ns = [0.008, 0.060]
+
+# Scan shift at 100 MHz
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = ["lane_clk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.060]
