@@ -10,14 +10,40 @@ package txs_pkg;
 
   localparam int WQ_DEPTH         = 4;
   localparam int WORD_BITS        = 256;
-  localparam int WORD_BYTES       = 32;
-  localparam int PRB_BYTES        = 28;
   localparam int PRB_BITS         = 224;
   localparam int PRB_SAMPLES      = 12;
-  localparam int MANTISSA_BITS    = 9;
   localparam int SECTION_PRBS_MAX = 292;
   localparam int STREAMS          = 4;
   localparam logic [15:0] GAIN_ONE = 16'h8000;
+
+  // ---------------------------------------------------------------------------
+  // Pipeline records
+  // ---------------------------------------------------------------------------
+
+  typedef struct packed {
+    logic [31:0] data;
+    logic        sos;
+    logic [1:0]  stream;
+    logic [3:0]  tag;
+    logic        last;
+  } beat_t;
+
+  typedef struct packed {
+    logic       first;
+    logic       last;
+    logic       prb_end;
+    logic [3:0] slot;
+    logic [1:0] stream;
+    logic [3:0] tag;
+  } sample_tag_t;
+
+  typedef struct packed {
+    logic [PRB_BITS-1:0] bytes;
+    logic                first;
+    logic                last;
+    logic [1:0]          stream;
+    logic [3:0]          tag;
+  } prb_t;
 
   // ---------------------------------------------------------------------------
   // Write queue entry
