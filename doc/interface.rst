@@ -72,12 +72,10 @@ write queue full                       low until the queue has room
 bank of the next section not released  high until the queue fills, then low
 =====================================  ====================================================
 
-A stream may be left out of a symbol, and streams arrive in increasing stream
-number. Every section must end with TLAST, because a section that stops
-without it holds the walk until its lane is reset. A section longer than 256
-words is cut at word 255, and the beats up to its TLAST are taken and
-discarded. A TLAST inside a PRB pads that PRB with zero samples. A fifth
-section in one symbol is taken and discarded.
+The order of streams, the handling of early and late TLAST and of a fifth
+section are given in Specification section 2.1. Every section must end with
+TLAST, because a section that stops without it holds the walk until its lane
+is reset.
 
 3  Symbol strobe
 ================
@@ -94,10 +92,9 @@ Bits           Field
 [5:0]          symbolId
 =============  ==============
 
-The strobe queue holds 4 symbols. A strobe that finds it full is dropped and
-counts in OVERFLOW. A strobe while the core domain is in reset is dropped and
-not counted. Strobes closer together than one walk are allowed, and each walk
-keeps the number of its own strobe.
+Strobes closer together than one walk are queued (section 7), and each walk
+keeps the number of its own strobe. A strobe while the core domain is in
+reset is dropped and not counted.
 
 4  Egress
 =========

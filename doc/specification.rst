@@ -172,13 +172,14 @@ changes one bit at every depth from 2 to 6. Each pointer crosses through a
 
 Gain writes go into an inactive copy of the four gains in the lane core
 domain. A commit (``cfg_commit``) raises ``cfg_busy`` and flips a toggle that is
-synchronized into ``lane_clk``. The lane loads the inactive copy into its
-active gains when it sees the toggle change, either at once if it is between
-symbols or at the next sos beat, which is then scaled with the new gains. The
-lane is between symbols after the fourth TLAST of a symbol until the next sos,
-and in its reset and discard states. It then returns an acknowledge toggle that
-clears ``cfg_busy``. The inactive copy does not change while ``cfg_busy`` is
-high, so the lane samples a stable value (qualified crossing).
+synchronized into ``lane_clk``. When the lane sees the toggle change, it loads
+the inactive copy into its active gains at once if it is between symbols, and
+otherwise at the next sos beat, which is then scaled with the new gains. The
+lane is between symbols from the fourth TLAST of a symbol until the next sos,
+and in its reset and discard states. After the load the lane returns an
+acknowledge toggle, which clears ``cfg_busy``. The inactive copy does not
+change while ``cfg_busy`` is high, so the lane samples a stable value
+(qualified crossing).
 
 The lane is online (``sec_online``) once it is out of reset and has accepted a
 sos beat. The flag is cleared by a lane reset and by a core reset, and is
@@ -249,8 +250,8 @@ or not, and moves on. Every other occupied bank of that lane is released after
 the frame in progress, so the lane can restart cleanly.
 
 Note that ``OVERDUE`` applies only to an empty bank. A section that has started
-and stops growing without TLAST holds the walk until its lane goes offline,
-so every section must end with TLAST. ``OVERDUE`` must be longer than the
+and stops growing without TLAST holds the walk until its lane goes offline.
+``OVERDUE`` must be longer than the
 latest start of a lane's section after the walk reaches its position.
 
 3.4  Frames
@@ -397,7 +398,7 @@ for each data beat.
 Code    Name      Action
 ======  ========  ======================================================
 0x01    WRITE     writes ``count`` (1 to 255) words from ``address``
-0x02    READ      reads ``count`` words, returned in the response
+0x02    READ      reads ``count`` (1 to 255) words into the response
 0x03    COMMIT    arms every inactive copy
 ======  ========  ======================================================
 
@@ -605,9 +606,10 @@ Egress FIFO        core, eth    an eth reset is asserted into the core side, and
 Configuration      eth, core    paired like the egress FIFO
 =================  ===========  ==================================================================
 
-Each raw reset is asserted asynchronously into the far side's reset
-synchronizer, and each side holds its ready and valid low until the far side
-has left reset.
+At the write queue and at the core side of the egress FIFO, a raw reset is
+asserted asynchronously into the far side's reset synchronizer. At every
+crossing each side holds its ready and valid low until the far side has left
+reset.
 
 6.2  Minimum lengths
 --------------------
@@ -637,8 +639,8 @@ Reset            Own clock       Far clocks cleared                    Minimum  
 The lengths are 16 x 2.0345 ns = 32.55 ns and 16 x 3.1030 ns = 49.65 ns,
 rounded up. After a core reset the core side also stays in reset until the eth
 side has finished its flush (section 6.3), and that flush waits for the MAC to
-accept a pending beat. The core reset therefore ends later than its release
-whenever a beat is pending at the MAC.
+accept a pending beat. While the MAC holds a beat, the core side therefore
+stays in reset after ``core_rst_n`` has risen.
 
 6.3  Reset of one domain
 ------------------------
@@ -652,8 +654,8 @@ Reset alone        Effect
 lane N             The lane domain of lane N and both sides of its write queue are cleared.
                    ``iq_tready`` is low while the reset is asserted. The lane gains return to
                    0x8000 and the lane goes offline. The sequencer skips its positions, finishes
-                   a frame in progress from its banks, and then releases both banks. The bank
-                   free flags are not changed. After its reset ends the lane discards input
+                   a frame in progress from its banks, and then releases its occupied banks. The
+                   bank free flags are not changed by the reset itself. After its reset ends the lane discards input
                    until its next sos. A commit pending at the lane is taken as it leaves
                    reset.
 core               The top core domain is cleared: strobe queue, trackers, sequencer, sequence
