@@ -447,7 +447,8 @@ Address          Name        Access  Fields                          Reset
 ===============  ==========  ======  ==============================  ============
 
 GAIN at address 4l + s is the gain of stream s of lane l. A write sets the
-inactive copy, and a read returns the gain last committed. MTU, DST_MAC,
+inactive copy, and a read returns the gain that the lane has taken from the
+last commit. MTU, DST_MAC,
 SRC_MAC, VLAN_TCI and OVERDUE read back their inactive copy, which is the
 value last written. The counters saturate at 0xFFFF, are not cleared by a read,
 and are cleared by a core reset.
@@ -645,19 +646,21 @@ stays in reset after ``core_rst_n`` has risen.
 6.3  Reset of one domain
 ------------------------
 
-The effect of each reset asserted alone is listed below. In every case the
-other domains keep running and keep their configuration.
+The effect of each reset asserted alone is listed below, with the other
+resets released and every clock running.
 
 =================  ============================================================================
 Reset alone        Effect
 =================  ============================================================================
 lane N             The lane domain of lane N and both sides of its write queue are cleared.
-                   ``iq_tready`` is low while the reset is asserted. The lane gains return to
-                   0x8000 and the lane goes offline. The sequencer skips its positions, finishes
-                   a frame in progress from its banks, and then releases its occupied banks. The
-                   bank free flags are not changed by the reset itself. After its reset ends the lane discards input
-                   until its next sos. A commit pending at the lane is taken as it leaves
-                   reset.
+                   ``iq_tready`` is low while the reset is asserted. The lane goes offline and
+                   its active gains return to 0x8000. The sequencer skips its positions,
+                   finishes a frame in progress from its banks, and then releases its occupied
+                   banks. The reset itself does not change the bank free flags. After the reset
+                   ends the lane discards input until its next sos. A commit not yet taken by
+                   the lane is dropped for that lane and its ``cfg_busy`` falls. The lane runs
+                   at gain 1.0 until a later commit reaches it, while GAIN still reads the
+                   gains it took before.
 core               The top core domain is cleared: strobe queue, trackers, sequencer, sequence
                    counters, counters and the configuration registers, which return to their
                    reset values. Through the pairing every lane's queue and lane domain are
