@@ -199,7 +199,7 @@ which may feed logic directly. The rules at these ports are:
 * ``rel_valid`` is a one-cycle pulse, and the top releases only a bank that
   holds a section of this lane.
 * ``cfg_busy`` rises in the cycle after ``cfg_commit`` and stays high until
-  the lane has loaded the new gains. The top never writes ``cfg_wr`` or
+  the lane has loaded the new gains or has been reset. The top never writes ``cfg_wr`` or
   pulses ``cfg_commit`` while ``cfg_busy`` is high.
 
 7  Requests on one resource
