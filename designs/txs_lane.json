@@ -1,0 +1,94 @@
+{
+  "top": "txs_lane",
+  "files": [
+    "rtl/txs_pkg.sv",
+    "rtl/lib_sync.sv",
+    "rtl/lib_reset_sync.sv",
+    "rtl/lib_clock_gate.sv",
+    "rtl/lane_ingest.sv",
+    "rtl/lane_gain_config.sv",
+    "rtl/lane_section.sv",
+    "rtl/lane_booth_mul.sv",
+    "rtl/lane_gain.sv",
+    "rtl/lane_bfp.sv",
+    "rtl/lane_packer.sv",
+    "rtl/lane_wq.sv",
+    "rtl/lane_bank_port.sv",
+    "rtl/txs_lane.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.01725,
+      "target_ns": 1.01725
+    },
+    {
+      "port": "lane_clk",
+      "period_ns": 2.0345,
+      "target_ns": 2.0345
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "lane_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "txs_tb",
+    "files": [
+      "rtl/lib_bank_ram.sv",
+      "rtl/lib_schedule_ram.sv",
+      "rtl/lib_fifo_ram.sv",
+      "rtl/top_write_stage.sv",
+      "rtl/top_bank_tracker.sv",
+      "rtl/top_strobe_queue.sv",
+      "rtl/top_sequencer.sv",
+      "rtl/top_read_loop.sv",
+      "rtl/top_read_mux.sv",
+      "rtl/top_frame_builder.sv",
+      "rtl/top_credit.sv",
+      "rtl/top_core.sv",
+      "rtl/top_egress_pointer_sync.sv",
+      "rtl/top_egress_length_queue.sv",
+      "rtl/top_egress_reader.sv",
+      "rtl/top_egress_port.sv",
+      "rtl/top_egress.sv",
+      "rtl/top_config.sv",
+      "rtl/txs.sv",
+      "tb/txs_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_lane0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/txs_model.py",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": null,
+    "sdc": [
+      "flow/sdc/txs_lane_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "setup_slack_ns",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

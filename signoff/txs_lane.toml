@@ -1,0 +1,84 @@
+# ---------------------------------------------------------------------------
+# txs_lane.toml: lane partition sign-off configuration
+# ---------------------------------------------------------------------------
+
+include = "signoff/txs_lane.limits.toml"
+design  = "designs/txs_lane.json"
+
+[files]
+synth = "build/txs_lane/1_synth.v"
+odb   = "build/txs_lane/6_final.odb"
+gds   = "build/txs_lane/6_final.gds"
+
+# ---------------------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["flow/sdc/txs_lane_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/sdc/txs_lane_shift.sdc"]
+
+# ---------------------------------------------------------------------------
+# Port budgets
+# ---------------------------------------------------------------------------
+
+# South edge, the top's own IQ budgets
+[[timing.port]]
+name      = ["iq_tdata*", "iq_tuser*", "iq_tvalid", "iq_tlast"]
+input_ns  = [0.0, 0.80]
+
+[[timing.port]]
+name      = ["iq_tready"]
+output_ns = [0.0, 0.90]
+
+# North edge, derived from the top's write stage 1 and write band
+[[timing.port]]
+name      = ["bw_*", "sec_*", "cfg_busy"]
+output_ns = [0.0, 0.40]
+
+[[timing.port]]
+name      = ["rel_*", "cfg_wr", "cfg_stream*", "cfg_gain*", "cfg_commit"]
+input_ns  = [0.0, 0.45]
+
+[[timing.port]]
+name      = ["scan_in*"]
+input_ns  = [0.0, 0.50]
+
+[[timing.port]]
+name      = ["scan_out*"]
+output_ns = [0.0, 0.50]
+
+[[timing.port]]
+name      = ["*"]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10.0
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the chains are stitched after synthesis, and the RTL ties scan_out low"
+
+# ---------------------------------------------------------------------------
+# Memories of the top, for the top's testbench
+# ---------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram7_256x256"
+model = ["models/fakeram7_256x256.sv"]
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.sv"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
