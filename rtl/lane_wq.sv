@@ -83,20 +83,40 @@ module lane_wq
 
   // Each entry sits on its own gated clock, which also serves as its write
   // enable. The read side takes an entry only after the write pointer that
-  // covers it has passed the synchronizer.
+  // covers it has passed the synchronizer. The control fields are cleared in
+  // reset because the bank port copies the head in every cycle, and its
+  // section flags must not be unknown after reset.
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
     logic      entry_clk;
     wq_entry_t storage;
 
     lib_clock_gate u_gate (
       .clk         (clk),
-      .enable      (push && write_index == 3'(entry)),
+      .enable      (~rst_n | (push && write_index == 3'(entry))),
       .test_enable (test_enable),
       .gclk        (entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
-      storage <= push_entry;
+      storage.data <= push_entry.data;
+    end
+
+    always_ff @(posedge entry_clk) begin
+      if (!rst_n) begin
+        storage.addr   <= 8'd0;
+        storage.first  <= 1'b0;
+        storage.last   <= 1'b0;
+        storage.stream <= 2'd0;
+        storage.tag    <= 4'd0;
+        storage.prbs   <= 9'd0;
+      end else begin
+        storage.addr   <= push_entry.addr;
+        storage.first  <= push_entry.first;
+        storage.last   <= push_entry.last;
+        storage.stream <= push_entry.stream;
+        storage.tag    <= push_entry.tag;
+        storage.prbs   <= push_entry.prbs;
+      end
     end
 
     assign entries[entry] = storage;
