@@ -1,0 +1,59 @@
+# ---------------------------------------------------------------------------
+# Makefile: Maas-Ymir TXS build
+# ---------------------------------------------------------------------------
+
+THREADS ?= 4
+export THREADS
+
+LEVEL_FLOW := $(MAKE) -f flow/flow.mk
+
+.PHONY: all lane-synth lane-floorplan lane-place lane-report lane-abstract \
+        top-synth top-floorplan top-place top-report pictures \
+        ci-place check-floorplan check-floorplan-fails
+
+all: lane-report top-report
+
+# ---------------------------------------------------------------------------
+# Lane partition
+# ---------------------------------------------------------------------------
+
+lane-synth lane-floorplan lane-place lane-report lane-abstract:
+	$(LEVEL_FLOW) LEVEL=txs_lane $(@:lane-%=%)
+
+# ---------------------------------------------------------------------------
+# Top, with the placed lane as a macro
+# ---------------------------------------------------------------------------
+
+top-synth:
+	$(LEVEL_FLOW) LEVEL=txs synth
+
+top-floorplan top-place top-report: lane-abstract
+	$(LEVEL_FLOW) LEVEL=txs $(@:top-%=%)
+
+# ---------------------------------------------------------------------------
+# Placed pictures
+# ---------------------------------------------------------------------------
+
+pictures: lane-place top-place
+	$(LEVEL_FLOW) LEVEL=txs_lane picture
+	$(LEVEL_FLOW) LEVEL=txs picture
+	python3 scripts/shrink_png.py build/txs_lane/3_place.png runs/txs_lane_placed.png
+	python3 scripts/shrink_png.py build/txs/3_place.png runs/txs_placed.png
+
+# ---------------------------------------------------------------------------
+# Checks
+# ---------------------------------------------------------------------------
+
+# CI places the lane only, on at most 8 threads.
+CI_THREADS := $(if $(filter 1 2 3 4 5 6 7 8,$(THREADS)),$(THREADS),8)
+
+ci-place:
+	$(LEVEL_FLOW) LEVEL=txs_lane THREADS=$(CI_THREADS) ci
+
+check-floorplan: lane-place top-place
+	python3 scripts/check_floorplan.py txs_lane
+	python3 scripts/check_floorplan.py txs
+
+# The kept bad case must make the check fail.
+check-floorplan-fails: lane-place
+	! python3 scripts/check_floorplan.py txs_lane --settings tests/cases/floorplan_bad_lane/txs_lane.mk

@@ -1,0 +1,164 @@
+# ---------------------------------------------------------------------------
+# flow.mk: stage rules for one level
+# ---------------------------------------------------------------------------
+
+LEVEL ?= txs_lane
+include flow/$(LEVEL).mk
+
+THREADS          ?= 4
+OUT              := build/$(LEVEL)
+KEYS             := $(OUT)/keys
+LOGS             := $(OUT)/logs
+
+export THREADS
+export FLOW_DIR  := flow
+export OUT_DIR   := $(OUT)
+export LIB_CACHE := build/asap7_lib
+export TMPDIR    := /tmp
+
+YOSYS            := yosys
+OPENROAD         := openroad -no_init -exit
+STAGE_KEY        := python3 scripts/stage_key.py
+
+.PHONY: synth floorplan place report abstract picture ci FORCE
+.DELETE_ON_ERROR:
+
+synth:     $(OUT)/1_synth.v
+floorplan: $(OUT)/2_5_pdn.odb
+place:     $(OUT)/3_place.odb
+report:    $(OUT)/reports/3_place_summary.txt
+abstract:  $(OUT)/$(DESIGN).lef $(OUT)/$(DESIGN)_ss.lib $(OUT)/$(DESIGN)_ff.lib
+picture:   $(OUT)/3_place.png
+ci:        $(OUT)/reports/ci_checks.txt
+
+$(OUT) $(KEYS) $(LOGS) $(OUT)/reports:
+	mkdir -p $@
+
+# ---------------------------------------------------------------------------
+# Kit libraries
+# ---------------------------------------------------------------------------
+
+KIT_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+KIT_LIB_FILES := $(foreach vt,LVT RVT SLVT,$(foreach corner,SS FF,\
+  asap7sc7p5t_AO_$(vt)_$(corner)_nldm_211120.lib asap7sc7p5t_INVBUF_$(vt)_$(corner)_nldm_220122.lib \
+  asap7sc7p5t_OA_$(vt)_$(corner)_nldm_211120.lib asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib \
+  asap7sc7p5t_SIMPLE_$(vt)_$(corner)_nldm_211120.lib))
+
+$(LIB_CACHE)/%.lib:
+	@mkdir -p $(LIB_CACHE)
+	if [ -f $(KIT_LIB)/$*.lib.gz ]; then gunzip -c $(KIT_LIB)/$*.lib.gz > $@; else cp $(KIT_LIB)/$*.lib $@; fi
+
+KIT_LIBS := $(addprefix $(LIB_CACHE)/,$(KIT_LIB_FILES))
+
+# ---------------------------------------------------------------------------
+# Stage keys
+# ---------------------------------------------------------------------------
+
+# A stage reruns when the content of its scripts, its input database or its
+# settings changes: each key file is rewritten only when its hash differs.
+settings = $(foreach name,$(1),$(name)=$($(name)))
+
+COMMON_TCL      := flow/scripts/libs.tcl flow/scripts/load.tcl
+SYNTH_SETTINGS  := DESIGN RTL_FILES SYNTH_BLACKBOXES SYNTH_VT SYNTH_PERIOD_PS
+VIEW_FILES      := $(EXTRA_LEFS) $(EXTRA_LIBS_SS) $(EXTRA_LIBS_FF)
+TIMING_FILES    := $(COMMON_TCL) $(SDC_FILE) $(VIEW_FILES)
+LAYER_SETTINGS  := MIN_LAYER MAX_LAYER MIN_CLOCK_LAYER
+
+# stage_rule: output, script, input, other files, settings
+define stage_rule
+$(KEYS)/$(notdir $(1)).key: FORCE $(3) | $(KEYS) $(LOGS) $(OUT)/reports
+	@$(STAGE_KEY) $$@ $(2) $(3) $(4) -- $(call settings,$(5))
+
+$(OUT)/$(1): $(KEYS)/$(notdir $(1)).key
+	@echo "== $(LEVEL): $(notdir $(basename $(1)))"
+	@$(OPENROAD) $(2) > $(LOGS)/$(notdir $(basename $(1))).log 2>&1 || { tail -n 30 $(LOGS)/$(notdir $(basename $(1))).log; exit 1; }
+endef
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+
+$(KEYS)/1_synth.v.key: FORCE $(KIT_LIBS) | $(KEYS) $(LOGS) $(OUT)/reports
+	@$(STAGE_KEY) $@ flow/scripts/synth.tcl flow/scripts/libs.tcl $(RTL_FILES) -- $(call settings,$(SYNTH_SETTINGS))
+
+$(OUT)/1_synth.v: $(KEYS)/1_synth.v.key
+	@echo "== $(LEVEL): 1_synth"
+	@$(YOSYS) -c flow/scripts/synth.tcl > $(LOGS)/1_synth.log 2>&1 || { tail -n 30 $(LOGS)/1_synth.log; exit 1; }
+	@grep -A3 "cells$$" $(OUT)/reports/synth_stat.txt | head -n 1
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+
+$(eval $(call stage_rule,2_1_floorplan.odb,flow/scripts/floorplan.tcl,$(OUT)/1_synth.v,\
+  $(TIMING_FILES) flow/scripts/scan_swap.tcl,\
+  FLOORPLAN_STYLE CORE_UTILIZATION PLACE_GROWTH ASPECT_RATIO CORE_MARGIN TOP_BANDS BANK_PIN_CHANNEL BANK_PAIR_GAP))
+
+$(eval $(call stage_rule,2_2_macros.odb,flow/scripts/place_macros.tcl,$(OUT)/2_1_floorplan.odb,\
+  $(COMMON_TCL) $(MACRO_SCRIPT),\
+  MACRO_SCRIPT MACRO_HALO LANE_CHANNEL BANK_PIN_CHANNEL BANK_PAIR_GAP FIFO_CHANNEL TOP_BANDS))
+
+$(eval $(call stage_rule,2_3_pins.odb,flow/scripts/place_pins.tcl,$(OUT)/2_2_macros.odb,\
+  $(COMMON_TCL) $(PIN_SCRIPT),\
+  PIN_SCRIPT PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL EGRESS_PIN_SPAN))
+
+$(eval $(call stage_rule,2_4_tapcell.odb,flow/scripts/tapcell.tcl,$(OUT)/2_3_pins.odb,\
+  $(COMMON_TCL),\
+  MACRO_HALO))
+
+$(eval $(call stage_rule,2_5_pdn.odb,flow/scripts/pdn.tcl,$(OUT)/2_4_tapcell.odb,\
+  $(COMMON_TCL) $(PDN_SCRIPT),\
+  PDN_SCRIPT))
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+
+$(eval $(call stage_rule,3_1_gplace.odb,flow/scripts/global_place.tcl,$(OUT)/2_5_pdn.odb,\
+  $(TIMING_FILES) flow/scripts/scan_stitch.tcl,\
+  $(LAYER_SETTINGS) PLACE_DENSITY GPL_ARGS SCAN_CHAINS))
+
+$(eval $(call stage_rule,3_2_repair.odb,flow/scripts/repair.tcl,$(OUT)/3_1_gplace.odb,\
+  $(TIMING_FILES),\
+  $(LAYER_SETTINGS) SETUP_MARGIN_PS HOLD_MARGIN_PS MAX_UTILIZATION))
+
+$(eval $(call stage_rule,3_place.odb,flow/scripts/detail_place.tcl,$(OUT)/3_2_repair.odb,\
+  $(COMMON_TCL),))
+
+$(eval $(call stage_rule,reports/3_place_summary.txt,flow/scripts/report.tcl,$(OUT)/3_place.odb,\
+  $(TIMING_FILES),\
+  $(LAYER_SETTINGS)))
+
+# ---------------------------------------------------------------------------
+# Views for the level above
+# ---------------------------------------------------------------------------
+
+$(KEYS)/abstract.key: FORCE $(OUT)/3_place.odb | $(KEYS)
+	@$(STAGE_KEY) $@ flow/scripts/abstract.tcl flow/scripts/libs.tcl $(SDC_FILE) $(OUT)/3_place.odb -- $(call settings,$(LAYER_SETTINGS))
+
+$(OUT)/$(DESIGN)_ss.lib $(OUT)/$(DESIGN).lef &: $(KEYS)/abstract.key
+	@echo "== $(LEVEL): abstract and slow model"
+	@ABSTRACT_CORNER=SS $(OPENROAD) flow/scripts/abstract.tcl > $(LOGS)/abstract_ss.log 2>&1 || { tail -n 30 $(LOGS)/abstract_ss.log; exit 1; }
+
+$(OUT)/$(DESIGN)_ff.lib: $(KEYS)/abstract.key
+	@echo "== $(LEVEL): fast model"
+	@ABSTRACT_CORNER=FF $(OPENROAD) flow/scripts/abstract.tcl > $(LOGS)/abstract_ff.log 2>&1 || { tail -n 30 $(LOGS)/abstract_ff.log; exit 1; }
+
+# ---------------------------------------------------------------------------
+# Picture
+# ---------------------------------------------------------------------------
+
+$(OUT)/3_place.png: $(OUT)/3_place.odb
+	@echo "== $(LEVEL): picture"
+	@QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=800 PICTURE_FILE=$@ \
+	  openroad -gui -no_splash -exit flow/scripts/picture.tcl > $(LOGS)/picture.log 2>&1
+	@test -s $@ || { tail -n 20 $(LOGS)/picture.log; exit 1; }
+
+# ---------------------------------------------------------------------------
+# CI checks after global placement
+# ---------------------------------------------------------------------------
+
+$(OUT)/reports/ci_checks.txt: FORCE $(OUT)/3_1_gplace.odb
+	@echo "== $(LEVEL): CI checks"
+	@CI_DATABASE=$(OUT)/3_1_gplace.odb $(OPENROAD) flow/scripts/ci_checks.tcl > $(LOGS)/ci_checks.log 2>&1 || { grep ci_checks: $(LOGS)/ci_checks.log; tail -n 5 $(LOGS)/ci_checks.log; exit 1; }
+	@cat $@

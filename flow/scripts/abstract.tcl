@@ -1,0 +1,42 @@
+# ---------------------------------------------------------------------------
+# abstract.tcl: placed block's LEF and one-corner timing model
+# ---------------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/scripts/libs.tcl
+
+set_thread_count $::env(THREADS)
+set out_dir $::env(OUT_DIR)
+set corner  $::env(ABSTRACT_CORNER)
+
+read_db $out_dir/3_place.odb
+
+# One corner a session: with both loaded, the fast model takes the slow
+# clock-to-output and hides hold misses at the top.
+suppress_message STA 1212
+foreach lib [concat [corner_libs $corner $vt_all] $macro_libs] {
+  read_liberty $lib
+}
+
+# The clock port's driving cell would be counted into every arc of the
+# model, so the SDC is read without set_driving_cell.
+set sdc_in  [open $::env(SDC_FILE)]
+set sdc_out [open $out_dir/abstract.sdc w]
+foreach line [split [read $sdc_in] \n] {
+  if {![string match *set_driving_cell* $line]} {
+    puts $sdc_out $line
+  }
+}
+close $sdc_in
+close $sdc_out
+set ::clock_tree_built 0
+read_sdc $out_dir/abstract.sdc
+
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER)
+estimate_parasitics -placement
+
+set name [string tolower $corner]
+write_timing_model -library_name $::env(DESIGN)_$name -cell_name $::env(DESIGN) $out_dir/$::env(DESIGN)_$name.lib
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $out_dir/$::env(DESIGN).lef
+}

@@ -1,0 +1,32 @@
+# ---------------------------------------------------------------------------
+# repair.tcl: electrical and timing repair at both corners
+# ---------------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/scripts/load.tcl
+
+load_design $out_dir/3_1_gplace.odb
+load_timing $::env(SDC_FILE)
+
+set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_LAYER)
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------------------
+# Slew, capacitance and fanout
+# ---------------------------------------------------------------------------
+
+repair_design -slew_margin 20 -cap_margin 20
+
+# ---------------------------------------------------------------------------
+# Setup at SS, hold at FF
+# ---------------------------------------------------------------------------
+
+# Clocks are ideal until the tree is built, so hold repair here only covers
+# the short paths that no clock skew can fix, scan shift among them.
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100 -max_utilization $::env(MAX_UTILIZATION)
+repair_timing -hold  -hold_margin  $::env(HOLD_MARGIN_PS)  -max_utilization $::env(MAX_UTILIZATION)
+
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+write_db $out_dir/3_2_repair.odb
