@@ -68,6 +68,40 @@ stage  = "layout"
 reason = "the chains are stitched after synthesis, and the RTL ties scan_out low"
 
 # ---------------------------------------------------------------------------
+# Crossings
+# ---------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_wq.write_gray", "u_bank_port.read_gray"]
+reason = "write queue pointers, Gray coded so that one bit changes a step"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_gain_config.request", "u_gain_config.acknowledge"]
+reason = "gain commit request and acknowledge toggles"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_section.online"]
+reason = "lane online level, read by the sequencer as sec_online"
+
+[[crossing]]
+scheme = "reset"
+from   = ["lane_rst_n", "core_rst_n"]
+reason = "raw resets, asserted asynchronously into the synchronizers of both domains"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_wq.g_entry[*].storage"]
+reason = "queue words, read on core_clk only after the synchronized write pointer has passed them"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_gain_config.next_gains"]
+reason = "inactive gains, held from the commit until the acknowledge returns and loaded on the synchronized request"
+
+# ---------------------------------------------------------------------------
 # Memories of the top, for the top's testbench
 # ---------------------------------------------------------------------------
 
