@@ -13,7 +13,9 @@ module top_config (
 
   // Configuration streams (eth)
   input  logic [63:0]       cfg_in_tdata,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [7:0]        cfg_in_tkeep,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic              cfg_in_tvalid,
   input  logic              cfg_in_tlast,
   output logic              cfg_in_tready,
@@ -58,23 +60,136 @@ module top_config (
   input  logic              scan_mode
 );
 
-  assign cfg_in_tready  = 1'b0;
-  assign cfg_out_tdata  = '0;
-  assign cfg_out_tkeep  = '0;
-  assign cfg_out_tvalid = 1'b0;
-  assign cfg_out_tlast  = 1'b0;
-  assign cfg_wr         = '0;
-  assign cfg_stream     = '0;
-  assign cfg_gain       = '0;
-  assign cfg_commit     = '0;
-  assign commit_pending = 1'b0;
-  assign next_mtu       = 14'd1500;
-  assign next_dst_mac   = '0;
-  assign next_src_mac   = '0;
-  assign next_vlan_tci  = '0;
-  assign next_overdue   = 16'd4096;
-  assign sched_wr_req   = 1'b0;
-  assign sched_wr_addr  = '0;
-  assign sched_wr_data  = '0;
+  logic        test_enable;
+  logic        core_running;
+  logic        flush_request;
+  logic        flush_busy;
+  logic        handshake_rst_n;
+  logic        decoder_clk;
+  logic        decoder_enable;
+  logic        registers_clk;
+  logic        registers_enable;
+  logic        request_toggle;
+  logic [1:0]  request_kind;
+  logic [9:0]  request_address;
+  logic [63:0] request_data;
+  logic        acknowledge_toggle;
+  logic [1:0]  response_status;
+  logic [63:0] response_data;
+
+  assign test_enable = scan_mode || scan_en;
+
+  // ---------------------------------------------------------------------------
+  // Paired resets
+  // ---------------------------------------------------------------------------
+
+  // The core end of the handshake is held in reset by either raw reset and
+  // by the eth side until it has flushed after a core reset. The registers
+  // themselves follow the core reset alone.
+  lib_reset_sync u_handshake_reset_sync (
+    .clk    (core_clk),
+    .arst_n (core_rst_n && eth_rst_n && !flush_busy),
+    .rst_n  (handshake_rst_n)
+  );
+
+  lib_sync #(
+    .WIDTH  (1),
+    .STAGES (2)
+  ) u_core_running_sync (
+    .clk (eth_clk),
+    .d   (core_rst_n),
+    .q   (core_running)
+  );
+
+  assign flush_request = !core_running;
+
+  // ---------------------------------------------------------------------------
+  // Clock gates
+  // ---------------------------------------------------------------------------
+
+  lib_clock_gate u_decoder_clock_gate (
+    .clk         (eth_clk),
+    .enable      (decoder_enable),
+    .test_enable (test_enable),
+    .gclk        (decoder_clk)
+  );
+
+  lib_clock_gate u_registers_clock_gate (
+    .clk         (core_clk),
+    .enable      (registers_enable),
+    .test_enable (test_enable),
+    .gclk        (registers_clk)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Eth side
+  // ---------------------------------------------------------------------------
+
+  // Request beats always carry eight bytes, so cfg_in_tkeep is not checked.
+  top_config_decoder u_decoder (
+    .clk                (eth_clk),
+    .gated_clk          (decoder_clk),
+    .rst_n              (eth_rst_n_sync),
+    .flush_request      (flush_request),
+    .flush_busy         (flush_busy),
+    .clock_enable       (decoder_enable),
+    .cfg_in_tdata       (cfg_in_tdata),
+    .cfg_in_tvalid      (cfg_in_tvalid),
+    .cfg_in_tlast       (cfg_in_tlast),
+    .cfg_in_tready      (cfg_in_tready),
+    .cfg_out_tdata      (cfg_out_tdata),
+    .cfg_out_tkeep      (cfg_out_tkeep),
+    .cfg_out_tvalid     (cfg_out_tvalid),
+    .cfg_out_tlast      (cfg_out_tlast),
+    .cfg_out_tready     (cfg_out_tready),
+    .request_toggle     (request_toggle),
+    .request_kind       (request_kind),
+    .request_address    (request_address),
+    .request_data       (request_data),
+    .acknowledge_toggle (acknowledge_toggle),
+    .response_status    (response_status),
+    .response_data      (response_data)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Core side
+  // ---------------------------------------------------------------------------
+
+  top_config_registers u_registers (
+    .core_clk            (core_clk),
+    .clk                 (registers_clk),
+    .rst_n               (core_rst_n_sync),
+    .handshake_rst_n     (handshake_rst_n),
+    .clock_enable        (registers_enable),
+    .request_toggle      (request_toggle),
+    .request_kind        (request_kind),
+    .request_address     (request_address),
+    .request_data        (request_data),
+    .acknowledge_toggle  (acknowledge_toggle),
+    .response_status     (response_status),
+    .response_data       (response_data),
+    .cfg_wr              (cfg_wr),
+    .cfg_stream          (cfg_stream),
+    .cfg_gain            (cfg_gain),
+    .cfg_commit          (cfg_commit),
+    .cfg_busy            (cfg_busy),
+    .commit_pending      (commit_pending),
+    .next_mtu            (next_mtu),
+    .next_dst_mac        (next_dst_mac),
+    .next_src_mac        (next_src_mac),
+    .next_vlan_tci       (next_vlan_tci),
+    .next_overdue        (next_overdue),
+    .commit_take         (commit_take),
+    .sched_page          (sched_page),
+    .sched_wr_req        (sched_wr_req),
+    .sched_wr_addr       (sched_wr_addr),
+    .sched_wr_data       (sched_wr_data),
+    .sched_wr_gnt        (sched_wr_gnt),
+    .cnt_skipped         (cnt_skipped),
+    .cnt_overdue         (cnt_overdue),
+    .cnt_stale           (cnt_stale),
+    .cnt_aborted         (cnt_aborted),
+    .cnt_strobe_overflow (cnt_strobe_overflow)
+  );
 
 endmodule
