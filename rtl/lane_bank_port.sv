@@ -65,15 +65,31 @@ module lane_bank_port
   // Bank free flags
   // ---------------------------------------------------------------------------
 
+  // The pop decision reads the head's section flags through a one-hot copy
+  // of the read index, to keep it off the select net of the 280 data bits.
+  logic [DEPTH-1:0] read_select;
+  logic [DEPTH-1:0] entry_first;
+  logic [DEPTH-1:0] entry_bank;
+  logic             head_first;
+  logic             head_bank;
+
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_flags
+    assign entry_first[entry] = entries[entry].first;
+    assign entry_bank[entry]  = entries[entry].stream[0];
+  end
+
+  assign head_first = |(read_select & entry_first);
+  assign head_bank  = |(read_select & entry_bank);
+
   // Word 0 of a section waits for its bank, every later word follows it.
   logic [1:0] bank_free;
   logic [1:0] claim;
   logic [1:0] release_bank;
   logic       pop;
 
-  assign pop          = ~empty & (~head.first | bank_free[head.stream[0]]);
-  assign claim[0]     = pop & head.first & ~head.stream[0];
-  assign claim[1]     = pop & head.first & head.stream[0];
+  assign pop          = ~empty & (~head_first | bank_free[head_bank]);
+  assign claim[0]     = pop & head_first & ~head_bank;
+  assign claim[1]     = pop & head_first & head_bank;
   assign release_bank = {rel_valid & rel_bank, rel_valid & ~rel_bank};
 
   // Only a core reset sets the flags, because a lane reset leaves its banks
@@ -97,6 +113,7 @@ module lane_bank_port
       read_position <= 4'd0;
       read_index    <= 3'd0;
       read_gray     <= wq_gray(DEPTH, 4'd0);
+      read_select   <= DEPTH'(1);
       bw_valid_q    <= 1'b0;
     end else begin
       bw_valid_q <= pop;
@@ -104,6 +121,7 @@ module lane_bank_port
         read_position <= next_position;
         read_index    <= next_index;
         read_gray     <= wq_gray(DEPTH, next_position);
+        read_select   <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
       end
     end
   end
