@@ -62,6 +62,7 @@ module top_config (
 
   logic        test_enable;
   logic        core_running;
+  logic        core_rst_n_eth;
   logic        flush_request;
   logic        flush_busy;
   logic        handshake_rst_n;
@@ -92,12 +93,21 @@ module top_config (
     .rst_n  (handshake_rst_n)
   );
 
+  // The request port closes in the cycle the core reset asserts, through
+  // a reset synchronizer on eth. The flush logic takes a plain synchronized
+  // copy of it, because its state must not see an asynchronous edge.
+  lib_reset_sync u_core_reset_eth_sync (
+    .clk    (eth_clk),
+    .arst_n (core_rst_n),
+    .rst_n  (core_rst_n_eth)
+  );
+
   lib_sync #(
     .WIDTH  (1),
     .STAGES (2)
   ) u_core_running_sync (
     .clk (eth_clk),
-    .d   (core_rst_n),
+    .d   (core_rst_n_eth),
     .q   (core_running)
   );
 
@@ -131,6 +141,7 @@ module top_config (
     .gated_clk          (decoder_clk),
     .rst_n              (eth_rst_n_sync),
     .flush_request      (flush_request),
+    .core_ready         (core_rst_n_eth),
     .flush_busy         (flush_busy),
     .clock_enable       (decoder_enable),
     .cfg_in_tdata       (cfg_in_tdata),

@@ -7,6 +7,7 @@ module top_config_decoder (
   input  logic        gated_clk,
   input  logic        rst_n,
   input  logic        flush_request,
+  input  logic        core_ready,
   output logic        flush_busy,
   output logic        clock_enable,
 
@@ -88,7 +89,7 @@ module top_config_decoder (
   logic        flushing;
 
   assign flushing      = flush_request || flushing_state(state);
-  assign cfg_in_tready = rst_n && !in_valid && !flushing;
+  assign cfg_in_tready = rst_n && core_ready && !in_valid && !flushing;
   assign port_accept   = cfg_in_tvalid && cfg_in_tready;
 
   always_ff @(posedge clk) begin
