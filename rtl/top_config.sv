@@ -10,6 +10,7 @@ module top_config (
   input  logic              eth_clk,
   input  logic              eth_rst_n,
   input  logic              eth_rst_n_sync,
+  input  logic              core_rst_n_eth,
 
   // Configuration streams (eth)
   input  logic [63:0]       cfg_in_tdata,
@@ -62,7 +63,6 @@ module top_config (
 
   logic        test_enable;
   logic        core_running;
-  logic        core_rst_n_eth;
   logic        flush_request;
   logic        flush_busy;
   logic        handshake_rst_n;
@@ -94,14 +94,8 @@ module top_config (
   );
 
   // The request port closes in the cycle the core reset asserts, through
-  // a reset synchronizer on eth. The flush logic takes a plain synchronized
-  // copy of it, because its state must not see an asynchronous edge.
-  lib_reset_sync u_core_reset_eth_sync (
-    .clk    (eth_clk),
-    .arst_n (core_rst_n),
-    .rst_n  (core_rst_n_eth)
-  );
-
+  // core_rst_n_eth. The flush logic takes a plain synchronized copy of it,
+  // because its state must not see an asynchronous edge.
   lib_sync #(
     .WIDTH  (1),
     .STAGES (2)

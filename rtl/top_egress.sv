@@ -9,6 +9,7 @@ module top_egress (
   input  logic              eth_clk,
   input  logic              eth_rst_n,
   input  logic              eth_rst_n_sync,
+  input  logic              core_rst_n_eth,
 
   // FIFO write side (core)
   input  logic [7:0]        fifo_wen,
@@ -84,7 +85,7 @@ module top_egress (
     .STAGES (2)
   ) u_core_running_sync (
     .clk (eth_clk),
-    .d   (core_rst_n),
+    .d   (core_rst_n_eth),
     .q   (core_running)
   );
 

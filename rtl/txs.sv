@@ -117,6 +117,7 @@ module txs (
 
   logic core_rst_n_sync;
   logic eth_rst_n_sync;
+  logic core_rst_n_eth;
 
   lib_reset_sync u_core_reset_sync (
     .clk    (core_clk),
@@ -128,6 +129,13 @@ module txs (
     .clk    (eth_clk),
     .arst_n (eth_rst_n),
     .rst_n  (eth_rst_n_sync)
+  );
+
+  // Core reset seen on eth, for the egress and configuration flush
+  lib_reset_sync u_core_reset_eth_sync (
+    .clk    (eth_clk),
+    .arst_n (core_rst_n),
+    .rst_n  (core_rst_n_eth)
   );
 
   // ---------------------------------------------------------------------------
@@ -370,6 +378,7 @@ module txs (
     .eth_clk         (eth_clk),
     .eth_rst_n       (eth_rst_n),
     .eth_rst_n_sync  (eth_rst_n_sync),
+    .core_rst_n_eth  (core_rst_n_eth),
     .fifo_wen        (fifo_wen),
     .fifo_waddr      (fifo_waddr),
     .fifo_wdata      (fifo_wdata),
@@ -399,6 +408,7 @@ module txs (
     .eth_clk             (eth_clk),
     .eth_rst_n           (eth_rst_n),
     .eth_rst_n_sync      (eth_rst_n_sync),
+    .core_rst_n_eth      (core_rst_n_eth),
     .cfg_in_tdata        (cfg_in_tdata),
     .cfg_in_tkeep        (cfg_in_tkeep),
     .cfg_in_tvalid       (cfg_in_tvalid),
