@@ -37,6 +37,8 @@ module lane_booth_mul (
   // Stage 1: sign control, Booth rows, carry-save tree
   // ---------------------------------------------------------------------------
 
+  // The sign control unit and mux line follow section III.B of the unified
+  // signed/unsigned Booth multiplier reference, with the gain Booth coded.
   logic        multiplicand_msb;
   logic        extra_select;
   logic [16:0] multiplicand;

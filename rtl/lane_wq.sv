@@ -81,11 +81,9 @@ module lane_wq
   // Storage
   // ---------------------------------------------------------------------------
 
-  // Each entry sits on its own gated clock, which also serves as its write
-  // enable. The read side takes an entry only after the write pointer that
-  // covers it has passed the synchronizer. The control fields are cleared in
-  // reset because the bank port copies the head in every cycle, and its
-  // section flags must not be unknown after reset.
+  // Each entry has its own clock gate, which is also its write enable. The
+  // control fields are cleared in reset because the bank port copies the
+  // head in every cycle, and its section flags must be known after reset.
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
     logic      entry_clk;
     wq_entry_t storage;

@@ -8,13 +8,13 @@ package txs_pkg;
   // Sizes
   // ---------------------------------------------------------------------------
 
-  localparam int WQ_DEPTH         = 4;
-  localparam int WORD_BITS        = 256;
-  localparam int PRB_BITS         = 224;
-  localparam int PRB_SAMPLES      = 12;
-  localparam int SECTION_PRBS_MAX = 292;
-  localparam int STREAMS          = 4;
-  localparam logic [15:0] GAIN_ONE = 16'h8000;
+  localparam int          WQ_DEPTH         = 4;
+  localparam int          WORD_BITS        = 256;
+  localparam int          PRB_BITS         = 224;
+  localparam int          PRB_SAMPLES      = 12;
+  localparam int          SECTION_PRBS_MAX = 292;
+  localparam int          STREAMS          = 4;
+  localparam logic [15:0] GAIN_ONE         = 16'h8000;
 
   // ---------------------------------------------------------------------------
   // Pipeline records
