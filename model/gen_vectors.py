@@ -88,7 +88,6 @@ def sym_num_of(frame_id, subframe, slot, symbol):
 @dataclass
 class Case:
     name: str
-    title: str
     settings: m.Settings
     lanes: list = field(default_factory=lambda: [[] for _ in range(m.LANES)])
     strobes: list = field(default_factory=list)
@@ -125,9 +124,8 @@ def page(positions, base_eaxc=0x0100):
 
 def case_basic():
     generator = random.Random(1)
-    case = Case("basic", "", template(1500))
+    case = Case("basic", template(1500))
     case.settings.page = page(range(m.POSITIONS))
-    case.title = "all 32 streams, two symbols, MTU 1500"
     for symbol in (6, 7):
         sym_num = sym_num_of(0x3C, 4, 1, symbol)
         for lane in range(m.LANES):
@@ -139,7 +137,7 @@ def case_basic():
 
 def case_jumbo():
     generator = random.Random(2)
-    case = Case("jumbo", "sections of 1, 256, 270 and 273 PRBs, MTU 9000", template(9000))
+    case = Case("jumbo", template(9000))
     case.settings.page = page([0, 1, 2, 3, 9, 11])
     sym_num = sym_num_of(0x81, 9, 3, 13)
     tag = sym_num & 0xF
@@ -153,8 +151,7 @@ def case_jumbo():
 
 def case_gaps():
     generator = random.Random(3)
-    case = Case("gaps", "", template(256))
-    case.title = "omitted and extra sections, early and late TLAST, offline lane, stale sections"
+    case = Case("gaps", template(256))
     scheduled = [p for p in range(m.POSITIONS) if p % m.LANES != 6 and p != 2 * m.LANES + 7]
     case.settings.page = page(scheduled)
     symbols = [sym_num_of(0x10, 0, 0, 2), sym_num_of(0x10, 0, 0, 3), sym_num_of(0x10, 0, 0, 4),

@@ -9,6 +9,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
+import gen_vectors
 import txs_model as m
 
 
@@ -301,6 +302,33 @@ class WalkTest(unittest.TestCase):
         beats = section_beats(0, 12, sos=True, tag=0)
         frames, counters = m.run(self.settings(range(32)), [beats] * 8, [0], offline=[5])
         self.assertEqual([f.position for f in frames], [0, 1, 2, 3, 4, 6, 7])
+
+
+# ===========================================================================
+# Vector cases
+# ===========================================================================
+
+class VectorTest(unittest.TestCase):
+
+    def frames(self, case):
+        config = m.ConfigModel()
+        gen_vectors.configuration(case, config)
+        offline = [lane for lane in range(m.LANES) if not case.lanes[lane]]
+        return m.run(config.active, case.lanes, [line & 0xFFFFFF for line in case.strobes], offline)
+
+    def test_jumbo_frames(self):
+        frames, counters = self.frames(gen_vectors.case_jumbo())
+        lengths = [(f.position, len(f.data), f.data[33]) for f in frames]
+        self.assertEqual(lengths, [(0, 36 + 28 * 273, 0), (1, 36 + 28 * 255, 255), (1, 36 + 28 * 15, 15),
+                                   (2, 36 + 28 * 255, 255), (2, 36 + 28, 1), (3, 36 + 28, 1),
+                                   (9, 36 + 56, 2), (11, 36 + 28 * 273, 0)])
+        self.assertEqual(counters.overdue, 0)
+
+    def test_egress_round_trip(self):
+        frames, _ = self.frames(gen_vectors.case_gaps())
+        beats = [beat for frame in frames for beat in m.egress_beats(frame.data)]
+        self.assertEqual(m.frames_from_beats(beats), [frame.data for frame in frames])
+        self.assertTrue(all(len(f.data) <= 256 + 18 for f in frames))
 
 
 if __name__ == "__main__":

@@ -2,11 +2,13 @@
 -- bank_messages.m: bank ownership messages of one lane
 -- ---------------------------------------------------------------------------
 
--- Left out: the other seven lanes, whose positions only delay the walk and
--- are covered by letting every sequencer step wait. Sections hold at most
--- two words and a frame is one word. Symbols are counted modulo 8 (tags
--- modulo 4, so older is 2 or 3 ahead of the section and later is 1). Gains,
--- frame contents, the strobe queue and core or eth resets are not modelled.
+-- Left out: the other seven lanes, whose positions only delay the walk, so
+-- every sequencer step may wait. Sections hold at most two words and a frame
+-- is one word. Symbols count modulo 8 and tags modulo 4, so a section one tag
+-- ahead of the walk is later and two or three ahead is older. The lane runs
+-- at most one symbol ahead of the strobes and two behind, and leaves out at
+-- most two streams a symbol. Gains, frame contents, the strobe queue and
+-- core or eth resets are not modelled.
 
 const
   STREAMS     : 4;
@@ -191,8 +193,7 @@ end;
 -- Lane
 -- ===========================================================================
 
--- The lane runs at most one symbol ahead of the last strobe and restarts
--- after a reset at the current symbol or the next.
+-- restart at the current symbol or the next
 ruleset step: 0..1 do
   rule "lane takes start of symbol"
     lane_state = DROPPING & pipe_count < PIPE + ROOM
