@@ -61,6 +61,9 @@
       "rtl/top_egress_reader.sv",
       "rtl/top_egress_port.sv",
       "rtl/top_egress.sv",
+      "rtl/top_config_commit_check.sv",
+      "rtl/top_config_decoder.sv",
+      "rtl/top_config_registers.sv",
       "rtl/top_config.sv",
       "rtl/txs.sv",
       "tb/txs_tb.sv"

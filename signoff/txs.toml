@@ -44,7 +44,7 @@ model = ["models/fakeregfile_64x64.sv"]
 name = "txs_lane"
 lef  = "build/txs_lane/txs_lane.lef"
 gds  = "build/txs_lane/6_final.gds"
-lib  = { slow = "build/txs_lane/txs_lane_slow.lib", typical = "build/txs_lane/txs_lane_typical.lib", fast = "build/txs_lane/txs_lane_fast.lib" }
+lib  = { slow = "build/txs_lane/txs_lane_ss.lib", fast = "build/txs_lane/txs_lane_ff.lib" }
 
 # ---------------------------------------------------------------------------
 # Scan
