@@ -8,6 +8,7 @@ module lane_gain_config
   // Core side
   input  logic                    core_clk,
   input  logic                    core_rst_n,
+  input  logic                    test_enable,
   input  logic                    pair_core_rst_n,
   input  logic                    cfg_wr,
   input  logic [1:0]              cfg_stream,
@@ -52,14 +53,27 @@ module lane_gain_config
   // Core side: inactive copy
   // ---------------------------------------------------------------------------
 
-  always_ff @(posedge core_clk) begin
-    for (int stream = 0; stream < STREAMS; stream++) begin
+  // One clock gate per stream doubles as its write enable.
+  for (genvar stream = 0; stream < STREAMS; stream++) begin : g_next_gain
+    logic        gain_clk;
+    logic [15:0] gain_value;
+
+    lib_clock_gate u_gate (
+      .clk         (core_clk),
+      .enable      (~core_rst_n | (write_q && stream_q == 2'(stream))),
+      .test_enable (test_enable),
+      .gclk        (gain_clk)
+    );
+
+    always_ff @(posedge gain_clk) begin
       if (!core_rst_n) begin
-        next_gains[stream] <= GAIN_ONE;
-      end else if (write_q && stream_q == 2'(stream)) begin
-        next_gains[stream] <= gain_q;
+        gain_value <= GAIN_ONE;
+      end else begin
+        gain_value <= gain_q;
       end
     end
+
+    assign next_gains[stream] = gain_value;
   end
 
   // ---------------------------------------------------------------------------
@@ -107,13 +121,28 @@ module lane_gain_config
 
   // The inactive copy is held still from the commit until the acknowledge
   // returns, so it is stable whenever load is asserted.
+  logic gains_clk;
+
+  lib_clock_gate u_gains_gate (
+    .clk         (lane_clk),
+    .enable      (~lane_rst_n | load),
+    .test_enable (test_enable),
+    .gclk        (gains_clk)
+  );
+
   always_ff @(posedge lane_clk) begin
     if (!lane_rst_n) begin
       acknowledge <= 1'b0;
-      gains       <= {STREAMS{GAIN_ONE}};
     end else if (load) begin
       acknowledge <= request_sync;
-      gains       <= next_gains;
+    end
+  end
+
+  always_ff @(posedge gains_clk) begin
+    if (!lane_rst_n) begin
+      gains <= {STREAMS{GAIN_ONE}};
+    end else begin
+      gains <= next_gains;
     end
   end
 

@@ -151,6 +151,7 @@ module txs_lane
   lane_gain_config u_gain_config (
     .core_clk        (core_clk),
     .core_rst_n      (core_only_rst_n),
+    .test_enable     (test_enable),
     .pair_core_rst_n (core_side_rst_n),
     .cfg_wr          (cfg_wr),
     .cfg_stream      (cfg_stream),
