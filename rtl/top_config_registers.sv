@@ -69,9 +69,9 @@ module top_config_registers (
   localparam logic [15:0] OVERDUE_DEFAULT = 16'd4096;
   localparam logic [15:0] GAIN_DEFAULT    = 16'h8000;
 
-  // The lane raises cfg_busy two cycles after the commit pulse leaves here,
-  // and it is seen one cycle later through busy_q. Lanes are not trusted to
-  // be done until this many cycles have passed.
+  // A lane raises cfg_busy in the cycle after cfg_commit reaches it, and
+  // busy_q adds one more cycle. A lane is not counted as done before this
+  // many cycles have passed since the commit.
   localparam logic [2:0] BUSY_WINDOW = 3'd4;
 
   // ---------------------------------------------------------------------------
@@ -239,8 +239,8 @@ module top_config_registers (
   // Gains
   // ---------------------------------------------------------------------------
 
-  // The inactive copy mirrors what was written to the lanes; the active copy
-  // follows each lane when it has taken its commit, and is what reads return.
+  // The inactive copy repeats what was written to the lanes. The active copy
+  // follows each lane once it has taken the commit, and reads return it.
   logic [31:0][15:0] gain_inactive;
   logic [31:0][15:0] gain_active;
   logic [7:0]        lane_pending;

@@ -149,9 +149,10 @@ module top_egress_reader (
   // Core-reset flush
   // ---------------------------------------------------------------------------
 
-  // A core reset keeps the eth side running: the beat on the port is
-  // finished, an open frame gets a short beat with TLAST, and the pointers
-  // clear only once the core side shows zero, so both restart together.
+  // A core reset keeps the eth side running. The beat on the port is
+  // finished and an open frame gets a short closing beat with TLAST. The
+  // pointers clear only once the core side shows zero, so both restart
+  // together.
   assign drain        = state != NORMAL;
   assign terminate    = open_after_pop;
   assign clear        = state == CLEAR && write_pointer == 7'd0 && length_writer_at_zero;
