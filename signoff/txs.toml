@@ -24,6 +24,51 @@ name = "shift"
 sdc  = ["flow/sdc/txs_shift.sdc"]
 
 # ---------------------------------------------------------------------------
+# Port budgets
+# ---------------------------------------------------------------------------
+
+# Scan ports, tester side of each lane's own scan budget
+[[timing.port]]
+name      = ["scan_in*"]
+input_ns  = [0.0, 0.10]
+
+[[timing.port]]
+name      = ["scan_out*"]
+output_ns = [0.0, 0.10]
+
+# Shift mode keeps the functional budgets
+[[timing.port]]
+name      = ["lane*_iq_tdata*", "lane*_iq_tuser*", "lane*_iq_tvalid", "lane*_iq_tlast"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.80]
+
+[[timing.port]]
+name      = ["lane*_iq_tready"]
+modes     = ["shift"]
+output_ns = [0.0, 0.90]
+
+[[timing.port]]
+name      = ["egr_tdata*", "egr_tkeep*", "egr_tvalid", "egr_tlast"]
+modes     = ["shift"]
+output_ns = [0.0, 1.55]
+
+[[timing.port]]
+name      = ["egr_tready"]
+modes     = ["shift"]
+input_ns  = [0.0, 1.55]
+
+[[timing.port]]
+name      = ["cfg_in_*", "cfg_out_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 1.40]
+output_ns = [0.0, 1.40]
+
+[[timing.port]]
+name      = ["sym_strobe", "sym_num*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.50]
+
+# ---------------------------------------------------------------------------
 # Macros
 # ---------------------------------------------------------------------------
 
@@ -44,7 +89,59 @@ model = ["models/fakeregfile_64x64.sv"]
 name = "txs_lane"
 lef  = "build/txs_lane/txs_lane.lef"
 gds  = "build/txs_lane/6_final.gds"
-lib  = { slow = "build/txs_lane/txs_lane_ss.lib", fast = "build/txs_lane/txs_lane_ff.lib" }
+lib  = { slow = "build/txs_lane/txs_lane_ss.lib", typical = "build/txs_lane/txs_lane_tt.lib", fast = "build/txs_lane/txs_lane_ff.lib" }
+
+# ---------------------------------------------------------------------------
+# Crossings
+# ---------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_egress.write_gray", "u_egress.u_reader.read_gray", "u_egress.u_reader.read_pointer[6]", "u_egress.u_length_queue.write_gray"]
+reason = "egress FIFO and frame-length queue pointers, Gray coded (the read pointer's top bit is its own Gray bit)"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_config.u_decoder.request_toggle", "u_config.u_registers.acknowledge_toggle"]
+reason = "configuration request and acknowledge toggles"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["core_rst_n"]
+to     = ["u_egress.u_core_running_sync*"]
+reason = "the eth side samples the raw core reset as a level to start its flush"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "eth_rst_n"]
+to     = ["u_core_reset_sync.reset_stage", "u_eth_reset_sync.reset_stage", "u_egress.u_egress_reset_sync.reset_stage", "u_config.u_core_reset_eth_sync.reset_stage", "u_config.u_handshake_reset_sync.reset_stage"]
+reason = "raw resets, asserted asynchronously into their own and the paired reset synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_config.u_decoder.flush_busy", "u_egress.u_reader.flush_busy"]
+reason = "the eth side holds the core side of the egress FIFO and the configuration handshake in reset until its flush ends"
+
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "lane*_rst_n"]
+to     = ["g_lane[*].u_lane.core_rst_n", "g_lane[*].u_lane.lane_rst_n"]
+reason = "raw resets into the hardened lanes, whose own reset synchronizers are checked at the lane level"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_egress.u_length_queue.entries"]
+reason = "frame lengths, read on eth_clk only after the synchronized write pointer has passed them"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_config.u_decoder.request_address", "u_config.u_decoder.request_data", "u_config.u_decoder.request_kind"]
+reason = "configuration request, held from the request toggle until the acknowledge returns"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_config.u_registers.response_data", "u_config.u_registers.response_status"]
+reason = "configuration response, held from the acknowledge toggle until the next request"
 
 # ---------------------------------------------------------------------------
 # Scan
