@@ -87,7 +87,7 @@ module lane_bank_port
   logic [1:0] release_bank;
   logic       pop;
 
-  assign pop          = ~empty & (~head_first | bank_free[head_bank]);
+  assign pop          = rst_n & ~empty & (~head_first | bank_free[head_bank]);
   assign claim[0]     = pop & head_first & ~head_bank;
   assign claim[1]     = pop & head_first & head_bank;
   assign release_bank = {rel_valid & rel_bank, rel_valid & ~rel_bank};
@@ -106,7 +106,18 @@ module lane_bank_port
   // Read pointer and write port registers
   // ---------------------------------------------------------------------------
 
+  // A beat that has left the queue is always delivered, even when a lane reset
+  // asserts in its cycle: word 0 has already cleared its bank's free flag, and
+  // only the sequencer's release of an occupied bank can set it again.
   logic bw_valid_q;
+
+  always_ff @(posedge clk) begin
+    if (!bank_rst_n) begin
+      bw_valid_q <= 1'b0;
+    end else begin
+      bw_valid_q <= pop;
+    end
+  end
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
@@ -114,9 +125,7 @@ module lane_bank_port
       read_index    <= 3'd0;
       read_gray     <= wq_gray(DEPTH, 4'd0);
       read_select   <= DEPTH'(1);
-      bw_valid_q    <= 1'b0;
     end else begin
-      bw_valid_q <= pop;
       if (pop) begin
         read_position <= next_position;
         read_index    <= next_index;
@@ -139,7 +148,7 @@ module lane_bank_port
     sec_prbs   <= head.prbs;
   end
 
-  assign bw_valid = bw_valid_q & rst_n;
+  assign bw_valid = bw_valid_q & bank_rst_n;
   assign busy     = ~empty | bw_valid_q;
 
   // ---------------------------------------------------------------------------
