@@ -9,7 +9,7 @@ LEVEL_FLOW := $(MAKE) -f flow/flow.mk
 
 .PHONY: all lane-synth lane-floorplan lane-place lane-report lane-abstract \
         top-synth top-floorplan top-place top-report pictures \
-        ci-place check-floorplan check-floorplan-fails
+        ci-place ci-place-fails check-floorplan check-floorplan-fails
 
 all: lane-report top-report
 
@@ -37,8 +37,9 @@ top-floorplan top-place top-report: lane-abstract
 pictures: lane-place top-place
 	$(LEVEL_FLOW) LEVEL=txs_lane picture
 	$(LEVEL_FLOW) LEVEL=txs picture
-	python3 scripts/shrink_png.py build/txs_lane/3_place.png runs/txs_lane_placed.png
-	python3 scripts/shrink_png.py build/txs/3_place.png runs/txs_placed.png
+	mkdir -p runs
+	convert build/txs_lane/3_place.png -colors 64 runs/txs_lane_placed.png
+	convert build/txs/3_place.png -colors 64 runs/txs_placed.png
 
 # ---------------------------------------------------------------------------
 # Checks
@@ -50,10 +51,15 @@ CI_THREADS := $(if $(filter 1 2 3 4 5 6 7 8,$(THREADS)),$(THREADS),8)
 ci-place:
 	$(LEVEL_FLOW) LEVEL=txs_lane THREADS=$(CI_THREADS) ci
 
+ci-place-fails:
+	$(LEVEL_FLOW) LEVEL=txs_lane THREADS=$(CI_THREADS) ci-fails
+
+CHECK_FLOORPLAN := openroad -python -no_splash -exit scripts/check_floorplan.py
+
 check-floorplan: lane-place top-place
-	python3 scripts/check_floorplan.py txs_lane
-	python3 scripts/check_floorplan.py txs
+	$(CHECK_FLOORPLAN) txs_lane
+	$(CHECK_FLOORPLAN) txs
 
 # The kept bad case must make the check fail.
 check-floorplan-fails: lane-place
-	! python3 scripts/check_floorplan.py txs_lane --settings tests/cases/floorplan_bad_lane/txs_lane.mk
+	! $(CHECK_FLOORPLAN) txs_lane --settings tests/cases/floorplan_bad_lane/txs_lane.mk

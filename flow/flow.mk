@@ -20,7 +20,7 @@ YOSYS            := yosys
 OPENROAD         := openroad -no_init -exit
 STAGE_KEY        := python3 scripts/stage_key.py
 
-.PHONY: synth floorplan place report abstract picture ci FORCE
+.PHONY: synth floorplan place report abstract picture ci ci-fails FORCE
 .DELETE_ON_ERROR:
 
 synth:     $(OUT)/1_synth.v
@@ -160,5 +160,15 @@ $(OUT)/3_place.png: $(OUT)/3_place.odb
 
 $(OUT)/reports/ci_checks.txt: FORCE $(OUT)/3_1_gplace.odb
 	@echo "== $(LEVEL): CI checks"
-	@CI_DATABASE=$(OUT)/3_1_gplace.odb $(OPENROAD) flow/scripts/ci_checks.tcl > $(LOGS)/ci_checks.log 2>&1 || { grep ci_checks: $(LOGS)/ci_checks.log; tail -n 5 $(LOGS)/ci_checks.log; exit 1; }
+	@CI_DATABASE=$(OUT)/3_1_gplace.odb CI_REPORT=$@ $(OPENROAD) flow/scripts/ci_checks.tcl > $(LOGS)/ci_checks.log 2>&1 || { cat $@; exit 1; }
 	@cat $@
+
+# The same checks on the kept bad constraints must fail.
+CI_BAD_SDC := tests/cases/ci_bad_sdc/$(DESIGN)_func.sdc
+
+ci-fails: $(OUT)/3_1_gplace.odb
+	@echo "== $(LEVEL): CI checks on $(CI_BAD_SDC), expected to fail"
+	@! CI_DATABASE=$(OUT)/3_1_gplace.odb CI_REPORT=$(OUT)/reports/ci_checks_bad.txt SDC_FILE=$(CI_BAD_SDC) \
+	  $(OPENROAD) flow/scripts/ci_checks.tcl > $(LOGS)/ci_checks_bad.log 2>&1
+	@grep -q "^FAIL" $(OUT)/reports/ci_checks_bad.txt
+	@cat $(OUT)/reports/ci_checks_bad.txt

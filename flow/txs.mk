@@ -9,8 +9,10 @@ export SDC_FILE             ?= flow/sdc/txs_func.sdc
 # Synthesis
 # ---------------------------------------------------------------------------
 
-# The lane is hardened on its own and placed here as a macro.
-export RTL_FILES            ?= rtl/txs_pkg.sv $(sort $(wildcard rtl/lib_*.sv)) $(sort $(wildcard rtl/top_*.sv)) rtl/txs_lane.sv rtl/txs.sv
+# The lane is hardened on its own and placed here as a macro. Its sources
+# are still read, because the front end parses a black box's body.
+export RTL_FILES            ?= rtl/txs_pkg.sv $(sort $(wildcard rtl/lib_*.sv)) $(sort $(wildcard rtl/lane_*.sv)) rtl/txs_lane.sv \
+                               $(sort $(wildcard rtl/top_*.sv)) rtl/txs.sv
 export SYNTH_BLACKBOXES     = txs_lane
 export SYNTH_VT             = LVT RVT
 export SYNTH_PERIOD_PS      = 1017
@@ -57,7 +59,7 @@ export MAX_UTILIZATION      = 70
 
 # Chains 32, 33 and 35 on core_clk, 34 on eth_clk; 35 holds the next-read
 # loop flops alone.
-export SCAN_CHAINS          = 32:core_clk 33:core_clk 34:eth_clk 35:core_clk:*u_next_read*
+export SCAN_CHAINS          = 32:core_clk 33:core_clk 34:eth_clk 35:core_clk:*u_read_loop*
 
 # ---------------------------------------------------------------------------
 # Views of other levels

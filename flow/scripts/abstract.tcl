@@ -17,19 +17,11 @@ foreach lib [concat [corner_libs $corner $vt_all] $macro_libs] {
   read_liberty $lib
 }
 
-# The clock port's driving cell would be counted into every arc of the
-# model, so the SDC is read without set_driving_cell.
-set sdc_in  [open $::env(SDC_FILE)]
-set sdc_out [open $out_dir/abstract.sdc w]
-foreach line [split [read $sdc_in] \n] {
-  if {![string match *set_driving_cell* $line]} {
-    puts $sdc_out $line
-  }
-}
-close $sdc_in
-close $sdc_out
+# The clock ports' driving cell would be counted into every arc of the
+# model, and the SDC leaves it out when ::txs_timing_view is set.
+set ::txs_timing_view  1
 set ::clock_tree_built 0
-read_sdc $out_dir/abstract.sdc
+read_sdc $::env(SDC_FILE)
 
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER)

@@ -77,7 +77,7 @@ foreach net {VDD VSS} {
 # Verdict
 # ---------------------------------------------------------------------------
 
-set report [open $out_dir/reports/ci_checks.txt w]
+set report [open $::env(CI_REPORT) w]
 foreach failure $failures {
   puts $report "FAIL $failure"
   puts "ci_checks: FAIL $failure"

@@ -14,6 +14,7 @@ proc macros_of {master_name} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] eq $master_name} {
+      set index 0
       regexp {(\d+)} [$inst getName] -> index
       lappend found [list $index $inst]
     }

@@ -36,6 +36,10 @@ hierarchy -check -top $::env(DESIGN)
 synth -top $::env(DESIGN) -flatten -noabc
 opt -purge
 
+# Flops take the names of the registers they drive, so reports and
+# constraints can find them.
+yosys rename -wire -move-to-cell {t:$_*DFF*}
+
 # ---------------------------------------------------------------------------
 # Flops and logic
 # ---------------------------------------------------------------------------
@@ -71,5 +75,9 @@ hilomap -singleton -hicell TIEHIx1_ASAP7_75t_R H -locell TIELOx1_ASAP7_75t_R L
 # ---------------------------------------------------------------------------
 
 tee -o $out_dir/reports/synth_check.txt check -assert
-tee -o $out_dir/reports/synth_stat.txt stat -liberty [lindex $libs 0]
+set stat_libs {}
+foreach lib [concat [corner_libs SS $vt_all] $macro_libs] {
+  lappend stat_libs -liberty $lib
+}
+tee -o $out_dir/reports/synth_stat.txt stat {*}$stat_libs
 write_verilog -noattr -noexpr -nohex -nodec $out_dir/1_synth.v
