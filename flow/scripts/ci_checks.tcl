@@ -5,7 +5,6 @@
 source $::env(FLOW_DIR)/scripts/load.tcl
 
 load_design $::env(CI_DATABASE)
-load_timing $::env(SDC_FILE)
 
 set block    [ord::get_db_block]
 set failures {}
@@ -14,14 +13,18 @@ set failures {}
 # Constraints
 # ---------------------------------------------------------------------------
 
-set unmatched [regexp -all -line {not found|no valid objects|no matching} $::sdc_messages]
-if {$unmatched} {
-  lappend failures "sdc: $unmatched names that match nothing"
-}
+if {[catch {load_timing $::env(SDC_FILE)} message]} {
+  lappend failures "sdc: $::env(SDC_FILE) does not read ($message)"
+} else {
+  set unmatched [regexp -all -line {not found|no valid objects|no matching} $::sdc_messages]
+  if {$unmatched} {
+    lappend failures "sdc: $unmatched names that match nothing"
+  }
 
-tee -variable setup_messages -quiet {check_setup -unconstrained_endpoints -verbose}
-if {[regexp {There are (\d+) unconstrained endpoints} $setup_messages -> count]} {
-  lappend failures "sdc: $count unconstrained endpoints"
+  tee -variable setup_messages -quiet {check_setup -unconstrained_endpoints -verbose}
+  if {[regexp {There are (\d+) unconstrained endpoints} $setup_messages -> count]} {
+    lappend failures "sdc: $count unconstrained endpoints"
+  }
 }
 
 # ---------------------------------------------------------------------------
@@ -67,8 +70,10 @@ foreach inst [$block getInsts] {
 if {$floating} {
   lappend failures "supply: $floating power or ground pins without a net"
 }
+# Cells are not on their rows until detailed placement, so the grid is
+# checked as a floorplan: straps and macro pins, not cell pins.
 foreach net {VDD VSS} {
-  if {[catch {check_power_grid -net $net} message]} {
+  if {[catch {check_power_grid -net $net -floorplanning} message]} {
     lappend failures "supply: $net grid is not connected ($message)"
   }
 }

@@ -29,4 +29,7 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
+# Buffers added by the resizer have no supply until the rules run again.
+global_connect
+
 write_db $out_dir/3_2_repair.odb
