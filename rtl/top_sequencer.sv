@@ -115,8 +115,9 @@ module top_sequencer (
   logic [3:0] view_tag;
   logic [8:0] view_prbs;
 
-  // The view lags the trackers by one cycle. A release still in flight is
-  // masked so that the bank never looks occupied after it has been freed.
+  // The view lags the trackers by one cycle. A release on the port is
+  // masked so that the bank never looks occupied after it has been freed,
+  // and the walk waits out the cycle before that (settle).
   always_ff @(posedge clk) begin
     view_online   <= online[lane];
     view_occupied <= occupied[bank] && !release_bank[bank];
@@ -156,7 +157,7 @@ module top_sequencer (
   // Walk control
   // ---------------------------------------------------------------------------
 
-  logic        settle;
+  logic [1:0]  settle;
   logic [15:0] wait_count;
   logic        wait_over;
   logic [13:0] remainder;
@@ -204,7 +205,7 @@ module top_sequencer (
       position      <= 5'd0;
       entry_valid   <= 1'b0;
       entry_index   <= 6'd0;
-      settle        <= 1'b0;
+      settle        <= 2'd0;
       wait_count    <= 16'd0;
       frame_limit   <= 8'd53;
       carrier       <= 1'b0;
@@ -217,8 +218,10 @@ module top_sequencer (
         sequence_number[p] <= 8'd0;
       end
     end else begin
-      settle        <= 1'b0;
       own_release   <= 8'd0;
+      if (settle != 2'd0) begin
+        settle <= settle - 2'd1;
+      end
       count_skip    <= 1'b0;
       count_overdue <= 1'b0;
       count_stale   <= 1'b0;
@@ -299,7 +302,7 @@ module top_sequencer (
 
         // Section found at this position
         POSITION: begin
-          if (!settle) begin
+          if (settle == 2'd0) begin
             if (!view_online) begin
               count_skip <= 1'b1;
               state      <= ADVANCE;
@@ -325,13 +328,13 @@ module top_sequencer (
 
         // Older section left in the bank
         STALE: begin
-          if (!settle) begin
+          if (settle == 2'd0) begin
             if (!view_online) begin
               state <= POSITION;
             end else if (view_closed) begin
               own_release[lane] <= 1'b1;
               count_stale       <= 1'b1;
-              settle            <= 1'b1;
+              settle            <= 2'd2;
               state             <= POSITION;
             end else if (wait_over) begin
               count_overdue <= 1'b1;
@@ -427,7 +430,7 @@ module top_sequencer (
             state   <= IDLE;
           end else begin
             position <= position + 5'd1;
-            settle   <= 1'b1;
+            settle   <= 2'd1;
             state    <= scheduled ? FETCH : POSITION;
           end
         end
