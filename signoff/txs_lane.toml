@@ -71,9 +71,13 @@ reason = "the chains are stitched after synthesis, and the RTL ties scan_out low
 # Crossings
 # ---------------------------------------------------------------------------
 
+# Synthesis names each flop after the net it drives, which is often the
+# highest-level alias (entries for the queue storage, u_write_sync.d for the
+# write pointer), so the names below follow the netlist.
+
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_wq.write_gray", "u_bank_port.read_gray"]
+from   = ["u_bank_port.u_write_sync.d", "read_gray"]
 reason = "write queue pointers, Gray coded so that one bit changes a step"
 
 [[crossing]]
@@ -83,7 +87,7 @@ reason = "gain commit request and acknowledge toggles"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_section.online"]
+from   = ["lane_online"]
 reason = "lane online level, read by the sequencer as sec_online"
 
 [[crossing]]
@@ -93,13 +97,22 @@ reason = "raw resets, asserted asynchronously into the synchronizers of both dom
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_wq.g_entry[*].storage"]
+from   = ["entries"]
 reason = "queue words, read on core_clk only after the synchronized write pointer has passed them"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_gain_config.next_gains"]
+from   = ["next_gains"]
 reason = "inactive gains, held from the commit until the acknowledge returns and loaded on the synchronized request"
+
+# ---------------------------------------------------------------------------
+# Structure
+# ---------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["iq_tuser[1]", "iq_tuser[8]", "iq_tuser[9]", "iq_tuser[10]", "iq_tuser[11]", "iq_tuser[12]", "iq_tuser[13]", "iq_tuser[14]", "iq_tuser[15]"]
+reason = "the lane reads only the start-of-symbol, stream and tag bits of TUSER"
 
 # ---------------------------------------------------------------------------
 # Memories of the top, for the top's testbench
