@@ -292,8 +292,17 @@ module top_frame_builder (
     end
   end
 
+  // Addresses are reset with the enables so that no control output is
+  // unknown after reset.
   always_ff @(posedge clk) begin
-    fifo_waddr  <= stage2_address;
+    if (!rst_n) begin
+      fifo_waddr <= '0;
+    end else begin
+      fifo_waddr <= stage2_address;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     write_low   <= stage2_low;
     write_high  <= stage2_high;
     write_mask  <= stage2_mask;

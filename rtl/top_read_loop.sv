@@ -169,17 +169,13 @@ module top_read_loop (
   // Credit and beat
   // ---------------------------------------------------------------------------
 
-  assign start_is_wrapped = start[5:0] > 6'd32;
+  logic [6:0] start_word;
+  logic [6:0] beat_word;
 
-  always_comb begin
-    if (!active) begin
-      last_word = next_base - 7'd1;
-    end else if (header_pending) begin
-      last_word = start[12:6];
-    end else begin
-      last_word = start[12:6] + {6'd0, start_is_wrapped};
-    end
-  end
+  assign start_is_wrapped = start[5:0] > 6'd32;
+  assign start_word       = start[12:6];
+  assign beat_word        = header_pending ? start_word : start_word + {6'd0, start_is_wrapped};
+  assign last_word        = active ? beat_word : next_base - 7'd1;
 
   assign beat_valid   = header_issue || read_issue;
   assign beat_header  = header_pending;

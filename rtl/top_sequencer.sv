@@ -282,7 +282,11 @@ module top_sequencer (
         LIMIT: begin
           frame_limit <= (quotient > 9'd255) ? 8'd255 : quotient[7:0];
           carrier     <= quotient >= 9'd273;
-          state       <= walking ? FETCH : IDLE;
+          if (walking) begin
+            state <= FETCH;
+          end else begin
+            state <= IDLE;
+          end
         end
 
         // Schedule entry read
@@ -316,7 +320,11 @@ module top_sequencer (
             end else if (section_expected) begin
               start_prb  <= 9'd0;
               start_byte <= 13'd0;
-              state      <= scheduled ? FRAME_WAIT : UNREAD;
+              if (scheduled) begin
+                state <= FRAME_WAIT;
+              end else begin
+                state <= UNREAD;
+              end
             end else if (section_older) begin
               state <= STALE;
             end else begin
@@ -431,7 +439,11 @@ module top_sequencer (
           end else begin
             position <= position + 5'd1;
             settle   <= 2'd1;
-            state    <= scheduled ? FETCH : POSITION;
+            if (scheduled) begin
+              state <= FETCH;
+            end else begin
+              state <= POSITION;
+            end
           end
         end
 
