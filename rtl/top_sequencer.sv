@@ -395,8 +395,10 @@ module top_sequencer (
           state        <= FRAME_SEND;
         end
 
+        // The descriptor slot is refilled a cycle after the take, which
+        // keeps the take (end of the next-read loop) off these registers.
         FRAME_SEND: begin
-          if (!desc_valid || desc_take) begin
+          if (!desc_valid) begin
             desc_valid  <= 1'b1;
             desc_bank   <= bank;
             desc_word   <= start_byte[12:5];
