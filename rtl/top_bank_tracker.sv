@@ -22,7 +22,7 @@ module top_bank_tracker (
 );
 
   // A release and a first word never meet, because the lane waits for the
-  // release before it sends word 0. The write is still given the last word.
+  // release before it sends word 0.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       occupied <= 1'b0;

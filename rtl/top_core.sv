@@ -350,8 +350,8 @@ module top_core (
 
   logic [15:0][255:0] bank_data;
 
-  // A write in the second stage always owns the pins, the busy check has
-  // already kept the read off that bank.
+  // A write in the second stage owns the pins. The busy check has already
+  // kept the read off that bank.
   for (genvar b = 0; b < 16; b++) begin : g_bank
     lib_bank_ram u_bank (
       .clk        (read_clk),
