@@ -38,8 +38,8 @@ pictures: lane-place top-place
 	$(LEVEL_FLOW) LEVEL=txs_lane picture
 	$(LEVEL_FLOW) LEVEL=txs picture
 	mkdir -p runs
-	convert build/txs_lane/3_place.png -colors 64 runs/txs_lane_placed.png
-	convert build/txs/3_place.png -colors 64 runs/txs_placed.png
+	convert build/txs_lane/3_place.png -resize 800x800 -colors 64 runs/txs_lane_placed.png
+	convert build/txs/3_place.png -resize 800x800 -colors 64 runs/txs_placed.png
 
 # ---------------------------------------------------------------------------
 # Checks

@@ -2,20 +2,17 @@
 # ---------------------------------------------------------------------------
 # stage_key.py: content key of a flow stage's inputs
 # ---------------------------------------------------------------------------
-"""Write a SHA-256 key over files and settings, touching the key file only
-when the key changes, so make reruns a stage on content and not on dates.
-
-usage: stage_key.py KEY_FILE [FILE ...] [-- NAME=VALUE ...]
-"""
 
 import hashlib
 import pathlib
 import sys
 
+USAGE = "usage: stage_key.py KEY_FILE [FILE ...] [-- NAME=VALUE ...]"
+
 
 def main(argv):
     if len(argv) < 2:
-        sys.exit(__doc__)
+        sys.exit(USAGE)
     key_path = pathlib.Path(argv[1])
     rest = argv[2:]
     files, settings = (rest[:rest.index("--")], rest[rest.index("--") + 1:]) if "--" in rest else (rest, [])
@@ -30,6 +27,8 @@ def main(argv):
     for setting in settings:
         digest.update(b"setting\0" + setting.encode() + b"\0")
 
+    # The key file keeps its date unless the key changes, so make sees new
+    # content and not a new date.
     key = digest.hexdigest() + "\n"
     if key_path.is_file() and key_path.read_text() == key:
         return
