@@ -84,6 +84,7 @@ module top_sequencer (
   state_t      state;
   logic        walking;
   logic        commit_taken;
+  logic        schedule_ready;
   logic [13:0] mtu;
   logic [15:0] overdue;
 
@@ -108,6 +109,34 @@ module top_sequencer (
     end
   end
 
+  // ---------------------------------------------------------------------------
+  // Offline events
+  // ---------------------------------------------------------------------------
+
+  // A lane that goes offline leaves its occupied banks marked as lost until
+  // they are released. The mark is a snapshot taken when the lane falls, so a
+  // reset shorter than the frame in progress is still seen, and a section that
+  // the lane starts after it returns is never released with the old ones.
+  logic [7:0]  online_previous;
+  logic [15:0] lost;
+  logic [15:0] lost_clear;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      online_previous <= 8'd0;
+      lost            <= 16'd0;
+    end else begin
+      online_previous <= online;
+      for (int b = 0; b < 16; b++) begin
+        if (online_previous[b/2] && !online[b/2]) begin
+          lost[b] <= occupied[b] && !release_bank[b] && !lost_clear[b];
+        end else if (lost_clear[b]) begin
+          lost[b] <= 1'b0;
+        end
+      end
+    end
+  end
+
   logic       view_online;
   logic       view_occupied;
   logic       view_closed;
@@ -119,7 +148,7 @@ module top_sequencer (
   // masked so that the bank never looks occupied after it has been freed,
   // and the walk waits out the cycle before that (settle).
   always_ff @(posedge clk) begin
-    view_online   <= online[lane];
+    view_online   <= online[lane] && !lost[bank];
     view_occupied <= occupied[bank] && !release_bank[bank];
     view_closed   <= closed[bank];
     view_stream   <= stream[bank];
@@ -149,7 +178,9 @@ module top_sequencer (
   logic [9:0]  entry_start;
   logic        scheduled;
 
-  assign scheduled        = entry_valid && (entry_lane == lane) && (entry_stream == stream_expected);
+  // Nothing is scheduled until the first commit, because the page in use
+  // after a core reset has never been written.
+  assign scheduled        = schedule_ready && entry_valid && (entry_lane == lane) && (entry_stream == stream_expected);
   assign schedule_read    = state == FETCH;
   assign schedule_address = {page, entry_index};
 
@@ -195,6 +226,7 @@ module top_sequencer (
       state         <= IDLE;
       walking       <= 1'b0;
       commit_taken  <= 1'b0;
+      schedule_ready <= 1'b0;
       page          <= 1'b0;
       mtu           <= 14'd1500;
       dst_mac       <= 48'd0;
@@ -240,6 +272,7 @@ module top_sequencer (
         IDLE: begin
           if (commit_take) begin
             commit_taken <= 1'b1;
+            schedule_ready <= 1'b1;
             page         <= !page;
             mtu          <= next_mtu;
             dst_mac      <= next_dst_mac;
@@ -467,7 +500,13 @@ module top_sequencer (
 
   always_comb begin
     for (int b = 0; b < 16; b++) begin
-      sweep[b] = occupied[b] && !online[b/2] && !release_bank[b] && !(walking && (bank == 4'(b)));
+      sweep[b] = (lost[b] || (occupied[b] && !online[b/2])) && !release_bank[b] && !(walking && (bank == 4'(b)));
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < 16; b++) begin
+      lost_clear[b] = sweep[b] || (own_release[b/2] && (position[3] == b[0]));
     end
   end
 

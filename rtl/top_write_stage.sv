@@ -41,15 +41,26 @@ module top_write_stage (
   logic [8:0]   stage1_prbs;
 
   // Valid and online flags
+  //
+  // The online flag trails the beats by one stage beyond write stage 2, so a
+  // lane that goes offline is seen only after its last beat, which may be
+  // word 0 of a section, has reached the tracker.
+  logic stage1_online;
+  logic stage2_online;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      stage1_valid <= 1'b0;
-      stage2_valid <= 1'b0;
-      online       <= 1'b0;
+      stage1_valid  <= 1'b0;
+      stage2_valid  <= 1'b0;
+      stage1_online <= 1'b0;
+      stage2_online <= 1'b0;
+      online        <= 1'b0;
     end else begin
-      stage1_valid <= bw_valid;
-      stage2_valid <= stage1_valid;
-      online       <= sec_online;
+      stage1_valid  <= bw_valid;
+      stage2_valid  <= stage1_valid;
+      stage1_online <= sec_online;
+      stage2_online <= stage1_online;
+      online        <= stage2_online;
     end
   end
 
