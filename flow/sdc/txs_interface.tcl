@@ -138,5 +138,5 @@ set_max_delay 1017 -ignore_clock_latency -from [get_clocks core_clk] -to [get_cl
 set_max_delay 1017 -ignore_clock_latency -from [get_clocks eth_clk] -to [get_clocks core_clk]
 # Hold has no meaning between asynchronous clocks
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks eth_clk]
-# Hold has no meaning between asynchronous clocks
+# Nor in the other direction
 set_false_path -hold -from [get_clocks eth_clk] -to [get_clocks core_clk]
