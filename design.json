@@ -165,7 +165,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": null,
+    "config": "flow/txs.mk",
     "sdc": [
       "flow/sdc/txs_func.sdc"
     ]

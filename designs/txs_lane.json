@@ -81,7 +81,7 @@
   "macros": [],
   "platform": "asap7",
   "flow": {
-    "config": null,
+    "config": "flow/txs_lane.mk",
     "sdc": [
       "flow/sdc/txs_lane_func.sdc"
     ]
