@@ -209,7 +209,8 @@ def macros_of(block, master):
     found = []
     for inst in block.getInsts():
         if inst.getMaster().getName() == master:
-            found.append((int(re.search(r"(\d+)", inst.getName()).group(1)), inst))
+            index = re.search(r"(\d+)", inst.getName())
+            found.append((int(index.group(1)) if index else 0, inst))
     return [inst for _, inst in sorted(found, key=lambda entry: entry[0])]
 
 
@@ -314,6 +315,60 @@ def clock_port(net):
     return None
 
 
+def is_buffer(inst):
+    return re.match(r"(BUF|HB)", inst.getMaster().getName()) is not None
+
+
+def next_through_buffer(net):
+    """Output net of the buffer that is a net's only load, if it is one."""
+    loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
+    if len(loads) == 1 and is_buffer(loads[0].getInst()):
+        return loads[0].getInst().findITerm("Y").getNet()
+    return None
+
+
+def port_through_buffers(net, upstream):
+    """Ports reached from a net through a line of buffers."""
+    for _ in range(64):
+        if net is None:
+            return []
+        names = [bterm.getName() for bterm in net.getBTerms()]
+        if names:
+            return names
+        if upstream:
+            drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+            if len(drivers) != 1 or not is_buffer(drivers[0].getInst()):
+                return []
+            net = drivers[0].getInst().findITerm("A").getNet()
+        else:
+            net = next_through_buffer(net)
+    return []
+
+
+def scan_reach(net, scan_flops):
+    """Scan inputs and ports that a net reaches, through buffers that repair
+    put in, since they can also feed functional loads."""
+    shift_inputs = []
+    ports = []
+    pending = [net]
+    for _ in range(256):
+        if not pending:
+            break
+        net = pending.pop()
+        if net is None:
+            continue
+        ports += [bterm.getName() for bterm in net.getBTerms() if bterm.getIoType() == "OUTPUT"]
+        for iterm in net.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            inst = iterm.getInst()
+            if iterm.getMTerm().getName() == "SI" and inst.getName() in scan_flops:
+                shift_inputs.append(iterm)
+            elif is_buffer(inst):
+                pending.append(inst.findITerm("Y").getNet())
+    return shift_inputs, ports
+
+
 def check_scan(check, level, block, chains):
     target = TARGETS[level]
     for port in ("scan_in", "scan_out"):
@@ -334,34 +389,25 @@ def check_scan(check, level, block, chains):
     for index, clock in target["chains"].items():
         net = block.findBTerm(f"scan_in[{index}]").getNet()
         visited = []
-        while True:
-            if net is None:
-                check.expect(False, f"scan: chain {index} is open after {len(visited)} flops")
+        complete = False
+        while net is not None:
+            shift_inputs, ports = scan_reach(net, scan_flops)
+            if f"scan_out[{index}]" in ports and not shift_inputs:
+                complete = True
                 break
-            if any(bterm.getName() == f"scan_out[{index}]" for bterm in net.getBTerms()):
+            if len(shift_inputs) != 1 or ports:
                 break
-            # Repair can put hold buffers between two flops of a chain.
-            buffers = [iterm for iterm in net.getITerms() if iterm.isInputSignal()
-                       and re.match(r"(BUF|HB)", iterm.getInst().getMaster().getName())]
-            if len(buffers) == 1 and len(net.getITerms()) == 2:
-                net = buffers[0].getInst().findITerm("Y").getNet()
-                continue
-            loads = [iterm for iterm in net.getITerms() if iterm.getMTerm().getName() == "SI"
-                     and iterm.getInst().getName() in scan_flops]
-            if len(loads) != 1:
-                check.expect(False, f"scan: chain {index} forks or stops after {len(visited)} flops")
-                break
-            inst = loads[0].getInst()
+            inst = shift_inputs[0].getInst()
             if inst.getName() in on_chain:
-                check.expect(False, f"scan: chain {index} loops at {inst.getName()}")
                 break
             on_chain.add(inst.getName())
             visited.append(inst)
             net = inst.findITerm("QN").getNet()
+        check.expect(complete, f"scan: chain {index} forks, loops or stops after {len(visited)} flops")
         clocks = {clock_port(inst.findITerm("CLK").getNet()) for inst in visited}
         check.expect(clocks <= {clock}, f"scan: chain {index} mixes clocks {sorted(c or '?' for c in clocks)}")
         check.expect(chains.get(index) == clock, f"scan: chain {index} set on {chains.get(index)}, not {clock}")
-        if visited:
+        if complete and visited:
             check.expect("sync_stage" not in visited[-1].getName(), f"scan: chain {index} ends on a synchronizer")
     missing = scan_flops - on_chain
     check.expect(not missing, f"scan: {len(missing)} scan flops on no chain, first {sorted(missing)[:3]}")
@@ -372,7 +418,7 @@ def check_scan(check, level, block, chains):
             for bit in range(4):
                 for pin, port in (("scan_in", "scan_in"), ("scan_out", "scan_out")):
                     net = inst.findITerm(f"{pin}[{bit}]").getNet()
-                    names = [bterm.getName() for bterm in net.getBTerms()] if net else []
+                    names = port_through_buffers(net, upstream=(pin == "scan_in"))
                     check.expect(f"{port}[{4 * lane + bit}]" in names,
                                  f"scan: {inst.getName()} {pin}[{bit}] does not reach {port}[{4 * lane + bit}]")
 

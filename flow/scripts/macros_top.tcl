@@ -28,8 +28,8 @@ proc place_at {inst x y orientation} {
 
 lassign [master_size txs_lane] lane_width lane_height
 set lanes       [macros_of txs_lane]
-set lane_pitch  [expr {$lane_width + $::env(LANE_CHANNEL)}]
-set lane_x0     [expr {$centre_x - (8 * $lane_width + 7 * $::env(LANE_CHANNEL)) / 2}]
+set lane_pitch  [expr {floor(($lane_width + $::env(LANE_CHANNEL)) / 0.432 + 1e-9) * 0.432}]
+set lane_x0     [expr {round(($centre_x - (8 * $lane_width + 7 * ($lane_pitch - $lane_width)) / 2) / 0.432) * 0.432}]
 set lane_top    [expr {$core_y0 + $lane_height}]
 
 foreach lane $lanes {
