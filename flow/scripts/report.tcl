@@ -19,7 +19,7 @@ set report [open $out_dir/reports/3_place_summary.txt w]
 # Setup at the slow corner, hold at the fast one; TNS sums the worst path to
 # every failing endpoint.
 proc clock_slack {clock delay corner} {
-  set paths [find_timing_paths -path_delay $delay -corner $corner -path_group $clock \
+  set paths [find_timing_paths -path_delay $delay -corner $corner -path_group [list $clock] \
     -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack]
   set worst ""
   set total 0.0
@@ -36,13 +36,16 @@ proc clock_slack {clock delay corner} {
 }
 
 puts $report [format "%-12s %-6s %-6s %10s %12s %10s" clock check corner "WNS (ps)" "TNS (ps)" endpoints]
-foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+# Crossings bounded by set_max_delay form their own group.
+foreach clock [concat [lsort [lmap clock [all_clocks] {get_name $clock}]] [list "path delay"]] {
   foreach {delay check corner} {max setup slow min hold fast} {
     lassign [clock_slack $clock $delay $corner] worst total count
     if {$worst eq ""} {
-      set worst nan
+      set worst none
+    } else {
+      set worst [format %.1f $worst]
     }
-    puts $report [format "%-12s %-6s %-6s %10.1f %12.1f %10d" $clock $check $corner $worst $total $count]
+    puts $report [format "%-12s %-6s %-6s %10s %12.1f %10d" [string map {" " _} $clock] $check $corner $worst $total $count]
   }
 }
 
