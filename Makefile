@@ -7,7 +7,7 @@ export THREADS
 
 LEVEL_FLOW := $(MAKE) -f flow/flow.mk
 
-.PHONY: all lane-synth lane-floorplan lane-place lane-report lane-abstract \
+.PHONY: all ci lane-synth lane-floorplan lane-place lane-report lane-abstract \
         top-synth top-floorplan top-place top-report pictures \
         ci-place ci-place-fails check-floorplan check-floorplan-fails
 
@@ -47,6 +47,8 @@ pictures: lane-place top-place
 
 # CI places the lane only, on at most 8 threads.
 CI_THREADS := $(if $(filter 1 2 3 4 5 6 7 8,$(THREADS)),$(THREADS),8)
+
+ci: ci-place
 
 ci-place:
 	$(LEVEL_FLOW) LEVEL=txs_lane THREADS=$(CI_THREADS) ci

@@ -148,9 +148,9 @@ $(OUT)/$(DESIGN)_ff.lib: $(KEYS)/abstract.key
 # Picture
 # ---------------------------------------------------------------------------
 
-$(OUT)/3_place.png: $(OUT)/3_place.odb
+$(OUT)/3_place.png: $(OUT)/3_place.odb flow/scripts/picture.tcl flow/$(LEVEL).mk
 	@echo "== $(LEVEL): picture"
-	@QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=800 PICTURE_FILE=$@ \
+	@QT_QPA_PLATFORM=offscreen PICTURE_FILE=$@ \
 	  openroad -gui -no_splash -exit flow/scripts/picture.tcl > $(LOGS)/picture.log 2>&1
 	@test -s $@ || { tail -n 20 $(LOGS)/picture.log; exit 1; }
 

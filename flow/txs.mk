@@ -62,6 +62,14 @@ export MAX_UTILIZATION      = 70
 export SCAN_CHAINS          = 32:core_clk 33:core_clk 34:eth_clk 35:core_clk:*u_read_loop*
 
 # ---------------------------------------------------------------------------
+# Picture
+# ---------------------------------------------------------------------------
+
+# Cells are drawn only above a few pixels, so the top is drawn large and
+# shrunk afterwards.
+export PICTURE_WIDTH        = 4000
+
+# ---------------------------------------------------------------------------
 # Views of other levels
 # ---------------------------------------------------------------------------
 
