@@ -47,6 +47,11 @@ proc load_timing {sdc_file} {
   source $platform_dir/setRC.tcl
   set_wire_rc -clock -layer M5
 
+  # The kit gives M8 and M9 no resistance, which stops power grid analysis
+  # (PSM-0021), so the mesh layers take the extraction rules' values.
+  set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-01
+  set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-01
+
   # On-chip variation
   set_timing_derate -early 0.95 -cell_delay
   set_timing_derate -late  1.05 -cell_delay
