@@ -18,7 +18,7 @@ foreach lib [concat [corner_libs SS $vt_all] $macro_libs] {
   read_liberty -overwrite -setattr liberty_cell -lib $lib
 }
 
-set slang_args [list -D SYNTHESIS --ignore-assertions --top $::env(DESIGN)]
+set slang_args [list -D SYNTHESIS --ignore-assertions --threads $::env(THREADS) --top $::env(DESIGN)]
 foreach module $::env(SYNTH_BLACKBOXES) {
   lappend slang_args --blackboxed-module $module
 }
