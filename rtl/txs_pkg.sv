@@ -8,7 +8,7 @@ package txs_pkg;
   // Sizes
   // ---------------------------------------------------------------------------
 
-  localparam int          WQ_DEPTH         = 4;
+  localparam int          WQ_DEPTH         = 6;
   localparam int          WORD_BITS        = 256;
   localparam int          PRB_BITS         = 224;
   localparam int          PRB_SAMPLES      = 12;

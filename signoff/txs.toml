@@ -111,7 +111,7 @@ reason = "configuration request and acknowledge toggles"
 [[crossing]]
 scheme = "other"
 from   = ["core_rst_n", "lane*_rst_n"]
-to     = ["g_lane[*].u_lane.core_rst_n", "g_lane[*].u_lane.lane_rst_n"]
+to     = ["u_lane*.core_rst_n", "u_lane*.lane_rst_n"]
 reason = "raw resets into the hardened lanes, whose own reset synchronizers are checked at the lane level"
 
 [[crossing]]
