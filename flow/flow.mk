@@ -27,7 +27,7 @@ synth:     $(OUT)/1_synth.v
 floorplan: $(OUT)/2_5_pdn.odb
 place:     $(OUT)/3_place.odb
 report:    $(OUT)/reports/3_place_summary.txt
-abstract:  $(OUT)/$(DESIGN).lef $(OUT)/$(DESIGN)_ss.lib $(OUT)/$(DESIGN)_ff.lib
+abstract:  $(OUT)/$(DESIGN).lef $(OUT)/$(DESIGN)_ss.lib $(OUT)/$(DESIGN)_tt.lib $(OUT)/$(DESIGN)_ff.lib
 picture:   $(OUT)/3_place.png
 ci:        $(OUT)/reports/ci_checks.txt
 
@@ -39,7 +39,7 @@ $(OUT) $(KEYS) $(LOGS) $(OUT)/reports:
 # ---------------------------------------------------------------------------
 
 KIT_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
-KIT_LIB_FILES := $(foreach vt,LVT RVT SLVT,$(foreach corner,SS FF,\
+KIT_LIB_FILES := $(foreach vt,LVT RVT SLVT,$(foreach corner,SS TT FF,\
   asap7sc7p5t_AO_$(vt)_$(corner)_nldm_211120.lib asap7sc7p5t_INVBUF_$(vt)_$(corner)_nldm_220122.lib \
   asap7sc7p5t_OA_$(vt)_$(corner)_nldm_211120.lib asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib \
   asap7sc7p5t_SIMPLE_$(vt)_$(corner)_nldm_211120.lib))
@@ -139,6 +139,10 @@ $(KEYS)/abstract.key: FORCE $(OUT)/3_place.odb | $(KEYS)
 $(OUT)/$(DESIGN)_ss.lib $(OUT)/$(DESIGN).lef &: $(KEYS)/abstract.key
 	@echo "== $(LEVEL): abstract and slow model"
 	@ABSTRACT_CORNER=SS $(OPENROAD) flow/scripts/abstract.tcl > $(LOGS)/abstract_ss.log 2>&1 || { tail -n 30 $(LOGS)/abstract_ss.log; exit 1; }
+
+$(OUT)/$(DESIGN)_tt.lib: $(KEYS)/abstract.key
+	@echo "== $(LEVEL): typical model"
+	@ABSTRACT_CORNER=TT $(OPENROAD) flow/scripts/abstract.tcl > $(LOGS)/abstract_tt.log 2>&1 || { tail -n 30 $(LOGS)/abstract_tt.log; exit 1; }
 
 $(OUT)/$(DESIGN)_ff.lib: $(KEYS)/abstract.key
 	@echo "== $(LEVEL): fast model"
