@@ -1,0 +1,1428 @@
+// ---------------------------------------------------------------------------
+// txs_tb.sv: self-checking top-level testbench of txs
+// ---------------------------------------------------------------------------
+
+module txs_tb;
+
+  import txs_tb_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // ===========================================================================
+  // Clocks and resets
+  // ===========================================================================
+
+  localparam real LANE_PERIOD  = 2.0345;
+  localparam real ETH_PERIOD   = 3.1030;
+  localparam real LANE_RESET   = 16 * LANE_PERIOD;
+  localparam real CORE_RESET   = 16 * ETH_PERIOD;
+  localparam real ETH_RESET    = 16 * ETH_PERIOD;
+
+  real  core_period = 1.01725;
+
+  logic       core_clk  = 1'b0;
+  logic       eth_clk   = 1'b0;
+  logic [7:0] lane_clk  = '0;
+  logic       core_rst_n = 1'b0;
+  logic       eth_rst_n  = 1'b0;
+  logic [7:0] lane_rst_n = '0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    #0.7;
+    forever #(ETH_PERIOD / 2.0) eth_clk = ~eth_clk;
+  end
+
+  // Each lane starts at its own phase, as the beamformer clusters do.
+  for (genvar n = 0; n < 8; n++) begin : gen_lane_clock
+    initial begin
+      #(0.11 + 0.237 * n);
+      forever #(LANE_PERIOD / 2.0) lane_clk[n] = ~lane_clk[n];
+    end
+  end
+
+  // ===========================================================================
+  // Design
+  // ===========================================================================
+
+  logic [31:0]  iq_tdata  [8];
+  logic [15:0]  iq_tuser  [8];
+  logic [7:0]   iq_tvalid;
+  logic [7:0]   iq_tlast;
+  logic [7:0]   iq_tready;
+
+  logic [511:0] egr_tdata;
+  logic [63:0]  egr_tkeep;
+  logic         egr_tvalid;
+  logic         egr_tlast;
+  logic         egr_tready;
+
+  logic [63:0]  cfg_in_tdata  = '0;
+  logic [7:0]   cfg_in_tkeep  = '0;
+  logic         cfg_in_tvalid = 1'b0;
+  logic         cfg_in_tlast  = 1'b0;
+  logic         cfg_in_tready;
+  logic [63:0]  cfg_out_tdata;
+  logic [7:0]   cfg_out_tkeep;
+  logic         cfg_out_tvalid;
+  logic         cfg_out_tlast;
+  logic         cfg_out_tready = 1'b0;
+
+  logic         sym_strobe = 1'b0;
+  logic [23:0]  sym_num    = '0;
+  logic [35:0]  scan_out;
+
+  txs dut (
+    .core_clk        (core_clk),
+    .core_rst_n      (core_rst_n),
+    .lane0_clk       (lane_clk[0]),
+    .lane0_rst_n     (lane_rst_n[0]),
+    .lane0_iq_tdata  (iq_tdata[0]),
+    .lane0_iq_tuser  (iq_tuser[0]),
+    .lane0_iq_tvalid (iq_tvalid[0]),
+    .lane0_iq_tlast  (iq_tlast[0]),
+    .lane0_iq_tready (iq_tready[0]),
+    .lane1_clk       (lane_clk[1]),
+    .lane1_rst_n     (lane_rst_n[1]),
+    .lane1_iq_tdata  (iq_tdata[1]),
+    .lane1_iq_tuser  (iq_tuser[1]),
+    .lane1_iq_tvalid (iq_tvalid[1]),
+    .lane1_iq_tlast  (iq_tlast[1]),
+    .lane1_iq_tready (iq_tready[1]),
+    .lane2_clk       (lane_clk[2]),
+    .lane2_rst_n     (lane_rst_n[2]),
+    .lane2_iq_tdata  (iq_tdata[2]),
+    .lane2_iq_tuser  (iq_tuser[2]),
+    .lane2_iq_tvalid (iq_tvalid[2]),
+    .lane2_iq_tlast  (iq_tlast[2]),
+    .lane2_iq_tready (iq_tready[2]),
+    .lane3_clk       (lane_clk[3]),
+    .lane3_rst_n     (lane_rst_n[3]),
+    .lane3_iq_tdata  (iq_tdata[3]),
+    .lane3_iq_tuser  (iq_tuser[3]),
+    .lane3_iq_tvalid (iq_tvalid[3]),
+    .lane3_iq_tlast  (iq_tlast[3]),
+    .lane3_iq_tready (iq_tready[3]),
+    .lane4_clk       (lane_clk[4]),
+    .lane4_rst_n     (lane_rst_n[4]),
+    .lane4_iq_tdata  (iq_tdata[4]),
+    .lane4_iq_tuser  (iq_tuser[4]),
+    .lane4_iq_tvalid (iq_tvalid[4]),
+    .lane4_iq_tlast  (iq_tlast[4]),
+    .lane4_iq_tready (iq_tready[4]),
+    .lane5_clk       (lane_clk[5]),
+    .lane5_rst_n     (lane_rst_n[5]),
+    .lane5_iq_tdata  (iq_tdata[5]),
+    .lane5_iq_tuser  (iq_tuser[5]),
+    .lane5_iq_tvalid (iq_tvalid[5]),
+    .lane5_iq_tlast  (iq_tlast[5]),
+    .lane5_iq_tready (iq_tready[5]),
+    .lane6_clk       (lane_clk[6]),
+    .lane6_rst_n     (lane_rst_n[6]),
+    .lane6_iq_tdata  (iq_tdata[6]),
+    .lane6_iq_tuser  (iq_tuser[6]),
+    .lane6_iq_tvalid (iq_tvalid[6]),
+    .lane6_iq_tlast  (iq_tlast[6]),
+    .lane6_iq_tready (iq_tready[6]),
+    .lane7_clk       (lane_clk[7]),
+    .lane7_rst_n     (lane_rst_n[7]),
+    .lane7_iq_tdata  (iq_tdata[7]),
+    .lane7_iq_tuser  (iq_tuser[7]),
+    .lane7_iq_tvalid (iq_tvalid[7]),
+    .lane7_iq_tlast  (iq_tlast[7]),
+    .lane7_iq_tready (iq_tready[7]),
+    .eth_clk         (eth_clk),
+    .eth_rst_n       (eth_rst_n),
+    .egr_tdata       (egr_tdata),
+    .egr_tkeep       (egr_tkeep),
+    .egr_tvalid      (egr_tvalid),
+    .egr_tlast       (egr_tlast),
+    .egr_tready      (egr_tready),
+    .cfg_in_tdata    (cfg_in_tdata),
+    .cfg_in_tkeep    (cfg_in_tkeep),
+    .cfg_in_tvalid   (cfg_in_tvalid),
+    .cfg_in_tlast    (cfg_in_tlast),
+    .cfg_in_tready   (cfg_in_tready),
+    .cfg_out_tdata   (cfg_out_tdata),
+    .cfg_out_tkeep   (cfg_out_tkeep),
+    .cfg_out_tvalid  (cfg_out_tvalid),
+    .cfg_out_tlast   (cfg_out_tlast),
+    .cfg_out_tready  (cfg_out_tready),
+    .sym_strobe      (sym_strobe),
+    .sym_num         (sym_num),
+    .scan_en         (1'b0),
+    .scan_mode       (1'b0),
+    .scan_in         (36'h0),
+    .scan_out        (scan_out)
+  );
+
+  // ===========================================================================
+  // Lane sources and MAC sink
+  // ===========================================================================
+
+  logic [7:0] lane_in_reset;
+  logic       count_stalls = 1'b0;
+  int         lane_stalls   [8];
+  int         lane_accepted [8];
+
+  for (genvar n = 0; n < 8; n++) begin : gen_lane
+    assign lane_in_reset[n] = !lane_rst_n[n] || !core_rst_n;
+
+    txs_tb_lane_source #(.LANE(n)) u_source (
+      .clk          (lane_clk[n]),
+      .in_reset     (lane_in_reset[n]),
+      .count_stalls (count_stalls),
+      .tdata        (iq_tdata[n]),
+      .tuser        (iq_tuser[n]),
+      .tvalid       (iq_tvalid[n]),
+      .tlast        (iq_tlast[n]),
+      .tready       (iq_tready[n]),
+      .stall_cycles (lane_stalls[n]),
+      .accepted     (lane_accepted[n])
+    );
+  end
+
+  logic   cut_window    = 1'b0;
+  logic   measure       = 1'b0;
+  int     ready_percent = 100;
+  logic   ready_hold    = 1'b0;
+  int     mac_frames;
+  int     mac_cut;
+  int     mac_reset_drops;
+  longint span_beats;
+  longint span_cycles;
+  real    last_beat_ns;
+
+  txs_tb_mac_sink u_mac (
+    .clk             (eth_clk),
+    .rst_n           (eth_rst_n),
+    .cut_window      (cut_window),
+    .measure         (measure),
+    .ready_percent   (ready_percent),
+    .ready_hold      (ready_hold),
+    .tdata           (egr_tdata),
+    .tkeep           (egr_tkeep),
+    .tvalid          (egr_tvalid),
+    .tlast           (egr_tlast),
+    .tready          (egr_tready),
+    .frames          (mac_frames),
+    .frames_cut_seen (mac_cut),
+    .frames_reset    (mac_reset_drops),
+    .span_beats      (span_beats),
+    .span_cycles     (span_cycles),
+    .last_beat_ns    (last_beat_ns)
+  );
+
+  // ===========================================================================
+  // Configuration port
+  // ===========================================================================
+
+  localparam logic [7:0] OP_WRITE  = 8'h01;
+  localparam logic [7:0] OP_READ   = 8'h02;
+  localparam logic [7:0] OP_COMMIT = 8'h03;
+
+  localparam logic [7:0] ST_OK      = 8'h00;
+  localparam logic [7:0] ST_BUSY    = 8'h01;
+  localparam logic [7:0] ST_REFUSED = 8'h02;
+  localparam logic [7:0] ST_BAD     = 8'h03;
+
+  localparam logic [31:0] A_GAIN     = 32'h0000;
+  localparam logic [31:0] A_MTU      = 32'h0100;
+  localparam logic [31:0] A_SCHEDULE = 32'h0200;
+  localparam logic [31:0] A_STATUS   = 32'h0300;
+  localparam logic [31:0] A_COUNTERS = 32'h0301;
+
+  logic [64:0] response_beats [$];
+  logic [31:0] response_lfsr = 32'h6b8b4567;
+  logic        response_stalled = 1'b0;
+  logic [72:0] response_held;
+  logic [7:0]  request_tag = 8'h00;
+
+  always @(posedge eth_clk) begin
+    if (!eth_rst_n) begin
+      if (cfg_out_tvalid) fail("cfg_out_tvalid high while eth is in reset");
+      if (cfg_in_tvalid && cfg_in_tready) fail("cfg_in took a beat while eth is in reset");
+      response_stalled <= 1'b0;
+    end else begin
+      if (response_stalled && (!cfg_out_tvalid || response_held != {cfg_out_tlast, cfg_out_tkeep, cfg_out_tdata})) begin
+        fail("cfg_out beat changed or withdrawn before its ready");
+      end
+      response_stalled <= cfg_out_tvalid && !cfg_out_tready;
+      response_held    <= {cfg_out_tlast, cfg_out_tkeep, cfg_out_tdata};
+      if (cfg_out_tvalid && cfg_out_tready) begin
+        if (cfg_out_tkeep != 8'hff) fail($sformatf("cfg_out TKEEP %02h", cfg_out_tkeep));
+        response_beats.push_back({cfg_out_tlast, cfg_out_tdata});
+      end
+    end
+    response_lfsr  = {response_lfsr[30:0], response_lfsr[31] ^ response_lfsr[21] ^ response_lfsr[1] ^ response_lfsr[0]};
+    #(DRIVE_SKEW);
+    cfg_out_tready = response_lfsr[2:0] != 3'b000;
+  end
+
+  task automatic cfg_send_beat(input logic [63:0] data, input logic last);
+    int waited;
+    #(DRIVE_SKEW);
+    cfg_in_tdata  = data;
+    cfg_in_tkeep  = 8'hff;
+    cfg_in_tlast  = last;
+    cfg_in_tvalid = 1'b1;
+    waited = 0;
+    do begin
+      @(posedge eth_clk);
+      waited++;
+      if (waited == 4000) fail("cfg_in_tready stays low for 4000 cycles");
+    end while (!(cfg_in_tready && eth_rst_n));
+  endtask
+
+  task automatic cfg_idle();
+    #(DRIVE_SKEW);
+    cfg_in_tvalid = 1'b0;
+    cfg_in_tlast  = 1'b0;
+  endtask
+
+  // last_beat moves TLAST for a malformed request (-1: after the last word).
+  task automatic cfg_request(input logic [7:0] opcode, input logic [31:0] address, input int count,
+                             input logic [63:0] words [$], input int last_beat,
+                             output logic [7:0] status, output logic [63:0] read_words [$]);
+    logic [63:0] header;
+    logic [64:0] beat;
+    int          beats;
+    int          waited;
+    logic [7:0]  tag;
+
+    tag         = request_tag;
+    request_tag = request_tag + 8'd1;
+    header      = {opcode, tag, 8'(count), 8'h00, address};
+    beats       = words.size();
+
+    @(posedge eth_clk);
+    cfg_send_beat(header, (last_beat < 0) ? (beats == 0) : (last_beat == 0));
+    for (int i = 0; i < beats; i++) begin
+      cfg_send_beat(words[i], (last_beat < 0) ? (i == beats - 1) : (last_beat == i + 1));
+    end
+    cfg_idle();
+
+    read_words.delete();
+    status = 8'hff;
+    waited = 0;
+    while (response_beats.size() == 0) begin
+      @(posedge eth_clk);
+      waited++;
+      if (waited > 4000) begin
+        fail($sformatf("no response to request opcode %02h address %08h", opcode, address));
+        return;
+      end
+    end
+
+    beat   = response_beats.pop_front();
+    status = beat[39:32];
+    if (beat[63:56] != opcode || beat[55:48] != tag || beat[31:0] != address) begin
+      fail($sformatf("response header %016h does not echo opcode %02h tag %02h address %08h", beat[63:0], opcode, tag, address));
+    end
+
+    while (!beat[64]) begin
+      while (response_beats.size() == 0) begin
+        @(posedge eth_clk);
+        waited++;
+        if (waited > 4000) begin
+          fail("response packet never ends");
+          return;
+        end
+      end
+      beat = response_beats.pop_front();
+      read_words.push_back(beat[63:0]);
+    end
+
+    if (opcode == OP_READ && status == ST_OK && read_words.size() != count) begin
+      fail($sformatf("read of %0d words at %08h returned %0d", count, address, read_words.size()));
+    end
+    if (opcode != OP_READ && read_words.size() != 0) begin
+      fail($sformatf("response to opcode %02h carries %0d data beats", opcode, read_words.size()));
+    end
+  endtask
+
+  task automatic cfg_expect(input logic [7:0] opcode, input logic [31:0] address, input logic [63:0] words [$],
+                            input logic [7:0] expected);
+    logic [7:0]  status;
+    logic [63:0] read_words [$];
+    cfg_request(opcode, address, (opcode == OP_WRITE) ? words.size() : 1, words, -1, status, read_words);
+    if (status != expected) begin
+      fail($sformatf("opcode %02h at %08h answered status %02h, expected %02h", opcode, address, status, expected));
+    end
+  endtask
+
+  // Writes wait out a commit that is still being taken.
+  task automatic cfg_write(input logic [31:0] address, input logic [63:0] words [$]);
+    logic [7:0]  status;
+    logic [63:0] read_words [$];
+    for (int attempt = 0; attempt < 400; attempt++) begin
+      cfg_request(OP_WRITE, address, words.size(), words, -1, status, read_words);
+      if (status != ST_BUSY) break;
+      #200;
+    end
+    if (status != ST_OK) fail($sformatf("write of %0d words at %08h answered status %02h", words.size(), address, status));
+  endtask
+
+  task automatic cfg_read(input logic [31:0] address, input int count, output logic [63:0] read_words [$]);
+    logic [7:0]  status;
+    logic [63:0] none [$];
+    cfg_request(OP_READ, address, count, none, -1, status, read_words);
+    if (status != ST_OK) fail($sformatf("read at %08h answered status %02h", address, status));
+  endtask
+
+  task automatic cfg_commit(output logic [7:0] status);
+    logic [63:0] none [$];
+    logic [63:0] read_words [$];
+    for (int attempt = 0; attempt < 400; attempt++) begin
+      cfg_request(OP_COMMIT, 32'h0, 0, none, -1, status, read_words);
+      if (status != ST_BUSY) break;
+      #200;
+    end
+  endtask
+
+  task automatic wait_unlocked();
+    logic [63:0] words [$];
+    for (int attempt = 0; attempt < 400; attempt++) begin
+      cfg_read(A_STATUS, 1, words);
+      if (words.size() == 1 && !words[0][0]) return;
+      #200;
+    end
+    fail("commit still pending after 400 status reads");
+  endtask
+
+  // ===========================================================================
+  // Configuration contents
+  // ===========================================================================
+
+  int config_serial = 0;
+
+  function automatic config_t make_config(int mtu, bit unity, logic [31:0] scheduled);
+    config_t cfg;
+    int      count;
+
+    config_serial++;
+    cfg.known    = 1;
+    cfg.mtu      = mtu;
+    cfg.dst_mac  = {16'h02aa, mix(seed ^ config_serial)};
+    cfg.src_mac  = {16'h02bb, mix(seed ^ config_serial ^ 32'h55)};
+    cfg.vlan_tci = 16'(mix(config_serial * 7));
+    cfg.overdue  = 16'd4096;
+    foreach (cfg.gain[i]) begin
+      cfg.gain[i] = unity ? 16'h8000 : 16'(random_below(65536));
+    end
+    foreach (cfg.entry[i]) cfg.entry[i] = '0;
+
+    count = 0;
+    for (int position = 0; position < POSITIONS; position++) begin
+      if (!scheduled[position]) continue;
+      cfg.entry[count] = schedule_entry(position % 8, position / 8, {8'(config_serial), 8'(position)},
+                                        12'(random_below(4096)), 10'(random_below(1024)));
+      count++;
+    end
+    return cfg;
+  endfunction
+
+  task automatic write_config(input config_t cfg);
+    logic [63:0] words [$];
+
+    words.delete();
+    foreach (cfg.gain[i]) words.push_back({48'h0, cfg.gain[i]});
+    cfg_write(A_GAIN, words);
+
+    words.delete();
+    words.push_back(64'(cfg.mtu));
+    words.push_back({16'h0, cfg.dst_mac});
+    words.push_back({16'h0, cfg.src_mac});
+    words.push_back({48'h0, cfg.vlan_tci});
+    words.push_back({48'h0, cfg.overdue});
+    cfg_write(A_MTU, words);
+
+    words.delete();
+    foreach (cfg.entry[i]) begin
+      words.push_back(cfg.entry[i]);
+      if (!cfg.entry[i][63]) break;
+    end
+    cfg_write(A_SCHEDULE, words);
+  endtask
+
+  task automatic commit_config(input config_t cfg);
+    logic [7:0] status;
+    cfg_commit(status);
+    if (status != ST_OK) fail($sformatf("commit answered status %02h", status));
+    else push_config(cfg);
+  endtask
+
+  task automatic apply_config(input config_t cfg);
+    write_config(cfg);
+    commit_config(cfg);
+  endtask
+
+  // ===========================================================================
+  // Symbols and strobes
+  // ===========================================================================
+
+  typedef struct {
+    int          symbol;
+    logic [23:0] number;
+    real         delay;
+  } strobe_t;
+
+  strobe_t     strobes [$];
+  bit          strobes_enabled = 1;
+  int          symbol_count    = 0;
+  logic [23:0] next_sym_num    = 24'h0a1203;
+  bit          walk_seq_reset  = 0;
+  int          walk_floor      = 0;
+  real         strobe_delay    = 60.0;
+
+  always @(posedge core_clk) begin
+    logic        pulse;
+    logic [23:0] number;
+    pulse = 1'b0;
+    if (strobes_enabled && core_rst_n && strobes.size() > 0) begin
+      if (strobes[0].symbol < 0 ||
+          (symbol_offered.exists(strobes[0].symbol) && $realtime >= symbol_offered[strobes[0].symbol] + strobes[0].delay)) begin
+        walk_t walk;
+        walk.sym_num      = strobes[0].number;
+        walk.symbol       = strobes[0].symbol;
+        walk.loose        = 0;
+        walk.seq_reset    = walk_seq_reset;
+        walk.config_floor = walk_floor;
+        walk_seq_reset    = 0;
+        push_walk(walk);
+        pulse  = 1'b1;
+        number = strobes[0].number;
+        void'(strobes.pop_front());
+      end
+    end
+    #(DRIVE_SKEW);
+    sym_strobe = pulse;
+    if (pulse) sym_num = number;
+  end
+
+  function automatic logic [23:0] advance(logic [23:0] number);
+    logic [7:0] frame_id;
+    logic [3:0] subframe;
+    logic [5:0] slot;
+    logic [5:0] symbol;
+    {frame_id, subframe, slot, symbol} = number;
+    symbol++;
+    if (symbol == 14) begin
+      symbol = 0;
+      slot++;
+      if (slot == 2) begin
+        slot = 0;
+        subframe++;
+        if (subframe == 10) begin
+          subframe = 0;
+          frame_id++;
+        end
+      end
+    end
+    return {frame_id, subframe, slot, symbol};
+  endfunction
+
+  // samples[lane][stream] gives each section's beat count, 0 omits it.
+  // Lanes in early offer their first beat at once.
+  task automatic queue_symbol(input int samples [8][4], input int pattern, input real not_before,
+                              input bit strobe, input logic [7:0] early, output int symbol);
+    beat_t       beat;
+    logic [23:0] number;
+    logic [3:0]  tag;
+    bit          first;
+
+    symbol       = symbol_count++;
+    number       = next_sym_num;
+    next_sym_num = advance(next_sym_num);
+    tag          = number[3:0];
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      first = 1;
+      for (int stream = 0; stream < STREAMS; stream++) begin
+        if (samples[lane][stream] == 0) continue;
+        add_section(symbol, lane, stream, samples[lane][stream], pattern);
+        for (int i = 0; i < samples[lane][stream]; i++) begin
+          beat.data       = sample_word(symbol, lane, stream, i, pattern);
+          beat.user       = {8'h00, tag, 2'(stream), 1'b0, 1'(first)};
+          beat.last       = (i == samples[lane][stream] - 1);
+          beat.symbol     = symbol;
+          beat.first      = first;
+          beat.not_before = (first && !early[lane]) ? not_before : 0.0;
+          lane_beats[lane].push_back(beat);
+          first = 0;
+        end
+      end
+    end
+
+    if (strobe) strobes.push_back('{symbol, number, strobe_delay});
+  endtask
+
+  function automatic void uniform(output int samples [8][4], input int prbs [4]);
+    foreach (samples[lane, stream]) samples[lane][stream] = 12 * prbs[stream];
+  endfunction
+
+  function automatic real symbol_ns(int samples [8][4]);
+    int longest;
+    int total;
+    longest = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      total = 0;
+      for (int stream = 0; stream < STREAMS; stream++) total += samples[lane][stream];
+      if (total > longest) longest = total;
+    end
+    return longest * LANE_PERIOD;
+  endfunction
+
+  function automatic bit lanes_empty();
+    for (int lane = 0; lane < LANES; lane++) if (lane_beats[lane].size() > 0) return 0;
+    return 1;
+  endfunction
+
+  // Waits until every queued beat and strobe has gone and egress is quiet.
+  task automatic drain(input real quiet_ns);
+    while (!lanes_empty() || strobes.size() > 0) #100;
+    while ($realtime - last_beat_ns < quiet_ns || egr_tvalid) #100;
+  endtask
+
+  // ===========================================================================
+  // Resets
+  // ===========================================================================
+
+  task automatic reset_lane(input int lane, input real length);
+    lane_rst_n[lane] = 1'b0;
+    lane_flush[lane] = 1;
+    lane_disturbed(lane, symbol_count - 3, symbol_count - 1);
+    #(length);
+    lane_rst_n[lane] = 1'b1;
+  endtask
+
+  task automatic begin_eth_reset();
+    eth_rst_n = 1'b0;
+    loosen_walks(1);
+  endtask
+
+  // A core reset restarts the sequence numbers and leaves the header
+  // template and schedule unknown until the next commit.
+  task automatic begin_core_reset();
+    config_t defaults;
+    core_rst_n = 1'b0;
+    cut_window = 1'b1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_flush[lane] = 1;
+      lane_disturbed(lane, symbol_count - 3, symbol_count - 1);
+    end
+    strobes.delete();
+    loosen_walks(0);
+    defaults       = configs[configs.size() - 1];
+    defaults.known = 0;
+    foreach (defaults.gain[i]) defaults.gain[i] = 16'h8000;
+    push_config(defaults);
+    walk_floor     = configs.size() - 1;
+    walk_seq_reset = 1;
+  endtask
+
+  task automatic close_cut_window();
+    #1500;
+    cut_window = 1'b0;
+  endtask
+
+  // Until the first commit every lane scales by 1.0 and nothing is scheduled.
+  task automatic reset_all();
+    config_t defaults;
+    defaults.known = 0;
+    foreach (defaults.gain[i]) defaults.gain[i] = 16'h8000;
+    foreach (defaults.entry[i]) defaults.entry[i] = '0;
+    defaults.mtu = 1500;
+    push_config(defaults);
+    walk_floor = configs.size() - 1;
+    foreach (lane_epoch_floor[lane]) lane_epoch_floor[lane] = configs.size() - 1;
+    core_rst_n = 1'b0;
+    eth_rst_n  = 1'b0;
+    lane_rst_n = '0;
+    #120;
+    eth_rst_n  = 1'b1;
+    #7;
+    core_rst_n = 1'b1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      #3.1;
+      lane_rst_n[lane] = 1'b1;
+    end
+    #80;
+  endtask
+
+  task automatic power_on(input config_t cfg);
+    reset_all();
+    apply_config(cfg);
+    #100;
+  endtask
+
+  // ===========================================================================
+  // Traffic helpers
+  // ===========================================================================
+
+  string test_name   = "workload";
+  real   deadline_ns = 100000.0;
+  real   next_start  = 0.0;
+  bit    streaming   = 0;
+
+  // Queues one symbol that starts no earlier than the running schedule.
+  task automatic paced_symbol(input int prbs [4], input real period, input int pattern,
+                              input logic [7:0] early, output int symbol);
+    int samples [8][4];
+    uniform(samples, prbs);
+    if (next_start < $realtime) next_start = $realtime;
+    queue_symbol(samples, pattern, next_start, 1, early, symbol);
+    next_start = next_start + period;
+  endtask
+
+  task automatic wait_offered(input int symbol);
+    while (!symbol_offered.exists(symbol)) #10;
+  endtask
+
+  task automatic wait_strobe();
+    do @(posedge core_clk); while (!sym_strobe);
+  endtask
+
+  // Keeps every lane loaded with symbols of the given sizes until count
+  // symbols have been queued.
+  task automatic stream_symbols(input int count, input int prbs [4], input int pattern);
+    int samples [8][4];
+    int symbol;
+    uniform(samples, prbs);
+    for (int k = 0; k < count; k++) begin
+      while (lane_beats[0].size() > 12 * (prbs[0] + prbs[1] + prbs[2] + prbs[3])) #50;
+      queue_symbol(samples, pattern, $realtime, 1, 8'h00, symbol);
+    end
+  endtask
+
+  task automatic read_counter(input logic [31:0] address, output int value);
+    logic [63:0] words [$];
+    cfg_read(address, 1, words);
+    value = (words.size() == 1) ? int'(words[0][15:0]) : -1;
+  endtask
+
+  // ===========================================================================
+  // Run: workload
+  // ===========================================================================
+
+  // Every stream carries a section in every symbol and the lanes never
+  // pause, which is the rate the egress and ingest goals are judged at.
+  task automatic run_workload();
+    config_t cfg;
+    int      samples [8][4];
+    int      prbs [4];
+    int      symbol;
+    real     start_ns;
+    real     stop_ns;
+    int      stalls;
+
+    cfg = make_config(1500, 0, '1);
+    power_on(cfg);
+
+    prbs = '{30, 36, 44, 40};
+    uniform(samples, prbs);
+    count_stalls = 1'b1;
+    measure      = 1'b1;
+    start_ns     = $realtime;
+    queue_symbol(samples, 0, $realtime, 1, 8'h00, symbol);
+    for (int k = 1; k < 8; k++) begin
+      for (int stream = 0; stream < STREAMS; stream++) begin
+        prbs[stream] = prbs[stream] * (7 + random_below(7)) / 10;
+        if (prbs[stream] < 24) prbs[stream] = 24;
+        if (prbs[stream] > 60) prbs[stream] = 60;
+      end
+      uniform(samples, prbs);
+      queue_symbol(samples, k % 3 == 2, 0.0, 1, 8'h00, symbol);
+    end
+
+    while (!lanes_empty()) #50;
+    stop_ns      = $realtime;
+    count_stalls = 1'b0;
+    drain(600);
+    measure = 1'b0;
+
+    stalls = 0;
+    foreach (lane_stalls[lane]) stalls += lane_stalls[lane];
+    if (mac_frames == 0) fail("workload sent no frame");
+    $display("FIGURE egress_line_rate_pct %0.2f", (span_cycles == 0) ? 0.0 : 100.0 * real'(span_beats) / real'(span_cycles));
+    $display("FIGURE ingest_stall_cycles %0d", stalls);
+    $display("FIGURE cycles %0d", int'((stop_ns - start_ns) / core_period));
+  endtask
+
+  // ===========================================================================
+  // Run: idle
+  // ===========================================================================
+
+  // The idle span ends with a beat waiting at every lane, a request at
+  // cfg_in and a strobe, all offered together (R9).
+  task automatic run_idle();
+    config_t     cfg;
+    logic [63:0] words [$];
+    int          prbs [4];
+    int          symbol;
+
+    cfg = make_config(1500, 0, '1);
+    power_on(cfg);
+    prbs = '{8, 6, 10, 7};
+    paced_symbol(prbs, 0.0, 0, 8'h00, symbol);
+    paced_symbol(prbs, 0.0, 0, 8'h00, symbol);
+    drain(400);
+
+    $display("FIGURE idle_start_ns %0d", int'($realtime));
+    #4000;
+    $display("FIGURE idle_end_ns %0d", int'($realtime));
+
+    strobe_delay = 0.0;
+    paced_symbol(prbs, 0.0, 1, 8'hff, symbol);
+    cfg_read(A_MTU, 1, words);
+    if (words.size() != 1 || words[0] != 64'(cfg.mtu)) fail("MTU read after the idle span is wrong");
+    drain(400);
+    if (mac_frames == 0) fail("idle run sent no frame");
+  endtask
+
+  // ===========================================================================
+  // Run: resets
+  // ===========================================================================
+
+  localparam int SMALL_PERIOD = 440;
+
+  // Random beats, strobes and MAC stalls before any reset has been seen,
+  // then every reset together at its minimum length (R6 from a random state).
+  task automatic random_start();
+    beat_t beat;
+    judging       = 0;
+    scoreboard_on = 0;
+    core_rst_n    = 1'b1;
+    eth_rst_n     = 1'b1;
+    lane_rst_n    = '1;
+    ready_percent = 70;
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int i = 0; i < 300; i++) begin
+        beat.data       = mix(i * 8 + lane);
+        beat.user       = 16'(mix(i ^ lane));
+        beat.last       = random_below(20) == 0;
+        beat.symbol     = -1;
+        beat.first      = 0;
+        beat.not_before = 0.0;
+        lane_beats[lane].push_back(beat);
+      end
+    end
+    for (int i = 0; i < 6; i++) strobes.push_back('{-1, 24'(mix(i)), 0.0});
+    #700;
+
+    core_rst_n = 1'b0;
+    eth_rst_n  = 1'b0;
+    lane_rst_n = '0;
+    foreach (lane_flush[lane]) lane_flush[lane] = 1;
+    #(CORE_RESET);
+    foreach (lane_beats[lane]) lane_beats[lane].delete();
+    strobes.delete();
+    walks.delete();
+    received_frames.delete();
+    core_rst_n = 1'b1;
+    eth_rst_n  = 1'b1;
+    lane_rst_n = '1;
+    ready_percent = 100;
+    #100;
+    judging       = 1;
+    scoreboard_on = 1;
+  endtask
+
+  task automatic core_reset_and_restart(input config_t cfg, input real length, input bit with_eth);
+    int prbs [4];
+    int symbol;
+
+    prbs = '{3, 2, 3, 2};
+    strobes_enabled = 0;
+    begin_core_reset();
+    if (with_eth) begin
+      begin_eth_reset();
+      lane_rst_n = '0;
+    end
+    paced_symbol(prbs, SMALL_PERIOD, 0, 8'hff, symbol);
+    fork
+      apply_config(cfg);
+      begin
+        #(length);
+        core_rst_n = 1'b1;
+        if (with_eth) begin
+          eth_rst_n = 1'b1;
+          lane_rst_n = '1;
+          loosen_walks(1);
+        end
+      end
+    join
+    strobes_enabled = 1;
+    fork
+      close_cut_window();
+    join_none
+  endtask
+
+  task automatic eth_reset_with_request(input real length);
+    logic [63:0] words [$];
+    begin_eth_reset();
+    fork
+      begin
+        #5;
+        cfg_read(A_MTU, 1, words);
+        if (words.size() != 1 || words[0] != 64'd1500) fail("MTU read offered across an eth reset is wrong");
+      end
+      begin
+        #(length);
+        eth_rst_n = 1'b1;
+        loosen_walks(1);
+      end
+    join
+  endtask
+
+  task automatic run_resets();
+    config_t cfg;
+    int      prbs [4];
+    int      symbol;
+    int      target;
+
+    random_start();
+    cfg = make_config(1500, 1, '1);
+    apply_config(cfg);
+    prbs = '{3, 2, 3, 2};
+    next_start = $realtime;
+    for (int k = 0; k < 2; k++) paced_symbol(prbs, SMALL_PERIOD, 0, 8'h00, symbol);
+
+    // each reset alone, then all together
+    for (target = 0; target < 11; target++) begin
+      paced_symbol(prbs, SMALL_PERIOD, 0, 8'h00, symbol);
+      wait_offered(symbol);
+      #(30 + random_below(150));
+
+      if (target < 8) begin
+        lane_rst_n[target] = 1'b0;
+        lane_flush[target] = 1;
+        lane_disturbed(target, symbol - 2, symbol);
+        paced_symbol(prbs, SMALL_PERIOD, 0, 8'(1 << target), symbol);
+        #(LANE_RESET);
+        lane_rst_n[target] = 1'b1;
+      end else if (target == 8) begin
+        eth_reset_with_request(ETH_RESET);
+      end else if (target == 9) begin
+        core_reset_and_restart(cfg, CORE_RESET, 0);
+      end else begin
+        core_reset_and_restart(cfg, CORE_RESET, 1);
+      end
+
+      paced_symbol(prbs, SMALL_PERIOD, 0, 8'h00, symbol);
+    end
+
+    for (int k = 0; k < 2; k++) paced_symbol(prbs, SMALL_PERIOD, 0, 8'h00, symbol);
+    drain(800);
+  endtask
+
+  // ===========================================================================
+  // Run: reset_phases
+  // ===========================================================================
+
+  // Lane resets land on every beat of a word crossing into core, core and
+  // eth resets on successive cycles of a frame crossing to the MAC (R6, R7).
+  task automatic run_reset_phases();
+    config_t cfg;
+    int      prbs [4];
+    int      big [4];
+    int      symbol;
+    int      lane;
+    int      cut_before;
+
+    cfg = make_config(1500, 1, '1);
+    power_on(cfg);
+    prbs = '{3, 2, 3, 2};
+    big  = '{40, 3, 40, 3};
+    next_start = $realtime;
+    paced_symbol(prbs, SMALL_PERIOD, 0, 8'h00, symbol);
+
+    for (int offset = 0; offset < 14; offset++) begin
+      lane = offset % 8;
+      paced_symbol(prbs, SMALL_PERIOD, 0, 8'h00, symbol);
+      wait_offered(symbol);
+      repeat (20 + offset) @(posedge lane_clk[lane]);
+      lane_rst_n[lane] = 1'b0;
+      lane_flush[lane] = 1;
+      lane_disturbed(lane, symbol - 2, symbol);
+      paced_symbol(prbs, SMALL_PERIOD, 0, 8'(1 << lane), symbol);
+      #(LANE_RESET);
+      lane_rst_n[lane] = 1'b1;
+    end
+
+    for (int offset = 0; offset < 6; offset++) begin
+      paced_symbol(big, 2.0 * SMALL_PERIOD * 4, 0, 8'h00, symbol);
+      do @(posedge eth_clk); while (!(egr_tvalid && egr_tready && !u_mac.open));
+      repeat (offset) @(posedge eth_clk);
+      #0.4;
+      eth_reset_with_request(ETH_RESET);
+    end
+
+    for (int offset = 0; offset < 6; offset++) begin
+      paced_symbol(big, 2.0 * SMALL_PERIOD * 4, 0, 8'h00, symbol);
+      do @(posedge eth_clk); while (!(egr_tvalid && egr_tready && !u_mac.open));
+      cut_before = mac_cut;
+      repeat (offset) @(posedge core_clk);
+      #0.2;
+      core_reset_and_restart(cfg, CORE_RESET, 0);
+      #300;
+      // the frame was open at the MAC, so it must have been closed short
+      if (mac_cut == cut_before) fail($sformatf("core reset %0d cycles into a frame left no terminated frame", offset));
+    end
+
+    for (int k = 0; k < 2; k++) paced_symbol(prbs, SMALL_PERIOD, 0, 8'h00, symbol);
+    drain(800);
+  endtask
+
+  // ===========================================================================
+  // Run: config
+  // ===========================================================================
+
+  task automatic expect_status(input logic [7:0] opcode, input logic [31:0] address, input int count,
+                               input logic [63:0] words [$], input int last_beat, input logic [7:0] expected,
+                               input string what);
+    logic [7:0]  status;
+    logic [63:0] read_words [$];
+    cfg_request(opcode, address, count, words, last_beat, status, read_words);
+    if (status != expected) fail($sformatf("%s: status %02h, expected %02h", what, status, expected));
+  endtask
+
+  // Changes land at several phases of the strobe period and are taken at
+  // symbol and walk boundaries, never inside one (R3).
+  task automatic run_config();
+    config_t     cfg [6];
+    config_t     flipped;
+    config_t     lane_major;
+    logic [63:0] words [$];
+    logic [63:0] none [$];
+    int          prbs [4];
+    real         phase [5];
+    int          value;
+    real         period;
+
+    cfg[0] = make_config(1500, 0, '1);
+    cfg[1] = make_config(1500, 0, '1);
+    cfg[2] = make_config(1500, 0, 32'hdfff_fbff);
+    cfg[3] = make_config(200, 0, '1);
+    cfg[4] = make_config(100, 0, 32'hffff_00ff);
+    cfg[5] = make_config(1500, 0, '1);
+    power_on(cfg[0]);
+
+    prbs   = '{6, 5, 7, 6};
+    period = 12 * 24 * LANE_PERIOD;
+    phase  = '{0.1, 0.5, 0.9, 0.0, 0.7};
+    streaming = 1;
+    fork
+      begin
+        stream_symbols(22, prbs, 0);
+        streaming = 0;
+      end
+    join_none
+    wait_offered(1);
+
+    for (int change = 1; change < 6; change++) begin
+      write_config(cfg[change]);
+      wait_strobe();
+      #(phase[change - 1] * period);
+      commit_config(cfg[change]);
+
+      // locked until every consumer has taken it
+      words = '{64'h1234};
+      expect_status(OP_WRITE, A_GAIN, 1, words, -1, ST_BUSY, "gain write while locked");
+      expect_status(OP_COMMIT, 32'h0, 0, none, -1, ST_BUSY, "commit while locked");
+      wait_unlocked();
+    end
+
+    // A commit with no writes switches back to the older page and keeps the
+    // registers last written, which shows the refused write changed nothing.
+    flipped       = cfg[5];
+    flipped.entry = cfg[4].entry;
+    wait_strobe();
+    #(0.3 * period);
+    commit_config(flipped);
+    wait_unlocked();
+
+    // R1: a lane-major page and a page with a position twice are refused
+    lane_major = cfg[5];
+    foreach (lane_major.entry[i]) lane_major.entry[i] = '0;
+    for (int i = 0; i < 32; i++) lane_major.entry[i] = schedule_entry(i / 4, i % 4, 16'(i), 12'(i), 10'(i));
+    write_config(lane_major);
+    expect_status(OP_COMMIT, 32'h0, 0, none, -1, ST_REFUSED, "commit of a lane-major page");
+    lane_major.entry[1] = lane_major.entry[0];
+    foreach (lane_major.entry[i]) lane_major.entry[i] = '0;
+    lane_major.entry[0] = schedule_entry(2, 1, 16'h1, 12'h1, 10'h1);
+    lane_major.entry[1] = schedule_entry(2, 1, 16'h2, 12'h2, 10'h2);
+    cfg_write(A_SCHEDULE, '{lane_major.entry[0], lane_major.entry[1], 64'h0});
+    expect_status(OP_COMMIT, 32'h0, 0, none, -1, ST_REFUSED, "commit of a page with a position twice");
+    read_counter(A_COUNTERS + 5, value);
+    if (value != 2) fail($sformatf("REFUSALS reads %0d after two refused commits", value));
+
+    // malformed requests change nothing
+    expect_status(8'h7f, A_MTU, 1, none, -1, ST_BAD, "unknown opcode");
+    expect_status(OP_WRITE, A_MTU, 2, '{64'd2000, 64'h0}, 1, ST_BAD, "write with TLAST early");
+    expect_status(OP_WRITE, A_MTU, 1, '{64'd2000, 64'h0}, -1, ST_BAD, "write with TLAST late");
+    expect_status(OP_WRITE, A_MTU, 1, '{64'd63}, -1, ST_BAD, "MTU below 64");
+    expect_status(OP_WRITE, A_MTU, 1, '{64'd9001}, -1, ST_BAD, "MTU above 9000");
+    expect_status(OP_WRITE, A_STATUS, 1, '{64'd1}, -1, ST_BAD, "write of STATUS");
+    expect_status(OP_READ, A_SCHEDULE, 1, none, -1, ST_BAD, "read of SCHEDULE");
+    cfg_read(A_MTU, 1, words);
+    if (words.size() != 1 || words[0] != 64'(cfg[5].mtu)) fail("MTU changed by a refused write");
+    cfg_read(A_GAIN, 32, words);
+    foreach (words[i]) if (words[i] != 64'(flipped.gain[i])) begin
+      fail($sformatf("GAIN %0d reads %04h, committed %04h", i, words[i][15:0], flipped.gain[i]));
+      break;
+    end
+
+    while (streaming) #100;
+    drain(800);
+  endtask
+
+  // ===========================================================================
+  // Run: mtu
+  // ===========================================================================
+
+  // Section sizes around the 255-PRB numPrbu limit and the whole carrier,
+  // at the jumbo and standard MTU and the smallest legal one (R5).
+  task automatic run_mtu();
+    config_t cfg_jumbo;
+    config_t cfg_standard;
+    config_t cfg_small;
+    int      samples [8][4];
+    int      sizes [8];
+    int      symbol;
+    int      prbs [4];
+
+    cfg_jumbo    = make_config(9000, 0, '1);
+    cfg_standard = make_config(1500, 0, '1);
+    cfg_small    = make_config(64, 0, '1);
+    for (int i = 0; i < 32; i++) cfg_jumbo.entry[i][9:0] = 10'(1000 + i);
+    power_on(cfg_jumbo);
+
+    sizes = '{273, 270, 256, 1, 255, 272, 274, 52};
+    foreach (samples[lane, stream]) samples[lane][stream] = (stream == 0) ? 12 * sizes[lane] : 24;
+    samples[3][1] = 12 * 273;
+    queue_symbol(samples, 0, $realtime, 1, 8'h00, symbol);
+    queue_symbol(samples, 1, 0.0, 1, 8'h00, symbol);
+    drain(600);
+
+    apply_config(cfg_standard);
+    queue_symbol(samples, 0, $realtime, 1, 8'h00, symbol);
+    drain(600);
+
+    apply_config(cfg_small);
+    prbs = '{5, 3, 2, 1};
+    uniform(samples, prbs);
+    queue_symbol(samples, 0, $realtime, 1, 8'h00, symbol);
+    drain(600);
+  endtask
+
+  // ===========================================================================
+  // Run: tlast
+  // ===========================================================================
+
+  // Early and late TLAST, an omitted stream and a missing schedule entry,
+  // each followed by normal symbols (R8).
+  task automatic run_tlast();
+    config_t cfg;
+    int      samples [8][4];
+    int      prbs [4];
+    int      symbol;
+
+    cfg = make_config(1500, 0, ~(32'h1 << (8 + 5)));
+    power_on(cfg);
+    prbs = '{6, 4, 5, 3};
+    next_start = $realtime;
+
+    uniform(samples, prbs);
+    samples[0][0] = 12 * 5 + 7;
+    samples[1][2] = 1;
+    samples[3][3] = 11;
+    samples[7][1] = 12 * 9 + 1;
+    queue_symbol(samples, 0, next_start, 1, 8'h00, symbol);
+
+    uniform(samples, prbs);
+    samples[2][0] = 12 * 300 + 5;
+    samples[6][3] = 12 * 293;
+    queue_symbol(samples, 1, 0.0, 1, 8'h00, symbol);
+
+    uniform(samples, prbs);
+    samples[4][2] = 0;
+    samples[6][1] = 0;
+    queue_symbol(samples, 0, 0.0, 1, 8'h00, symbol);
+
+    uniform(samples, prbs);
+    queue_symbol(samples, 0, 0.0, 1, 8'h00, symbol);
+    queue_symbol(samples, 0, 0.0, 1, 8'h00, symbol);
+    drain(800);
+  endtask
+
+  // ===========================================================================
+  // Run: backpressure
+  // ===========================================================================
+
+  // A long egr_tready stall fills the egress FIFO to its credit limit and
+  // the banks behind it, then the backlog drains in order (R12).
+  task automatic run_backpressure();
+    config_t cfg;
+    int      prbs [4];
+
+    cfg = make_config(1500, 0, '1);
+    power_on(cfg);
+    prbs = '{24, 20, 28, 22};
+
+    ready_percent = 55;
+    streaming = 1;
+    fork
+      begin
+        stream_symbols(9, prbs, 0);
+        streaming = 0;
+      end
+    join_none
+    wait_offered(2);
+    ready_hold = 1'b1;
+    #5000;
+    ready_hold = 1'b0;
+    wait_offered(5);
+    ready_percent = 90;
+    wait_offered(7);
+    ready_percent = 100;
+    while (streaming) #100;
+    drain(800);
+  endtask
+
+  // ===========================================================================
+  // Run: review
+  // ===========================================================================
+
+  // R1 full load on a page that leaves streams out, R2 cut-through reads of
+  // sections still being written, R8 a missing section and a missing symbol,
+  // and a lane held in reset while the others keep their frames.
+  task automatic run_review();
+    config_t cfg;
+    int      samples [8][4];
+    int      prbs [4];
+    int      symbol;
+
+    cfg = make_config(1500, 0, 32'hfeff_ffbf);
+    power_on(cfg);
+
+    // R2: 120-PRB sections leave in 52-PRB frames while written
+    prbs = '{120, 100, 110, 90};
+    uniform(samples, prbs);
+    queue_symbol(samples, 0, $realtime, 1, 8'h00, symbol);
+    queue_symbol(samples, 0, 0.0, 1, 8'h00, symbol);
+
+    // R8: lane 3 misses stream 0, lane 5 misses a whole symbol
+    prbs = '{8, 6, 7, 5};
+    uniform(samples, prbs);
+    samples[3][0] = 0;
+    for (int stream = 0; stream < STREAMS; stream++) samples[5][stream] = 0;
+    queue_symbol(samples, 0, 0.0, 1, 8'h00, symbol);
+    uniform(samples, prbs);
+    queue_symbol(samples, 0, 0.0, 1, 8'h00, symbol);
+    while (!lanes_empty()) #50;
+
+    // lane 6 held in reset for three symbols
+    lane_rst_n[6] = 1'b0;
+    for (int k = 0; k < 3; k++) begin
+      uniform(samples, prbs);
+      for (int stream = 0; stream < STREAMS; stream++) samples[6][stream] = 0;
+      queue_symbol(samples, 0, 0.0, 1, 8'h00, symbol);
+    end
+    while (!lanes_empty()) #50;
+    lane_rst_n[6] = 1'b1;
+    #40;
+    uniform(samples, prbs);
+    queue_symbol(samples, 0, 0.0, 1, 8'h00, symbol);
+    queue_symbol(samples, 0, 0.0, 1, 8'h00, symbol);
+    drain(800);
+  endtask
+
+  // ===========================================================================
+  // Run: vectors
+  // ===========================================================================
+
+  // The model writes, per case, one file per lane ({last, user, data} in
+  // 52 bits), the configuration requests and responses ({last, keep, data}
+  // in 76 bits), the strobes ({wait, sym_num} in 36 bits, wait counting the
+  // symbols started on the first lane that has traffic, 0xff for none) and
+  // the egress beats ({last, keep, data} in 580 bits). A line with only its
+  // top bit set ends each file.
+  localparam int LANE_LINES   = 16384;
+  localparam int CONFIG_LINES = 1024;
+  localparam int STROBE_LINES = 64;
+  localparam int EGRESS_LINES = 8192;
+
+  logic [51:0]  vector_lane    [LANE_LINES];
+  logic [75:0]  vector_cfg_in  [CONFIG_LINES];
+  logic [75:0]  vector_cfg_out [CONFIG_LINES];
+  logic [35:0]  vector_strobe  [STROBE_LINES];
+  logic [579:0] vector_egress  [EGRESS_LINES];
+
+  task automatic run_vector_case(input string name);
+    string       prefix;
+    beat_t       beat;
+    logic [64:0] response;
+    bytes_t      expected [$];
+    bytes_t      frame;
+    int          line;
+    int          out_line;
+    int          first_lane;
+    int          starts;
+    int          waited;
+
+    prefix = {"tests/cases/", name};
+    foreach (vector_lane[i])    vector_lane[i]    = 52'h1 << 51;
+    foreach (vector_cfg_in[i])  vector_cfg_in[i]  = 76'h1 << 75;
+    foreach (vector_cfg_out[i]) vector_cfg_out[i] = 76'h1 << 75;
+    foreach (vector_strobe[i])  vector_strobe[i]  = 36'h1 << 35;
+    foreach (vector_egress[i])  vector_egress[i]  = 580'h1 << 579;
+    $readmemh({prefix, "_cfg_in.hex"}, vector_cfg_in);
+    $readmemh({prefix, "_cfg_out.hex"}, vector_cfg_out);
+    $readmemh({prefix, "_strobe.hex"}, vector_strobe);
+    $readmemh({prefix, "_egress.hex"}, vector_egress);
+
+    reset_all();
+    received_frames.delete();
+
+    // configuration, one packet at a time
+    line     = 0;
+    out_line = 0;
+    while (!vector_cfg_in[line][75]) begin
+      @(posedge eth_clk);
+      do begin
+        cfg_send_beat(vector_cfg_in[line][63:0], vector_cfg_in[line][72]);
+        line++;
+      end while (!vector_cfg_in[line - 1][72] && !vector_cfg_in[line][75]);
+      cfg_idle();
+
+      waited = 0;
+      do begin
+        while (response_beats.size() == 0 && waited < 4000) begin
+          @(posedge eth_clk);
+          waited++;
+        end
+        if (response_beats.size() == 0) begin
+          fail($sformatf("%s: no response to the request ending on line %0d", name, line));
+          return;
+        end
+        response = response_beats.pop_front();
+        if (vector_cfg_out[out_line][75] || response != {vector_cfg_out[out_line][72], vector_cfg_out[out_line][63:0]}) begin
+          fail($sformatf("%s: response beat %0d is %016h, expected %016h", name, out_line, response[63:0],
+                         vector_cfg_out[out_line][63:0]));
+        end
+        out_line++;
+      end while (!response[64]);
+    end
+    if (!vector_cfg_out[out_line][75]) fail($sformatf("%s: expected responses left over", name));
+
+    // lane beats at full rate, symbols numbered per lane
+    first_lane = -1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      $readmemh($sformatf("%s_lane%0d.hex", prefix, lane), vector_lane);
+      starts = 0;
+      for (int i = 0; i < LANE_LINES && !vector_lane[i][51]; i++) begin
+        beat.data       = vector_lane[i][31:0];
+        beat.user       = vector_lane[i][47:32];
+        beat.last       = vector_lane[i][48];
+        beat.first      = vector_lane[i][32];
+        beat.symbol     = lane * 100000 + starts - (beat.first ? 0 : 1);
+        beat.not_before = 0.0;
+        if (beat.first) starts++;
+        lane_beats[lane].push_back(beat);
+      end
+      if (first_lane < 0 && starts > 0) first_lane = lane;
+      foreach (vector_lane[i]) vector_lane[i] = 52'h1 << 51;
+    end
+
+    for (int i = 0; i < STROBE_LINES && !vector_strobe[i][35]; i++) begin
+      strobes.push_back('{(vector_strobe[i][31:24] == 8'hff) ? -1 : first_lane * 100000 + int'(vector_strobe[i][31:24]) - 1,
+                          vector_strobe[i][23:0], strobe_delay});
+    end
+
+    // expected frames
+    frame.delete();
+    for (int i = 0; i < EGRESS_LINES && !vector_egress[i][579]; i++) begin
+      for (int b = 0; b < 64; b++) if (vector_egress[i][512 + b]) frame.push_back(vector_egress[i][8 * b +: 8]);
+      if (vector_egress[i][576]) begin
+        expected.push_back(frame);
+        frame.delete();
+      end
+    end
+
+    drain(1500);
+    if (received_frames.size() != expected.size()) begin
+      fail($sformatf("%s: %0d frames at the MAC, the model expects %0d", name, received_frames.size(), expected.size()));
+    end
+    for (int f = 0; f < received_frames.size() && f < expected.size(); f++) begin
+      if (received_frames[f].size() != expected[f].size()) begin
+        fail($sformatf("%s: frame %0d has %0d bytes, expected %0d", name, f, received_frames[f].size(), expected[f].size()));
+        continue;
+      end
+      foreach (expected[f][b]) if (received_frames[f][b] != expected[f][b]) begin
+        fail($sformatf("%s: frame %0d byte %0d is %02h, expected %02h", name, f, b, received_frames[f][b], expected[f][b]));
+        break;
+      end
+    end
+    frames_checked += (received_frames.size() < expected.size()) ? received_frames.size() : expected.size();
+  endtask
+
+  task automatic run_vectors();
+    scoreboard_on = 0;
+    run_vector_case("basic");
+    run_vector_case("jumbo");
+    run_vector_case("gaps");
+  endtask
+
+  // ===========================================================================
+  // Sequence and verdict
+  // ===========================================================================
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    foreach (lane_flush[lane]) lane_flush[lane] = 0;
+    foreach (lane_epoch_floor[lane]) lane_epoch_floor[lane] = 0;
+    foreach (seq_known[p]) seq_known[p] = 0;
+    foreach (seq_next[p]) seq_next[p] = 0;
+    seed      = mix(seed ^ 32'h7a3c);
+    data_seed = mix(seed);
+    $display("txs_tb: test %s seed %0d core period %0.5f ns", test_name, seed, core_period);
+
+    case (test_name)
+      "workload":     run_workload();
+      "idle":         run_idle();
+      "resets":       run_resets();
+      "reset_phases": run_reset_phases();
+      "config":       run_config();
+      "mtu":          run_mtu();
+      "tlast":        run_tlast();
+      "backpressure": run_backpressure();
+      "review":       run_review();
+      "vectors":      run_vectors();
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    if (scoreboard_on) finish_walks();
+    $display("txs_tb: %0d frames at the MAC, %0d checked, %0d closed short by a core reset, %0d cut by an eth reset",
+             mac_frames, frames_checked, mac_cut, mac_reset_drops);
+    if (frames_checked == 0) fail("no frame was checked");
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  end
+
+  // watchdog
+  initial begin
+    #1;
+    while ($realtime < deadline_ns) #1000;
+    $display("BENCH FAIL watchdog at %0.1f ns in test %s", $realtime, test_name);
+    $finish;
+  end
+
+endmodule
