@@ -1,0 +1,29 @@
+.. ---------------------------------------------------------------------------
+.. runs.rst: table of flow runs
+.. ---------------------------------------------------------------------------
+
+=============
+Table of runs
+=============
+
+Each row is one run of the flow at the commit named. Timing is the worst
+setup slack at the slow corner and the worst hold slack at the fast corner,
+with 5% OCV and the SDC's uncertainty, after placement and repair and before
+the clock tree (ideal clocks). Overflow and DRC are not measured before
+routing. Cell counts leave out buffers, ties, taps and end caps.
+
+=====  ==========  ========  ===========  =========  ========  =========  ========  =====  ===========  =========================
+Run    Commit      Level     Stage        WNS (ps)   TNS (ps)  Hold (ps)  Overflow  DRC    Cells        Record
+=====  ==========  ========  ===========  =========  ========  =========  ========  =====  ===========  =========================
+R1     90cb4c3     txs_lane  synthesis    n/a        n/a       n/a        n/a       n/a    12,235 (2)   r1_trial_synthesis.rst
+R1     90cb4c3     txs_lane  synthesis    n/a        n/a       n/a        n/a       n/a    14,453 (6)   r1_trial_synthesis.rst
+R2     661e4fa     txs_lane  placement    +314.5     0         +5.1       n/m       n/m    13,407        r2_placed_depth4.rst
+R2     661e4fa     txs       placement    +3.1       0         +4.0       n/m       n/m    45,401        r2_placed_depth4.rst
+R3     222452e     txs_lane  placement    +287.2     0         +5.0       n/m       n/m    14,453        r3_placed_depth6.rst
+R3     222452e     txs       placement    -4.8       -4.8      +4.5       n/m       n/m    45,401        r3_placed_depth6.rst
+=====  ==========  ========  ===========  =========  ========  =========  ========  =====  ===========  =========================
+
+The slack column gives the worst clock of the level (core_clk at both
+levels in every run so far). R1 synthesized the lane at each legal write
+queue depth (shown in parentheses: the smallest and the largest). n/a: not
+applicable at that stage. n/m: not measured. R3 is the reference run.
