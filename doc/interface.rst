@@ -139,9 +139,9 @@ TLAST early or late                      BAD      header, after the TLAST beat
 MTU outside 64 to 9000                   BAD      header
 =======================================  =======  ===============================
 
-A request that is answered with any status but OK changes nothing, including
-the words of a WRITE that arrived before the fault was seen. A READ answered
-BAD has no data beats.
+A request that is answered with any status but OK changes nothing, except
+that a WRITE whose TLAST comes early or late keeps the words that arrived
+before the fault was seen. A READ answered BAD has no data beats.
 
 6  Lane partition ports
 =======================

@@ -249,6 +249,14 @@ finishes the frame in progress, releases the bank whether the section is closed
 or not, and moves on. Every other occupied bank of that lane is released after
 the frame in progress, so the lane can restart cleanly.
 
+The banks to release are those that were occupied when the lane went
+offline. The sequencer marks them at that moment and clears each mark with its
+release, so a reset shorter than the frame in progress is still seen, and a
+section that the lane starts after it returns is never released with the old
+ones. The online flag reaches the sequencer one cycle after the lane's last
+write beat has reached the bank tracker, because that beat can be word 0 of a
+section that has already claimed its bank.
+
 Note that ``OVERDUE`` applies only to an empty bank. A section that has started
 and stops growing without TLAST holds the walk until its lane goes offline.
 ``OVERDUE`` must be longer than the
@@ -403,7 +411,9 @@ Code    Name      Action
 ======  ========  ======================================================
 
 The status codes are listed below. A request answered with any status but OK
-changes nothing.
+changes nothing, with one exception: a WRITE whose TLAST comes early or late
+keeps the words that arrived before the fault was seen, because the decoder
+writes each word as it arrives and does not buffer a whole request.
 
 ======  ========  ==============================================================
 Code    Name      Cause
