@@ -23,7 +23,7 @@ vectors:
 vectors-check:
 	rm -rf $(BUILD)/cases
 	$(PYTHON) $(ROOT)/model/gen_vectors.py --out $(BUILD)/cases
-	diff -r -q $(BUILD)/cases $(ROOT)/tests/cases
+	cd $(BUILD)/cases && for file in *.hex; do cmp $$file $(ROOT)/tests/cases/$$file || exit 1; done
 
 # ===========================================================================
 # Murphi

@@ -230,9 +230,11 @@ class ConfigTest(unittest.TestCase):
         config = m.ConfigModel()
         answer = config.request(m.write_request(7, m.ADDR_MTU, [9000]))
         self.assertEqual(answer, [m.request_header(m.OP_WRITE, 7, 1, m.ADDR_MTU, m.STATUS_OK)])
-        self.assertEqual(config.request(m.read_request(8, m.ADDR_MTU, 1))[1], 1500)
+        self.assertEqual(config.request(m.read_request(8, m.ADDR_MTU, 1))[1], 9000)
+        self.assertEqual(config.active.mtu, 1500)
         config.request(m.commit_request(9))
-        self.assertEqual(config.request(m.read_request(10, m.ADDR_MTU, 1))[1], 9000)
+        self.assertEqual(config.active.mtu, 9000)
+        self.assertEqual(config.request(m.read_request(10, m.ADDR_STATUS, 1))[1], 2)
 
     def test_lane_major_page_refused(self):
         config = m.ConfigModel()

@@ -355,6 +355,7 @@ class ConfigModel:
         self.active = Settings()
         self.inactive = Settings()
         self.counters = [0] * 6
+        self.page_in_use = 0
 
     def _writable(self, address):
         return (ADDR_GAIN <= address < ADDR_GAIN + LANES * STREAMS
@@ -362,7 +363,9 @@ class ConfigModel:
                 or ADDR_SCHEDULE <= address < ADDR_SCHEDULE + 64)
 
     def _readable(self, address):
-        return self._writable(address) or ADDR_STATUS <= address < ADDR_COUNTERS + 6
+        schedule = ADDR_SCHEDULE <= address < ADDR_SCHEDULE + 64
+        status = ADDR_STATUS <= address < ADDR_COUNTERS + 6
+        return (self._writable(address) and not schedule) or status
 
     def _store(self, address, word):
         target = self.inactive
@@ -381,13 +384,12 @@ class ConfigModel:
             return self.active.gains[address - ADDR_GAIN]
         if address >= ADDR_COUNTERS:
             return self.counters[address - ADDR_COUNTERS]
+        # Every commit is taken at once here, so the lock bit reads 0.
         if address == ADDR_STATUS:
-            return 0
-        if address >= ADDR_SCHEDULE:
-            return self.active.page[address - ADDR_SCHEDULE]
+            return self.page_in_use << 1
         name = {ADDR_MTU: "mtu", ADDR_DST_MAC: "dst_mac", ADDR_SRC_MAC: "src_mac",
                 ADDR_VLAN_TCI: "vlan_tci", ADDR_OVERDUE: "overdue"}[address]
-        return getattr(self.active, name)
+        return getattr(self.inactive, name)
 
     def request(self, beats):
         """One request packet (list of 64-bit beats) to its response beats."""
@@ -421,7 +423,12 @@ class ConfigModel:
             if not page_in_fill_order(self.inactive.page):
                 self.counters[5] += 1
                 return answer(STATUS_REFUSED)
+            # The two schedule pages swap roles: the page just committed is
+            # walked, and the next writes land in the page it replaces.
+            previous_page = self.active.page
             self.active = self.inactive.copy()
+            self.inactive.page = list(previous_page)
+            self.page_in_use ^= 1
             return answer(STATUS_OK)
 
         return answer(STATUS_BAD)
