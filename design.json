@@ -146,14 +146,30 @@
   "bench": {
     "top": "txs_tb",
     "files": [
+      "tb/txs_tb_pkg.sv",
+      "tb/txs_tb_lane_source.sv",
+      "tb/txs_tb_mac_sink.sv",
       "tb/txs_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=idle",
+      "+test=resets",
+      "+test=reset_phases",
+      "+test=config",
+      "+test=mtu",
+      "+test=tlast",
+      "+test=backpressure",
+      "+test=review",
+      "+test=vectors",
+      "+test=vectors_gaps"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/txs_model.py",

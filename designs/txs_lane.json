@@ -66,15 +66,21 @@
       "rtl/top_config_registers.sv",
       "rtl/top_config.sv",
       "rtl/txs.sv",
+      "tb/txs_tb_pkg.sv",
+      "tb/txs_tb_lane_source.sv",
+      "tb/txs_tb_mac_sink.sv",
       "tb/txs_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "instance": "dut.u_lane0",
     "plusargs": [
       "+test=workload"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/txs_model.py",

@@ -302,7 +302,7 @@ module txs_tb;
 
     @(posedge eth_clk);
     cfg_send_beat(header, (last_beat < 0) ? (beats == 0) : (last_beat == 0));
-    for (int i = 0; i < beats; i++) begin
+    for (int i = 0; i < beats && (last_beat < 0 || i < last_beat); i++) begin
       cfg_send_beat(words[i], (last_beat < 0) ? (i == beats - 1) : (last_beat == i + 1));
     end
     cfg_idle();
@@ -592,14 +592,6 @@ module txs_tb;
   // ===========================================================================
   // Resets
   // ===========================================================================
-
-  task automatic reset_lane(input int lane, input real length);
-    lane_rst_n[lane] = 1'b0;
-    lane_flush[lane] = 1;
-    lane_disturbed(lane, symbol_count - 3, symbol_count - 1);
-    #(length);
-    lane_rst_n[lane] = 1'b1;
-  endtask
 
   task automatic begin_eth_reset();
     eth_rst_n = 1'b0;
@@ -902,6 +894,7 @@ module txs_tb;
       if (target < 8) begin
         lane_rst_n[target] = 1'b0;
         lane_flush[target] = 1;
+        lane_gains_reset(target);
         lane_disturbed(target, symbol - 2, symbol);
         paced_symbol(prbs, SMALL_PERIOD, 0, 8'(1 << target), symbol);
         #(LANE_RESET);
@@ -947,8 +940,10 @@ module txs_tb;
       paced_symbol(prbs, SMALL_PERIOD, 0, 8'h00, symbol);
       wait_offered(symbol);
       repeat (20 + offset) @(posedge lane_clk[lane]);
+      #0.3;
       lane_rst_n[lane] = 1'b0;
       lane_flush[lane] = 1;
+      lane_gains_reset(lane);
       lane_disturbed(lane, symbol - 2, symbol);
       paced_symbol(prbs, SMALL_PERIOD, 0, 8'(1 << lane), symbol);
       #(LANE_RESET);
@@ -967,6 +962,7 @@ module txs_tb;
       paced_symbol(big, 2.0 * SMALL_PERIOD * 4, 0, 8'h00, symbol);
       do @(posedge eth_clk); while (!(egr_tvalid && egr_tready && !u_mac.open));
       cut_before = mac_cut;
+      $display("debug core reset offset %0d at %0.1f frames %0d", offset, $realtime, mac_frames);
       repeat (offset) @(posedge core_clk);
       #0.2;
       core_reset_and_restart(cfg, CORE_RESET, 0);
@@ -1227,8 +1223,10 @@ module txs_tb;
     queue_symbol(samples, 0, 0.0, 1, 8'h00, symbol);
     while (!lanes_empty()) #50;
 
-    // lane 6 held in reset for three symbols
+    // lane 6 held in reset for three symbols, then back at gain 1.0
+    drain(300);
     lane_rst_n[6] = 1'b0;
+    lane_gains_reset(6);
     for (int k = 0; k < 3; k++) begin
       uniform(samples, prbs);
       for (int stream = 0; stream < STREAMS; stream++) samples[6][stream] = 0;
@@ -1376,12 +1374,111 @@ module txs_tb;
     scoreboard_on = 0;
     run_vector_case("basic");
     run_vector_case("jumbo");
+  endtask
+
+  // The gaps case waits out OVERDUE (0xFFFF cycles) at its missing sections.
+  task automatic run_vectors_gaps();
+    scoreboard_on = 0;
+    deadline_ns   = 400000.0;
     run_vector_case("gaps");
   endtask
 
   // ===========================================================================
   // Sequence and verdict
   // ===========================================================================
+
+  // One process a test keeps each test's inlined tasks in a function of
+  // its own, which the simulator's C++ compiler handles far faster than one.
+  bit test_started  = 1'b0;
+  bit test_finished = 1'b0;
+
+  initial begin
+    wait (test_started);
+    if (test_name == "workload") begin
+      run_workload();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "idle") begin
+      run_idle();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "resets") begin
+      run_resets();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "reset_phases") begin
+      run_reset_phases();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "config") begin
+      run_config();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "mtu") begin
+      run_mtu();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "tlast") begin
+      run_tlast();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "backpressure") begin
+      run_backpressure();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "review") begin
+      run_review();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "vectors") begin
+      run_vectors();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "vectors_gaps") begin
+      run_vectors_gaps();
+      test_finished = 1'b1;
+    end
+  end
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -1390,25 +1487,22 @@ module txs_tb;
     foreach (lane_epoch_floor[lane]) lane_epoch_floor[lane] = 0;
     foreach (seq_known[p]) seq_known[p] = 0;
     foreach (seq_next[p]) seq_next[p] = 0;
+    foreach (lane_seen[lane]) lane_seen[lane] = 0;
     seed      = mix(seed ^ 32'h7a3c);
     data_seed = mix(seed);
     $display("txs_tb: test %s seed %0d core period %0.5f ns", test_name, seed, core_period);
 
-    case (test_name)
-      "workload":     run_workload();
-      "idle":         run_idle();
-      "resets":       run_resets();
-      "reset_phases": run_reset_phases();
-      "config":       run_config();
-      "mtu":          run_mtu();
-      "tlast":        run_tlast();
-      "backpressure": run_backpressure();
-      "review":       run_review();
-      "vectors":      run_vectors();
-      default:        fail($sformatf("unknown test %s", test_name));
-    endcase
+    if (!(test_name inside {"workload", "idle", "resets", "reset_phases", "config", "mtu", "tlast",
+                            "backpressure", "review", "vectors", "vectors_gaps"})) begin
+      fail($sformatf("unknown test %s", test_name));
+    end
+    test_started = 1'b1;
+    wait (test_finished);
 
-    if (scoreboard_on) finish_walks();
+    if (scoreboard_on) begin
+      finish_walks();
+      check_latest_taken();
+    end
     $display("txs_tb: %0d frames at the MAC, %0d checked, %0d closed short by a core reset, %0d cut by an eth reset",
              mac_frames, frames_checked, mac_cut, mac_reset_drops);
     if (frames_checked == 0) fail("no frame was checked");

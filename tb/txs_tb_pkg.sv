@@ -377,6 +377,8 @@ package txs_tb_pkg;
   bit          candidate_live [4];
   int          config_current = 0;
   int          seq_next [POSITIONS];
+  bit          lane_seen [LANES];
+  bit          lane_on_latest [LANES];
   bit          seq_known [POSITIONS];
 
   function automatic void push_config(config_t cfg);
@@ -410,6 +412,14 @@ package txs_tb_pkg;
     end
   endfunction
 
+  // A lane reset returns that lane alone to gain 1.0 until the next commit.
+  function automatic void lane_gains_reset(int lane);
+    config_t cfg;
+    cfg = configs[configs.size() - 1];
+    for (int stream = 0; stream < STREAMS; stream++) cfg.gain[lane * 4 + stream] = 16'h8000;
+    configs.push_back(cfg);
+  endfunction
+
   function automatic void push_walk(walk_t walk);
     walks.push_back(walk);
   endfunction
@@ -424,6 +434,12 @@ package txs_tb_pkg;
 
   function automatic bit ref_optional(frame_ref_t item);
     return head.loose || sections[skey(item.symbol, item.position)].optional;
+  endfunction
+
+  function automatic bit same_walk(int first, int second);
+    return configs[first].known == configs[second].known && configs[first].mtu == configs[second].mtu &&
+           configs[first].dst_mac == configs[second].dst_mac && configs[first].src_mac == configs[second].src_mac &&
+           configs[first].vlan_tci == configs[second].vlan_tci && configs[first].entry == configs[second].entry;
   endfunction
 
   function automatic void open_walk();
@@ -443,7 +459,9 @@ package txs_tb_pkg;
     floor_index = (walk.config_floor > config_current) ? walk.config_floor : config_current;
     candidate_config.delete();
     for (int c = floor_index; c < configs.size() && candidate_config.size() < 4; c++) begin
-      candidate_config.push_back(c);
+      if (candidate_config.size() == 0 || !same_walk(candidate_config[candidate_config.size() - 1], c)) begin
+        candidate_config.push_back(c);
+      end
     end
     foreach (candidate_config[i]) begin
       candidate_refs[i] = walk_frames(walk, candidate_config[i]);
@@ -649,6 +667,7 @@ package txs_tb_pkg;
         for (int j = candidate_cursor[i]; j < candidate_refs[i].size(); j++) begin
           if (header_matches(candidate_refs[i][j], candidate_config[i])) begin
             candidate_cursor[i] = j + 1;
+            seq_next[candidate_refs[i][j].position] = frame_bytes[24] + 1;
             break;
           end
         end
@@ -668,7 +687,11 @@ package txs_tb_pkg;
     // gain epoch and sequence number
     foreach (candidate_config[i]) if (candidate_live[i]) begin
       item = candidate_refs[i][found_cursor[i]];
-      if (!cut) note_epoch(item, found_epoch[i]);
+      if (!cut) begin
+        note_epoch(item, found_epoch[i]);
+        lane_seen[item.position % 8]      = 1;
+        lane_on_latest[item.position % 8] = payload_matches(item, configs.size() - 1, frame_bytes.size());
+      end
       break;
     end
 
@@ -684,6 +707,17 @@ package txs_tb_pkg;
 
     if (cut) frames_cut++;
     frames_checked++;
+  endfunction
+
+  // A commit that the sequencer or a lane never took would otherwise pass
+  // as frames of the older configuration.
+  function automatic void check_latest_taken();
+    if (frames_checked > 0 && !same_walk(config_current, configs.size() - 1)) begin
+      fail($sformatf("the last walk used configuration %0d, the last commit was %0d", config_current, configs.size() - 1));
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane_seen[lane] && !lane_on_latest[lane]) fail($sformatf("lane %0d never took the gains of the last commit", lane));
+    end
   endfunction
 
   function automatic void finish_walks();
