@@ -17,7 +17,8 @@ through the design after the plan had been fixed.
 
 Runs named ``test=`` are runs of the top-level testbench. The Murphi models
 run under ``make model``, and sign-off runs are those of the ``signoff``
-command. An entry marked (planned) does not exist yet.
+command. An entry marked (planned) does not exist yet. A run marked (fails,
+listed) exists but does not pass yet, and sign-off lists it as pending.
 
 2  Findings
 ===========
@@ -29,42 +30,42 @@ them.
 ID    Severity  Failing case                                    Fix                                             Covered by
 ====  ========  ==============================================  ==============================================  ============================================
 R1    serious   A lane-major schedule lets lane 1 fill both     The walk visits streams in fill order and       ``test=workload`` (32 streams),
-                banks by 13.3 us and wait for a release that    releases each bank at its stream's turn,        ``test=config`` (lane-major page refused,
-                comes near 35.7 us, so the backlog grows by     listed or not. A page out of fill order is      page that omits a stream) (planned),
-                about 77 us a symbol. A page out of fill order  refused at commit.                              bank ownership model
+                banks by 13.3 us and wait for a release that    releases each bank at its stream's turn,        ``test=config`` (lane-major page and page
+                comes near 35.7 us, so the backlog grows by     listed or not. A page out of fill order is      with a position twice refused, page that
+                about 77 us a symbol. A page out of fill order  refused at commit.                              omits a stream), bank ownership model
                 deadlocks, and an omitted stream never frees
                 its bank.
 R2    serious   The busy check compared the read with a write   Two write stages at the top, and the check      Assertion of no read and write on one edge,
-                one edge away from it. It stalled safe reads    uses the stage whose write reaches the SRAM on  ``test=review`` (collisions at every phase)
-                and passed colliding ones, and at an MTU of     the same edge as the read. In the design that   (planned), next-read model (planned)
+                one edge away from it. It stalled safe reads    uses the stage whose write reaches the SRAM on  ``test=review`` (cut-through reads of
+                and passed colliding ones, and at an MTU of     the same edge as the read. In the design that   sections being written), next-read model
                 1,500 bytes with cut-through about 1.5 writes   is write stage 2 (S3).
                 a frame each corrupted 32 bytes.
 R3    serious   Configuration switched at the strobe, while a   Inactive copies armed by a commit. A lane       ``test=config`` (changes at several strobe
-                lane is mid-section. PRB 83 mixed two gains in  takes its gains at its next symbol boundary     phases) (planned), sign-off crossings
-                one exponent block, a page switch mixed two     through a synchronized toggle, the sequencer    check (qualified scheme)
+                lane is mid-section. PRB 83 mixed two gains in  takes its gains at its next symbol boundary     phases), sign-off crossings check (qualified
+                one exponent block, a page switch mixed two     through a synchronized toggle, the sequencer    scheme)
                 symbols, and an unqualified gain could read     takes the rest at its next walk start, and
                 0x7FFF to 0x8000 as 0x0000.                     strobes are queued.
-R4    serious   A reflected Gray pointer over 2 x depth states  The pointers use the codes centred in the       Assertion of one changed bit per pointer step
-                wraps with three bits changing at depths 3, 5   4-bit reflected Gray sequence, which change     (planned), queue run at every depth from 2
-                and 6 (1110 to 0000 at depth 6). A mid-change   one bit at every wrap.                          to 6 (planned)
-                sample reads pointer 4 and pops unwritten
+R4    serious   A reflected Gray pointer over 2 x depth states  The pointers use the codes centred in the       Assertion of one changed bit per pointer
+                wraps with three bits changing at depths 3, 5   4-bit reflected Gray sequence, which change     step (planned), queue run at every depth
+                and 6 (1110 to 0000 at depth 6). A mid-change   one bit at every wrap.                          from 2 to 6 (planned); the bench runs at
+                sample reads pointer 4 and pops unwritten                                                       depth 6 only
                 words.
 R5    serious   At an MTU of 9,000 bytes a 270-PRB section      Frames are also split at 255 PRBs, and a whole  ``test=mtu`` (256, 270, 273 PRBs at 9,000
-                fits one frame, but numPrbu is 8 bits and       273-PRB carrier goes as numPrbu 0.              bytes) (planned), ``test=vectors`` (jumbo
-                carries 14.                                                                                     case) (planned)
+                fits one frame, but numPrbu is 8 bits and       273-PRB carrier goes as numPrbu 0.              bytes), ``test=vectors`` (jumbo case)
+                carries 14.
 R6    serious   A reset of one side of a crossing leaves stale  Every crossing resets as a pair, and the        ``test=resets`` (each reset alone at its
-                pointers on the other. With FIFO pointers at    minimum reset lengths cover the slowest far     minimum length, together, random start, each
-                40 and 30 a core reset alone makes the eth      clock.                                          cycle of a crossing) (planned)
-                side read 98 words from a 64-word FIFO, and
+                pointers on the other. With FIFO pointers at    minimum reset lengths cover the slowest far     minimum length, together, random start),
+                40 and 30 a core reset alone makes the eth      clock.                                          ``test=reset_phases`` (each cycle of a
+                side read 98 words from a 64-word FIFO, and                                                     crossing) (fails, listed)
                 the write queue replays two stale entries.
-R7    serious   An eth reset mid-frame lets the core resume at  The core side aborts the frame in progress,     ``test=resets`` (eth reset at several points
-                word 15, so the MAC sees a frame that starts    counts it, and resumes at the next frame with   of a frame, MAC checker) (planned)
-                with IQ payload and every later TLAST is off.   whole headers.
-R8    serious   A section that ends early, late or not at all   The lane closes a section at TLAST or 256       ``test=tlast`` (early and late TLAST, missing
-                stops every lane. A TLAST at 100 of 273 PRBs    words and reports its counts. numPrbu comes     entry, then correct traffic) (planned),
-                leaves the walk waiting for word 239, a TLAST   from those counts, empty banks time out after   ``test=vectors`` (gaps case) (planned)
-                past 256 words wraps over unread words, and a   ``OVERDUE``, older sections are released
-                lane reset mid-frame let the lane overwrite a   unread, and a lane reset releases its banks
+R7    serious   An eth reset mid-frame lets the core resume at  The core side aborts the frame in progress,     ``test=reset_phases`` (eth reset at several
+                word 15, so the MAC sees a frame that starts    counts it, and resumes at the next frame with   points of a frame, MAC checker)
+                with IQ payload and every later TLAST is off.   whole headers.                                  (fails, listed)
+R8    serious   A section that ends early, late or not at all   The lane closes a section at TLAST or 256       ``test=tlast`` (early and late TLAST,
+                stops every lane. A TLAST at 100 of 273 PRBs    words and reports its counts. numPrbu comes     missing entry, then correct traffic),
+                leaves the walk waiting for word 239, a TLAST   from those counts, empty banks time out after   ``test=review`` (missing section, missing
+                past 256 words wraps over unread words, and a   ``OVERDUE``, older sections are released        symbol), ``test=vectors_gaps``
+                lane reset mid-frame let the lane overwrite a   unread, and a lane reset releases its banks     (fails, listed)
                 frame being read.                               after the frame in progress.
 R9    serious   Gating the core side of a queue in a downlink   Synchronizers, ``sym_*`` registers, input       ``test=idle`` (ends with a transfer waiting
                 slot also stops its pointer synchronizer, so    registers and gate enables run on the free      at every input), four-state reset simulation
@@ -78,42 +79,43 @@ R11   serious   With the configuration at the north-west        The configuratio
                 corner the core trunk is about 610 um, and      at the centre of the write band, clock          levels on the routed design (planned)
                 insertion reaches 450 to 540 ps before any      buffers are LVT, and each clock has an
                 offset. RVT buffers break 600 ps.               insertion budget.
-R12   serious   With a header that misaligns the payload,       Bytes are written under ``wmask_in`` in the     Bench assertion of read issue to FIFO write
-                whole-word FIFO writes land 9 or 10 cycles      cycle they arrive, the pointer advances on a    within 7 cycles (planned),
-                after the read, so the MTU credit misses a      complete word, and the credit counts the        ``test=backpressure`` (FIFO at its credit
-                word and a full FIFO overflows.                 partial word.                                   limit) (planned)
+R12   serious   With a header that misaligns the payload,       Bytes are written under ``wmask_in`` in the     Assertion of read issue to FIFO write within
+                whole-word FIFO writes land 9 or 10 cycles      cycle they arrive, the pointer advances on a    7 cycles, ``test=backpressure`` (FIFO at its
+                after the read, so the MTU credit misses a      complete word, and the credit counts the        credit limit)
+                word and a full FIFO overflows.                 partial word.
 R13   minor     FF delays are about 0.55 of SS, so one offset   Each offset has its own SS and FF intent, and   Offset table script (planned)
                 intent above about 89 ps misses 20 ps at one    both are measured.
                 corner.
 R14   minor     A built tree carries offsets into shift, where  Shift is timed with the offsets, and the loop   Sign-off timing in ``shift`` mode (planned)
                 a late loop flop after a nominal neighbour      flops sit together in chain 35.
                 needs hold buffers.
-R15   minor     Registered ready and valid with synchronous     Ready and valid are gated by the synchronized   ``test=resets`` (transfer offered in the
-                reset are still high at the first edge after    reset, which asserts asynchronously.            cycle reset asserts) (planned)
-                assertion and take a transfer.
-S1    serious   A core reset asserted into the eth side drops   The eth side finishes the beat, closes an open  ``test=resets`` (MAC checker expects the
-                ``egr_tvalid`` mid-beat and mid-frame. The MAC  frame with one beat of TLAST and TKEEP 0x1,     closing beat) (planned)
-                sees a frame with no TLAST, runs it into the    clears its pointers and acknowledges, and the
-                next one, and sees TVALID fall before TREADY.   core side stays in reset until then.
+R15   minor     Registered ready and valid with synchronous     Ready and valid are gated by the synchronized   ``test=reset_phases`` (lane reset on each
+                reset are still high at the first edge after    reset, which asserts asynchronously.            beat of a word crossing into core)
+                assertion and take a transfer.                                                                  (fails, listed), ``test=resets`` (request
+                                                                                                                offered during an eth reset)
+S1    serious   A core reset asserted into the eth side drops   The eth side finishes the beat, closes an open  ``test=resets`` (core reset under traffic),
+                ``egr_tvalid`` mid-beat and mid-frame. The MAC  frame with one beat of TLAST and TKEEP 0x1,     ``test=reset_phases`` (core reset on several
+                sees a frame with no TLAST, runs it into the    clears its pointers and acknowledges, and the   cycles of a frame, MAC checker expects the
+                next one, and sees TVALID fall before TREADY.   core side stays in reset until then.            closing beat) (fails, listed)
                 ``cfg_out`` fails alike.                        ``cfg_out`` closes an open response the same
                                                                 way.
 S2    serious   A write to an inactive copy after a commit but  From a commit until every lane and the          ``test=config`` (writes while locked answer
-                before the sequencer takes it changes what is   sequencer have taken it, the inactive copies    BUSY) (planned)
+                before the sequencer takes it changes what is   sequencer have taken it, the inactive copies    BUSY)
                 taken, so a walk can start on a page that was   are locked. Writes and a further commit answer
                 never checked.                                  BUSY.
 S3    serious   The plan checked write stage 1 because it       The check compares with write stage 2, using a  Assertion of no read and write on one edge,
-                registered the read address, so a read chosen   copy of its valid and bank bits registered      ``test=review`` (planned), next-read model
-                in cycle n reached the SRAM at the end of       beside the loop.                                (planned)
+                registered the read address, so a read chosen   copy of its valid and bank bits registered      ``test=review``, next-read model
+                in cycle n reached the SRAM at the end of       beside the loop.
                 cycle n + 1 with the stage 1 write. The design
                 drives the address pins from the loop in cycle
                 n, so the read meets the stage 2 write at the
                 end of cycle n, and a stage 1 check misses it.
-S4    serious   When a section is missing, the walk takes the   Each section carries its stream and symbol      ``test=tlast`` (missing section, then correct
-                next one found in the bank, and that section    tag. A later section skips the position and is  traffic) (planned), ``test=vectors`` (gaps
-                and every later one go out with the symbol      kept for its own walk, and an older one is      case) (planned), bank ownership model
+S4    serious   When a section is missing, the walk takes the   Each section carries its stream and symbol      ``test=tlast`` (missing section, then
+                next one found in the bank, and that section    tag. A later section skips the position and is  correct traffic), ``test=vectors_gaps``
+                and every later one go out with the symbol      kept for its own walk, and an older one is      (fails, listed), bank ownership model
                 number of the walk before.                      released unread.
-S5    serious   A lane held in reset makes each of its four     An offline lane's positions are skipped at      ``test=resets`` (one lane held in reset
-                positions wait ``OVERDUE`` (16.7 us a walk),    once, and its banks are released after the      under full load) (planned)
-                so walks fall behind the strobes and the other  frame in progress.
+S5    serious   A lane held in reset makes each of its four     An offline lane's positions are skipped at      ``test=review`` (one lane held in reset for
+                positions wait ``OVERDUE`` (16.7 us a walk),    once, and its banks are released after the      three symbols), the same at full load
+                so walks fall behind the strobes and the other  frame in progress.                              (planned)
                 lanes stall on their releases.
 ====  ========  ==============================================  ==============================================  ============================================
