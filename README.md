@@ -34,10 +34,37 @@ OCV and the SDC's uncertainty for setup, and at the fast corner for hold.
 | Lane utilization | 58% | 58.0% | R3, 222452e |
 | SLVT share, lane / top | <= 35% | 0.0% / 0.1% | R3, 222452e |
 | Early sign-off (sdc, constrained, exceptions, taps) | pass | PARTIAL, every item passed, both levels | CI |
-| Egress line rate, workload run | 100% | see the testbench section | bench |
-| Ingest stall cycles, workload run | 0 | see the testbench section | bench |
+| Egress line rate, workload run | 100% | 100.00% | bench, 1cc120b |
+| Ingest stall cycles, workload run | 0 | 176 (miss, listed) | bench, 1cc120b |
+| Testbench runs (`signoff run --only bench`) | all pass | 9 of 11 pass; `reset_phases` and `vectors_gaps` fail (listed) | bench, 1cc120b |
+| Reference model vectors (basic, jumbo) | byte for byte | match | bench, 1cc120b |
+| Murphi models (`make model`) | no error, under 5 min | both pass, 44 to 140 s each | model, 5353b40 |
 | Insertion, skew, offsets, hold buffers, idle power, IR drop | as specified | not measured: needs the clock tree and routing | open |
 | Sign-off (`signoff run`) | SIGNOFF PASS | not run beyond lock, design, bench and early | open |
+
+## Open items
+
+- The testbench run `reset_phases` fails: after a core reset in the first
+  cycle of a frame at the MAC, no terminated frame is seen. `vectors_gaps`
+  sends 113 frames against the reference model's 114 and sends sections
+  from frame 67 on under another stream identifier. Both are listed in
+  `signoff/pending` and stay in the bench until they pass. Mutants join CI
+  once every run passes.
+- The workload run counts 176 lane cycles with `iq_tvalid` high and
+  `iq_tready` low, against the goal of 0. The lane's unit tests showed such
+  stalls at sections that end with two words to write, where the pipeline
+  holds for one cycle; the bench's 176 cycles have not been traced yet.
+- By reasoning (not run): when strobes keep coming while lanes are online but
+  send nothing (TDD downlink slots), every position waits `OVERDUE` core
+  cycles, so a walk takes about 32 x `OVERDUE` cycles and the strobe queue
+  overflows, which is counted. Uplink should recover at its first sections,
+  because a later section makes the walk skip a position at once.
+- Clock trees, routing, GDS, parasitics and every sign-off check that needs
+  them are open (`signoff/pending`), as are the project's own scripts for
+  insertion and skew, offsets, hold buffers, idle power, IR drop, flat timing,
+  scan shift and the four-state reset simulation.
+
+## Notes on the results
 
 The lane came out at 14,453 logic cells against the planned 26,000, with the
 write queue at its deepest legal setting, so the planned lane size is
