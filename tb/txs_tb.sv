@@ -692,6 +692,20 @@ module txs_tb;
     end
   endtask
 
+  // Returns just after the first beat of a frame of more than 1000 bytes
+  // has been taken at the MAC.
+  task automatic wait_long_frame();
+    bit open;
+    open = 0;
+    forever begin
+      @(posedge eth_clk);
+      if (egr_tvalid && egr_tready) begin
+        if (!open && {egr_tdata[167:160], egr_tdata[175:168]} > 16'd1000) break;
+        open = !egr_tlast;
+      end
+    end
+  endtask
+
   task automatic read_counter(input logic [31:0] address, output int value);
     logic [63:0] words [$];
     cfg_read(address, 1, words);
@@ -926,7 +940,7 @@ module txs_tb;
     int      big [4];
     int      symbol;
     int      lane;
-    int      cut_before;
+    int      frames_before;
 
     cfg = make_config(1500, 1, '1);
     power_on(cfg);
@@ -952,7 +966,7 @@ module txs_tb;
 
     for (int offset = 0; offset < 6; offset++) begin
       paced_symbol(big, 2.0 * SMALL_PERIOD * 4, 0, 8'h00, symbol);
-      do @(posedge eth_clk); while (!(egr_tvalid && egr_tready && !u_mac.open));
+      wait_long_frame();
       repeat (offset) @(posedge eth_clk);
       #0.4;
       eth_reset_with_request(ETH_RESET);
@@ -960,15 +974,14 @@ module txs_tb;
 
     for (int offset = 0; offset < 6; offset++) begin
       paced_symbol(big, 2.0 * SMALL_PERIOD * 4, 0, 8'h00, symbol);
-      do @(posedge eth_clk); while (!(egr_tvalid && egr_tready && !u_mac.open));
-      cut_before = mac_cut;
-      $display("debug core reset offset %0d at %0.1f frames %0d", offset, $realtime, mac_frames);
+      wait_long_frame();
+      frames_before = mac_cut;
       repeat (offset) @(posedge core_clk);
       #0.2;
       core_reset_and_restart(cfg, CORE_RESET, 0);
       #300;
-      // the frame was open at the MAC, so it must have been closed short
-      if (mac_cut == cut_before) fail($sformatf("core reset %0d cycles into a frame left no terminated frame", offset));
+      // The frame has at least 16 beats left, so the flush must close it short.
+      if (mac_cut == frames_before) fail($sformatf("core reset %0d cycles into a frame left no terminated frame", offset));
     end
 
     for (int k = 0; k < 2; k++) paced_symbol(prbs, SMALL_PERIOD, 0, 8'h00, symbol);
@@ -1515,7 +1528,8 @@ module txs_tb;
   initial begin
     #1;
     while ($realtime < deadline_ns) #1000;
-    $display("BENCH FAIL watchdog at %0.1f ns in test %s", $realtime, test_name);
+    $display("BENCH FAIL watchdog at %0.1f ns in test %s: %0d frames, the last beat at %0.1f ns, %0d beats queued on lane 0",
+             $realtime, test_name, mac_frames, last_beat_ns, lane_beats[0].size());
     $finish;
   end
 
