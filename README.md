@@ -36,7 +36,7 @@ OCV and the SDC's uncertainty for setup, and at the fast corner for hold.
 | Early sign-off (sdc, constrained, exceptions, taps) | pass | PARTIAL, every item passed, both levels | CI |
 | Egress line rate, workload run | 100% | 100.00% | bench, 1cc120b |
 | Ingest stall cycles, workload run | 0 | 176 (miss, listed) | bench, 1cc120b |
-| Testbench runs (`signoff run --only bench`) | all pass | 9 of 11 pass; `reset_phases` and `vectors_gaps` fail (listed) | bench, 1cc120b |
+| Testbench runs (`signoff run --only bench`) | all pass | 9 of 11 pass; `reset_phases` and `vectors_gaps` fail (listed) | bench, fcf8557 |
 | Reference model vectors (basic, jumbo) | byte for byte | match | bench, 1cc120b |
 | Murphi models (`make model`) | no error, under 5 min | both pass, 44 to 140 s each | model, 5353b40 |
 | Insertion, skew, offsets, hold buffers, idle power, IR drop | as specified | not measured: needs the clock tree and routing | open |
@@ -44,8 +44,11 @@ OCV and the SDC's uncertainty for setup, and at the fast corner for hold.
 
 ## Open items
 
-- The testbench run `reset_phases` fails: after a core reset in the first
-  cycle of a frame at the MAC, no terminated frame is seen. `vectors_gaps`
+- The testbench run `reset_phases` fails: after a core reset during a long
+  frame, the flush closes the frame short and clears both sides, but the
+  bench strikes no further strobe, because its strobe generator waits for
+  lane 0 to offer a symbol that lane 0 cannot take until a walk releases its
+  banks. The run stops at its watchdog. `vectors_gaps`
   sends 113 frames against the reference model's 114 and sends sections
   from frame 67 on under another stream identifier. Both are listed in
   `signoff/pending` and stay in the bench until they pass. Mutants join CI
