@@ -33,7 +33,7 @@ OCV and the SDC's uncertainty for setup, and at the fast corner for hold.
 | Top's own cells (planned 17,000) | ceiling 34,000 (x1.5 at synthesis) | 45,401 logic cells | R3, 222452e |
 | Lane utilization | 58% | 58.0% | R3, 222452e |
 | SLVT share, lane / top | <= 35% | 0.0% / 0.1% | R3, 222452e |
-| Early sign-off (sdc, constrained, exceptions, taps) | pass | PARTIAL, every item passed, both levels | CI |
+| Early sign-off (sdc, constrained, exceptions, taps) | pass | PARTIAL, every item passed, both levels | CI, 6e0faf1 |
 | Egress line rate, workload run | 100% | 100.00% | bench, 1cc120b |
 | Ingest stall cycles, workload run | 0 | 176 (miss, listed) | bench, 1cc120b |
 | Testbench runs (`signoff run --only bench`) | all pass | 9 of 11 pass; `reset_phases` and `vectors_gaps` fail (listed) | bench, fcf8557 |
