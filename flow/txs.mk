@@ -16,6 +16,12 @@ export RTL_FILES            ?= rtl/txs_pkg.sv $(sort $(wildcard rtl/lib_*.sv)) $
 export SYNTH_BLACKBOXES     = txs_lane
 export SYNTH_VT             = LVT RVT
 export SYNTH_PERIOD_PS      = 1017
+# Registers that share a load enable, eight or more, get a clock gate from
+# synthesis, whose test enable is the scan enable port; the top's idle power
+# is otherwise the clock pins of its registers.
+export SYNTH_CLOCK_GATE     = ICGx1_ASAP7_75t_R
+export SYNTH_CLOCK_GATE_MIN = 8
+export SYNTH_CLOCK_GATE_TEST = scan_en
 
 # ---------------------------------------------------------------------------
 # Floorplan

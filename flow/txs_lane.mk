@@ -13,6 +13,10 @@ export RTL_FILES            ?= rtl/txs_pkg.sv $(sort $(wildcard rtl/lib_*.sv)) $
 export SYNTH_BLACKBOXES     =
 export SYNTH_VT             = LVT RVT
 export SYNTH_PERIOD_PS      = 1017
+# The lane's clock gates are written in its RTL.
+export SYNTH_CLOCK_GATE     =
+export SYNTH_CLOCK_GATE_MIN =
+export SYNTH_CLOCK_GATE_TEST =
 
 # ---------------------------------------------------------------------------
 # Floorplan

@@ -65,27 +65,35 @@ module top_write_stage (
   end
 
   // Stage 1 at the lane edge
+  //
+  // The beat registers load only with a valid beat, so that synthesis can
+  // gate their clock while the lane is idle. Every reader qualifies them
+  // with the stage's valid flag.
   always_ff @(posedge clk) begin
-    stage1_bank   <= bw_bank;
-    stage1_addr   <= bw_addr;
-    stage1_data   <= bw_data;
-    stage1_first  <= sec_first;
-    stage1_last   <= sec_last;
-    stage1_stream <= sec_stream;
-    stage1_tag    <= sec_tag;
-    stage1_prbs   <= sec_prbs;
+    if (bw_valid) begin
+      stage1_bank   <= bw_bank;
+      stage1_addr   <= bw_addr;
+      stage1_data   <= bw_data;
+      stage1_first  <= sec_first;
+      stage1_last   <= sec_last;
+      stage1_stream <= sec_stream;
+      stage1_tag    <= sec_tag;
+      stage1_prbs   <= sec_prbs;
+    end
   end
 
   // Stage 2 at the bank pair
   always_ff @(posedge clk) begin
-    stage2_bank   <= stage1_bank;
-    stage2_addr   <= stage1_addr;
-    stage2_data   <= stage1_data;
-    stage2_first  <= stage1_first;
-    stage2_last   <= stage1_last;
-    stage2_stream <= stage1_stream;
-    stage2_tag    <= stage1_tag;
-    stage2_prbs   <= stage1_prbs;
+    if (stage1_valid) begin
+      stage2_bank   <= stage1_bank;
+      stage2_addr   <= stage1_addr;
+      stage2_data   <= stage1_data;
+      stage2_first  <= stage1_first;
+      stage2_last   <= stage1_last;
+      stage2_stream <= stage1_stream;
+      stage2_tag    <= stage1_tag;
+      stage2_prbs   <= stage1_prbs;
+    end
   end
 
 endmodule

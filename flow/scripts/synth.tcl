@@ -10,6 +10,23 @@ set vts      $::env(SYNTH_VT)
 set libs     [corner_libs SS $vts]
 set seq_lib  [lindex [corner_libs SS [lindex $vts 0]] 3]
 
+# The names of the selected objects, one per element, without the module.
+proc select_list {pattern} {
+  set file [file join $::env(OUT_DIR) select_list.txt]
+  yosys tee -q -o $file select -list $::env(DESIGN)/$pattern
+  set names {}
+  set in [open $file]
+  foreach line [split [read $in] "\n"] {
+    set line [string trim $line]
+    if {$line eq ""} {
+      continue
+    }
+    lappend names [lindex [split $line /] end]
+  }
+  close $in
+  return $names
+}
+
 # ---------------------------------------------------------------------------
 # Read
 # ---------------------------------------------------------------------------
@@ -47,6 +64,32 @@ yosys rename -wire -move-to-cell {t:$_*DFF*}
 set dont_use_args {}
 foreach pattern $dont_use {
   lappend dont_use_args -dont_use $pattern
+}
+
+# Clock gating: each set of flops that shares a clock and a load enable of
+# SYNTH_CLOCK_GATE_MIN flops or more gets one clock gate cell in place of
+# its hold multiplexers. The gates' test enable comes from the scan enable
+# port, so that every chain shifts while its functional enables are low.
+if {$::env(SYNTH_CLOCK_GATE) ne ""} {
+  set gate $::env(SYNTH_CLOCK_GATE)
+  set before [llength [select_list t:$gate]]
+  clockgate -pos $gate ENA:CLK:GCLK -tie_lo SE -min_net_size $::env(SYNTH_CLOCK_GATE_MIN)
+  set test_enable $::env(SYNTH_CLOCK_GATE_TEST)
+  set inferred 0
+  set cells [select_list t:$gate]
+  yosys cd $::env(DESIGN)
+  foreach cell $cells {
+    if {[string index $cell 0] ne "\$"} {
+      continue
+    }
+    yosys connect -port $cell SE $test_enable
+    incr inferred
+  }
+  yosys cd ..
+  puts "clock gating: $inferred gates inferred, $before in the RTL"
+  if {$inferred == 0} {
+    error "clock gating: no gate was inferred"
+  }
 }
 
 # Flops go to DFFHQN, whose SDFH twin the scan swap puts in later.
