@@ -16,12 +16,16 @@ export RTL_FILES            ?= rtl/txs_pkg.sv $(sort $(wildcard rtl/lib_*.sv)) $
 export SYNTH_BLACKBOXES     = txs_lane
 export SYNTH_VT             = LVT RVT
 export SYNTH_PERIOD_PS      = 1017
-# Registers that share a load enable, eight or more, get a clock gate from
-# synthesis, whose test enable is the scan enable port; the top's idle power
-# is otherwise the clock pins of its registers.
+# Registers on the core and eth clock ports that share a load enable, eight
+# or more, get a clock gate from synthesis, whose test enable is the scan
+# enable port; the top's idle power is otherwise the clock pins of its
+# registers. Registers behind the RTL's gates keep their enables, since a
+# second gate below the first put the read gate's enable 231 ps short at
+# the tree stage.
 export SYNTH_CLOCK_GATE     = ICGx1_ASAP7_75t_R
 export SYNTH_CLOCK_GATE_MIN = 8
 export SYNTH_CLOCK_GATE_TEST = scan_en
+export SYNTH_CLOCK_GATE_CLOCKS = core_clk eth_clk
 
 # ---------------------------------------------------------------------------
 # Floorplan
@@ -97,9 +101,9 @@ export CTS_HOLD_MARGIN_PS   = 5
 # ---------------------------------------------------------------------------
 
 export GRT_ADJUSTMENT       = 0.25
-# The tree stage's hold repair reached its buffer limit on this tree, so
-# hold is left to the next tree rather than repaired again here.
-export GRT_REPAIR_HOLD      = 0
+# Hold is repaired again here with the routed wires' estimate, since the
+# tree stage's repair can stop at its buffer limit (RSZ-0060).
+export GRT_REPAIR_HOLD      = 1
 export DRT_END_ITERATION    = 64
 
 # ---------------------------------------------------------------------------

@@ -17,6 +17,7 @@ export SYNTH_PERIOD_PS      = 1017
 export SYNTH_CLOCK_GATE     =
 export SYNTH_CLOCK_GATE_MIN =
 export SYNTH_CLOCK_GATE_TEST =
+export SYNTH_CLOCK_GATE_CLOCKS =
 
 # ---------------------------------------------------------------------------
 # Floorplan

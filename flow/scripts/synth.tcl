@@ -73,6 +73,18 @@ foreach pattern $dont_use {
 if {$::env(SYNTH_CLOCK_GATE) ne ""} {
   set gate $::env(SYNTH_CLOCK_GATE)
   set before [llength [select_list t:$gate]]
+  # Only registers on a clock port's own net: those behind a gate of the
+  # RTL are idle with it, and a second gate below it would deepen the tree.
+  # The pass takes no selection, so the others' enables become multiplexers
+  # first.
+  set port_flops {}
+  foreach clock $::env(SYNTH_CLOCK_GATE_CLOCKS) {
+    lappend port_flops w:$clock
+    if {[llength $port_flops] > 1} {
+      lappend port_flops %u
+    }
+  }
+  dffunmap -ce-only t:\$_*DFF* {*}$port_flops %co:+\[C\] %d
   clockgate -pos $gate ENA:CLK:GCLK -tie_lo SE -min_net_size $::env(SYNTH_CLOCK_GATE_MIN)
   set test_enable $::env(SYNTH_CLOCK_GATE_TEST)
   set inferred 0
