@@ -79,11 +79,51 @@ against none on the lane, which points at the 14,494 hold buffers packed
 along the write band and the bank row. It reached 0 violations after
 70 minutes on 10 threads, and the fill and GDS stages followed
 (``build/txs/6_final.gds``, 170 MB, SRAM cells empty as the kit has no
-layout for them). The top's whole sign-off run has not been made yet, so its
-routed timing, DRC and LVS are not known.
+layout for them). Its whole sign-off run is below.
 
 .. image:: txs_global_routed.png
 
 The routed top:
 
 .. image:: txs_routed.png
+
+
+Whole sign-off run
+==================
+
+``signoff run -j 6 signoff/txs.toml`` ran on this top in a checkout of
+9539344 with the top and R4's lane copied into its build folder (so
+``lock`` had nothing to compare), and took 68 minutes, DRC the longest
+(429 of the die's 2,145 windows of 10 um). Result: SIGNOFF FAIL. The
+checks that failed only because a pending row listed them with nothing
+failing (gatesim, equiv, structure, crossings, placement, macros, grid,
+routing, antenna, power, corners, parasitics, sdc, constrained,
+exceptions) passed on their items; those rows are removed. What failed on
+its items:
+
+===========  ==================================================================
+Check        Finding
+===========  ==================================================================
+slack        setup -42.3 ps (func, SS, the read mux's pair select to read_data);
+             hold -285.8 ps (SS) and -281.2 ps (FF) on scan-in paths of the
+             write stages, 6,377 endpoints at FF; pulse width -66.0 ps at
+             write-stage clock pins
+clocks       clock slew up to 516 ps against 60 ps at 4,806 of 12,287 pins (TT);
+             one port register of core_clk 52.2 ps from the mean (limit 50.9)
+electrical   186 pins over the slew limit at SS, up to 3.8 ns, on the scan
+             enable into each lane: R4's lane view gave scan_en 3.9 pF
+ir           VSS 8.58%, VDD 7.50% against 1.75%, worst at the schedule SRAM,
+             with the 16 M9 pin shapes as the only sources
+drc          V6.S.1-2-3 19,361, M6.W.2 295 and M6.W.3 36 markers, in the
+             grid's M5-M8 via stacks (34 nm between V6 cuts, M6 pads 1.6 um)
+lvs          3 shorts between top wires and a lane's wires in the strip
+             between the lane's core and its edge
+rtl          2,064 of 12,240 registers and 67 lane and FIFO inputs differ;
+             2,012 registers have no partner by name (cause not yet found)
+levels       R4's lane has no whole run of its own on that GDS
+===========  ==================================================================
+
+The fixes that followed: the lane's abstract obstructs its whole outline
+(lvs); the M5-M8 stacks take a 78 nm cut pitch and six rows, which gives
+46 nm between V6 cuts and M6 pads of 0.42 um (drc); R6's lane view has a
+0.61 fF scan_en pin (electrical). Slack, clocks, ir and rtl stay open.

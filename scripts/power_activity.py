@@ -203,9 +203,13 @@ def annotate(arguments):
     unmatched = []
     for number, raw in enumerate(Path(arguments.targets).read_text().splitlines(), 1):
         fields = raw.split()
-        if len(fields) != 4 or fields[0] not in ("register", "gate", "macro", "port"):
+        if len(fields) != 4 or fields[0] not in ("register", "gate", "inferred", "macro", "port"):
             fail(f"{arguments.targets}:{number}: unparsed line {raw}")
         kind, instance, pin, inverted = fields
+        if kind == "inferred":
+            total, mapped = counts.get(kind, (0, 0))
+            counts[kind] = (total + 1, 0)
+            continue
         if kind == "register":
             candidates = register_candidates(instance)
         elif kind == "port":
@@ -229,7 +233,7 @@ def annotate(arguments):
     Path(arguments.output).write_text("\n".join(commands) + "\n")
 
     lines = [f"window_ps {opened:.0f} {closed:.0f}"]
-    for kind in ("register", "gate", "macro", "port"):
+    for kind in ("register", "gate", "inferred", "macro", "port"):
         total, mapped = counts.get(kind, (0, 0))
         lines.append(f"{kind} {total} {mapped}")
     lines += [f"unmatched {entry}" for entry in unmatched]

@@ -59,9 +59,9 @@ def mapped_outputs(path):
     counts = {}
     for line in read_text(path).splitlines():
         fields = line.split()
-        if fields and fields[0] in ("register", "gate", "macro", "port"):
+        if fields and fields[0] in ("register", "gate", "inferred", "macro", "port"):
             counts[fields[0]] = (int(fields[1]), int(fields[2]))
-    if len(counts) != 4:
+    if len(counts) != 5:
         fail(f"{path}: no mapping counts")
     return counts
 
@@ -148,18 +148,20 @@ def main():
         "",
         "Annotation from the RTL (workload run; the idle run maps the same pins):",
         "",
-        f"{'Level':<10}{'Registers %':>13}{'Clock gates':>13}{'Macro pins %':>14}{'Ports %':>9}{'Pins set %':>12}",
+        f"{'Level':<10}{'Registers %':>13}{'Clock gates':>13}{'Inferred':>10}{'Macro pins %':>14}{'Ports %':>9}{'Pins set %':>12}",
     ]
     for level, scope, load, idle, ratio, verdict in rows:
         mapped = load["mapped"]
         annotated, pins = load["pins"]
         gates = f"{mapped['gate'][1]}/{mapped['gate'][0]}"
-        lines.append(f"{level:<10}{share(mapped['register']):>13.1f}{gates:>13}{share(mapped['macro']):>14.1f}"
+        lines.append(f"{level:<10}{share(mapped['register']):>13.1f}{gates:>13}{mapped['inferred'][0]:>10}{share(mapped['macro']):>14.1f}"
                      f"{share(mapped['port']):>9.1f}{100.0 * annotated / pins:>12.1f}")
     lines += [
         "",
         "Pins set counts every pin whose activity is set from the RTL, out of all pins that the timer",
-        "reports; the rest take propagated activity.",
+        "reports; the rest take propagated activity. Clock gates are the RTL's, found by name; the",
+        "inferred ones come from synthesis, have no RTL signal, and take the activity that the timer",
+        "propagates from their clock and enable.",
         "",
         f"SRAM power at the top (estimate, typical-only views, not in the ratio): "
         f"full load {rows[0][2]['sram_mw']:.3f} mW, idle {rows[0][3]['sram_mw']:.3f} mW",

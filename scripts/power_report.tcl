@@ -58,6 +58,10 @@ foreach inst [[ord::get_db_block] getInsts] {
   set name   [$inst getName]
   if {[$master isBlock]} {
     set kind macro
+  } elseif {[string match ICG* [$master getName]] && [string match {_*_} $name]} {
+    # A gate that synthesis inferred has no RTL signal: its output takes the
+    # activity that the timer propagates from its enable and clock.
+    set kind inferred
   } elseif {[string match ICG* [$master getName]]} {
     set kind gate
   } elseif {[$master isSequential]} {
