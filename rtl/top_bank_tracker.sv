@@ -23,30 +23,57 @@ module top_bank_tracker (
 
   // A release and a first word never meet, because the lane waits for the
   // release before it sends word 0.
-  always_ff @(posedge clk) begin
+  //
+  // The state loads only in reset, on a release or on a write, so that
+  // synthesis can gate the tracker's clock while the bank is idle.
+  logic       update;
+  logic       occupied_next;
+  logic       closed_next;
+  logic [1:0] stream_next;
+  logic [3:0] tag_next;
+  logic [8:0] prbs_next;
+
+  assign update = !rst_n || release_bank || write;
+
+  always_comb begin
+    occupied_next = occupied;
+    closed_next   = closed;
+    stream_next   = stream;
+    tag_next      = tag;
+    prbs_next     = prbs;
     if (!rst_n) begin
-      occupied <= 1'b0;
-      closed   <= 1'b0;
-      stream   <= 2'd0;
-      tag      <= 4'd0;
-      prbs     <= 9'd0;
+      occupied_next = 1'b0;
+      closed_next   = 1'b0;
+      stream_next   = 2'd0;
+      tag_next      = 4'd0;
+      prbs_next     = 9'd0;
     end else begin
       if (release_bank) begin
-        occupied <= 1'b0;
-        closed   <= 1'b0;
+        occupied_next = 1'b0;
+        closed_next   = 1'b0;
       end
       if (write) begin
-        prbs <= write_prbs;
+        prbs_next = write_prbs;
         if (write_first) begin
-          occupied <= 1'b1;
-          closed   <= 1'b0;
-          stream   <= write_stream;
-          tag      <= write_tag;
+          occupied_next = 1'b1;
+          closed_next   = 1'b0;
+          stream_next   = write_stream;
+          tag_next      = write_tag;
         end
         if (write_last) begin
-          closed <= 1'b1;
+          closed_next = 1'b1;
         end
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (update) begin
+      occupied <= occupied_next;
+      closed   <= closed_next;
+      stream   <= stream_next;
+      tag      <= tag_next;
+      prbs     <= prbs_next;
     end
   end
 
