@@ -13,24 +13,30 @@ tree (ideal clocks); routed rows are sign-off's, from extracted parasitics.
 Overflow is global routing's, DRC the deck's markers beyond a stock block's.
 Cell counts leave out buffers, ties, taps and end caps.
 
-=====  ==========  ========  ===========  =========  ========  =========  ========  =====  ===========  =========================
-Run    Commit      Level     Stage        WNS (ps)   TNS (ps)  Hold (ps)  Overflow  DRC    Cells        Record
-=====  ==========  ========  ===========  =========  ========  =========  ========  =====  ===========  =========================
-R1     90cb4c3     txs_lane  synthesis    n/a        n/a       n/a        n/a       n/a    12,235 (2)   r1_trial_synthesis.rst
-R1     90cb4c3     txs_lane  synthesis    n/a        n/a       n/a        n/a       n/a    14,453 (6)   r1_trial_synthesis.rst
-R2     661e4fa     txs_lane  placement    +314.5     0         +5.1       n/m       n/m    13,407        r2_placed_depth4.rst
-R2     661e4fa     txs       placement    +3.1       0         +4.0       n/m       n/m    45,401        r2_placed_depth4.rst
-R3     222452e     txs_lane  placement    +287.2     0         +5.0       n/m       n/m    14,453        r3_placed_depth6.rst
-R3     222452e     txs       placement    -4.8       -4.8      +4.5       n/m       n/m    45,401        r3_placed_depth6.rst
-R4     7fe20c1     txs_lane  routed       +208.9     0         +6.5       0         0      14,573        r4_lane_routed.rst
-R5     150b39a     txs       global       -13.1      -54.0     -332.7     0         n/m    44,863        r5_top_clock_tree.rst
-R6     dc0041c     txs_lane  routed       +251.2     0         +4.2       0         0      14,573        r6_lane_rebuilt.rst
-=====  ==========  ========  ===========  =========  ========  =========  ========  =====  ===========  =========================
+===  =======  ========  =========  ========  ========  =========  ========  ======  ==========  ======================
+Run  Commit   Level     Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC     Cells       Record
+===  =======  ========  =========  ========  ========  =========  ========  ======  ==========  ======================
+R1   90cb4c3  txs_lane  synthesis  n/a       n/a       n/a        n/a       n/a     12,235 (2)  r1_trial_synthesis.rst
+R1   90cb4c3  txs_lane  synthesis  n/a       n/a       n/a        n/a       n/a     14,453 (6)  r1_trial_synthesis.rst
+R2   661e4fa  txs_lane  placement  +314.5    0         +5.1       n/m       n/m     13,407      r2_placed_depth4.rst
+R2   661e4fa  txs       placement  +3.1      0         +4.0       n/m       n/m     45,401      r2_placed_depth4.rst
+R3   222452e  txs_lane  placement  +287.2    0         +5.0       n/m       n/m     14,453      r3_placed_depth6.rst
+R3   222452e  txs       placement  -4.8      -4.8      +4.5       n/m       n/m     45,401      r3_placed_depth6.rst
+R4   7fe20c1  txs_lane  routed     +208.9    0         +6.5       0         0       14,573      r4_lane_routed.rst
+R5   150b39a  txs       global     -13.1     -54.0     -332.7     0         n/m     44,863      r5_top_clock_tree.rst
+R6   dc0041c  txs_lane  routed     +251.2    0         +4.2       0         0       14,573      r6_lane_rebuilt.rst
+R5   9539344  txs       sign-off   -42.3     n/m       -281.2     0         19,692  44,863      r5_top_clock_tree.rst
+R7   d843fa8  txs       tree       -231.3    -289.2    -95.3      n/m       n/m     n/m         r7_top_gated.rst
+R8   81c8fa8  txs       tree       -96.0     -103.3    -86.1      n/m       n/m     44,779      r7_top_gated.rst
+R9   975515f  txs       placement  n/m       n/m       n/m        n/m       n/m     n/m         r7_top_gated.rst
+===  =======  ========  =========  ========  ========  =========  ========  ======  ==========  ======================
 
 The slack column gives the worst clock of the level (core_clk at both
 levels in every run so far). R1 synthesized the lane at each legal write
 queue depth (shown in parentheses: the smallest and the largest). n/a: not
 applicable at that stage. n/m: not measured. R3 is the reference run at placement, R4 the first routed lane and R6
 the lane that passes sign-off.
-R5's figures are global route estimates; its detailed route ended at 0
-violations, with no sign-off run yet.
+R5's global-route row holds estimates; its sign-off row is the whole run
+made at 9539344 on that routed top. R7 stopped at the tree stage; R8 is the
+top with clock gates against R6's lane; R9 was placed only, for the idle
+power check (12.0%).

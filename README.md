@@ -14,13 +14,19 @@ and `shift`) and 25 SRAMs. The specification is in `doc/`.
 ![Routed lane, run R6](runs/txs_lane_routed.png)
 
 The design is in its first full pass: both levels go from RTL to GDS under
-`make`, and `signoff` has judged the routed lane as a whole. It is **not
-signed off**. The lane's verdict is SIGNOFF PASS (run R6). The top is routed to GDS with its clock tree far from the
-plan (run R5); its whole sign-off run, the scheduled offsets and the top's
-idle power are open.
-`signoff/pending` lists every open item with its figure. RTL freeze is not
-declared yet, because the idle-power miss at the top calls for clock gates on
-about 4,800 core registers.
+`make`, and `signoff` has judged each level as a whole. It is **not signed
+off**. The lane's verdict is SIGNOFF PASS (run R6, and again on the main
+build at 9539344, lock included). The top's whole sign-off run (on R5) is SIGNOFF FAIL:
+slack, clock slew, IR drop, DRC, LVS, the RTL comparison and the levels
+check are open, with their figures in `signoff/pending`. The top has been
+rebuilt with clock gates and against R6's lane (R8), and its clock tree is
+still far from the plan.
+
+**RTL freeze: 975515f.** The last RTL changes were the ones that the idle
+power check called for: load enables on the write stages' beat registers
+(d843fa8) and on the bank trackers' state (975515f), which synthesis turns
+into clock gates. Any later RTL change needs a reason from a report, a
+review or a failing test, named in its commit.
 
 ## Targets and results
 
@@ -30,7 +36,7 @@ fast corner (FF) for hold, with 5% OCV and the SDC's uncertainty.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Lane sign-off (`signoff run signoff/txs_lane.toml`) | SIGNOFF PASS | SIGNOFF PASS, 25 checks pass (run in a separate clean checkout, where `lock` had nothing to compare; `lock` passes in CI) | R6, dc0041c |
+| Lane sign-off (`signoff run signoff/txs_lane.toml`) | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass, lock included | R6 rebuilt in the main build, 9539344 |
 | Lane setup WNS, func, SS | >= 0 | +251.2 ps | R6, dc0041c |
 | Lane hold WNS, func, FF | >= 0 | +4.2 ps | R6, dc0041c |
 | Lane register skew, core and lane | 80 ps (lane) | 52.0 ps | R6, dc0041c |
@@ -41,38 +47,44 @@ fast corner (FF) for hold, with 5% OCV and the SDC's uncertainty.
 | Lane mutants caught | 85% | 96.7% | R6, dc0041c |
 | Lane cells (planned 26,000) | ceiling 52,000 | 14,573 logic cells at `WQ_DEPTH` 6 | R6, dc0041c |
 | Lane utilization | 58% at placement | 58 +- 1.5% (floorplan check); 61.8% with taps after routing | CI at a58dbca; R6, dc0041c |
+| Top sign-off (`signoff run signoff/txs.toml`) | SIGNOFF PASS | SIGNOFF FAIL: slack, clocks, electrical, ir, drc, lvs, rtl and levels fail on their items; the other checks pass them (`runs/r5_top_clock_tree.rst`) | R5 (150b39a), judged at 9539344 |
+| Top setup WNS, sign-off, SS | >= 0 | -42.3 ps (func) | R5, judged at 9539344 |
+| Top hold WNS, sign-off | >= 0 | -285.8 ps (SS), -281.2 ps (FF), on scan-in paths of the write stages | R5, judged at 9539344 |
+| Top setup and hold, tree stage | >= 0 | setup -96.0 ps (SS), hold -86.1 ps core, -81.0 ps eth (FF), estimate | R8, 81c8fa8 |
+| Top static IR drop | 1.75% (the top's share) | VSS 8.58%, VDD 7.50% (miss) | R5, judged at 9539344 |
+| Top DRC beyond a stock block | 0 | 19,692 markers in the grid's M5-M8 via stacks (miss); stacks re-pitched in 81c8fa8, not yet judged | R5, judged at 9539344 |
+| Top LVS | clean | 3 shorts at the lanes' edge strips (miss); lane abstract widened in d843fa8, not yet judged | R5, judged at 9539344 |
 | Hold buffers, lane / top | under 10% of cell area | lane 1,893 buffers, 5.0%; top 22,747 buffers, 16.1% (miss) | cell-share on R6 (dc0041c) and on R5 at global route (150b39a) |
 | SLVT share, lane / top | <= 35% | 0.0% / 0.7% | cell-share on R6 (dc0041c) and on R5 at global route (150b39a) |
-| Top sign-off (`signoff run signoff/txs.toml`) | SIGNOFF PASS | not run yet; the top is routed to 0 router violations with a GDS | R5, 150b39a |
-| Top setup WNS, core_clk, global route | >= 0 | -13.1 ps (TNS -54.0 ps), estimate | R5, 150b39a |
-| Top hold WNS, global route, FF | >= 0 | core -332.7 ps, eth -99.3 ps, lanes -51.1 ps (miss), estimate | R5, 150b39a |
 | Top placed setup WNS, core_clk | >= -51 ps | -4.8 ps | R3, 222452e |
-| Top's own cells (planned 17,000) | ceiling 34,000 (x1.5 at synthesis) | 48,721 cells after synthesis | R5, 150b39a |
-| Scheduled offsets, SRAM clocks and next-read loop | within 20 ps of -40 ps (SS) | 240 to 490 ps late at the tree stage (miss) | R5, 150b39a |
-| Core insertion across levels | 600 ps | about 623 ps mean at the top's registers before the lanes' 166 ps (miss) | R5, 150b39a |
-| Idle power, standard cells | <= 15% of full load | lane 5.7%, top 64.6% (miss), placed databases, estimate | idle-power, c38e5ec |
+| Top's own cells, buffers and ties aside | at most 51,000 (1.5 x the 34,000 planned) | 44,863 (sign-off's size check passes) | R5, judged at 9539344 |
+| Scheduled offsets, SRAM clocks and next-read loop | within 20 ps of -40 ps (SS) | SRAM clocks 125 to 407 ps late, loop about 190 ps late, at the tree stage (miss) | R8, 81c8fa8 |
+| Core insertion across levels | 600 ps | 729 ps mean at the top's registers, before a lane's own 217 ps (miss) | R8, 81c8fa8 |
+| Idle power, standard cells | <= 15% of full load | top 12.0% (0.455 of 3.806 mW), lane 5.7%, placed databases, estimate (`runs/idle_power_r9_placed.txt`); R8 15.9%, R5 64.6% | idle-power on R9, 975515f |
 | Egress line rate, workload run | 100% | 100.00% | bench, e7cdd02 |
 | Ingest stall cycles, workload run | 0 | 0 | bench, e7cdd02 |
-| Testbench runs, top | all pass | 11 of 11 | bench, e7cdd02 |
+| Testbench runs, top | all pass | 11 of 11 (23 of 23 sign-off bench items) | bench, 975515f |
 | Top mutants caught | 85% | 90% (27 of 30) | bench, f769c7b |
-| Scan shift simulation, every chain | flushes | 36 of 36 top chains and 4 of 4 lane chains, placed databases | scan-sim, 7047a36 |
-| Four-state reset simulation (Icarus) | no control output unknown | pass, every reset alone and together | xreset-sim, bc3bbb6 |
+| Scan shift simulation, every chain | flushes | 36 of 36 top chains and 4 of 4 lane chains, placed databases | scan-sim on R9, 975515f |
+| Four-state reset simulation (Icarus) | no control output unknown | pass, every reset alone and together | xreset-sim, 975515f |
 | Murphi models (`make model`) | no error, under 5 min | both pass | model, 8171ccb |
 
 ## Open items
 
-- The top's clock tree misses the plan. The read gate's subtree, which also
-  clocks the banks and the next-read loop, arrives 200 to 450 ps after the
-  core nominal at the bank row, so the bank clocks, meant to be 40 ps early,
-  come 240 to 490 ps late. Hold repair then reached its buffer limit with
-  about -160 ps left. Run R5 gives the cause and the next step.
-- The top's idle power is 64.6% of full load: about 4,800 core registers on
-  the ungated clock (bank write stages, bank registers, bank trackers) keep
-  switching. That needs root clock gates in the RTL, the last RTL change
-  before freeze.
-- The top's whole sign-off run has not been made. The project's flat
-  timing, insertion and skew, offset, clock slew and IR-sum scripts need its
-  outputs and have run only on development databases.
+- The top's clock tree misses the plan. In R8 the core registers arrive at
+  729 ps mean (SS), the bank subtree 125 to 407 ps after the intended early
+  offset, and the tree stage's hold repair stopped at its buffer limit
+  (13,756 buffers) with -86 ps left. The tree from the read gate needs to
+  be built from the bank row, and the root's insertion brought down, before
+  hold and the offsets can close. Runs R5 and R8 give the figures.
+- The top's whole sign-off run is on R5, built before the clock gates and
+  against R4's lane. R8 is being routed against R6's lane; its sign-off run,
+  and the project's flat timing, insertion and skew, offset, clock slew and
+  IR-sum scripts on its outputs, are not made yet.
+- The top's IR drop (R5) is 8.6% with the 16 M9 pin shapes as the only
+  supply points; the sources need to be the package's bumps.
+- The top's RTL comparison (R5) finds 2,012 registers without a partner by
+  name; the cause is not yet found.
 - By reasoning (not run): when strobes keep coming while lanes are online but
   send nothing (TDD downlink slots), every position waits `OVERDUE` core
   cycles, so a walk takes about 32 x `OVERDUE` cycles and the strobe queue
