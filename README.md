@@ -54,8 +54,12 @@ fast corner (FF) for hold, with 5% OCV and the SDC's uncertainty.
 | Top static IR drop | 1.75% (the top's share) | VSS 8.58%, VDD 7.50% (miss) | R5, judged at 9539344 |
 | Top DRC beyond a stock block | 0 | 19,692 markers in the grid's M5-M8 via stacks (miss); stacks re-pitched in 81c8fa8, not yet judged | R5, judged at 9539344 |
 | Top LVS | clean | 3 shorts at the lanes' edge strips (miss); lane abstract widened in d843fa8, not yet judged | R5, judged at 9539344 |
-| Hold buffers, lane / top | under 10% of cell area | lane 1,893 buffers, 5.0%; top 22,747 buffers, 16.1% (miss) | cell-share on R6 (dc0041c) and on R5 at global route (150b39a) |
-| SLVT share, lane / top | <= 35% | 0.0% / 0.7% | cell-share on R6 (dc0041c) and on R5 at global route (150b39a) |
+| Flat timing, both netlists, func and shift, SS and FF | >= 0 | setup -42.3 ps (func SS); hold -349.9 ps (func SS), -281.2 ps (func FF), -323.5 ps (shift SS) (miss; `runs/r5_own_checks.txt`) | timing-checks on R5 and R4's lane, 9539344 |
+| Insertion and skew across levels, core / eth / lane | 600 and 100 / 350 and 80 / 600 and 80 ps | core 901.0 and 421.6 ps, eth 514.6 and 139.2 ps (miss); lanes 228.0 and 56.5 ps (SS) | timing-checks on R5, 9539344 |
+| Clock-path slew, every tree pin | Liberty and SDC limits | 104 core_clk pins over Liberty's 320 ps, worst 528.5 ps (FF) (miss; the script does not yet apply the 60 ps that sign-off holds at TT) | timing-checks on R5, 9539344 |
+| Static IR drop, levels added | 2.5% | VDD 7.62%, VSS 8.69% (miss) | timing-checks on R5 and R4's lane, 9539344 |
+| Hold buffers, lane / top | under 10% of cell area | lane 1,941 buffers, 5.14% (R4); top 22,747 buffers, 16.13% (miss) | cell-share on R5 and R4's lane, 9539344 |
+| SLVT share, lane / top | <= 35% | 0.0% / 0.7% | cell-share on R5 and R4's lane, 9539344 |
 | Top placed setup WNS, core_clk | >= -51 ps | -4.8 ps | R3, 222452e |
 | Top's own cells, buffers and ties aside | at most 51,000 (1.5 x the 34,000 planned) | 44,863 (sign-off's size check passes) | R5, judged at 9539344 |
 | Scheduled offsets, SRAM clocks and next-read loop | within 20 ps of -40 ps (SS) | SRAM clocks 125 to 407 ps late, loop about 190 ps late, at the tree stage (miss) | R8, 81c8fa8 |
@@ -77,10 +81,17 @@ fast corner (FF) for hold, with 5% OCV and the SDC's uncertainty.
   (13,756 buffers) with -86 ps left. The tree from the read gate needs to
   be built from the bank row, and the root's insertion brought down, before
   hold and the offsets can close. Runs R5 and R8 give the figures.
-- The top's whole sign-off run is on R5, built before the clock gates and
-  against R4's lane. R8 is being routed against R6's lane; its sign-off run,
-  and the project's flat timing, insertion and skew, offset, clock slew and
-  IR-sum scripts on its outputs, are not made yet.
+- The top's whole sign-off run, and the project's flat timing, insertion
+  and skew, offset, clock slew, cell-share and IR-sum scripts, have run on
+  R5, built before the clock gates and against R4's lane. R8 was in global
+  routing's hold repair at the time of writing; its route, sign-off run and
+  own checks are not made yet.
+- The clock slew script judges SS and FF against Liberty's 320 ps only,
+  while sign-off holds clock pins to 60 ps at TT: the script does not yet
+  apply that limit.
+- Flat timing of R5 shows hold misses of up to 350 ps inside a lane
+  (`u_lane0/entries` to `u_lane0/bw_data_reg`), which the lane alone does
+  not have; the cause is not yet found.
 - The top's IR drop (R5) is 8.6% with the 16 M9 pin shapes as the only
   supply points; the sources need to be the package's bumps.
 - The top's RTL comparison (R5) finds 2,012 registers without a partner by
