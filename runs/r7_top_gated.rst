@@ -91,3 +91,10 @@ The tree is still the top's main miss: its insertion (729 ps at the
 registers) is over the 600 ps that the plan allows across levels before a
 lane's own 217 ps, and the bank subtree lands 125 to 407 ps after the
 other core registers, which is what the hold buffers pay for.
+
+Global routing of R8 (``make top-gds THREADS=10``) had no overflow (11.7%
+of the routing resources used, 1,598,434 um of wire). With global-route
+parasitics, before repair: setup -177.7 ps, hold -119.7 ps. Its hold
+repair found 5,899 endpoints (WNS -125.5 ps, at a write stage's scan-in)
+and had not finished after 80 minutes when this record was written, so
+R8 has no route, sign-off run or own checks yet.
