@@ -96,5 +96,6 @@ Global routing of R8 (``make top-gds THREADS=10``) had no overflow (11.7%
 of the routing resources used, 1,598,434 um of wire). With global-route
 parasitics, before repair: setup -177.7 ps, hold -119.7 ps. Its hold
 repair found 5,899 endpoints (WNS -125.5 ps, at a write stage's scan-in)
-and had not finished after 80 minutes when this record was written, so
-R8 has no route, sign-off run or own checks yet.
+and had not finished when this record was written, 105 minutes into the
+stage and 90 minutes into the repair (its log unchanged since 09:52 UTC),
+so R8 has no route, sign-off run or own checks yet.
