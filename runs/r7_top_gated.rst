@@ -96,6 +96,14 @@ Global routing of R8 (``make top-gds THREADS=10``) had no overflow (11.7%
 of the routing resources used, 1,598,434 um of wire). With global-route
 parasitics, before repair: setup -177.7 ps, hold -119.7 ps. Its hold
 repair found 5,899 endpoints (WNS -125.5 ps, at a write stage's scan-in)
-and had not finished when this record was written, 105 minutes into the
-stage and 90 minutes into the repair (its log unchanged since 09:52 UTC),
-so R8 has no route, sign-off run or own checks yet.
+and printed nothing more for almost two hours (its log unchanged since
+09:52 UTC), so the run was stopped as not converging, in global routing.
+R8 has no route, sign-off run or own checks. The next top needs a tree
+with less skew before its hold is repaired, not a longer repair.
+
+The placed top of R9 (``make -f flow/flow.mk LEVEL=txs picture``): lanes
+along the south edge, the write band and bank row above them, the read
+logic clustered in the middle of the read band, the egress FIFOs at the
+north edge.
+
+.. image:: txs_placed_r9.png

@@ -83,9 +83,9 @@ fast corner (FF) for hold, with 5% OCV and the SDC's uncertainty.
   hold and the offsets can close. Runs R5 and R8 give the figures.
 - The top's whole sign-off run, and the project's flat timing, insertion
   and skew, offset, clock slew, cell-share and IR-sum scripts, have run on
-  R5, built before the clock gates and against R4's lane. R8 was in global
-  routing's hold repair at the time of writing; its route, sign-off run and
-  own checks are not made yet.
+  R5, built before the clock gates and against R4's lane. R8 was stopped in
+  global routing, whose hold repair made no progress for almost two hours;
+  its route, sign-off run and own checks are not made.
 - The clock slew script judges SS and FF against Liberty's 320 ps only,
   while sign-off holds clock pins to 60 ps at TT: the script does not yet
   apply that limit.
