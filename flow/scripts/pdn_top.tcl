@@ -11,8 +11,12 @@ define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12  -pitch 10.8 -offset 2.0  -spacing 0.072
-add_pdn_stripe -grid top -layer M8 -width 1.6   -pitch 40.0 -offset 10.0 -spacing 1.6
-add_pdn_stripe -grid top -layer M9 -width 1.6   -pitch 40.0 -offset 10.0 -spacing 1.6
+
+# The mesh is fed at bumps 50 um apart, and M8 and M9 are thin in this kit,
+# so their pairs repeat every 6 um to spread each bump's current. At a 40 um
+# pitch the small SRAMs hung on one or two M5 to M8 via stacks.
+add_pdn_stripe -grid top -layer M8 -width 1.6   -pitch 6.0  -offset 2.0  -spacing 1.0
+add_pdn_stripe -grid top -layer M9 -width 1.6   -pitch 6.0  -offset 2.0  -spacing 1.0
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
@@ -35,8 +39,15 @@ add_pdn_connect -grid lanes -layers {M5 M8} -cut_pitch 0.078 -max_rows 6
 # ---------------------------------------------------------------------------
 
 # SRAM supply pins are M4 rails, reached by M5 straps over each macro.
-define_pdn_grid -macro -cells {fakeram7_256x256 fakeram7_128x64 fakeregfile_64x64} -name srams \
+define_pdn_grid -macro -cells fakeram7_256x256 -name banks -voltage_domains CORE -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe  -grid banks -layer M5 -width 0.12 -pitch 5.4 -offset 1.0 -spacing 0.072
+add_pdn_connect -grid banks -layers {M4 M5}
+add_pdn_connect -grid banks -layers {M5 M8} -cut_pitch 0.078 -max_rows 6
+
+# The schedule SRAM and the egress FIFOs draw 3 to 6 mW on a few hundred
+# um2 each, so their M5 straps are twice as dense as over the banks.
+define_pdn_grid -macro -cells {fakeram7_128x64 fakeregfile_64x64} -name small_srams \
   -voltage_domains CORE -halo {2.0 2.0 2.0 2.0}
-add_pdn_stripe  -grid srams -layer M5 -width 0.12 -pitch 5.4 -offset 1.0 -spacing 0.072
-add_pdn_connect -grid srams -layers {M4 M5}
-add_pdn_connect -grid srams -layers {M5 M8} -cut_pitch 0.078 -max_rows 6
+add_pdn_stripe  -grid small_srams -layer M5 -width 0.12 -pitch 2.7 -offset 1.0 -spacing 0.072
+add_pdn_connect -grid small_srams -layers {M4 M5}
+add_pdn_connect -grid small_srams -layers {M5 M8} -cut_pitch 0.078 -max_rows 6
