@@ -20,6 +20,11 @@ if {$::env(CTS_BEFORE_SCRIPT) ne ""} {
 }
 
 set tree_options {}
+# The level hook may name the nets to build, which leaves gated branches
+# unpadded
+if {[info exists ::cts_clock_nets]} {
+  lappend tree_options -clk_nets [join $::cts_clock_nets " "]
+}
 if {$::env(CTS_BUFFER_DISTANCE) ne ""} {
   lappend tree_options -distance_between_buffers $::env(CTS_BUFFER_DISTANCE)
 }

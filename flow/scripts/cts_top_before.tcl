@@ -6,6 +6,46 @@ package require csv
 
 set block [ord::get_db_block]
 
+# Nearest row position to a point. The legaliser moves a cell that starts
+# off the rows (in a lane channel, or above the last row) by hundreds of
+# microns, so new clock cells are put on a row first.
+set ::site_rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  lappend ::site_rows [list [$box xMin] [$box xMax] [$box yMin] [[$row getSite] getWidth]]
+}
+set ::hard_blockages {}
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    set box [$blockage getBBox]
+    lappend ::hard_blockages [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+proc nearest_site {x y} {
+  set best ""
+  foreach row $::site_rows {
+    lassign $row left right bottom width
+    set column [expr {min(max($x, $left), $right - 8 * $width)}]
+    set column [expr {$left + ($column - $left) / $width * $width}]
+    set blocked 0
+    foreach box $::hard_blockages {
+      lassign $box x0 y0 x1 y1
+      if {$column >= $x0 && $column < $x1 && $bottom >= $y0 && $bottom < $y1} {
+        set blocked 1
+      }
+    }
+    if {$blocked} {
+      continue
+    }
+    set distance [expr {abs($column - $x) + abs($bottom - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $column $bottom]
+    }
+  }
+  return [lrange $best 1 2]
+}
+
+
 # Scheduled pins, from the offset table
 set ::offset_groups {}
 set offsets [open $::env(CTS_OFFSET_TABLE)]
@@ -27,6 +67,127 @@ foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
     $inst swapMaster $strong_gate
   }
+}
+
+# ---------------------------------------------------------------------------
+# Clock gate clones
+# ---------------------------------------------------------------------------
+
+# A root gate sits at the centre of loads that span the die, so a whole tree
+# lies below it as well as above it, and its enable loses that subtree's
+# delay. Each gate is cloned once per region of its loads, so that every
+# clone drives only a local tree. Regions are columns of one bank pair and
+# rows of about a third of the die; a region with few loads joins the
+# nearest larger one.
+set clone_width  80.0
+set clone_height 110.0
+set clone_minimum 16
+set dbu [$block getDbUnitsPerMicron]
+set clone_count 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set output [[$gate findITerm GCLK] getNet]
+  if {$output eq "NULL"} {
+    continue
+  }
+  array unset region_loads
+  foreach iterm [$output getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] ok x y
+    set key [expr {int($x / ($clone_width * $dbu))}],[expr {int($y / ($clone_height * $dbu))}]
+    lappend region_loads($key) $iterm
+  }
+  if {[array size region_loads] < 2} {
+    continue
+  }
+
+  # Small regions join the nearest large one
+  # A region with an SRAM clock pin keeps its own clone, so that the SRAM's
+  # early clock is taken near it.
+  set large {}
+  foreach key [array names region_loads] {
+    set macro 0
+    foreach iterm $region_loads($key) {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set macro 1
+      }
+    }
+    if {$macro || [llength $region_loads($key)] >= $clone_minimum} {
+      lappend large $key
+    }
+  }
+  if {[llength $large] < 2} {
+    continue
+  }
+  foreach key [array names region_loads] {
+    if {$key in $large} {
+      continue
+    }
+    lassign [split $key ,] column row
+    set nearest ""
+    foreach other $large {
+      lassign [split $other ,] other_column other_row
+      set distance [expr {abs($other_column - $column) + abs($other_row - $row)}]
+      if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+        set nearest [list $distance $other]
+      }
+    }
+    lappend region_loads([lindex $nearest 1]) {*}$region_loads($key)
+    unset region_loads($key)
+  }
+
+  # The region nearest the gate keeps it; every other gets a clone at the
+  # centre of its loads.
+  lassign [$gate getLocation] gate_x gate_y
+  set home ""
+  foreach key $large {
+    lassign [split $key ,] column row
+    set distance [expr {abs(($column + 0.5) * $clone_width * $dbu - $gate_x) + abs(($row + 0.5) * $clone_height * $dbu - $gate_y)}]
+    if {$home eq "" || $distance < [lindex $home 0]} {
+      set home [list $distance $key]
+    }
+  }
+  set index 0
+  foreach key [lsort $large] {
+    if {$key eq [lindex $home 1]} {
+      continue
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $region_loads($key) {
+      lassign [$iterm getAvgXY] ok x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set count [llength $region_loads($key)]
+    set clone [odb::dbInst_create $block [$gate getMaster] [$gate getName]_clone_$index]
+    $clone setLocation {*}[nearest_site [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    $clone setPlacementStatus PLACED
+    set clone_net [odb::dbNet_create $block [$output getName]_clone_$index]
+    $clone_net setSigType CLOCK
+    foreach pin {CLK ENA SE} {
+      set net [[$gate findITerm $pin] getNet]
+      if {$net ne "NULL"} {
+        [$clone findITerm $pin] connect $net
+      }
+    }
+    [$clone findITerm GCLK] connect $clone_net
+    foreach iterm $region_loads($key) {
+      $iterm disconnect
+      $iterm connect $clone_net
+    }
+    incr index
+    incr clone_count
+  }
+  puts [format "Gate %s: %d clones" [$gate getName] $index]
+}
+puts "Clock gate clones: $clone_count"
+if {$clone_count} {
+  detailed_placement
 }
 
 # Each lane's core clock pin is hung back early by the lane's own insertion
@@ -79,3 +240,132 @@ foreach inst [$block getInsts] {
   }
 }
 puts "Held [llength $::held_pins] clock pins off the tree"
+
+# ---------------------------------------------------------------------------
+# Core clock trunk
+# ---------------------------------------------------------------------------
+
+# The bank row fills the middle of the die, so a tree over the whole die
+# puts its branch points on the SRAMs, and legalisation throws its buffers
+# to the row's edges. The core clock is instead split by band: a root
+# buffer at the top of the lane channel drives the write band's tree and a
+# trunk up through the bank pair gap nearest the port to the bands above.
+# Each band's tree is then built on its own net.
+set db     [ord::get_db]
+set trunk_master [$db findMaster $::env(CTS_ROOT_BUFFER)]
+set row_bottom 1e9
+set row_top    -1e9
+set lane_top   -1e9
+set bank_spans {}
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  set box  [$inst getBBox]
+  if {$name eq "fakeram7_256x256"} {
+    set row_bottom [expr {min($row_bottom, [$box yMin])}]
+    set row_top    [expr {max($row_top, [$box yMax])}]
+    lappend bank_spans [list [$box xMin] [$box xMax]]
+  } elseif {$name eq "txs_lane"} {
+    set lane_top [expr {max($lane_top, [$box yMax])}]
+  }
+}
+
+set port [$block findBTerm core_clk]
+lassign [$port getFirstPinLocation] ok port_x port_y
+
+# Gaps between the banks that span the row
+set gaps {}
+set edge 0
+foreach span [lsort -integer -index 0 $bank_spans] {
+  lassign $span left right
+  if {$left - $edge >= 2 * $dbu} {
+    lappend gaps [expr {($edge + $left) / 2}]
+  }
+  set edge [expr {max($edge, $right)}]
+}
+set gap_x [lindex $gaps 0]
+foreach gap $gaps {
+  if {abs($gap - $port_x) < abs($gap_x - $port_x)} {
+    set gap_x $gap
+  }
+}
+
+set ::trunk_places {}
+proc trunk_buffer {name x y input} {
+  global block trunk_master
+  set inst [odb::dbInst_create $block $trunk_master $name]
+  set place [nearest_site [expr {int($x)}] [expr {int($y)}]]
+  $inst setLocation {*}$place
+  lappend ::trunk_places [list $name $place]
+  $inst setPlacementStatus PLACED
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  return $output
+}
+
+# Loads of the port by band
+set port_net [$port getNet]
+set lower {}
+set upper {}
+set middle [expr {($row_bottom + $row_top) / 2}]
+foreach iterm [$port_net getITerms] {
+  lassign [$iterm getAvgXY] ok x y
+  if {$y < $middle} {
+    lappend lower $iterm
+  } else {
+    lappend upper $iterm
+  }
+}
+foreach iterm [concat $lower $upper] {
+  $iterm disconnect
+}
+
+# Root and the two bands
+set root_net    [trunk_buffer clock_trunk_root $port_x [expr {$lane_top + 2 * $dbu}] $port_net]
+set lower_net   [trunk_buffer clock_trunk_lower $port_x [expr {$row_bottom - 12 * $dbu}] $root_net]
+set link_net    $root_net
+set links [expr {max(1, int(ceil(($row_top - $row_bottom) / (45.0 * $dbu))))}]
+for {set link 0} {$link < $links} {incr link} {
+  set y [expr {$row_bottom + ($link + 0.5) * ($row_top - $row_bottom) / $links}]
+  set link_net [trunk_buffer clock_trunk_link_$link $gap_x $y $link_net]
+}
+set upper_net [trunk_buffer clock_trunk_upper $gap_x [expr {$row_top + 12 * $dbu}] $link_net]
+foreach iterm $lower {
+  $iterm connect $lower_net
+}
+foreach iterm $upper {
+  $iterm connect $upper_net
+}
+detailed_placement
+puts [format "Core clock trunk: %d loads below the bank row, %d above, gap at %.1f um" \
+  [llength $lower] [llength $upper] [expr {$gap_x / double($dbu)}]]
+
+# The builder makes a tree on each band's net, on eth_clk and on each gate's
+# output. Gated branches are not padded to the slowest one, which put every
+# register 200 to 300 ps late; the tree stage balances them afterwards.
+# The eth clock port on the north edge gets a root buffer of its own there.
+set eth_port [$block findBTerm eth_clk]
+lassign [$eth_port getFirstPinLocation] ok eth_x eth_y
+set eth_net  [$eth_port getNet]
+set eth_loads {}
+foreach iterm [$eth_net getITerms] {
+  lappend eth_loads $iterm
+  $iterm disconnect
+}
+set eth_root [trunk_buffer clock_trunk_eth $eth_x [expr {$eth_y - 4 * $dbu}] $eth_net]
+foreach iterm $eth_loads {
+  $iterm connect $eth_root
+}
+detailed_placement
+
+set ::cts_clock_nets [list [$lower_net getName] [$upper_net getName] [$eth_root getName]]
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set output [[$inst findITerm GCLK] getNet]
+  if {$output ne "NULL" && [llength [$output getITerms]] > 1} {
+    lappend ::cts_clock_nets [$output getName]
+  }
+}
