@@ -101,9 +101,9 @@ export CTS_HOLD_MARGIN_PS   = 5
 # ---------------------------------------------------------------------------
 
 export GRT_ADJUSTMENT       = 0.25
-# Hold is repaired again here with the routed wires' estimate, since the
-# tree stage's repair can stop at its buffer limit (RSZ-0060).
-export GRT_REPAIR_HOLD      = 1
+# Hold is repaired at the tree stage only. A second repair here on R8's
+# skewed tree made no progress for two hours.
+export GRT_REPAIR_HOLD      = 0
 export DRT_END_ITERATION    = 64
 
 # ---------------------------------------------------------------------------
