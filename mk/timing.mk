@@ -86,7 +86,7 @@ endef
 timing-inputs:
 
 $(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),\
-  $(eval $(call flat_session,$(TIMING_BUILD)/flat/$(mode)_$(corner),flow/sdc/txs_$(mode).sdc,$(corner),))\
+  $(eval $(call flat_session,$(TIMING_BUILD)/flat/$(mode)_$(corner),flow/sdc/txs_$(mode).sdc,$(corner),scripts/flat_lane_crossings.tcl))\
   $(eval $(call level_session,$(TIMING_BUILD)/lane/$(mode)_$(corner),flow/sdc/txs_lane_$(mode).sdc,$(corner),))))
 
 FLAT_RUNS  := $(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(TIMING_BUILD)/flat/$(mode)_$(corner)))
