@@ -215,7 +215,10 @@ def annotate(arguments):
         elif kind == "port":
             candidates = [instance.replace("\\", "")]
         else:
-            candidates = [instance.replace("\\", "") + "." + pin.replace("\\", "")]
+            # A gate clone from the tree stage shares its original's clock
+            # and enable, so it takes the original's activity.
+            original = re.sub(r"_clone_[0-9]+$", "", instance)
+            candidates = [original.replace("\\", "") + "." + pin.replace("\\", "")]
         candidates = [saif_name(candidate, offsets) for candidate in candidates]
         found = next((candidate for candidate in candidates if candidate in nets), None)
 

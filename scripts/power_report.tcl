@@ -58,7 +58,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   set name   [$inst getName]
   if {[$master isBlock]} {
     set kind macro
-  } elseif {[string match ICG* [$master getName]] && [string match {_*_} $name]} {
+  } elseif {[string match ICG* [$master getName]] && [string match {_*_} [regsub {_clone_[0-9]+$} $name ""]]} {
     # A gate that synthesis inferred has no RTL signal: its output takes the
     # activity that the timer propagates from its enable and clock.
     set kind inferred
