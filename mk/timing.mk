@@ -19,6 +19,7 @@ TOP_DATABASE     ?= build/txs/6_final.odb
 LEVEL_PARASITICS ?= $(LANE_PARASITICS)
 CLOCK_OFFSETS    ?= flow/clock_offsets.csv
 OFFSETS_DOC      ?= doc/offsets.rst
+OFFSETS_RUN      ?=
 LANE_REPORT      ?= build/signoff/txs_lane/report.json
 TOP_REPORT       ?= build/signoff/txs/report.json
 
@@ -140,6 +141,7 @@ clock-tree-fails: $(TREE_BAD)/done
 
 clock-offsets: $(addsuffix /done,$(FLAT_FUNC))
 	python3 scripts/clock_offsets.py --offsets $(CLOCK_OFFSETS) --report $(TIMING_REPORTS)/clock_offsets.txt \
+	  $(if $(OFFSETS_RUN),--run "$(OFFSETS_RUN)") \
 	  --doc $(OFFSETS_DOC) $(call corner_arguments,flat,$(FLAT_FUNC))
 
 # The kept table asks for 150 ps at the banks and names a pin that does not exist.

@@ -15,6 +15,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--offsets", required=True)
 parser.add_argument("--report", required=True)
 parser.add_argument("--doc", required=True)
+parser.add_argument("--run", default="", help="the run that the figures come from, named in the document")
 parser.add_argument("runs", nargs=2, help="flat:SS=FOLDER flat:FF=FOLDER")
 arguments = parser.parse_args()
 
@@ -136,6 +137,10 @@ doc = [
     "so they are estimates.",
     "",
 ] if estimate else []) + [
+] + ([
+    f"The figures come from {arguments.run}.",
+    "",
+] if arguments.run else []) + [
     "The offsets of the design are listed below.",
     "",
     rule,
