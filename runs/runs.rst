@@ -29,6 +29,9 @@ R5   9539344  txs       sign-off   -42.3     n/m       -281.2     0         19,6
 R7   d843fa8  txs       tree       -231.3    -289.2    -95.3      n/m       n/m     n/m         r7_top_gated.rst
 R8   81c8fa8  txs       tree       -96.0     -103.3    -86.1      n/m       n/m     44,779      r7_top_gated.rst
 R9   975515f  txs       placement  n/m       n/m       n/m        n/m       n/m     n/m         r7_top_gated.rst
+R10  5fe2c4d  txs       tree       -27.4     -62.7     -8.0       n/m       n/m     n/m         r10_top_tree.rst
+R10  5fe2c4d  txs       global     -157.9    -6720.8   -189.4     0         n/m     n/m         r10_top_tree.rst
+R10  472e1e3  txs       sign-off   -93.8     -929.3    -157.4     0         0       44,515      r10_top_tree.rst
 ===  =======  ========  =========  ========  ========  =========  ========  ======  ==========  ======================
 
 The slack column gives the worst clock of the level (core_clk at both
@@ -39,4 +42,6 @@ the lane that passes sign-off.
 R5's global-route row holds estimates; its sign-off row is the whole run
 made at 9539344 on that routed top. R7 stopped at the tree stage; R8 is the
 top with clock gates against R6's lane; R9 was placed only, for the idle
-power check (12.0%).
+power check (12.0%). R10 is the first routed top of the frozen RTL, with the
+rebuilt clock tree stage and the bump-fed grid; its sign-off row is the
+whole run made at 472e1e3 (TNS from flat timing).

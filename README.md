@@ -9,18 +9,20 @@ and O-RAN U-plane headers, splits sections at the MTU and sends 512-bit words
 to the 100GbE MAC. Three clock families (core, lane, eth), two modes (`func`
 and `shift`) and 25 SRAMs. The specification is in `doc/`.
 
-![Routed top, run R5](runs/txs_routed.png)
+![Routed top, run R10](runs/txs_routed.png)
 
 ![Routed lane, run R6](runs/txs_lane_routed.png)
 
 The design is in its first full pass: both levels go from RTL to GDS under
 `make`, and `signoff` has judged each level as a whole. It is **not signed
 off**. The lane's verdict is SIGNOFF PASS (run R6, and again on the main
-build at 9539344, lock included). The top's whole sign-off run (on R5) is SIGNOFF FAIL:
-slack, clock slew, IR drop, DRC, LVS, the RTL comparison and the levels
-check are open, with their figures in `signoff/pending`. The top has been
-rebuilt with clock gates and against R6's lane (R8), and its clock tree is
-still far from the plan.
+build at 9539344, lock included). The top's whole sign-off run on R10, the
+first routed top of the frozen RTL, is SIGNOFF FAIL with 21 checks passing:
+IR drop, DRC and LVS now pass, while slack, clocks, electrical, the RTL
+comparison, the levels check and the record stay open, with their figures
+in `signoff/pending`. R10's clock tree stage (gate clones, a banded core
+trunk and measured branch balance) brought the scheduled offsets and the
+hold buffers near the plan, but insertion, skew and idle power still miss.
 
 **RTL freeze: 975515f.** The last RTL changes were the ones that the idle
 power check called for: load enables on the write stages' beat registers
@@ -47,55 +49,49 @@ fast corner (FF) for hold, with 5% OCV and the SDC's uncertainty.
 | Lane mutants caught | 85% | 96.7% | R6, dc0041c |
 | Lane cells (planned 26,000) | ceiling 52,000 | 14,573 logic cells at `WQ_DEPTH` 6 | R6, dc0041c |
 | Lane utilization | 58% at placement | 58 +- 1.5% (floorplan check); 61.8% with taps after routing | CI at a58dbca; R6, dc0041c |
-| Top sign-off (`signoff run signoff/txs.toml`) | SIGNOFF PASS | SIGNOFF FAIL: slack, clocks, electrical, ir, drc, lvs, rtl and levels fail on their items; the other checks pass them (`runs/r5_top_clock_tree.rst`) | R5 (150b39a), judged at 9539344 |
-| Top setup WNS, sign-off, SS | >= 0 | -42.3 ps (func) | R5, judged at 9539344 |
-| Top hold WNS, sign-off | >= 0 | -285.8 ps (SS), -281.2 ps (FF), on scan-in paths of the write stages | R5, judged at 9539344 |
-| Top setup and hold, tree stage | >= 0 | setup -96.0 ps (SS), hold -86.1 ps core, -81.0 ps eth (FF), estimate | R8, 81c8fa8 |
-| Top static IR drop | 1.75% (the top's share) | VSS 8.58%, VDD 7.50% (miss) | R5, judged at 9539344 |
-| Top DRC beyond a stock block | 0 | 19,692 markers in the grid's M5-M8 via stacks (miss); stacks re-pitched in 81c8fa8, not yet judged | R5, judged at 9539344 |
-| Top LVS | clean | 3 shorts at the lanes' edge strips (miss); lane abstract widened in d843fa8, not yet judged | R5, judged at 9539344 |
-| Flat timing, both netlists, func and shift, SS and FF | >= 0 | setup -42.3 ps (func SS); hold -349.9 ps (func SS), -281.2 ps (func FF), -323.5 ps (shift SS) (miss; `runs/r5_own_checks.txt`) | timing-checks on R5 and R4's lane, 9539344 |
-| Insertion and skew across levels, core / eth / lane | 600 and 100 / 350 and 80 / 600 and 80 ps | core 901.0 and 421.6 ps, eth 514.6 and 139.2 ps (miss); lanes 228.0 and 56.5 ps (SS) | timing-checks on R5, 9539344 |
-| Clock-path slew, every tree pin | Liberty and SDC limits | 104 core_clk pins over Liberty's 320 ps, worst 528.5 ps (FF) (miss; the script does not yet apply the 60 ps that sign-off holds at TT) | timing-checks on R5, 9539344 |
-| Static IR drop, levels added | 2.5% | VDD 7.62%, VSS 8.69% (miss) | timing-checks on R5 and R4's lane, 9539344 |
-| Hold buffers, lane / top | under 10% of cell area | lane 1,941 buffers, 5.14% (R4); top 22,747 buffers, 16.13% (miss) | cell-share on R5 and R4's lane, 9539344 |
-| SLVT share, lane / top | <= 35% | 0.0% / 0.7% | cell-share on R5 and R4's lane, 9539344 |
+| Top sign-off (`signoff run signoff/txs.toml`) | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass; rtl, slack, clocks, electrical, levels and record stay open (`runs/r10_top_tree.rst`) | R10 (5fe2c4d), judged at 472e1e3 |
+| Top setup WNS, sign-off, SS | >= 0 | -93.8 ps (func), bank 6's write data into the bank 6 and 7 SRAMs | R10, judged at 472e1e3 |
+| Top hold WNS, sign-off | >= 0 | -162.8 ps (SS), -157.4 ps (FF), scan-in paths into the bank trackers | R10, judged at 472e1e3 |
+| Top setup and hold, tree stage | >= 0 | setup -27.4 ps (SS), hold -8.0 ps (FF), estimate; 1,475 hold buffers | R10, 5fe2c4d |
+| Top static IR drop | 1.75% (the top's share) | VDD 1.50%, VSS 1.37%, fed at 50 um bump arrays | R10, judged at 472e1e3 |
+| Top DRC beyond a stock block | 0 | 0 | R10, judged at 472e1e3 |
+| Top LVS | clean | clean | R10, judged at 472e1e3 |
+| Top clock-pin slew, TT | 60 ps | 117.9 ps at 9 of 12,287 pins (miss) | R10, judged at 472e1e3 |
+| Flat timing, both netlists, func and shift, SS and FF | >= 0 | setup -93.8 ps (func SS); hold -170.0 ps (func SS), -157.4 ps (func FF), -137.9 ps (shift SS) (miss; `runs/r10_own_checks.txt`) | timing-checks on R10 and R6's lane, 472e1e3 |
+| Insertion and skew across levels, core / eth / lane | 600 and 100 / 350 and 80 / 600 and 80 ps | core 798.0 and 273.4 ps (SS), 530.8 and 192.1 ps (FF); eth 520.3 and 62.6 ps (SS) (miss); lanes 226.3 and 56.1 ps (SS) | timing-checks on R10, 472e1e3 |
+| Clock-path slew, every tree pin | Liberty's, as the SDC sets none | 2 core_clk pins over 320 ps, worst 434.4 ps (SS) (miss) | timing-checks on R10, 472e1e3 |
+| Static IR drop, levels added | 2.5% | see `ir_sum` in `signoff/pending` | timing-checks on R10 and R6's lane |
+| Hold buffers, lane / top | under 10% of cell area | lane 5.02%, top 8.12% | cell-share on R10 and R6's lane, 472e1e3 |
+| SLVT share, lane / top | <= 35% | 0.0% / 1.5% | cell-share on R10 and R6's lane, 472e1e3 |
 | Top placed setup WNS, core_clk | >= -51 ps | -4.8 ps | R3, 222452e |
-| Top's own cells, buffers and ties aside | at most 51,000 (1.5 x the 34,000 planned) | 44,863 (sign-off's size check passes) | R5, judged at 9539344 |
-| Scheduled offsets, SRAM clocks and next-read loop | within 20 ps of -40 ps (SS) | SRAM clocks 125 to 407 ps late, loop about 190 ps late, at the tree stage (miss) | R8, 81c8fa8 |
-| Core insertion across levels | 600 ps | 729 ps mean at the top's registers, before a lane's own 217 ps (miss) | R8, 81c8fa8 |
-| Idle power, standard cells | <= 15% of full load | top 12.0% (0.455 of 3.806 mW), lane 5.7%, placed databases, estimate (`runs/idle_power_r9_placed.txt`); R8 15.9%, R5 64.6% | idle-power on R9, 975515f |
+| Top's own cells, buffers and ties aside | at most 51,000 (1.5 x the 34,000 planned) | 44,515 (sign-off's size check passes) | R10, judged at 472e1e3 |
+| Scheduled offsets, SRAM clocks and next-read loop | within 20 ps of -40 ps (SS) and -22 ps (FF) | bank SRAM clocks -58.7 to +42.0 ps, FIFO write clocks -97.2 to -73.2 ps, loop -90.1 to -4.4 ps (SS) (miss; `doc/offsets.rst`) | timing-checks on R10, 472e1e3 |
+| Idle power, standard cells | <= 15% of full load | top 19.5% (1.885 of 9.690 mW, miss), lane 10.9%, routed databases, estimate (`runs/idle_power_r10_routed.txt`); placed R9 12.0% | idle-power on R10, 472e1e3 |
 | Egress line rate, workload run | 100% | 100.00% | bench, e7cdd02 |
 | Ingest stall cycles, workload run | 0 | 0 | bench, e7cdd02 |
 | Testbench runs, top | all pass | 11 of 11 (23 of 23 sign-off bench items) | bench, 975515f |
 | Top mutants caught | 85% | 90% (27 of 30) | bench, f769c7b |
-| Scan shift simulation, every chain | flushes | 36 of 36 top chains and 4 of 4 lane chains, placed databases | scan-sim on R9, 975515f |
-| Four-state reset simulation (Icarus) | no control output unknown | pass, every reset alone and together | xreset-sim, 975515f |
+| Scan shift simulation, every chain | flushes | 36 of 36 top chains and 4 of 4 lane chains, routed databases | scan-sim on R10, 472e1e3 |
+| Four-state reset simulation (Icarus) | no control output unknown | pass, every reset alone and together | xreset-sim, 472e1e3 |
 | Murphi models (`make model`) | no error, under 5 min | both pass | model, 8171ccb |
 
 ## Open items
 
-- The top's clock tree misses the plan. In R8 the core registers arrive at
-  729 ps mean (SS), the bank subtree 125 to 407 ps after the intended early
-  offset, and the tree stage's hold repair stopped at its buffer limit
-  (13,756 buffers) with -86 ps left. The tree from the read gate needs to
-  be built from the bank row, and the root's insertion brought down, before
-  hold and the offsets can close. Runs R5 and R8 give the figures.
-- The top's whole sign-off run, and the project's flat timing, insertion
-  and skew, offset, clock slew, cell-share and IR-sum scripts, have run on
-  R5, built before the clock gates and against R4's lane. R8 was stopped in
-  global routing, whose hold repair made no progress for almost two hours;
-  its route, sign-off run and own checks are not made.
-- The clock slew script judges SS and FF against Liberty's 320 ps only,
-  while sign-off holds clock pins to 60 ps at TT: the script does not yet
-  apply that limit.
-- Flat timing of R5 shows hold misses of up to 350 ps inside a lane
-  (`u_lane0/entries` to `u_lane0/bw_data_reg`), which the lane alone does
-  not have; the cause is not yet found.
-- The top's IR drop (R5) is 8.6% with the 16 M9 pin shapes as the only
-  supply points; the sources need to be the package's bumps.
-- The top's RTL comparison (R5) finds 2,012 registers without a partner by
-  name; the cause is not yet found.
+- The top's clock tree (R10) misses insertion and skew: core 798 ps and
+  273 ps at SS across levels. One short net of the write band's register
+  tree reads 182 ps at FF after routing, and the branch balance was sized
+  from placement parasitics at SS, which leaves the hold misses of
+  -157 ps (FF) and most of the skew. An ECO stage that rebalances on the
+  routed parasitics is the next step.
+- Idle power on the routed top is 19.5%: the 2,882 balance buffers sit
+  ahead of the gates and toggle while the units idle.
+- The RTL comparison (R10) finds 2,014 registers whose next states differ,
+  with 337 RTL and 328 netlist registers unpaired. equiv passes, so the
+  layout matches synthesis; the cause is not yet found.
+- The levels check needs a run of the lane on the GDS that the top holds.
+- Flat timing shows a hold miss of -170 ps from `scan_in[15]` into lane 3's
+  first synchronizer stage, which the top's sign-off, timing the lane by its
+  view, does not.
 - By reasoning (not run): when strobes keep coming while lanes are online but
   send nothing (TDD downlink slots), every position waits `OVERDUE` core
   cycles, so a walk takes about 32 x `OVERDUE` cycles and the strobe queue
@@ -142,6 +138,9 @@ did.
 | `make idle-power` | idle against full-load standard-cell power per level |
 | `make timing-checks` | flat timing, insertion and skew, offsets, clock slew, SLVT and hold-buffer shares, IR drop of both levels |
 | `make model` | reference-model self-tests, vector check and both Murphi models |
+
+The supply bump points in `signoff/txs.toml` are written by
+`scripts/bump_sources.py` from the top's grid (`build/txs/2_5_pdn.odb`).
 
 Each own check has a `-fails` target that runs it on a kept bad input and
 passes only when the check fails. Set `THREADS` to pin the thread count
