@@ -107,6 +107,11 @@ clock latency, skew         n/m                             553.2 ps, 272.8 ps
 power (workload, TT)        n/m                             245.3 mW (233.4 in macros)
 ==========================  ==============================  ======================
 
+The levels check failed because the lane's own run had judged its GDS
+before that file was written again; the lane's whole run at 472e1e3 gives
+SIGNOFF PASS (27 checks) on the present GDS, and the top's levels check,
+run alone after it (``--only levels``), then passes.
+
 The setup miss is bank 6's write data into the bank 6 and 7 SRAMs, whose
 region clock lands late (bank 6's SRAM clock was 151 ps after its target at
 the tree stage). The hold misses are scan-in paths into the bank trackers.
@@ -137,6 +142,7 @@ eth insertion, skew       520.3 / 62.6 ps (SS), 340.4 / 63.9 ps (FF)            
 offsets                   banks -58.7 to +42.0 ps against -40 ps (SS)           miss
 clock slew                2 core_clk pins over 320 ps, worst 434.4 ps (SS)      miss
 hold buffers, SLVT (top)  8.12% of cell area, 1.5% of cells                     pass
+IR drop, levels added     VDD 1.67%, VSS 1.48% (lane's run at 472e1e3)          pass
 ========================  ====================================================  ======
 
 R5's in-lane hold misses of flat timing (-349.9 ps) were the lanes' own

@@ -16,11 +16,13 @@ and `shift`) and 25 SRAMs. The specification is in `doc/`.
 The design is in its first full pass: both levels go from RTL to GDS under
 `make`, and `signoff` has judged each level as a whole. It is **not signed
 off**. The lane's verdict is SIGNOFF PASS (run R6, and again on the main
-build at 9539344, lock included). The top's whole sign-off run on R10, the
+build at 9539344 and at 472e1e3, lock included). The top's whole sign-off run on R10, the
 first routed top of the frozen RTL, is SIGNOFF FAIL with 21 checks passing:
 IR drop, DRC and LVS now pass, while slack, clocks, electrical, the RTL
 comparison, the levels check and the record stay open, with their figures
-in `signoff/pending`. R10's clock tree stage (gate clones, a banded core
+in `signoff/pending`. The levels check failed only because the lane's own
+run predated its GDS; after the lane's run at 472e1e3 it passes when run
+alone (`--only levels`). R10's clock tree stage (gate clones, a banded core
 trunk and measured branch balance) brought the scheduled offsets and the
 hold buffers near the plan, but insertion, skew and idle power still miss.
 
@@ -38,7 +40,7 @@ fast corner (FF) for hold, with 5% OCV and the SDC's uncertainty.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Lane sign-off (`signoff run signoff/txs_lane.toml`) | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass, lock included | R6 rebuilt in the main build, 9539344 |
+| Lane sign-off (`signoff run signoff/txs_lane.toml`) | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass, lock included | R6 rebuilt in the main build, 9539344 and again at 472e1e3 |
 | Lane setup WNS, func, SS | >= 0 | +251.2 ps | R6, dc0041c |
 | Lane hold WNS, func, FF | >= 0 | +4.2 ps | R6, dc0041c |
 | Lane register skew, core and lane | 80 ps (lane) | 52.0 ps | R6, dc0041c |
@@ -60,7 +62,7 @@ fast corner (FF) for hold, with 5% OCV and the SDC's uncertainty.
 | Flat timing, both netlists, func and shift, SS and FF | >= 0 | setup -93.8 ps (func SS); hold -170.0 ps (func SS), -157.4 ps (func FF), -137.9 ps (shift SS) (miss; `runs/r10_own_checks.txt`) | timing-checks on R10 and R6's lane, 472e1e3 |
 | Insertion and skew across levels, core / eth / lane | 600 and 100 / 350 and 80 / 600 and 80 ps | core 798.0 and 273.4 ps (SS), 530.8 and 192.1 ps (FF); eth 520.3 and 62.6 ps (SS) (miss); lanes 226.3 and 56.1 ps (SS) | timing-checks on R10, 472e1e3 |
 | Clock-path slew, every tree pin | Liberty's, as the SDC sets none | 2 core_clk pins over 320 ps, worst 434.4 ps (SS) (miss) | timing-checks on R10, 472e1e3 |
-| Static IR drop, levels added | 2.5% | see `ir_sum` in `signoff/pending` | timing-checks on R10 and R6's lane |
+| Static IR drop, levels added | 2.5% | VDD 1.67%, VSS 1.48% | ir-sum on R10 and R6's lane, 5781334 |
 | Hold buffers, lane / top | under 10% of cell area | lane 5.02%, top 8.12% | cell-share on R10 and R6's lane, 472e1e3 |
 | SLVT share, lane / top | <= 35% | 0.0% / 1.5% | cell-share on R10 and R6's lane, 472e1e3 |
 | Top placed setup WNS, core_clk | >= -51 ps | -4.8 ps | R3, 222452e |
@@ -88,7 +90,6 @@ fast corner (FF) for hold, with 5% OCV and the SDC's uncertainty.
 - The RTL comparison (R10) finds 2,014 registers whose next states differ,
   with 337 RTL and 328 netlist registers unpaired. equiv passes, so the
   layout matches synthesis; the cause is not yet found.
-- The levels check needs a run of the lane on the GDS that the top holds.
 - Flat timing shows a hold miss of -170 ps from `scan_in[15]` into lane 3's
   first synchronizer stage, which the top's sign-off, timing the lane by its
   view, does not.
