@@ -17,8 +17,9 @@ The design is in its first full pass: both levels go from RTL to GDS under
 `make`, and `signoff` has judged each level as a whole. It is **not signed
 off**. The lane's verdict is SIGNOFF PASS (run R6, and again on the main
 build at 9539344 and at 472e1e3, lock included). The top's whole sign-off run on R10, the
-first routed top of the frozen RTL, is SIGNOFF FAIL with 21 checks passing:
-IR drop, DRC and LVS now pass, while slack, clocks, electrical, the RTL
+first routed top of the frozen RTL, is SIGNOFF FAIL with 21 checks passing.
+IR drop, DRC and LVS meet their limits, and failed only on their pending
+rows from R5, which are now removed. Slack, clocks, electrical, the RTL
 comparison, the levels check and the record stay open, with their figures
 in `signoff/pending`. The levels check failed only because the lane's own
 run predated its GDS; after the lane's run at 472e1e3 it passes when run
