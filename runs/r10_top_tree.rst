@@ -119,9 +119,10 @@ Their capture clocks run through one routed tree wire of 182 ps at FF
 (``clkbuf_1_0_0`` to ``clkbuf_3_3_0`` of the write band's register tree,
 slew 434 ps) and ten balance buffers that were sized at SS from placement
 parasitics, so they land 190 ps after the launch. The same wire gives the
-worst Liberty slew of the tree. The driver and its loads stand about 30 um
-apart (274, 128.5 and 298, 123.4 um) on a net of 49.5 fF, so the delay lies
-in that net's route or its extraction; which of the two is not yet found.
+worst Liberty slew of the tree. The net's driver and its four loads lie
+within 80 um of each other (x 220 to 298 um, y 119 to 129 um), but the
+router, holding the tree's double-spacing rule, took 364 um of wire through
+M1 to M7 to reach them.
 
 Own checks
 ==========
@@ -153,8 +154,8 @@ sit ahead of the gates and leaves, so they toggle while the units idle.
 Next
 ====
 
-- Find why the write band's register tree loses 182 ps on one short net,
-  and balance the tree on routed parasitics by an ECO stage on the routed
-  top.
+- Keep the write band's tree nets from detouring (364 um of wire for an
+  80 um span), and balance the tree on routed parasitics by an ECO stage
+  on the routed top.
 - Put the balance delay below the gates, where it stops with them.
 - Find why the RTL comparison pairs 2,014 registers badly; equiv passes.

@@ -81,8 +81,9 @@ fast corner (FF) for hold, with 5% OCV and the SDC's uncertainty.
 ## Open items
 
 - The top's clock tree (R10) misses insertion and skew: core 798 ps and
-  273 ps at SS across levels. One short net of the write band's register
-  tree reads 182 ps at FF after routing, and the branch balance was sized
+  273 ps at SS across levels. One net of the write band's register tree
+  was routed with 364 um of wire for an 80 um span and reads 182 ps at FF,
+  and the branch balance was sized
   from placement parasitics at SS, which leaves the hold misses of
   -157 ps (FF) and most of the skew. An ECO stage that rebalances on the
   routed parasitics is the next step.
