@@ -24,7 +24,7 @@ The cell counts below are planning estimates.
 ==================  ==========  ======================  ==============  =============
 Level               Module      Instances               Planned cells   Sign-off name
 ==================  ==========  ======================  ==============  =============
-Lane partition      txs_lane    u_lane0 to u_lane7      26,000 each     txs_lane
+Lane partition      txs_lane    u_lane0 to u_lane7      14,500 each     txs_lane
 Top                 txs         1                       17,000 own      txs
 ==================  ==========  ======================  ==============  =============
 
@@ -721,11 +721,12 @@ outline follows the lane's first synthesis.
 8.1  Lane
 ---------
 
-The lane is a rectangle, 1:2 tall, at 58% utilization, routed on M1 to M5. At
-about 0.16 um2 a cell, 26,000 cells are 4,160 um2 of standard cells, and
-4,160 / 0.58 = 7,170 um2, which is 60 x 120 um. The IQ pins are on the south
-edge, and the north edge carries every core-side port. The pin counts are
-listed below.
+The lane is a rectangle, 1:2 tall, at 58% utilization, routed on M1 to M5. The
+frozen lane has about 14,500 logic cells (section 9.2) in about 2,976 um2 of
+standard cells, and 2,976 / 0.58 = 5,131 um2, which is 50.5 x 101.5 um. The
+outline limit admits 5% either way, 4,875 to 5,390 um2. The IQ pins are on
+the south edge, and the north edge carries every core-side port. The pin
+counts are listed below.
 
 ===========  ==========================================================  ======
 Edge         Ports                                                       Pins
@@ -735,8 +736,8 @@ north        ``core_clk``, ``core_rst_n``, ``bw_*``, ``sec_*``,          319
              ``rel_*``, ``cfg_*``, ``scan_*``
 ===========  ==========================================================  ======
 
-The 319 north pins need a pitch of about 0.19 um across 60 um, which M4 and M5
-give together.
+The 319 north pins need a pitch of about 0.16 um across 50.5 um, which M4 and
+M5 give together.
 
 8.2  Top
 --------

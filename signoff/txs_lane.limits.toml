@@ -2,7 +2,7 @@
 
 kind = "block"
 kit = "asap7"
-cells = 52000                       # ceiling: twice the planned 26,000
+cells = 29000                       # ceiling: twice the corrected 14,500 at WQ_DEPTH 6
 
 [limits]
 ir_drop_pct = 0.75                  # the lane's share of 2.5% per rail
@@ -36,3 +36,10 @@ name = ["lane_clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.060]
+
+# Outline at RTL freeze: 58% placed utilization of the frozen lane gives
+# 5,131 um2 (1:2 tall); the goal admits 5% either way
+[[goal]]
+figure = "die_area_um2"
+min = 4875.0
+max = 5390.0

@@ -50,7 +50,8 @@ fast corner (FF) for hold, with 5% OCV and the SDC's uncertainty.
 | Lane workload power, TT | recorded | 2.11 mW | R6, dc0041c |
 | Lane DRC, router violations | 0 | 0, 0 | R6, dc0041c |
 | Lane mutants caught | 85% | 96.7% | R6, dc0041c |
-| Lane cells (planned 26,000) | ceiling 52,000 | 14,573 logic cells at `WQ_DEPTH` 6 | R6, dc0041c |
+| Lane cells (planned 14,500) | ceiling 29,000 | 14,573 logic cells at `WQ_DEPTH` 6 | R6, dc0041c |
+| Lane outline | 4,875 to 5,390 um2 | 5,131 um2 (50.544 x 101.520 um) | R6, dc0041c |
 | Lane utilization | 58% at placement | 58 +- 1.5% (floorplan check); 61.8% with taps after routing | CI at a58dbca; R6, dc0041c |
 | Top sign-off (`signoff run signoff/txs.toml`) | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass; rtl, slack, clocks, electrical, levels and record stay open (`runs/r10_top_tree.rst`) | R10 (5fe2c4d), judged at 472e1e3 |
 | Top setup WNS, sign-off, SS | >= 0 | -93.8 ps (func), bank 6's write data into the bank 6 and 7 SRAMs | R10, judged at 472e1e3 |
