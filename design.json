@@ -166,6 +166,7 @@
       "+test=tlast",
       "+test=backpressure",
       "+test=review",
+      "+test=downlink",
       "+test=vectors",
       "+test=vectors_gaps"
     ],

@@ -687,14 +687,25 @@ module txs_tb;
   real   next_start  = 0.0;
   bit    streaming   = 0;
 
+  // A full-load symbol carries 150 PRBs a lane. The pace adds 16 lane
+  // cycles so that every lane, whatever its phase, ends one symbol before
+  // the next one is due.
+  localparam int  PACE_PRBS   = 150;
+  localparam real SYMBOL_PACE = (12 * PACE_PRBS + 16) * LANE_PERIOD;
+
   // Queues one symbol that starts no earlier than the running schedule.
+  task automatic paced_samples(input int samples [8][4], input real period, input int pattern,
+                               input logic [7:0] early, output int symbol);
+    if (next_start < $realtime) next_start = $realtime;
+    queue_symbol(samples, pattern, next_start, 1, early, symbol);
+    next_start = next_start + period;
+  endtask
+
   task automatic paced_symbol(input int prbs [4], input real period, input int pattern,
                               input logic [7:0] early, output int symbol);
     int samples [8][4];
     uniform(samples, prbs);
-    if (next_start < $realtime) next_start = $realtime;
-    queue_symbol(samples, pattern, next_start, 1, early, symbol);
-    next_start = next_start + period;
+    paced_samples(samples, period, pattern, early, symbol);
   endtask
 
   task automatic wait_offered(input int symbol);
@@ -789,26 +800,35 @@ module txs_tb;
   // Run: idle
   // ===========================================================================
 
-  // The idle span ends with a beat waiting at every lane, a request at
-  // cfg_in and a strobe, all offered together (R9).
+  // The idle span is a downlink slot: the lanes stay online and send
+  // nothing while the strobes keep their pace. It ends with a beat waiting
+  // at every lane, a request at cfg_in and a strobe, all offered together
+  // (R9).
   task automatic run_idle();
     config_t     cfg;
     logic [63:0] words [$];
     int          prbs [4];
+    int          none [4];
     int          symbol;
+    real         idle_end;
 
     cfg = make_config(1500, 0, '1);
     power_on(cfg);
     prbs = '{8, 6, 10, 7};
+    none = '{0, 0, 0, 0};
     paced_symbol(prbs, 0.0, 0, 8'h00, symbol);
     paced_symbol(prbs, 0.0, 0, 8'h00, symbol);
     drain(400);
 
     $display("FIGURE idle_start_ns %0d", int'($realtime));
-    #4000;
+    idle_end   = $realtime + 4000.0;
+    next_start = $realtime;
+    while (next_start + strobe_delay < idle_end) paced_symbol(none, SYMBOL_PACE, 0, 8'h00, symbol);
+    #(idle_end - $realtime);
     $display("FIGURE idle_end_ns %0d", int'($realtime));
 
     strobe_delay = 0.0;
+    next_start   = $realtime;
     paced_symbol(prbs, 0.0, 1, 8'hff, symbol);
     cfg_read(A_MTU, 1, words);
     if (words.size() != 1 || words[0] != 64'(cfg.mtu)) fail("MTU read after the idle span is wrong");
@@ -963,6 +983,54 @@ module txs_tb;
   // Run: reset_phases
   // ===========================================================================
 
+  // A core reset while the MAC holds egr_tready low with a beat of a frame
+  // waiting (S1). The hold outlasts the reset, so the flush still waits on
+  // the MAC after core_rst_n has risen.
+  task automatic core_reset_under_hold(input config_t cfg, input int big [4]);
+    logic [576:0] waiting;
+    logic [576:0] taken [2];
+    int           count;
+    int           symbol;
+
+    paced_symbol(big, 2.0 * SMALL_PERIOD * 4, 0, 8'h00, symbol);
+    wait_long_frame();
+    repeat (2) @(posedge eth_clk);
+    ready_hold = 1'b1;
+    repeat (4) @(posedge eth_clk);
+    waiting = {egr_tlast, egr_tkeep, egr_tdata};
+    if (!egr_tvalid || egr_tlast) fail("MAC hold: no beat of an open frame waits on egr_*");
+
+    #0.3;
+    begin_core_reset();
+    #(CORE_RESET);
+    core_rst_n = 1'b1;
+    #400;
+
+    // the next two beats taken
+    ready_hold = 1'b0;
+    count = 0;
+    for (int cycle = 0; cycle < 400 && count < 2; cycle++) begin
+      @(posedge eth_clk);
+      if (egr_tvalid && egr_tready) begin
+        taken[count] = {egr_tlast, egr_tkeep, egr_tdata};
+        count++;
+      end
+    end
+
+    if (count < 2) begin
+      fail($sformatf("MAC hold: %0d beats in 400 cycles after egr_tready rose", count));
+    end else begin
+      if (taken[0] != waiting) fail("MAC hold: the first beat taken is not the beat that waited through the core reset");
+      if (taken[1] != {1'b1, 64'h1, 512'h0}) begin
+        fail($sformatf("MAC hold: the beat after the waiting one has TLAST %0d TKEEP %016h, not the closing beat",
+                       taken[1][576], taken[1][575:512]));
+      end
+    end
+
+    apply_config(cfg);
+    close_cut_window();
+  endtask
+
   // Lane resets land on every beat of a word crossing into core, core and
   // eth resets on successive cycles of a frame crossing to the MAC (R6, R7).
   task automatic run_reset_phases();
@@ -1014,6 +1082,8 @@ module txs_tb;
       // The frame has at least 16 beats left, so the flush must close it short.
       if (mac_cut == frames_before) fail($sformatf("core reset %0d cycles into a frame left no terminated frame", offset));
     end
+
+    core_reset_under_hold(cfg, big);
 
     for (int k = 0; k < 2; k++) paced_symbol(prbs, SMALL_PERIOD, 0, 8'h00, symbol);
     drain(800);
@@ -1305,6 +1375,115 @@ module txs_tb;
     queue_symbol(samples, 0, 0.0, 1, 8'h00, symbol);
     queue_symbol(samples, 0, 0.0, 1, 8'h00, symbol);
     drain(800);
+
+    lane_reset_at_full_load();
+  endtask
+
+  // S5 at full load: lane 6 is held in reset for three symbols while the
+  // other seven lanes keep sending full-load symbols at the bench's pace.
+  task automatic lane_reset_at_full_load();
+    int  full [8][4];
+    int  without [8][4];
+    int  prbs [4];
+    int  stalls_before [8];
+    int  symbol;
+    int  last_before;
+    real rejoin_ns;
+
+    prbs = '{30, 36, 44, 40};
+    uniform(full, prbs);
+    uniform(without, prbs);
+    for (int stream = 0; stream < STREAMS; stream++) without[6][stream] = 0;
+
+    foreach (stalls_before[lane]) stalls_before[lane] = lane_stalls[lane];
+    count_stalls = 1'b1;
+    next_start   = $realtime;
+    for (int k = 0; k < 7; k++) begin
+      if (k == 5) rejoin_ns = next_start;
+      paced_samples((k >= 2 && k < 5) ? without : full, SYMBOL_PACE, k % 2, 8'h00, symbol);
+      if (k == 1) last_before = symbol;
+    end
+
+    // The reset waits for the first frame of the next walk, so every frame
+    // of lane 6 before it has gone out.
+    while (!(head_open && head.symbol > last_before)) #20;
+    lane_rst_n[6] = 1'b0;
+    lane_gains_reset(6);
+    #(rejoin_ns - 200.0 - $realtime);
+    lane_rst_n[6] = 1'b1;
+
+    while (!lanes_empty()) #50;
+    count_stalls = 1'b0;
+    drain(800);
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane != 6 && lane_stalls[lane] != stalls_before[lane]) begin
+        fail($sformatf("lane 6 in reset at full load: lane %0d stalled %0d cycles", lane, lane_stalls[lane] - stalls_before[lane]));
+      end
+    end
+  endtask
+
+  // ===========================================================================
+  // Run: downlink
+  // ===========================================================================
+
+  // A downlink slot of six strobes at the bench's pace, with every lane
+  // online and nothing sent, between full-load symbols. The strobes are
+  // timed as the radio gives them and do not wait for data.
+  task automatic run_downlink();
+    config_t cfg;
+    walk_t   walk;
+    int      full [4];
+    int      none [4];
+    int      symbol;
+    int      first_uplink;
+    int      stalls_before [8];
+    int      received;
+    int      expected;
+    int      counts [5];
+    real     uplink_ns;
+
+    deadline_ns = 200000.0;
+    cfg = make_config(1500, 0, '1);
+    power_on(cfg);
+    full = '{30, 36, 44, 40};
+    none = '{0, 0, 0, 0};
+
+    count_stalls = 1'b1;
+    next_start   = $realtime;
+    for (int k = 0; k < 2; k++) paced_symbol(full, SYMBOL_PACE, 0, 8'h00, symbol);
+    for (int k = 0; k < 6; k++) paced_symbol(none, SYMBOL_PACE, 0, 8'h00, symbol);
+    uplink_ns = next_start;
+    for (int k = 0; k < 4; k++) begin
+      paced_symbol(full, SYMBOL_PACE, k % 2, 8'h00, symbol);
+      if (k == 0) first_uplink = symbol;
+    end
+
+    #(uplink_ns - $realtime);
+    foreach (stalls_before[lane]) stalls_before[lane] = lane_stalls[lane];
+    while (!lanes_empty()) #50;
+    count_stalls = 1'b0;
+    drain(800);
+
+    // ingest after the slot
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane_stalls[lane] != 0) begin
+        fail($sformatf("downlink: lane %0d iq_tready low with iq_tvalid high for %0d cycles, %0d after the slot",
+                       lane, lane_stalls[lane], lane_stalls[lane] - stalls_before[lane]));
+      end
+    end
+
+    // first uplink symbol
+    walk.symbol = first_uplink;
+    expected    = walk_frames(walk, configs.size() - 1).size();
+    received    = frames_of_walk.exists(first_uplink) ? frames_of_walk[first_uplink] : 0;
+    if (received != expected) begin
+      fail($sformatf("downlink: first uplink symbol %0d has %0d of its %0d frames", first_uplink, received, expected));
+    end
+
+    for (int i = 0; i < 5; i++) read_counter(A_COUNTERS + i, counts[i]);
+    $display("downlink: SKIPPED %0d OVERDUES %0d STALE %0d ABORTED %0d OVERFLOW %0d", counts[0], counts[1], counts[2],
+             counts[3], counts[4]);
   endtask
 
   // ===========================================================================
@@ -1442,8 +1621,8 @@ module txs_tb;
     run_vector_case("jumbo");
   endtask
 
-  // The gaps case waits out OVERDUE (0xFFFF cycles) once, at lane 5 stream 0,
-  // where the symbol without a strobe holds the lane on its other bank.
+  // In the gaps case the symbol without a strobe holds lane 5 on its other
+  // bank until the next walk releases that bank's older section.
   task automatic run_vectors_gaps();
     scoreboard_on = 0;
     deadline_ns   = 400000.0;
@@ -1533,6 +1712,14 @@ module txs_tb;
 
   initial begin
     wait (test_started);
+    if (test_name == "downlink") begin
+      run_downlink();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
     if (test_name == "vectors") begin
       run_vectors();
       test_finished = 1'b1;
@@ -1560,7 +1747,7 @@ module txs_tb;
     $display("txs_tb: test %s seed %0d core period %0.5f ns", test_name, seed, core_period);
 
     if (!(test_name inside {"workload", "idle", "resets", "reset_phases", "config", "mtu", "tlast",
-                            "backpressure", "review", "vectors", "vectors_gaps"})) begin
+                            "backpressure", "review", "downlink", "vectors", "vectors_gaps"})) begin
       fail($sformatf("unknown test %s", test_name));
     end
     test_started = 1'b1;

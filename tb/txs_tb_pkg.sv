@@ -94,6 +94,7 @@ package txs_tb_pkg;
   bytes_t      received_frames [$];
 
   int          frames_checked  = 0;
+  int          frames_of_walk [int];
   int          frames_missing  = 0;
   int          frames_cut      = 0;
   int          frames_optional = 0;
@@ -707,6 +708,8 @@ package txs_tb_pkg;
 
     if (cut) frames_cut++;
     frames_checked++;
+    if (frames_of_walk.exists(head.symbol)) frames_of_walk[head.symbol]++;
+    else frames_of_walk[head.symbol] = 1;
   endfunction
 
   // A commit that the sequencer or a lane never took would otherwise pass
