@@ -13,7 +13,9 @@ The plan was reviewed against the requirements before design work began.
 Each finding is a concrete case worked through the plan that fails, and each
 led to a fix that the Maas-Ymir TXS Specification now states. Rows R1 to R15
 are the findings on the plan. Rows S1 to S5 are a second set of cases worked
-through the design after the plan had been fixed.
+through the design after the plan had been fixed. Rows S6 to S8 are cases run
+on the design in the top-level testbench, each marked with its result. S6
+fails, and its fix is open.
 
 Runs named ``test=`` are runs of the top-level testbench. The Murphi models
 run under ``make model``, and sign-off runs are those of the ``signoff``
@@ -114,7 +116,26 @@ S4    serious   When a section is missing, the walk takes the   Each section car
                 and every later one go out with the symbol      kept for its own walk, and an older one is      bank ownership model
                 number of the walk before.                      released unread.
 S5    serious   A lane held in reset makes each of its four     An offline lane's positions are skipped at      ``test=review`` (one lane held in reset for
-                positions wait ``OVERDUE`` (16.7 us a walk),    once, and its banks are released after the      three symbols), the same at full load
-                so walks fall behind the strobes and the other  frame in progress.                              (planned)
+                positions wait ``OVERDUE`` (16.7 us a walk),    once, and its banks are released after the      three symbols), the same at full load (S7)
+                so walks fall behind the strobes and the other  frame in progress.
                 lanes stall on their releases.
+S6    serious   Strobes keep their pace through a downlink      ``OVERDUE`` is a waiting budget for each walk,  ``test=downlink`` (six strobes at the
+                slot. With every lane online and silent, each   so an empty walk lasts about ``OVERDUE``. A     bench's pace, lanes online and silent, then
+                walk waits ``OVERDUE`` at all 32 positions      closed section older than the walk is           four full-load symbols): failed on the frozen
+                (133 us), the strobe queue fills and the first  released at once from any bank, so no lane      RTL, passes since the change
+                uplink strobe is dropped. That symbol is        waits on its other bank.
+                released unread, the next walk waits
+                ``OVERDUE`` at every stream 0 position and
+                loses stream 0, and every lane stalls.
+S7    serious   S5 at full load: lane 6 held in reset for       As S5.                                          ``test=review`` (lane 6 in reset for three
+                three symbols while the other seven lanes send                                                  symbols of 150 PRBs a lane, no stall on the
+                full-load symbols. A walk that waits on the                                                     other lanes, their frames checked): passes
+                offline lane, or a late release of its banks,
+                would stall the other lanes.
+S8    serious   S1 with the MAC holding: a core reset while     As S1. The flush waits for the MAC, and the     ``test=reset_phases`` (MAC holds the beat
+                ``egr_tready`` is low in mid-frame with a beat  core side of the egress FIFO stays in reset     400 ns past the reset, then takes the held
+                waiting, held past the release of               until it ends.                                  beat and the closing beat): passes
+                ``core_rst_n``. A beat withdrawn or changed, a
+                missing closing beat, or a flush that clears
+                first leaves the MAC a broken frame.
 ====  ========  ==============================================  ==============================================  ============================================

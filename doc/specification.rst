@@ -211,6 +211,8 @@ same cycle. It pushes ``sym_num`` into a strobe queue of 4 entries. A strobe
 that finds the queue full is dropped and counted. The sequencer pops one entry
 when it is idle and walks that symbol, so a walk that runs past the next strobe
 keeps its own symbol number. The tag of a walk is ``sym_num[3:0]``.
+``sym_strobe`` pulses once a symbol, at the radio's symbol pace, in TDD
+downlink slots as well (section 7).
 
 3.3  Walk
 ---------
@@ -233,9 +235,22 @@ occupied, d in 8..15, or d = 0 and lower    older section: wait for it to close,
 stream                                      it unread, count stale, keep waiting
 occupied, d in 1..7, or d = 0 and higher    expected section missing: skip, count skipped,
 stream                                      keep the section for its own walk
-not occupied                                wait, skip after ``OVERDUE`` core cycles and
-                                            count overdue
+not occupied                                wait while the walk's budget lasts, then skip
+                                            and count overdue
 ==========================================  ==============================================
+
+Each walk has a budget of ``OVERDUE`` core cycles for waiting, set at the
+walk's start. It is spent in every cycle in which the walk waits at an empty
+bank or for an older section to close. Once it is spent, each further empty
+bank of the walk is skipped at once and an older section that has not closed
+is left for a later walk, and both are counted overdue.
+
+During a walk, a closed section whose tag is older than the walk's (d in
+8..15) is released at once from any bank other than the one at the walk's
+position, and counted stale. Its lane could otherwise be waiting for that
+bank while the walk waits at the lane's other bank. A lane's release port
+carries one bank a cycle, and the walk's own release goes first, then the
+release of an offline lane's banks, then that of an older section.
 
 A position is scheduled when the active schedule page holds an enabled entry
 for its lane and stream. The sequencer consumes a scheduled section by sending
@@ -257,10 +272,12 @@ ones. The online flag reaches the sequencer one cycle after the lane's last
 write beat has reached the bank tracker, because that beat can be word 0 of a
 section that has already claimed its bank.
 
-Note that ``OVERDUE`` applies only to an empty bank. A section that has started
-and stops growing without TLAST holds the walk until its lane goes offline.
-``OVERDUE`` must be longer than the
-latest start of a lane's section after the walk reaches its position.
+Note that the budget applies only to an empty bank and to an older section
+that has not closed. A section of the walk's symbol that has started and stops
+growing without TLAST holds the walk until its lane goes offline. ``OVERDUE``
+must be longer than the latest start of a lane's section after the start of
+its walk. A walk of a symbol without data lasts about ``OVERDUE`` core cycles,
+so walks keep pace with the strobes when ``OVERDUE`` is shorter than a symbol.
 
 3.4  Frames
 -----------
@@ -698,9 +715,29 @@ and the MAC must discard it.
 7  Idle and clock gating
 ========================
 
-In TDD downlink slots the uplink carries nothing. Root clock gates then stop
-each unit that has no work. The following logic stays on the free-running
-clocks, so a transfer that arrives while idle opens its gate:
+In TDD downlink slots the uplink carries nothing. The radio's symbol timing
+keeps running, so ``sym_strobe`` still pulses once a symbol (35.714 us), while
+every lane stays online and sends nothing.
+
+The sequencer walks each of these strobes like any other. A lane stays online
+through the slot, because only a reset takes it offline, so the walk finds
+every bank empty. It waits at position 0 until its budget of ``OVERDUE`` core
+cycles is spent and then skips the other 31 positions at once (section 3.3).
+At the reset value the walk lasts about 4,100 cycles, or 4.2 us, far less than
+a symbol, so the strobe queue never fills and no strobe is dropped. When the
+uplink resumes, the walk in progress skips every bank that already holds a
+section of the next symbol, which is a later section, and the first uplink
+symbol is walked in full.
+
+The sequencer has a root gate of its own, which is open while a walk is in
+progress, a strobe is queued or a release is pending. The read path's root
+gate clocks the 16 banks, the schedule SRAM, the next-read loop, the read mux
+and the frame builder. It opens only for a frame descriptor, a schedule read
+or write, a bank write, a frame in flight or an egress abort, so a walk that
+waits at an empty bank clocks the sequencer alone.
+
+Root clock gates stop each unit that has no work. The following logic stays on
+the free-running clocks, so a transfer that arrives while idle opens its gate:
 
 * every synchronizer,
 * the ``sym_*`` registers,
@@ -710,7 +747,8 @@ clocks, so a transfer that arrives while idle opens its gate:
 A gate is open while its reset is asserted, so every register sees edges in
 reset. Standard-cell power at idle must be at most 15% of that at full load.
 It is measured from the idle testbench run with every clock running, against
-the sustained workload run.
+the sustained workload run. The idle run is a downlink slot as the radio sees
+it, with strobes at the testbench's symbol pace.
 
 8  Floorplan
 ============

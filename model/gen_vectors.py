@@ -181,9 +181,9 @@ def case_gaps():
     for index in (0, 2, 3):
         case.strobes.append(strobe_line(symbols[index], len(case.strobes) + 1))
 
-    # The symbol without a strobe leaves lane 5 blocked on its bank 1, so the
-    # walk of the next symbol waits out OVERDUE at lane 5 stream 0.
-    case.overdue = 1
+    # The symbol without a strobe leaves lane 5 blocked on its bank 1 until
+    # the next walk releases that bank's older section away from its position.
+    case.overdue = 0
 
     case.extra_requests.append([m.request_header(0x07, 0x55, 0, 0x0100)])
     case.extra_requests.append(m.write_request(0x56, m.ADDR_STATUS, [1]))

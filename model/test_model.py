@@ -288,13 +288,13 @@ class WalkTest(unittest.TestCase):
         self.assertEqual([f.sym_num for f in frames], [0x000004])
         self.assertEqual(counters.skipped, 2)
 
-    def test_blocked_lane_leaves_bank_empty(self):
+    def test_blocked_lane_freed(self):
         beats = (section_beats(0, 12, sos=True, tag=1) + section_beats(1, 12) + section_beats(3, 12)
                  + section_beats(0, 12, sos=True, tag=2))
         frames, counters = m.run(self.settings([0]), [beats] + [[]] * 7, [0x000002], offline=range(1, 8))
-        self.assertEqual(frames, [])
-        self.assertEqual(counters.overdue, 4)
-        self.assertEqual(counters.stale, 4)
+        self.assertEqual([(f.position, f.sym_num) for f in frames], [(0, 0x000002)])
+        self.assertEqual(counters.overdue, 3)
+        self.assertEqual(counters.stale, 3)
 
     def test_unscheduled_released_unread(self):
         beats = section_beats(0, 12, sos=True, tag=0) + section_beats(1, 12)
@@ -334,10 +334,10 @@ class VectorTest(unittest.TestCase):
                                    (9, 36 + 56, 2), (11, 36 + 28 * 273, 0)])
         self.assertEqual(counters.overdue, 0)
 
-    def test_gaps_waits_once(self):
+    def test_gaps_counts(self):
         frames, counters = self.frames(gen_vectors.case_gaps())
-        self.assertEqual(len(frames), 113)
-        self.assertEqual((counters.overdue, counters.stale, counters.skipped), (1, 5, 13))
+        self.assertEqual(len(frames), 114)
+        self.assertEqual((counters.overdue, counters.stale, counters.skipped), (0, 4, 13))
 
     def test_egress_round_trip(self):
         frames, _ = self.frames(gen_vectors.case_gaps())

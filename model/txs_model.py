@@ -501,9 +501,10 @@ class Sequencer:
 
     A bank holds one section. Each lane writes its sections in order, and a
     section waits until its bank is released, which also holds back every
-    later section of that lane. Data is taken to arrive before the walk needs
-    it, so a bank that is still empty once its lane has written all it can
-    is skipped as overdue.
+    later section of that lane. A section whose tag is older than the walk's
+    is released from either bank as soon as it is there. Data is taken to
+    arrive before the walk needs it, so a bank that is still empty once its
+    lane has written all it can is skipped as overdue.
     """
 
     def __init__(self, settings):
@@ -524,10 +525,26 @@ class Sequencer:
             section = queue.pop(0)
             self.banks[(lane, section.stream % 2)] = section
 
+    def release_older(self, lane, walk_tag):
+        self.fill(lane)
+        released = True
+        while released:
+            released = False
+            for bank in range(2):
+                section = self.banks[(lane, bank)]
+                if section and (section.tag - walk_tag) % TAGS >= TAGS // 2:
+                    self.banks[(lane, bank)] = None
+                    self.counters.stale += 1
+                    released = True
+            self.fill(lane)
+
     def walk(self, sym_num):
         frames = []
         walk_tag = sym_num & 0xF
         schedule = self.settings.schedule()
+        for lane in range(LANES):
+            if lane not in self.offline:
+                self.release_older(lane, walk_tag)
         for position in range(POSITIONS):
             lane = position % LANES
             stream = position // LANES
@@ -538,7 +555,7 @@ class Sequencer:
                 continue
 
             # stale sections
-            self.fill(lane)
+            self.release_older(lane, walk_tag)
             while self.banks[bank] and tag_age(self.banks[bank].tag, self.banks[bank].stream,
                                                walk_tag, stream) == "older":
                 self.banks[bank] = None

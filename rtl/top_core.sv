@@ -61,6 +61,8 @@ module top_core (
 
   logic read_clk;
   logic read_enable;
+  logic sequencer_clk;
+  logic sequencer_enable;
 
   // ---------------------------------------------------------------------------
   // Bank write stages
@@ -162,16 +164,22 @@ module top_core (
   );
 
   // ---------------------------------------------------------------------------
-  // Read path clock gate
+  // Read path and sequencer clock gates
   // ---------------------------------------------------------------------------
 
   logic sequencer_busy;
   logic loop_active;
   logic builder_busy;
+  logic desc_valid;
+  logic schedule_read;
 
-  // The gate is held open in reset so that every register behind it sees
-  // the synchronous reset.
-  assign read_enable = !core_rst_n_sync || sequencer_busy || loop_active || builder_busy || (|stage2_valid) || sched_wr_req || sched_wr_gnt || egress_abort;
+  // Both gates are held open in reset so that every register behind them
+  // sees the synchronous reset. The read path opens only for a descriptor,
+  // a schedule access, a bank write or a frame in flight, so a walk that
+  // waits at an empty bank clocks the sequencer alone.
+  assign read_enable      = !core_rst_n_sync || desc_valid || loop_active || builder_busy || (|stage2_valid) || schedule_read
+                            || sched_wr_req || sched_wr_gnt || egress_abort;
+  assign sequencer_enable = !core_rst_n_sync || sequencer_busy;
 
   lib_clock_gate u_read_gate (
     .clk         (core_clk),
@@ -180,11 +188,17 @@ module top_core (
     .gclk        (read_clk)
   );
 
+  lib_clock_gate u_sequencer_gate (
+    .clk         (core_clk),
+    .enable      (sequencer_enable),
+    .test_enable (scan_en || scan_mode),
+    .gclk        (sequencer_clk)
+  );
+
   // ---------------------------------------------------------------------------
   // Schedule RAM
   // ---------------------------------------------------------------------------
 
-  logic        schedule_read;
   logic [6:0]  schedule_address;
   logic [63:0] schedule_data;
   logic        schedule_write;
@@ -214,7 +228,6 @@ module top_core (
   // Read sequencer
   // ---------------------------------------------------------------------------
 
-  logic        desc_valid;
   logic        desc_take;
   logic [3:0]  desc_bank;
   logic [7:0]  desc_word;
@@ -229,7 +242,7 @@ module top_core (
   logic [23:0] walk_number;
 
   top_sequencer u_sequencer (
-    .clk              (read_clk),
+    .clk              (sequencer_clk),
     .rst_n            (core_rst_n_sync),
     .strobe_valid     (strobe_valid),
     .strobe_number    (strobe_number),

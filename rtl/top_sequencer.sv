@@ -165,6 +165,21 @@ module top_sequencer (
   assign section_expected = (tag_difference == 4'd0) && (view_stream == stream_expected);
   assign section_older    = tag_difference[3] || ((tag_difference == 4'd0) && (view_stream < stream_expected));
 
+  // Older sections away from the position. A lane whose next section waits
+  // for a bank that the walk reaches only later would otherwise hold the
+  // walk at its other bank, so every closed section older than the walk is
+  // released at once, except at the position, where the walk releases it.
+  logic [15:0][3:0] stale_age;
+  logic [15:0]      stale_bank;
+
+  always_comb begin
+    for (int b = 0; b < 16; b++) begin
+      stale_age[b]  = tag[b] - walk_number[3:0];
+      stale_bank[b] = walking && online[b/2] && !lost[b] && occupied[b] && closed[b] && stale_age[b][3]
+                      && !release_bank[b] && (bank != 4'(b));
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // Schedule entry
   // ---------------------------------------------------------------------------
@@ -463,7 +478,6 @@ module top_sequencer (
         end
 
         ADVANCE: begin
-          wait_count <= 16'd0;
           if (scheduled) begin
             entry_index <= entry_index + 6'd1;
             entry_valid <= 1'b0;
@@ -510,14 +524,30 @@ module top_sequencer (
     end
   end
 
+  // One release a lane a cycle, in the order walk, offline sweep, stale
+  // section. A release that loses waits for the next cycle.
+  logic [7:0] stale_release;
+
+  always_comb begin
+    for (int l = 0; l < 8; l++) begin
+      stale_release[l] = !own_release[l] && !sweep[2*l] && !sweep[2*l+1] && (stale_bank[2*l] || stale_bank[2*l+1]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rel_valid <= 8'd0;
       rel_bank  <= 8'd0;
     end else begin
       for (int l = 0; l < 8; l++) begin
-        rel_valid[l] <= own_release[l] || sweep[2*l] || sweep[2*l+1];
-        rel_bank[l]  <= own_release[l] ? position[3] : !sweep[2*l];
+        rel_valid[l] <= own_release[l] || sweep[2*l] || sweep[2*l+1] || stale_release[l];
+        if (own_release[l]) begin
+          rel_bank[l] <= position[3];
+        end else if (sweep[2*l] || sweep[2*l+1]) begin
+          rel_bank[l] <= !sweep[2*l];
+        end else begin
+          rel_bank[l] <= !stale_bank[2*l];
+        end
       end
     end
   end
@@ -525,6 +555,18 @@ module top_sequencer (
   // ---------------------------------------------------------------------------
   // Counters
   // ---------------------------------------------------------------------------
+
+  logic [3:0]  stale_count;
+  logic [16:0] stale_total;
+
+  always_comb begin
+    stale_count = {3'd0, count_stale};
+    for (int l = 0; l < 8; l++) begin
+      stale_count = stale_count + {3'd0, stale_release[l]};
+    end
+  end
+
+  assign stale_total = {1'b0, cnt_stale} + {13'd0, stale_count};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -538,12 +580,11 @@ module top_sequencer (
       if (count_overdue && cnt_overdue != 16'hFFFF) begin
         cnt_overdue <= cnt_overdue + 16'd1;
       end
-      if (count_stale && cnt_stale != 16'hFFFF) begin
-        cnt_stale <= cnt_stale + 16'd1;
-      end
+      cnt_stale <= stale_total[16] ? 16'hFFFF : stale_total[15:0];
     end
   end
 
-  assign busy = (state != IDLE) || strobe_valid || (commit_pending && !commit_taken) || desc_valid || (|rel_valid) || (|own_release) || (|sweep);
+  assign busy = (state != IDLE) || strobe_valid || (commit_pending && !commit_taken) || desc_valid || (|rel_valid) || (|own_release)
+                || (|sweep) || (online != online_previous);
 
 endmodule

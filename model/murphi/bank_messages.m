@@ -420,6 +420,21 @@ begin
   sweep := false;
 end;
 
+-- A closed section older than the walk is released from a bank that the
+-- walk is not at, so a lane waiting on that bank never holds the walk at
+-- its other one.
+ruleset b: bank_t do
+  rule "older section released away from the position"
+    walking & !sweep & online & release_count < RELEASES
+    & tracker[b].occupied & tracker[b].closed
+    & (tracker[b].symbol % TAGS + TAGS - walk_symbol % TAGS) % TAGS >= TAGS / 2
+    & !(position < STREAMS & position % 2 = b)
+  ==>
+  begin
+    release(b);
+  end;
+end;
+
 rule "offline lane skipped"
   walking & !sweep & position < STREAMS & !online & walk_state = LOOKING
 ==>

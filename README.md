@@ -96,10 +96,18 @@ fast corner (FF) for hold, with 5% OCV and the SDC's uncertainty.
 - Flat timing shows a hold miss of -170 ps from `scan_in[15]` into lane 3's
   first synchronizer stage, which the top's sign-off, timing the lane by its
   view, does not.
-- By reasoning (not run): when strobes keep coming while lanes are online but
-  send nothing (TDD downlink slots), every position waits `OVERDUE` core
-  cycles, so a walk takes about 32 x `OVERDUE` cycles and the strobe queue
-  overflows, which is counted.
+- TDD downlink slots (Design Review, S6). By reasoning, on the frozen RTL:
+  when strobes keep coming while lanes are online but send nothing, every
+  position waited `OVERDUE` core cycles, so a walk took about 32 x `OVERDUE`
+  cycles and the strobe queue overflowed. The bench run `test=downlink` (six
+  strobes at the bench's pace of 3.69 us with every lane online and silent,
+  then four full-load symbols) showed it: OVERFLOW 2, the first uplink symbol
+  sent none of its 32 frames, stream 0 of the next was lost and every lane
+  stalled. The walk rules were changed after freeze for this run: `OVERDUE`
+  is now a waiting budget for each walk, and a closed section older than the
+  walk is released from any bank. The run now passes. Walks keep pace with
+  the strobes only while `OVERDUE` is shorter than a symbol, which holds at
+  the radio's symbol length but not for a long slot at the bench's pace.
 
 ## Tools
 
