@@ -72,8 +72,12 @@ read_sdc $::env(SDC_FILE)
 # A routed block is extracted, a placed one estimated.
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER)
+# The extracted values reach the timer only through a SPEF read back.
 if {$source eq "6_final"} {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  set spef $out_dir/abstract_[string tolower $corner].spef
+  write_spef $spef
+  read_spef $spef
 } else {
   estimate_parasitics -placement
 }

@@ -21,10 +21,14 @@ switch -glob $stage {
     estimate_parasitics -placement
   }
   5_1_* {
+    read_guides $out_dir/5_1_grt.guide
     estimate_parasitics -global_routing
   }
   default {
+    # The extracted values reach the timer only through a SPEF read back.
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $out_dir/reports/${stage}.spef
+    read_spef $out_dir/reports/${stage}.spef
   }
 }
 
