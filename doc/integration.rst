@@ -1,0 +1,369 @@
+.. ---------------------------------------------------------------------------
+.. integration.rst: chip integration datasheet of the txs macro
+.. ---------------------------------------------------------------------------
+
+.. |top run| replace:: R10
+.. |lane run| replace:: R6
+
+=================================
+Maas-Ymir TXS Integration
+=================================
+
+Maas-Ymir TXS is delivered as one hard macro, ``txs``, with its eight lane
+partitions merged into its layout. The radio unit chip carries two instances,
+one for each 100GbE fronthaul port. The instances share no signal. Each has
+its own clock, reset, scan and stream ports, and at chip level the two share
+only the supply grid and whatever clock sources the chip gives them in
+common.
+
+The figures below come from the routed top of run |top run| with the routed
+lane of run |lane run|. Each table names its run, and figures that rest on
+the typical-only SRAM views are marked as estimates. Neither level is signed
+off yet. The top's sign-off run on |top run| fails on slack, clock insertion
+and skew, clock-pin slew and idle power, so the views carry those misses.
+
+1  Outline and pins
+===================
+
+The macro's outline and layers are listed below (run |top run|).
+
+======================  =================================================
+Item                    Value
+======================  =================================================
+Macro                   ``txs``, class BLOCK
+Instances per chip      2, one for each 100GbE port
+Outline                 641.952 x 321.840 um (206,606 um2)
+Routing inside          M1 to M7, supply mesh on M8 and M9
+Obstructions            M1 to M9 over the whole outline
+Signal pins             1,256, on M4 (west edge) and M5 (north, south)
+Supply pins             ``VDD`` and ``VSS``, straps on M9
+Lanes inside            8 x ``txs_lane``, 50.544 x 101.520 um each
+======================  =================================================
+
+The obstructions cover every layer, so the chip routes nothing across the
+macro and reaches each pin at the outline. The pins lie on three edges, as
+listed below. The east edge has no pin.
+
+=======  =====  =====  ==========================================================
+Edge     Layer  Pins   Ports
+=======  =====  =====  ==========================================================
+south    M5     426    ``core_clk``, ``core_rst_n``, ``laneN_clk``,
+                       ``laneN_rst_n``, ``laneN_iq_*``
+north    M5     581    ``egr_*``, ``eth_clk``, ``eth_rst_n``
+west     M4     249    ``cfg_in_*``, ``cfg_out_*``, ``sym_*``, ``scan_*``
+=======  =====  =====  ==========================================================
+
+Each lane's IQ pins lie under that lane, and the core clock enters between
+lanes 3 and 4. The port list with clocks and functions is in the Maas-Ymir
+TXS Interface, section 1. The ``egr_*`` pins face the MAC and the IQ pins the
+beamformer clusters, so the two instances are best placed with their north
+edges towards their MACs.
+
+2  Supply
+=========
+
+The macro has one supply, ``VDD`` and ``VSS``, at the kit's 0.7 V (0.63 V at
+the slow corner). Its M9 straps are the supply pins: 105 ``VDD`` and 106 ``VSS`` straps, each
+1.6 um wide and 313.2 um long, running north to south. The static IR drop was
+analysed with the chip's bumps over the macro on two square arrays, listed
+below. The chip's bump map must place bumps there, or the analysis no longer
+holds.
+
+=====  =====  =========  ==========  ====================================
+Rail   Bumps  Pitch      Pad         First bump from the macro's origin
+=====  =====  =========  ==========  ====================================
+VDD    91     50 um      16 um       (21, 10) um
+VSS    72     50 um      16 um       (46, 35) um
+=====  =====  =========  ==========  ====================================
+
+The two arrays are offset by half a pitch in both axes. The drop from the
+bumps to the cells is the macro's own, and any drop ahead of the bumps
+belongs to the chip. The limit of 2.5% per rail is shared between the levels
+as listed below, with the drops of runs |top run| and |lane run|.
+
+===========  =====  ==========  ==========
+Level        Share  VDD drop    VSS drop
+===========  =====  ==========  ==========
+Top          1.75%  1.495%      1.374%
+Lane         0.75%  0.176%      0.108%
+Sum          2.5%   1.671%      1.482%
+===========  =====  ==========  ==========
+
+The analysis took the SRAMs at 10 mW for each section bank, 3 mW for the
+schedule and 2 mW for each FIFO macro. The power at full load of one instance
+is listed below at the typical corner (run |top run|, estimate).
+
+==================================  ==========  ========
+Part                                Full load   Idle
+==================================  ==========  ========
+Top standard cells                  9.690 mW    1.885 mW
+Lane standard cells (``u_lane0``)   2.990 mW    0.326 mW
+25 SRAMs (typical-only views)       57.810 mW   3.225 mW
+==================================  ==========  ========
+
+With eight lanes, one instance draws about 91.4 mW at full load. The idle
+figures and the clock state behind them are given in the Maas-Ymir TXS Idle
+Power, section 1.
+
+3  Clocks
+=========
+
+The three clock families are asynchronous to each other, and so are the eight
+lane clocks. Each port's frequency and its insertion delay to the registers
+behind it are listed below. The figures are those of the macro's Liberty
+models (clock tree path arcs, run |top run| top and run |lane run| lane), in
+ps, as minimum and maximum over the registers.
+
+=============  ==========  ===============  ===============  ===============  =======
+Port           Frequency   SS               TT               FF               Limit
+=============  ==========  ===============  ===============  ===============  =======
+``core_clk``   983.04 MHz  426 to 552       331 to 449       271 to 390       600
+``eth_clk``    322.27 MHz  414 to 488       311 to 380       251 to 321       350
+``laneN_clk``  491.52 MHz  148 to 210       111 to 157       90 to 129        600
+=============  ==========  ===============  ===============  ===============  =======
+
+The ``core_clk`` figures cover the registers of the top itself. The same
+clock reaches the lanes' core-side registers 158 to 189 ps (SS) after their
+pin, and the flat timing of both levels measured the latest ``core_clk``
+register at 798.0 ps (SS) and 530.8 ps (FF) from the port, with 273.4 ps and
+192.1 ps of skew. ``eth_clk`` reached its latest register at 520.3 ps (SS).
+Both miss their limits in run |top run|, and the chip must take the insertion
+as built until the top's tree is rebalanced. A lane clock passes about 1 ps
+of wire at the top, so its insertion is the lane's own.
+
+The SRAM clock pins and the next-read loop flops are built early on purpose.
+Their pins, intents and achieved offsets are kept in the Maas-Ymir TXS Clock
+Offsets, section 1. The offsets are part of the built tree, so they hold in
+every mode, and the Liberty models carry them in their arcs.
+
+4  Port budgets
+===============
+
+Every port is constrained against the clock edge at the register nearest the
+mean clock arrival of its clock inside the macro. The chip's launching and
+capturing registers must therefore see the same clock edge, delayed by the
+insertion of section 3. The lane clocks reach no register of the top
+itself, so with the lanes as views the IQ budgets are taken from the clock
+edge at the port, while flat timing takes them from the lane register
+nearest the mean arrival. The external delays of the functional mode are
+listed below, in ns. Minimum delays are 0 throughout.
+
+=====================================  ==============  =========  ========  ========
+Ports                                  Clock           Direction  External  Internal
+=====================================  ==============  =========  ========  ========
+``laneN_iq_tdata``, ``tuser``,         ``laneN_clk``   input      0.80      1.175
+``tvalid``, ``tlast``
+``laneN_iq_tready``                    ``laneN_clk``   output     0.90      1.075
+``egr_tdata``, ``tkeep``, ``tvalid``,  ``eth_clk``     output     1.55      1.463
+``tlast``
+``egr_tready``                         ``eth_clk``     input      1.55      1.463
+``cfg_in_*``, ``cfg_out_tready``       ``eth_clk``     input      1.40      1.613
+``cfg_in_tready``, ``cfg_out_*``       ``eth_clk``     output     1.40      1.613
+``sym_strobe``, ``sym_num``            ``core_clk``    input      0.50      0.487
+``scan_in``, ``scan_out``              chain's clock   both       0.10
+=====================================  ==============  =========  ========  ========
+
+The internal column is the time left inside the macro after the setup
+uncertainty, as derived in the Maas-Ymir TXS Specification, section 9.6.
+Inputs are taken as driven by a BUFx4_ASAP7_75t_R and outputs as loaded by
+10 fF. The raw resets carry no clock. Their assertion must reach every reset
+synchronizer within 2.0 ns of the port, and their release is not timed,
+because the synchronizers retime it.
+
+In ``shift`` mode every clock runs at 10 ns and the external delays stay as
+above. The scan ports' 0.10 ns is the tester's side of each lane's own scan
+budget of 0.50 ns, which covers the top's wiring from the west edge.
+
+The crossings between clock families lie inside the macro, where they are
+synchronized and bounded, so the chip needs no exception for them.
+
+5  Resets
+=========
+
+Each clock domain has its own active-low reset. A reset asserts
+asynchronously and is released through a 3-stage synchronizer in each domain
+that it clears. The minimum lengths are listed below.
+
+===============  ==============  ====================================  ===================  ==========
+Reset            Own clock       Far clocks cleared                    Minimum              Length
+===============  ==============  ====================================  ===================  ==========
+``laneN_rst_n``  lane N          core (write queue)                    16 lane cycles       32.6 ns
+``core_rst_n``   core            lanes (8 queues), eth (FIFO, config)  16 eth cycles        49.7 ns
+``eth_rst_n``    eth             core (FIFO, config)                   16 eth cycles        49.7 ns
+===============  ==============  ====================================  ===================  ==========
+
+Every clock must run while a reset is asserted, because the registers reset
+synchronously and the root clock gates are open in reset. No port accepts a
+transfer while the logic behind it is in reset, and each ready output rises
+no earlier than the third edge of its clock after the release. What a reset
+of one domain does is summarized below. The full behaviour is in the
+Maas-Ymir TXS Specification, section 6.3.
+
+=================  ==========================================================================
+Reset alone        Effect seen at the ports
+=================  ==========================================================================
+lane N             ``laneN_iq_tready`` is low in reset. Lane N goes offline, its gains return
+                   to 1.0, and it discards input until its next start of symbol. Its sections
+                   are skipped and its banks released after the frame in progress.
+core               Every lane goes offline and every configuration register returns to its
+                   reset value. An open frame on ``egr_*`` is closed with one extra beat
+                   (TLAST, TKEEP 0x1, zero data), and an open response on ``cfg_out`` is
+                   closed with TLAST. The core side stays in reset until the eth side has
+                   flushed, which waits for the MAC to take a pending beat.
+eth                ``egr_tvalid`` and ``cfg_in_tready`` are low in reset. A frame on
+                   ``egr_*`` is cut without TLAST, and the MAC must discard it. A request in
+                   flight gets no response. Frames resume at the next frame boundary, and the
+                   configuration registers keep their values.
+=================  ==========================================================================
+
+6  Scan
+=======
+
+The macro has 36 scan chains. Each chain stays in one clock domain, so it has
+no lockup latch. The chains and their lengths in run |top run| are listed
+below.
+
+============  ======  =============  =============  ======
+Chains        Level   Clock          Flops each     Count
+============  ======  =============  =============  ======
+4N, 4N+1      lane N  ``laneN_clk``  1,664          16
+4N+2, 4N+3    lane N  ``core_clk``   200            16
+32, 33        top     ``core_clk``   5,314          2
+34            top     ``eth_clk``    1,591          1
+35            top     ``core_clk``   53             1
+============  ======  =============  =============  ======
+
+In ``shift`` mode ``scan_en`` and ``scan_mode`` are held high, which opens
+every clock gate, and every clock runs at 100 MHz. In ``func`` mode both are
+held low. The longest chain takes 5,314 shift cycles, 53.1 us at 100 MHz.
+The kit's scan flop has only an inverting output, so a chain can invert its
+data. Each chain's polarity follows from the netlist. The shift simulation
+flushed all 36 chains of the top and the 4 of the lane on the routed
+netlists of runs |top run| and |lane run|.
+
+7  Views
+========
+
+``make views`` writes the hand-off views of both levels from their routed
+databases into ``build/views/`` (``VIEWS_DIR``), one folder for each level.
+The files and what each is built from are listed below, with LEVEL for
+``txs`` or ``txs_lane`` and CORNER for ``ss``, ``tt`` or ``ff``.
+
+===========================  ===================================================================
+File                         Built from
+===========================  ===================================================================
+``LEVEL.gds``                the level's GDS. The top's holds the lane's layout in its eight
+                             instances.
+``LEVEL.lef``                ``write_abstract_lef`` on the routed database, with each routing
+                             layer's obstruction widened to the outline. The lane's is the
+                             abstract that the top was built and signed off with. Both are
+                             checked for the outline, one pin for every port and the supply
+                             pins.
+``LEVEL_CORNER.lib``         ``write_timing_model`` on the routed database, one corner a
+                             session, with propagated clocks, sign-off's parasitics and the
+                             ``func`` constraints without clock drivers. The top's reads the
+                             lane's model of the same corner.
+``LEVEL_CORNER.spef``        sign-off's extraction where sign-off read the same layout, or
+                             else an extraction with the platform's rules. The kit's rules
+                             have one corner, so the three files are equal.
+``LEVEL.v``                  the routed netlist, fill and tap cells included
+``LEVEL_MODE.sdc``           ``write_sdc`` after the mode's constraints are read on the routed
+                             database, with every exception and its reason at the head
+``sdc_source/``              the mode files and the interface file as the flow reads them
+``views.txt``                checksums, the commit and the origin of each parasitics file
+===========================  ===================================================================
+
+The Liberty models are written for the ``func`` mode. With a driver on the
+clock ports the model would count its delay into every arc, so the
+constraints leave it out when a view is written. The written SDC files are
+self-contained. The source files carry the reasons in place but call the
+sign-off command's helper for the mean clock arrival. ``make signoff`` runs
+the target after the sign-off runs of both levels, so that it takes their
+parasitics.
+
+8  Timing on the views
+======================
+
+``make views-check`` times the top with the lane as its Liberty view and
+compares it with flat timing of both netlists, in ``func`` mode at SS and FF.
+Both sessions read the top's netlist and parasitics from sign-off, so only
+the lane's side differs. The worst slacks of run |top run| with the lane
+views of run |lane run|, read with the constraints of commit d562e50, are
+listed below in ps (estimate). Apart is the view
+less flat, so a positive figure means the view is the more optimistic.
+
+======  =====  ======  ======  =====
+Corner  Check  View    Flat    Apart
+======  =====  ======  ======  =====
+SS      setup  -93.8   -93.8   0.0
+SS      hold   -162.8  -170.0  7.2
+FF      setup  249.3   241.4   7.9
+FF      hold   -157.4  -157.4  0.0
+======  =====  ======  ======  =====
+
+The worst paths lie in the top, so the two agree except where flat timing
+finds a lane path first. The worst path through each of eight lane pins
+differs much more. A few of them are listed below (SS, slack in ps).
+
+========================  =====  ======  ======  ======
+Lane pin                  Check  View    Flat    Apart
+========================  =====  ======  ======  ======
+``u_lane7/bw_data[255]``  setup  632.7   677.5   -44.8
+``u_lane7/bw_data[255]``  hold   211.3   162.3   49.0
+``u_lane3/scan_in[3]``    hold   56.7    -170.0  226.7
+``u_lane0/iq_tdata[0]``   setup  1002.1  772.1   230.0
+``u_lane0/iq_tdata[0]``   hold   69.4    234.0   -164.6
+``u_lane7/iq_tready``     hold   513.6   188.3   325.3
+``u_lane0/bw_valid``      hold   260.4   117.0   143.4
+========================  =====  ======  ======  ======
+
+Three causes account for the gaps:
+
+* Flat timing reads the SPEF of each level on its own. A net that crosses a
+  lane pin then has one network in each level, and neither reaches the loads
+  of the other, so its wire delay beyond the pin is lost. The flat session
+  counts 2,798 such drivers. The wire from ``scan_in[15]`` into lane 3 has
+  238 ps of delay at SS in the view and none in flat timing, so the flat
+  hold miss of -170.0 ps at lane 3's synchronizer is not real, and flat
+  setup is optimistic on every net across a lane edge (about 45 ps at
+  ``bw_data[255]``).
+* The lane clocks reach no register of the top, so the IQ budgets are taken
+  from the clock edge at the port with the lane as a view, and from a lane
+  register about 185 ps later (SS) in flat timing. The IQ paths move by that
+  much, in opposite directions for setup and hold.
+* A Liberty arc holds one delay for each corner. Hold through a lane output
+  is therefore taken with the lane's late clock-to-output, which leaves the
+  view optimistic where the lane's early and late paths differ, as at
+  ``bw_valid``.
+
+The view is the closer of the two on nets across a lane edge, and flat
+timing on the lane clocks' budgets and on hold at the lane outputs.
+``make views-check`` reports every figure. It fails when one is missing or
+unreadable, and when its own flat session and the flat timing run disagree,
+because their inputs then differ.
+
+9  What was not checked
+=======================
+
+The following was not checked:
+
+* The views have not been read by a chip-level flow. The macro has not been
+  placed twice in a chip, and no chip-level DRC, LVS or IR analysis was run.
+* The supply pins lie under an obstruction on M9 like every other layer.
+  Whether the chip's grid tool connects to them through it was not tried.
+* The Liberty models cover ``func`` only. ``shift`` has no model, so the
+  scan ports are timed at chip level from the written SDC alone.
+* Every corner rests on the typical-only SRAM views, derated by 10% either
+  way, so all timing figures are estimates.
+* The top's sign-off fails (run |top run|): setup -93.8 ps and hold -162.8 ps
+  (SS) and -157.4 ps (FF), clock insertion and skew, clock-pin slew and idle
+  power. The views describe that layout as it stands.
+* Crosstalk, electromigration and the antenna rule at the macro's pins were
+  not analysed for a chip-level context.
+* Flat timing of both levels loses the wire delay beyond each lane pin
+  (section 8), so no timing of the top is exact at the lane edges.
+* The lane's models that the top of run |top run| was built and signed off
+  with were written before the extracted parasitics reached the timer. At
+  SS they give the lane's ``core_clk`` 158 ps of insertion against 189 ps
+  here, and clock-to-output about 115 ps short, so that sign-off is
+  optimistic at the lane edges.
