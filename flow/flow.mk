@@ -22,7 +22,7 @@ STAGE_KEY        := python3 scripts/stage_key.py
 
 
 .PHONY: picture-final
-.PHONY: synth floorplan place report abstract picture ci ci-fails cts route final gds reports FORCE
+.PHONY: synth floorplan place report abstract picture ci ci-fails cts route eco final gds reports FORCE
 .DELETE_ON_ERROR:
 
 synth:     $(OUT)/1_synth.v
@@ -31,6 +31,7 @@ place:     $(OUT)/3_place.odb
 report:    $(OUT)/reports/3_place_summary.txt
 cts:       $(OUT)/4_cts.odb
 route:     $(OUT)/5_2_route.odb
+eco:       $(OUT)/$(ROUTED_STAGE).odb
 final:     $(OUT)/6_final.odb
 gds:       $(OUT)/6_final.gds
 reports:   $(foreach stage,3_place 4_cts 5_1_grt 6_final,$(OUT)/reports/$(stage)_summary.txt)
@@ -67,7 +68,7 @@ KIT_LIBS := $(addprefix $(LIB_CACHE)/,$(KIT_LIB_FILES))
 settings = $(foreach name,$(1),$(name)=$($(name)))
 
 COMMON_TCL      := flow/scripts/libs.tcl flow/scripts/load.tcl
-SYNTH_SETTINGS  := DESIGN RTL_FILES SYNTH_BLACKBOXES SYNTH_VT SYNTH_PERIOD_PS SYNTH_CLOCK_GATE SYNTH_CLOCK_GATE_MIN SYNTH_CLOCK_GATE_TEST SYNTH_CLOCK_GATE_CLOCKS
+SYNTH_SETTINGS  := DESIGN RTL_FILES SYNTH_BLACKBOXES SYNTH_KEEP_FLOPS SYNTH_VT SYNTH_PERIOD_PS SYNTH_CLOCK_GATE SYNTH_CLOCK_GATE_MIN SYNTH_CLOCK_GATE_TEST SYNTH_CLOCK_GATE_CLOCKS
 VIEW_FILES      := $(EXTRA_LEFS) $(EXTRA_LIBS_SS) $(EXTRA_LIBS_FF)
 TIMING_FILES    := $(COMMON_TCL) $(SDC_FILE) $(wildcard flow/sdc/$(DESIGN)_*.tcl) $(VIEW_FILES)
 LAYER_SETTINGS  := MIN_LAYER MAX_LAYER MIN_CLOCK_LAYER
@@ -154,7 +155,18 @@ $(eval $(call stage_rule,5_2_route.odb,flow/scripts/detail_route.tcl,$(OUT)/5_1_
   $(COMMON_TCL),\
   $(LAYER_SETTINGS) DRT_END_ITERATION))
 
-$(eval $(call stage_rule,6_final.odb,flow/scripts/finish.tcl,$(OUT)/5_2_route.odb,\
+# A level with an ECO script repairs its routed database before the finish.
+ECO_SCRIPT      ?=
+ROUTED_STAGE    := $(if $(ECO_SCRIPT),5_3_eco,5_2_route)
+export ROUTED_STAGE
+
+ifneq ($(ECO_SCRIPT),)
+$(eval $(call stage_rule,5_3_eco.odb,$(ECO_SCRIPT),$(OUT)/5_2_route.odb,\
+  $(TIMING_FILES) flow/scripts/test_ports.tcl,\
+  $(LAYER_SETTINGS) ECO_HOLD_MARGIN_PS MAX_UTILIZATION DRT_END_ITERATION))
+endif
+
+$(eval $(call stage_rule,6_final.odb,flow/scripts/finish.tcl,$(OUT)/$(ROUTED_STAGE).odb,\
   $(COMMON_TCL),))
 
 # ---------------------------------------------------------------------------

@@ -15,6 +15,9 @@ export RTL_FILES            ?= rtl/txs_pkg.sv $(sort $(wildcard rtl/lib_*.sv)) $
                                $(sort $(wildcard rtl/top_*.sv)) rtl/txs.sv
 export SYNTH_BLACKBOXES     = txs_lane
 export SYNTH_VT             = LVT RVT
+# Equal and constant flops stay apart, one for each RTL register, so that
+# the RTL comparison pairs every register behind the clock gates.
+export SYNTH_KEEP_FLOPS     = 1
 export SYNTH_PERIOD_PS      = 1017
 # Registers on the core and eth clock ports that share a load enable, eight
 # or more, get a clock gate from synthesis, whose test enable is the scan
@@ -83,15 +86,17 @@ export CTS_AFTER_SCRIPT     = flow/scripts/cts_top_after.tcl
 export CTS_OFFSET_TABLE     = flow/clock_offsets.csv
 export CTS_OFFSET_RADIUS    = 25
 export CTS_OFFSET_BUFFER    = BUFx4_ASAP7_75t_L
-export CTS_OFFSET_BUFFER_LARGE = BUFx12_ASAP7_75t_L
-export CTS_OFFSET_BUFFER_DELAY = 18
+export CTS_OFFSET_BUFFER_LARGE = BUFx12_ASAP7_75t_SL
+export CTS_OFFSET_BUFFER_DELAY = 24
 export CTS_OFFSET_WIRE_DELAY   = 0.25
 export CTS_OFFSET_TOLERANCE_PS = 8
 export CTS_OFFSET_FANOUT     = 2
-export CTS_ROOT_BUFFER      = BUFx12_ASAP7_75t_L
-export CTS_ROOT_GATE        = ICGx5_ASAP7_75t_L
+# Trees and trunks are built of SLVT buffers, since insertion across the
+# die binds and they are a few hundred cells of the SLVT share.
+export CTS_ROOT_BUFFER      = BUFx16f_ASAP7_75t_SL
+export CTS_ROOT_GATE        = ICGx5_ASAP7_75t_SL
 export CTS_BUFFER_DISTANCE  = 50
-export CTS_BUFFERS          = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CTS_BUFFERS          = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
 export CTS_CLUSTER_SIZE     = 20
 export CTS_CLUSTER_DIAMETER = 30
 export CTS_HOLD_MARGIN_PS   = 5
@@ -105,6 +110,15 @@ export GRT_ADJUSTMENT       = 0.25
 # skewed tree made no progress for two hours.
 export GRT_REPAIR_HOLD      = 0
 export DRT_END_ITERATION    = 64
+
+# ---------------------------------------------------------------------------
+# ECO on the routed database
+# ---------------------------------------------------------------------------
+
+# Setup, hold and slew are repaired once more on extracted parasitics, and
+# only the nets that changed are routed again.
+export ECO_SCRIPT           = flow/scripts/eco.tcl
+export ECO_HOLD_MARGIN_PS   = 5
 
 # ---------------------------------------------------------------------------
 # Picture

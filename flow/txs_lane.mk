@@ -11,6 +11,7 @@ export SDC_FILE             ?= flow/sdc/txs_lane_func.sdc
 
 export RTL_FILES            ?= rtl/txs_pkg.sv $(sort $(wildcard rtl/lib_*.sv)) $(sort $(wildcard rtl/lane_*.sv)) rtl/txs_lane.sv
 export SYNTH_BLACKBOXES     =
+export SYNTH_KEEP_FLOPS     = 0
 export SYNTH_VT             = LVT RVT
 export SYNTH_PERIOD_PS      = 1017
 # The lane's clock gates are written in its RTL.

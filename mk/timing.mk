@@ -34,7 +34,7 @@ spef_of = $(if $(filter none,$(1)),none,$(1)/$(2).spef)
 
 .PHONY: flat-timing flat-timing-fails clock-tree clock-tree-fails clock-offsets clock-offsets-fails \
         clock-slew clock-slew-fails cell-share cell-share-fails ir-sum ir-sum-fails \
-        timing-checks timing-checks-fails timing-inputs
+        timing-checks timing-checks-fails timing-inputs stage-checks
 
 timing-checks: flat-timing clock-tree clock-offsets clock-slew cell-share ir-sum
 timing-checks-fails: flat-timing-fails clock-tree-fails clock-offsets-fails clock-slew-fails \
@@ -211,3 +211,26 @@ ir-sum-fails:
 	! python3 scripts/ir_sum.py --report $(TIMING_REPORTS)/ir_sum_bad.txt \
 	  txs_lane=$(IR_BAD)/txs_lane.json txs=$(IR_BAD)/txs_no_figure.json
 	grep -q "has no figure ir_drop_pct" $(TIMING_REPORTS)/ir_sum_bad.txt
+
+# ---------------------------------------------------------------------------
+# The same checks at the tree stage and at global route
+# ---------------------------------------------------------------------------
+
+# The top's netlist and estimated parasitics of an unrouted stage stand in
+# for the routed ones; the lane is taken as routed. Figures are estimates.
+STAGE            ?= 4_cts
+STAGE_DIR        ?= build/stage/$(STAGE)
+STAGE_DATABASE   ?= build/txs/$(STAGE).odb
+STAGE_ESTIMATE   := $(if $(filter 5_1_grt,$(STAGE)),global_routing,placement)
+
+$(STAGE_DIR)/final.v: $(STAGE_DATABASE) scripts/stage_parasitics.tcl
+	@mkdir -p $(@D)
+	FLOW_DIR=flow LIB_CACHE=build/asap7_lib THREADS=$(TIMING_THREADS) STAGE_OUT=$(STAGE_DIR) \
+	  STAGE_DATABASE=$(STAGE_DATABASE) STAGE_SDC=flow/sdc/txs_func.sdc STAGE_ESTIMATE=$(STAGE_ESTIMATE) \
+	  STAGE_GUIDES=$(dir $(STAGE_DATABASE))5_1_grt.guide EXTRA_LIBS_SS=build/txs_lane/txs_lane_ss.lib \
+	  openroad -no_init -exit scripts/stage_parasitics.tcl > $(STAGE_DIR)/parasitics.log 2>&1 \
+	  || { tail -n 30 $(STAGE_DIR)/parasitics.log; exit 1; }
+
+stage-checks: $(STAGE_DIR)/final.v
+	$(MAKE) -k -j 2 clock-tree clock-offsets flat-timing TIMING_BUILD=$(STAGE_DIR)/timing TIMING_REPORTS=$(STAGE_DIR)/reports \
+	  TOP_NETLIST=$(STAGE_DIR)/final.v TOP_PARASITICS=$(STAGE_DIR)/parasitics OFFSETS_DOC=$(STAGE_DIR)/offsets.rst

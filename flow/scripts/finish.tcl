@@ -4,7 +4,7 @@
 
 source $::env(FLOW_DIR)/scripts/load.tcl
 
-load_design $out_dir/5_2_route.odb
+load_design $out_dir/$::env(ROUTED_STAGE).odb
 
 # Decaps first, then plain fillers, each in the implant flavour of its
 # neighbours, in what is left of every row.

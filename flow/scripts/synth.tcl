@@ -50,8 +50,24 @@ hierarchy -check -top $::env(DESIGN)
 
 # The kit's adder map gives ripple chains of FAx1, so adders stay generic
 # and ABC maps them for delay.
-synth -top $::env(DESIGN) -flatten -noabc
-opt -purge
+if {$::env(SYNTH_KEEP_FLOPS)} {
+  synth -top $::env(DESIGN) -flatten -noabc -run begin:fine
+  opt -fast -full
+  memory_map
+  opt -full
+  techmap
+
+  # Bit flops are neither merged nor removed as constant here, since
+  # -keepdc skips flops without an initial value. A merged copy such as
+  # cfg_commit[7:1] leaves an RTL register with no partner, and the RTL
+  # check then loses every register behind a clock gate whose enable
+  # reads it.
+  opt -fast -keepdc
+  opt -purge -keepdc
+} else {
+  synth -top $::env(DESIGN) -flatten -noabc
+  opt -purge
+}
 
 # Flops take the names of the registers they drive, so reports and
 # constraints can find them.
