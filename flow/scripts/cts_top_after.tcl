@@ -11,6 +11,9 @@ estimate_parasitics -placement
 
 # Clock of a net, by walking up through buffers and gates to a port
 proc net_clock {net} {
+  if {$net eq "NULL"} {
+    return ""
+  }
   while {[llength [$net getBTerms]] == 0} {
     set driver ""
     foreach iterm [$net getITerms] {
@@ -26,6 +29,9 @@ proc net_clock {net} {
       set input [$driver findITerm CLK]
     }
     set net [$input getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
   }
   return [[lindex [$net getBTerms] 0] getName]
 }
@@ -43,7 +49,10 @@ proc tree_nets {root} {
         set inst [$iterm getInst]
         lassign [$inst getLocation] x y
         set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-        lappend nets [list $net [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [get_property $pin arrival_max_rise]]
+        set arrival [get_property $pin arrival_max_rise]
+        if {[string is double -strict $arrival] && abs($arrival) < 1e5} {
+          lappend nets [list $net [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $arrival]
+        }
       } elseif {[string match BUF* [[[$iterm getInst] getMaster] getName]] && ![string match offset_* [[$iterm getInst] getName]]} {
         set output [[$iterm getInst] findITerm Y]
         if {[$output getNet] ne "NULL"} {
@@ -125,11 +134,28 @@ detailed_placement
 estimate_parasitics -placement
 
 # ---------------------------------------------------------------------------
-# Branch balance
+# Tree wiring rule
 # ---------------------------------------------------------------------------
 
-# Registers reached from a net through buffers only
-proc branch_registers {net} {
+# The builder gives its root nets double spacing, and on R10 the router
+# took 364 um of wire for one such net of an 80 um span, 182 ps at FF. The
+# trees are short enough to route at the default rule.
+set ndr_nets 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+puts "Tree nets back on the default wiring rule: $ndr_nets"
+
+# ---------------------------------------------------------------------------
+# Branch measures
+# ---------------------------------------------------------------------------
+
+# Registers reached from a net through buffers, and through gates too
+# when asked
+proc branch_registers {net {through_gates 0}} {
   set pins {}
   set queue [list $net]
   while {[llength $queue]} {
@@ -146,6 +172,11 @@ proc branch_registers {net} {
         if {$output ne "NULL"} {
           lappend queue $output
         }
+      } elseif {$through_gates && [string match ICG* $master]} {
+        set output [[$inst findITerm GCLK] getNet]
+        if {$output ne "NULL"} {
+          lappend queue $output
+        }
       } elseif {![string match ICG* $master] && ![[$inst getMaster] isBlock]} {
         lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
       }
@@ -159,7 +190,7 @@ proc mean_arrival {pins} {
   set count 0
   foreach pin $pins {
     set arrival [get_property $pin arrival_max_rise]
-    if {[string is double -strict $arrival]} {
+    if {[string is double -strict $arrival] && abs($arrival) < 1e5} {
       set total [expr {$total + $arrival}]
       incr count
     }
@@ -167,71 +198,424 @@ proc mean_arrival {pins} {
   return [expr {$count ? $total / $count : ""}]
 }
 
-# A chain of buffers ahead of an input pin
+# ---------------------------------------------------------------------------
+# Driver chains
+# ---------------------------------------------------------------------------
+
+# Every held pin gets a chain of buffers from the tree net whose arrival,
+# plus the chain, comes nearest its target. The chain's links are spread
+# along the way from that net's driver to the pins, at most a hop apart, so
+# that neither the tree net nor any link drives a long wire; links beyond
+# those the distance needs sit at the pins. Pins on one net with one intent
+# and within CTS_OFFSET_RADIUS share a chain. A chain with a target is
+# rebuilt with the measured error for a few rounds, each measured after
+# legalisation.
+set buffer_delay $::env(CTS_OFFSET_BUFFER_DELAY)
+set wire_delay   $::env(CTS_OFFSET_WIRE_DELAY)
+# Longest wire a link drives (um): the resizer's limit for clock nets is
+# 151 um, and a link over 50 um of M5 and its load stays near the buffer
+# delay above.
+set hop 50.0
+# A gate this close to a tree net (um) is joined to it without a buffer
+set direct 20.0
+set small_master [$db findMaster $::env(CTS_OFFSET_BUFFER)]
+set large_master [$db findMaster $::env(CTS_OFFSET_BUFFER_LARGE)]
+set next_index 0
+
+proc build_chains {phase rounds {replan {}}} {
+  global block db dbu nominal hop direct buffer_delay wire_delay small_master large_master next_index
+  global offset_plan offset_kind offset_correction offset_chain offset_done offset_source offset_load offset_achieved
+
+  # Clusters; every gate has its own. A second call rebuilds the chains
+  # given with their new targets.
+  set clusters {}
+  if {[llength $replan]} {
+    set planned $replan
+  }
+  set remaining {}
+  foreach held $::held_pins {
+    if {[lindex $held 4] eq $phase} {
+      lappend remaining $held
+    }
+  }
+  if {[llength $replan]} {
+    set remaining {}
+  }
+  while {[llength $remaining]} {
+    lassign [lindex $remaining 0] seed_inst seed_pin seed_net seed_intent
+    set seed [[$block findInst $seed_inst] findITerm $seed_pin]
+    lassign [$seed getAvgXY] ok seed_x seed_y
+    set members [list $seed]
+    set others  {}
+    foreach held [lrange $remaining 1 end] {
+      lassign $held inst pin net intent
+      set iterm [[$block findInst $inst] findITerm $pin]
+      lassign [$iterm getAvgXY] ok x y
+      set distance [expr {(abs($x - $seed_x) + abs($y - $seed_y)) / double($dbu)}]
+      if {$phase eq "pin" && $net eq $seed_net && $intent == $seed_intent && $distance <= $::env(CTS_OFFSET_RADIUS)} {
+        lappend members $iterm
+      } else {
+        lappend others $held
+      }
+    }
+    lappend clusters [list $seed_net $seed_intent $members]
+    set remaining $others
+  }
+
+  # Plan: clock, intent, target, centre, candidates, members, net. A gate
+  # has no target at first and takes the earliest arrival in reach.
+  if {![llength $replan]} {
+    set planned {}
+  }
+  foreach cluster $clusters {
+    set index $next_index
+    incr next_index
+    lassign $cluster net_name intent members
+    set root  [$block findNet $net_name]
+    set clock [net_clock $root]
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $members {
+      lassign [$iterm getAvgXY] ok x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set target [expr {$phase eq "gate" ? 0.0 : $nominal($clock) + $intent}]
+    set offset_plan($index) [list $clock $intent $target \
+      [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}] \
+      [tree_nets $root] $members $net_name]
+    set offset_kind($index) $phase
+    set offset_correction($index) 0.0
+    set offset_chain($index) {}
+    set offset_done($index) 0
+    lappend planned $index
+  }
+
+  for {set round 0} {$round < $rounds} {incr round} {
+    foreach index $planned {
+      if {$offset_done($index)} {
+        continue
+      }
+      lassign $offset_plan($index) clock intent target center_x center_y candidates members net_name
+      set cx [expr {$center_x / double($dbu)}]
+      set cy [expr {$center_y / double($dbu)}]
+
+      # Remove the previous round's chain
+      foreach iterm $members {
+        $iterm disconnect
+      }
+      if {[info exists offset_source($index)]} {
+        incr offset_load($offset_source($index)) -1
+      }
+      foreach inst $offset_chain($index) {
+        set output [[$inst findITerm Y] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+      }
+      set offset_chain($index) {}
+
+      # A gate's own output is used only where it has no tree, and no tree
+      # net feeds more than CTS_OFFSET_FANOUT chains, so no driver is
+      # overloaded. Where every net is at its limit, the limit is lifted.
+      # A trunk net may feed twice as many gate chains
+      set fanout [expr {$phase eq "gate" ? 2 * $::env(CTS_OFFSET_FANOUT) : $::env(CTS_OFFSET_FANOUT)}]
+      set best ""
+      foreach limit [list $fanout 1000] {
+        if {$best ne ""} {
+          break
+        }
+        foreach candidate $candidates {
+          lassign $candidate net x y arrival
+          if {[llength $candidates] > 1 && [$net getName] eq $net_name} {
+            continue
+          }
+          if {[info exists offset_load($net)] && $offset_load($net) >= $limit} {
+            continue
+          }
+          set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+          set hops  [expr {max(1, int(ceil($distance / $hop)))}]
+          if {$phase eq "gate" && $distance <= $direct} {
+            set hops 0
+          }
+          set base  [expr {$arrival + $wire_delay * $distance + $offset_correction($index)}]
+          set count [expr {max($hops, min(8, round(($target - $base) / $buffer_delay)))}]
+          if {$phase eq "gate"} {
+            set count $hops
+          }
+          set error [expr {abs($base + $count * $buffer_delay - $target) + 0.05 * $distance}]
+          if {$best eq "" || $error < [lindex $best 0]} {
+            set best [list $error $net $count $x $y $hops]
+          }
+        }
+      }
+      lassign $best error source count source_x source_y hops
+      incr offset_load($source)
+      set offset_source($index) $source
+      # SRAM clock pins load a small buffer by about 90 ps
+      set macro 0
+      foreach iterm $members {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+          set macro 1
+        }
+      }
+      set master [expr {$macro || [llength $members] > 8 || $hops > 1 ? $large_master : $small_master}]
+
+      set input $source
+      for {set link 0} {$link < $count} {incr link} {
+        set fraction [expr {min(1.0, ($link + 1) / double($hops))}]
+        set x [expr {round(($source_x + $fraction * ($cx - $source_x)) * $dbu)}]
+        set y [expr {round(($source_y + $fraction * ($cy - $source_y)) * $dbu)}]
+        set inst [odb::dbInst_create $block $master offset_${index}_$link]
+        $inst setLocation {*}[nearest_site $x $y]
+        $inst setPlacementStatus PLACED
+        set output [odb::dbNet_create $block offset_${index}_net_$link]
+        $output setSigType CLOCK
+        [$inst findITerm A] connect $input
+        [$inst findITerm Y] connect $output
+        lappend offset_chain($index) $inst
+        set input $output
+      }
+      foreach iterm $members {
+        $iterm connect $input
+      }
+    }
+
+    # Measure every chain once a round, legalised
+    detailed_placement
+    estimate_parasitics -placement
+    set open 0
+    foreach index $planned {
+      lassign $offset_plan($index) clock intent target center_x center_y candidates members
+      set first [lindex $members 0]
+      set pin [get_pins [[$first getInst] getName]/[[$first getMTerm] getName]]
+      set offset_achieved($index) [get_property $pin arrival_max_rise]
+      set miss [expr {$offset_achieved($index) - $target}]
+      if {$phase eq "gate" || abs($miss) <= $::env(CTS_OFFSET_TOLERANCE_PS)} {
+        set offset_done($index) 1
+      } else {
+        set offset_correction($index) [expr {$offset_correction($index) + $miss}]
+        incr open
+      }
+    }
+    puts "Chains to ${phase}s, round $round: $open outside the tolerance"
+    if {$open == 0} {
+      break
+    }
+  }
+}
+
+# The builder clones a gate of many loads, and the clone has no clock,
+# since the gate's own clock pin was held. It joins the held gates with
+# its original's net.
+set held_nets {}
+foreach held $::held_pins {
+  dict set held_nets [lindex $held 0] [lindex $held 2]
+}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || [[$inst findITerm CLK] getNet] ne "NULL" \
+      || [dict exists $held_nets [$inst getName]]} {
+    continue
+  }
+  set net_name ""
+  dict for {name net} $held_nets {
+    if {[string first $name [$inst getName]] >= 0} {
+      set net_name $net
+    }
+  }
+  if {$net_name eq ""} {
+    error "clock gate [$inst getName] has no clock and no held original"
+  }
+  lappend ::held_pins [list [$inst getName] CLK $net_name 0 gate]
+  puts "Gate clone of the builder held: [$inst getName]"
+}
+
+# Gates first, so that the bands and leaves are measured with their
+# registers. Each gate first takes the earliest tap in reach; then, with
+# the delay of the gate and its own tree measured, the tap nearest the
+# time at which 80% of the clock's registers can arrive, so that the
+# leaves below need little delay.
+build_chains gate 1
+set gate_delay {}
+set gate_means {}
+foreach index [array names offset_plan] {
+  lassign $offset_plan($index) clock intent target center_x center_y candidates members
+  set gate  [[lindex $members 0] getInst]
+  set mean  [mean_arrival [branch_registers [[$gate findITerm GCLK] getNet]]]
+  set clock_arrival $offset_achieved($index)
+  if {$mean ne "" && [string is double -strict $clock_arrival] && abs($clock_arrival) < 1e5} {
+    dict set gate_delay $index [expr {$mean - $offset_achieved($index)}]
+    dict lappend gate_means $clock $mean
+  }
+}
+set retapped {}
+dict for {clock means} $gate_means {
+  set means [lsort -real $means]
+  set tap_target($clock) [lindex $means [expr {int(0.8 * ([llength $means] - 1))}]]
+  puts [format "Gate taps: %s registers at %.1f ps" $clock $tap_target($clock)]
+}
+# A gate that drives scheduled pins is tapped early enough for their
+# chains too: a buffer, the gate and some margin ahead of the earliest
+# intent.
+set lead {}
+foreach held $::held_pins {
+  lassign $held inst pin net intent kind
+  if {$kind eq "pin"} {
+    dict set lead $net [expr {min($intent, [dict exists $lead $net] ? [dict get $lead $net] : 0)}]
+  }
+}
+foreach index [array names offset_plan] {
+  lassign $offset_plan($index) clock intent target center_x center_y candidates members
+  set output [[[[lindex $members 0] getInst] findITerm GCLK] getNet]
+  set target ""
+  if {[dict exists $gate_delay $index]} {
+    set target [expr {$tap_target($clock) - [dict get $gate_delay $index]}]
+  }
+  if {[dict exists $lead [$output getName]] && [info exists tap_target($clock)]} {
+    set early [expr {$tap_target($clock) + [dict get $lead [$output getName]] - 3 * $buffer_delay}]
+    set target [expr {$target eq "" ? $early : min($target, $early)}]
+  }
+  if {$target ne ""} {
+    lset offset_plan($index) 2 $target
+    set offset_done($index) 0
+    lappend retapped $index
+  }
+}
+build_chains gate 1 $retapped
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [[$inst findITerm CLK] getNet] eq "NULL"} {
+    puts "Gate without a clock: [$inst getName]"
+  }
+}
+
+# ---------------------------------------------------------------------------
+# Band balance
+# ---------------------------------------------------------------------------
+
+# The band above the bank row is reached through the link buffers, so the
+# band that comes out earlier is delayed at its trunk buffer by whole
+# buffers of the trunk's size.
+set trunk_delay 20.0
+estimate_parasitics -placement
+set band_mean {}
+foreach name {clock_trunk_lower clock_trunk_upper} {
+  set output [[[$block findInst $name] findITerm Y] getNet]
+  dict set band_mean $name [mean_arrival [branch_registers $output 1]]
+  puts [format "Band %s: %.1f ps" $name [dict get $band_mean $name]]
+}
+set lower_mean [dict get $band_mean clock_trunk_lower]
+set upper_mean [dict get $band_mean clock_trunk_upper]
+set early_band [expr {$lower_mean < $upper_mean ? "clock_trunk_lower" : "clock_trunk_upper"}]
+set band_links [expr {int(round(abs($upper_mean - $lower_mean) / $trunk_delay))}]
+set trunk_buffer [$block findInst $early_band]
+set input_pin [$trunk_buffer findITerm A]
+set input [$input_pin getNet]
+lassign [$trunk_buffer getLocation] x y
+$input_pin disconnect
+for {set link 0} {$link < $band_links} {incr link} {
+  set buffer [odb::dbInst_create $block $trunk_master band_delay_$link]
+  $buffer setLocation {*}[nearest_site $x $y]
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block band_delay_net_$link]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  set input $output
+}
+$input_pin connect $input
+puts "Band balance: $band_links buffers ahead of $early_band"
+detailed_placement
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------------------
+# Leaf balance
+# ---------------------------------------------------------------------------
+
+# A chain of buffers between a tree buffer and its register loads, so that
+# whatever else the buffer drives keeps its time
 set balance_master [$db findMaster $::env(CTS_OFFSET_BUFFER)]
-proc delay_pin {iterm count} {
+proc delay_loads {driver loads count prefix} {
   global block balance_master
-  set inst [$iterm getInst]
-  lassign [$inst getLocation] x y
-  set input [$iterm getNet]
-  $iterm disconnect
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] ok x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set place [nearest_site [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]]
+  set output_pin [expr {[string match ICG* [[$driver getMaster] getName]] ? "GCLK" : "Y"}]
+  set input [[$driver findITerm $output_pin] getNet]
   for {set link 0} {$link < $count} {incr link} {
-    set buffer [odb::dbInst_create $block $balance_master balance_[$inst getName]_$link]
-    $buffer setLocation $x $y
+    set buffer [odb::dbInst_create $block $balance_master ${prefix}_[$driver getName]_$link]
+    $buffer setLocation {*}$place
     $buffer setPlacementStatus PLACED
-    set output [odb::dbNet_create $block balance_[$inst getName]_net_$link]
+    set output [odb::dbNet_create $block ${prefix}_[$driver getName]_net_$link]
     $output setSigType CLOCK
     [$buffer findITerm A] connect $input
     [$buffer findITerm Y] connect $output
     set input $output
   }
-  $iterm connect $input
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+  }
 }
 
-# Groups: the registers under each gate, and those on each leaf net of a
-# tree that the builder made. Each group is delayed to the latest large
-# group's mean, first at the leaves and then at the gates, since a leaf's
-# delay also moves the gates on it.
+# The registers on each net of a tree that the builder made form a group.
+# Groups that come out early are delayed below their buffer to the
+# mean below which 90% of the clock's registers lie; later ones are left,
+# so the tree's insertion is not raised to its latest branch. Leaves under
+# a gate are delayed below it and toggle only while it is open. Gates
+# themselves are never delayed.
 set balance_delay [expr {$::env(CTS_OFFSET_BUFFER_DELAY) + 2}]
-foreach pass {leaves gates} {
+set balance_share 0.90
+set targets {}
+# A second pass measures the first pass's chains and adds to those that
+# fall short, towards the same targets.
+for {set pass 0} {$pass < 2} {incr pass} {
   estimate_parasitics -placement
   set groups {}
   foreach inst [$block getInsts] {
+    set name   [$inst getName]
     set master [[$inst getMaster] getName]
-    if {$pass eq "gates" && [string match ICG* $master]} {
-      set output [[$inst findITerm GCLK] getNet]
-      if {$output ne "NULL"} {
-        lappend groups [list [$inst findITerm CLK] [branch_registers $output]]
-      }
-    } elseif {$pass eq "leaves" && [string match BUF* $master] && [string match clkbuf_* [$inst getName]]} {
-      set output [[$inst findITerm Y] getNet]
-      set pins {}
-      foreach iterm [$output getITerms] {
-        set load [$iterm getInst]
-        if {![$iterm isOutputSignal] && ![string match BUF* [[$load getMaster] getName]] \
-            && ![string match ICG* [[$load getMaster] getName]] && ![[$load getMaster] isBlock]} {
-          lappend pins [get_pins [$load getName]/[[$iterm getMTerm] getName]]
-        }
-      }
-      if {[llength $pins]} {
-        lappend groups [list [$inst findITerm A] $pins]
+    set gate   [string match ICG* $master]
+    if {!$gate && !([string match BUF* $master] \
+        && ([string match clkbuf_* $name] || ([string match balance_* $name] && $pass > 0)))} {
+      continue
+    }
+    set output [[$inst findITerm [expr {$gate ? "GCLK" : "Y"}]] getNet]
+    if {$output eq "NULL"} {
+      continue
+    }
+    set loads {}
+    set pins {}
+    foreach iterm [$output getITerms] {
+      set load [$iterm getInst]
+      if {![$iterm isOutputSignal] && ![string match BUF* [[$load getMaster] getName]] \
+          && ![string match ICG* [[$load getMaster] getName]] && ![[$load getMaster] isBlock]} {
+        lappend loads $iterm
+        lappend pins [get_pins [$load getName]/[[$iterm getMTerm] getName]]
       }
     }
+    if {[llength $pins]} {
+      lappend groups [list $inst $loads $pins]
+    }
   }
-  # The target is the mean below which 98% of a clock's registers lie, so
-  # that a stray late group does not pull every other one after it.
   set measured {}
   set by_clock {}
   foreach group $groups {
-    lassign $group root pins
-    set clock [net_clock [$root getNet]]
+    lassign $group driver loads pins
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm CLK]
+    }
+    set clock [net_clock [$input getNet]]
     set mean  [mean_arrival $pins]
-    lappend measured [list $root $clock $mean]
+    lappend measured [list $driver $loads $clock $mean]
     if {$mean ne ""} {
       dict lappend by_clock $clock [list $mean [llength $pins]]
     }
   }
-  set targets {}
   dict for {clock entries} $by_clock {
     set total 0
     foreach entry $entries {
@@ -241,28 +625,31 @@ foreach pass {leaves gates} {
     foreach entry [lsort -real -index 0 $entries] {
       lassign $entry mean size
       incr count $size
-      dict set targets $clock $mean
-      if {$count >= 0.98 * $total} {
+      if {$pass == 0} {
+        dict set targets $clock $mean
+      }
+      if {$count >= $balance_share * $total} {
         break
       }
     }
   }
   set inserted 0
   foreach entry $measured {
-    lassign $entry root clock mean
+    lassign $entry driver loads clock mean
     if {$mean eq "" || ![dict exists $targets $clock]} {
       continue
     }
-    set count [expr {min(10, int(round(([dict get $targets $clock] - $mean) / $balance_delay)))}]
+    set count [expr {min(8, int(round(([dict get $targets $clock] - $mean) / $balance_delay)))}]
     if {$count > 0} {
-      delay_pin $root $count
+      delay_loads $driver $loads $count balance_$pass
       incr inserted $count
     }
   }
   dict for {clock target} $targets {
-    puts [format "Balance at the %s: %s to %.1f ps" $pass $clock $target]
+    puts [format "Leaf balance, pass %d: %s to %.1f ps" $pass $clock $target]
   }
-  puts "Balance at the $pass: [llength $groups] groups, $inserted buffers"
+  puts "Leaf balance, pass $pass: [llength $groups] groups, $inserted buffers"
+  detailed_placement
 }
 detailed_placement
 estimate_parasitics -placement
@@ -279,7 +666,7 @@ foreach clock [all_clocks] {
   set count 0
   foreach pin [all_registers -clock $name -clock_pins] {
     set arrival [get_property $pin arrival_max_rise]
-    if {[string is double -strict $arrival]} {
+    if {[string is double -strict $arrival] && abs($arrival) < 1e5} {
       set total [expr {$total + $arrival}]
       incr count
     }
@@ -290,181 +677,15 @@ foreach clock [all_clocks] {
   }
 }
 
-# ---------------------------------------------------------------------------
-# Clusters of held pins
-# ---------------------------------------------------------------------------
-
-# Pins on one net with one intent and within CTS_OFFSET_RADIUS share a
-# driver chain.
-set radius $::env(CTS_OFFSET_RADIUS)
-set clusters {}
-set remaining $::held_pins
-while {[llength $remaining]} {
-  lassign [lindex $remaining 0] seed_inst seed_pin seed_net seed_intent
-  set seed [[$block findInst $seed_inst] findITerm $seed_pin]
-  lassign [$seed getAvgXY] ok seed_x seed_y
-  set members {}
-  set others  {}
-  foreach held $remaining {
-    lassign $held inst pin net intent
-    set iterm [[$block findInst $inst] findITerm $pin]
-    lassign [$iterm getAvgXY] ok x y
-    set distance [expr {(abs($x - $seed_x) + abs($y - $seed_y)) / double($dbu)}]
-    if {$net eq $seed_net && $intent == $seed_intent && $distance <= $radius} {
-      lappend members $iterm
-    } else {
-      lappend others $held
-    }
-  }
-  lappend clusters [list $seed_net $seed_intent $members]
-  set remaining $others
-}
-
-# ---------------------------------------------------------------------------
-# Driver chains
-# ---------------------------------------------------------------------------
-
-# Each cluster gets a chain of buffers from the tree net whose arrival,
-# plus the chain, comes nearest the target. The chain's links are spread
-# along the way from that net's driver to the cluster, at most a hop
-# apart, so that neither the tree net nor any link drives a long wire;
-# links beyond those the distance needs sit at the cluster. The chain is
-# rebuilt with the measured error for a few rounds, each measured after
-# legalisation.
-set buffer_delay $::env(CTS_OFFSET_BUFFER_DELAY)
-set wire_delay   $::env(CTS_OFFSET_WIRE_DELAY)
-# Longest wire a link drives (um): the resizer's limit for clock nets is
-# 151 um, and a link over 50 um of M5 and its load stays near the buffer
-# delay above.
-set hop 50.0
-# Cluster data: clock, intent, target, centre, candidates, members, net
-set index 0
-foreach cluster $clusters {
-  lassign $cluster net_name intent members
-  set root  [$block findNet $net_name]
-  set clock [net_clock $root]
-  set sum_x 0
-  set sum_y 0
-  foreach iterm $members {
-    lassign [$iterm getAvgXY] ok x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  set offset_plan($index) [list $clock $intent [expr {$nominal($clock) + $intent}] \
-    [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}] \
-    [tree_nets $root] $members $net_name]
-  set offset_correction($index) 0.0
-  set offset_chain($index) {}
-  set offset_done($index) 0
-  incr index
-}
-
-set small_master [$db findMaster $::env(CTS_OFFSET_BUFFER)]
-set large_master [$db findMaster $::env(CTS_OFFSET_BUFFER_LARGE)]
-for {set round 0} {$round < 6} {incr round} {
-  foreach index [array names offset_plan] {
-    if {$offset_done($index)} {
-      continue
-    }
-    lassign $offset_plan($index) clock intent target center_x center_y candidates members net_name
-    set cx [expr {$center_x / double($dbu)}]
-    set cy [expr {$center_y / double($dbu)}]
-
-    # Remove the previous round's chain
-    foreach iterm $members {
-      $iterm disconnect
-    }
-    if {[info exists offset_source($index)]} {
-      incr offset_load($offset_source($index)) -1
-    }
-    foreach inst $offset_chain($index) {
-      set output [[$inst findITerm Y] getNet]
-      odb::dbInst_destroy $inst
-      odb::dbNet_destroy $output
-    }
-    set offset_chain($index) {}
-
-    # A gate's own output is used only where it has no tree, and no tree net
-    # feeds more than CTS_OFFSET_FANOUT chains, so no driver is overloaded.
-    # Where every net is at its limit, the limit is lifted.
-    set best ""
-    foreach limit [list $::env(CTS_OFFSET_FANOUT) 1000] {
-      if {$best ne ""} {
-        break
-      }
-      foreach candidate $candidates {
-        lassign $candidate net x y arrival
-        if {[llength $candidates] > 1 && [$net getName] eq $net_name} {
-          continue
-        }
-        if {[info exists offset_load($net)] && $offset_load($net) >= $limit} {
-          continue
-        }
-        set distance [expr {abs($x - $cx) + abs($y - $cy)}]
-        set hops  [expr {max(1, int(ceil($distance / $hop)))}]
-        set base  [expr {$arrival + $wire_delay * $distance + $offset_correction($index)}]
-        set count [expr {max($hops, min(8, round(($target - $base) / $buffer_delay)))}]
-        set error [expr {abs($base + $count * $buffer_delay - $target) + 0.05 * $distance}]
-        if {$best eq "" || $error < [lindex $best 0]} {
-          set best [list $error $net $count $x $y $hops]
-        }
-      }
-    }
-    lassign $best error source count source_x source_y hops
-    incr offset_load($source)
-    set offset_source($index) $source
-    set master [expr {[llength $members] > 8 || $hops > 1 ? $large_master : $small_master}]
-
-    set input $source
-    for {set link 0} {$link < $count} {incr link} {
-      set fraction [expr {min(1.0, ($link + 1) / double($hops))}]
-      set x [expr {round(($source_x + $fraction * ($cx - $source_x)) * $dbu)}]
-      set y [expr {round(($source_y + $fraction * ($cy - $source_y)) * $dbu)}]
-      set inst [odb::dbInst_create $block $master offset_${index}_$link]
-      $inst setLocation {*}[nearest_site $x $y]
-      $inst setPlacementStatus PLACED
-      set output [odb::dbNet_create $block offset_${index}_net_$link]
-      $output setSigType CLOCK
-      [$inst findITerm A] connect $input
-      [$inst findITerm Y] connect $output
-      lappend offset_chain($index) $inst
-      set input $output
-    }
-    foreach iterm $members {
-      $iterm connect $input
-    }
-  }
-
-  # Measure every chain once a round, legalised
-  detailed_placement
-  estimate_parasitics -placement
-  set open 0
-  foreach index [array names offset_plan] {
-    lassign $offset_plan($index) clock intent target center_x center_y candidates members
-    set first [lindex $members 0]
-    set pin [get_pins [[$first getInst] getName]/[[$first getMTerm] getName]]
-    set offset_achieved($index) [get_property $pin arrival_max_rise]
-    set miss [expr {$offset_achieved($index) - $target}]
-    if {abs($miss) <= $::env(CTS_OFFSET_TOLERANCE_PS)} {
-      set offset_done($index) 1
-    } else {
-      set offset_correction($index) [expr {$offset_correction($index) + $miss}]
-      incr open
-    }
-  }
-  puts "Offset round $round: $open chains outside the tolerance"
-  if {$open == 0} {
-    break
-  }
-}
+build_chains pin 6
 
 set report [open $::env(OUT_DIR)/reports/4_cts_offsets.txt w]
-puts $report [format "%-48s %5s %-9s %8s %8s %8s %6s" "first pin" pins clock intent target achieved chain]
+puts $report [format "%-48s %-5s %5s %-9s %8s %8s %8s %6s" "first pin" kind pins clock intent target achieved chain]
 foreach index [lsort -integer [array names offset_plan]] {
   lassign $offset_plan($index) clock intent target center_x center_y candidates members
   set first [lindex $members 0]
-  puts $report [format "%-48s %5d %-9s %8.1f %8.1f %8.1f %6d" \
-    [string map {\\ {}} [[$first getInst] getName]]/[[$first getMTerm] getName] \
+  puts $report [format "%-48s %-5s %5d %-9s %8.1f %8.1f %8.1f %6d" \
+    [string map {\\ {}} [[$first getInst] getName]]/[[$first getMTerm] getName] $offset_kind($index) \
     [llength $members] $clock $intent $target $offset_achieved($index) [llength $offset_chain($index)]]
 }
 close $report

@@ -204,6 +204,7 @@ puts [format "Lane core clock insertion from its view: %.1f ps" $lane_insertion]
 
 # Every SRAM clock pin leaves the net, so the builder makes no macro tree.
 # Pins with no offset rejoin the register tree at nominal afterwards.
+# Clock gates leave it as well, and their own trees are built apart.
 set ::held_pins {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -216,6 +217,13 @@ foreach inst [$block getInsts] {
     set name [string map {\\ {}} [$inst getName]]/$pin
     set net  [$iterm getNet]
     if {$net eq "NULL" || [$iterm isOutputSignal]} {
+      continue
+    }
+    # Gates leave the tree too, and rejoin it where their own tree puts
+    # their registers at nominal, so that no padding sits above a gate.
+    if {[string match ICG* [$master getName]]} {
+      lappend ::held_pins [list [$inst getName] $pin [$net getName] 0 gate]
+      $iterm disconnect
       continue
     }
     set intent ""
@@ -235,7 +243,7 @@ foreach inst [$block getInsts] {
     if {$intent eq ""} {
       continue
     }
-    lappend ::held_pins [list [$inst getName] $pin [$net getName] $intent]
+    lappend ::held_pins [list [$inst getName] $pin [$net getName] $intent pin]
     $iterm disconnect
   }
 }

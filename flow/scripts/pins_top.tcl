@@ -35,14 +35,16 @@ lassign [span_of [dict get $lanes 4]] channel_x1
 set_io_pin_constraint -pin_names [ports_matching {core_clk core_rst_n}] -region [format "bottom:%.3f-%.3f" $channel_x0 $channel_x1]
 
 # ---------------------------------------------------------------------------
-# North: egress at the centre, eth clock and reset beside it
+# North: egress at the centre, eth clock and reset west of it
 # ---------------------------------------------------------------------------
 
 set egress_half [expr {$::env(EGRESS_PIN_SPAN) / 2.0}]
 set_io_pin_constraint -pin_names [ports_matching {egr_*}] \
   -region [format "top:%.3f-%.3f" [expr {$centre_x - $egress_half}] [expr {$centre_x + $egress_half}]]
+# The eth clock's sinks lie west of the centre, so its port sits on the
+# west side of the egress span.
 set_io_pin_constraint -pin_names [ports_matching {eth_clk eth_rst_n}] \
-  -region [format "top:%.3f-%.3f" [expr {$centre_x + $egress_half}] [expr {$centre_x + $egress_half + 10}]]
+  -region [format "top:%.3f-%.3f" [expr {$centre_x - $egress_half - 10}] [expr {$centre_x - $egress_half}]]
 
 # ---------------------------------------------------------------------------
 # West: configuration, symbol strobe and scan
