@@ -105,7 +105,7 @@ check-floorplan-fails: lane-place
 # Every level from a clean checkout to GDS, the sign-off command on the lane
 # and then the top, and the project's own checks. Every check runs even when
 # an earlier one fails, and the target fails if any did.
-OWN_CHECKS := scan-sim xreset-sim idle-power timing-checks
+OWN_CHECKS := scan-sim xreset-sim idle-power timing-checks views views-check
 
 signoff: signoff-levels
 	$(MAKE) -k signoff-scripts

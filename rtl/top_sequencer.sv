@@ -556,13 +556,25 @@ module top_sequencer (
   // Counters
   // ---------------------------------------------------------------------------
 
+  // Releases of older sections are counted a cycle after they are made, so
+  // that the release decision and the adder are timed apart. rel_valid keeps
+  // the sequencer's clock running for that cycle.
+  logic [7:0]  stale_counted;
   logic [3:0]  stale_count;
   logic [16:0] stale_total;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stale_counted <= 8'd0;
+    end else begin
+      stale_counted <= stale_release;
+    end
+  end
 
   always_comb begin
     stale_count = {3'd0, count_stale};
     for (int l = 0; l < 8; l++) begin
-      stale_count = stale_count + {3'd0, stale_release[l]};
+      stale_count = stale_count + {3'd0, stale_counted[l]};
     end
   end
 

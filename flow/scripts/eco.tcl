@@ -12,6 +12,14 @@ source $::env(FLOW_DIR)/scripts/test_ports.tcl
 set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_LAYER)
 set block [ord::get_db_block]
 
+# Extracted values reach the timer only through a SPEF read back
+proc extract_routed {name} {
+  global platform_dir out_dir
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $out_dir/reports/$name.spef
+  read_spef $out_dir/reports/$name.spef
+}
+
 # Connections of every net, with the master and place of each cell on it
 proc net_signatures {} {
   global block
@@ -31,7 +39,7 @@ proc net_signatures {} {
 # Routed parasitics
 # ---------------------------------------------------------------------------
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_routed 5_3_eco_before
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
@@ -95,7 +103,7 @@ detailed_route \
   -or_seed              1 \
   -verbose              1
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_routed 5_3_eco_after
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
