@@ -1252,13 +1252,15 @@ module txs_tb;
   // Run: tlast
   // ===========================================================================
 
-  // Early and late TLAST, an omitted stream and a missing schedule entry,
-  // each followed by normal symbols (R8).
+  // Early and late TLAST, an omitted stream, a missing schedule entry and
+  // a missing strobe, each followed by normal symbols (R8).
   task automatic run_tlast();
     config_t cfg;
     int      samples [8][4];
     int      prbs [4];
     int      symbol;
+    int      stale_before;
+    int      stale_after;
 
     cfg = make_config(1500, 0, ~(32'h1 << (8 + 5)));
     power_on(cfg);
@@ -1291,6 +1293,21 @@ module txs_tb;
     queue_symbol(samples, 0, 0.0, 1, 8'h00, symbol);
     queue_symbol(samples, 0, 0.0, 1, 8'h00, symbol);
     drain(800);
+
+    // A symbol without a strobe leaves streams 0 and 1 of every lane older
+    // than the next walk, which releases each of them unread and counts it
+    // once in STALE, whether it is at the walk's position or not.
+    read_counter(A_COUNTERS + 2, stale_before);
+    foreach (samples[lane, stream]) samples[lane][stream] = (stream < 2) ? 12 * (2 + stream) : 0;
+    queue_symbol(samples, 0, 0.0, 0, 8'h00, symbol);
+    uniform(samples, prbs);
+    queue_symbol(samples, 0, 0.0, 1, 8'h00, symbol);
+    queue_symbol(samples, 0, 0.0, 1, 8'h00, symbol);
+    drain(800);
+    read_counter(A_COUNTERS + 2, stale_after);
+    if (stale_after - stale_before != 2 * LANES) begin
+      fail($sformatf("STALE rose by %0d for %0d sections of a symbol without a strobe", stale_after - stale_before, 2 * LANES));
+    end
   endtask
 
   // ===========================================================================

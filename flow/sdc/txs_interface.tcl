@@ -14,12 +14,8 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 
 # A timing view of the top is written with ::txs_timing_view set, because
 # write_timing_model adds the clock driver's delay to every arc of the view.
-# The chip's clock tree ends at the core and eth ports in a strong clock
-# buffer. The core clock's first wire runs up the lane channel, which has
-# no rows for a buffer of the block's own.
 if {![info exists ::txs_timing_view] || !$::txs_timing_view} {
-  set_driving_cell -lib_cell BUFx16f_ASAP7_75t_R -pin Y [get_ports {core_clk eth_clk}]
-  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {lane*_clk}]
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {core_clk eth_clk lane*_clk}]
 }
 
 set_load 10 [all_outputs]
