@@ -115,9 +115,11 @@ export DRT_END_ITERATION    = 64
 # ECO on the routed database
 # ---------------------------------------------------------------------------
 
-# Setup, hold and slew are repaired once more on extracted parasitics, and
-# only the nets that changed are routed again.
-export ECO_SCRIPT           = flow/scripts/eco.tcl
+# The ECO script repairs setup, hold and slew once more on extracted
+# parasitics. It is left out of the flow: on R11 its incremental routing
+# routed every net again (a million markers in the first pass, 31 GB), so
+# the finish takes the routed database as it stands.
+export ECO_SCRIPT           =
 export ECO_HOLD_MARGIN_PS   = 5
 
 # ---------------------------------------------------------------------------
