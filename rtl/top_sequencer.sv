@@ -169,13 +169,13 @@ module top_sequencer (
   // for a bank that the walk reaches only later would otherwise hold the
   // walk at its other bank, so every closed section older than the walk is
   // released at once, except at the position, where the walk releases it.
-  logic [15:0][3:0] stale_age;
-  logic [15:0]      stale_bank;
+  logic [15:0] stale_bank;
 
   always_comb begin
+    logic [3:0] stale_age;
     for (int b = 0; b < 16; b++) begin
-      stale_age[b]  = tag[b] - walk_number[3:0];
-      stale_bank[b] = walking && online[b/2] && !lost[b] && occupied[b] && closed[b] && stale_age[b][3]
+      stale_age     = tag[b] - walk_number[3:0];
+      stale_bank[b] = walking && online[b/2] && !lost[b] && occupied[b] && closed[b] && stale_age[3]
                       && !release_bank[b] && (bank != 4'(b));
     end
   end
