@@ -2,7 +2,7 @@
 .. idle_power.rst: idle against full-load standard-cell power
 .. ---------------------------------------------------------------------------
 
-.. |top run| replace:: R10
+.. |top run| replace:: R11
 .. |lane run| replace:: R6
 
 =================================
@@ -26,7 +26,7 @@ below, at the typical corner (TT), in mW.
 =========  ================  =========  =====  =======  =====  ======
 Level      Scope             Full load  Idle   Ratio    Limit  Result
 =========  ================  =========  =====  =======  =====  ======
-txs        top, own cells    9.690      1.885  19.5%    15%    miss
+txs        top, own cells    9.630      5.508  57.2%    15%    miss
 txs_lane   ``u_lane0``       2.990      0.326  10.9%    15%    met
 =========  ================  =========  =====  =======  =====  ======
 
@@ -37,12 +37,12 @@ below by group, full load against idle, in mW.
 Level      Sequential  Sequential  Combinational  Combinational  Clock       Clock
            full load   idle        full load      idle           full load   idle
 =========  ==========  ==========  =============  =============  ==========  ==========
-txs        4.510       0.398       1.220          0.053          3.950       1.440
+txs        3.370       1.470       1.220          0.060       5.090       3.990
 txs_lane   1.050       0.132       1.490          0.004          0.452       0.190
 =========  ==========  ==========  =============  =============  ==========  ==========
 
 The SRAMs and the lane blocks are not part of the top's figure. The 25 SRAMs
-at the top draw 57.810 mW at full load and 3.225 mW at idle (estimate,
+at the top draw 31.970 mW at full load and 3.242 mW at idle (estimate,
 typical-only views).
 
 2  Activity
@@ -97,11 +97,13 @@ each announced symbol behind a gate of its own, for about ``OVERDUE`` core
 cycles a walk. The read path, the banks, the next-read loop and the frame
 builder stay behind the read gate, which opens only while a section is read.
 
-At the top, the clock group is 1.440 mW of the 1.885 mW at idle. Most of it
-is in the 2,882 balance buffers that the clock tree stage of run |top run|
-placed ahead of the root gates. They toggle with every edge while the units
-behind the gates idle. Rebalancing the tree behind the gates is the open step
-for the top's idle power.
+At the top, the clock group is 3.990 mW of the 5.508 mW at idle. The core
+and eth trees above the root gates, and the chains that tap each gate from
+them, toggle with every edge, and the tree stage of run |top run| builds
+them of SLVT buffers. A walk lasts about ``OVERDUE`` core cycles, which is
+longer than the bench's strobe period, so the sequencer's gate stays open
+through the idle window. In run R10, whose idle run had no strobes, the top
+read 19.5%.
 
 4  What was not measured
 ========================

@@ -32,6 +32,9 @@ R9   975515f  txs       placement  n/m       n/m       n/m        n/m       n/m 
 R10  5fe2c4d  txs       tree       -27.4     -62.7     -8.0       n/m       n/m     n/m         r10_top_tree.rst
 R10  5fe2c4d  txs       global     -157.9    -6720.8   -189.4     0         n/m     n/m         r10_top_tree.rst
 R10  472e1e3  txs       sign-off   -93.8     -929.3    -157.4     0         0       44,515      r10_top_tree.rst
+R11  6083336  txs       tree       +2.5      0         -3.6       n/m       n/m     n/m         r11_top_clock_design.rst
+R11  6083336  txs       global     +0.1      0         -31.6      0         n/m     n/m         r11_top_clock_design.rst
+R11  7f3d2e9  txs       sign-off   -41.0     -246.8    -40.5      0         0       45,339      r11_top_clock_design.rst
 ===  =======  ========  =========  ========  ========  =========  ========  ======  ==========  ======================
 
 The slack column gives the worst clock of the level (core_clk at both
@@ -44,4 +47,8 @@ made at 9539344 on that routed top. R7 stopped at the tree stage; R8 is the
 top with clock gates against R6's lane; R9 was placed only, for the idle
 power check (12.0%). R10 is the first routed top of the frozen RTL, with the
 rebuilt clock tree stage and the bump-fed grid; its sign-off row is the
-whole run made at 472e1e3 (TNS from flat timing).
+whole run made at 472e1e3 (TNS from flat timing). R11 is the top of the
+RTL changed after freeze (walk rules, 6083336), with its gates tapped off
+the band trees; its tree and global-route rows are the flow's estimates,
+built with BUFx16f on the clock ports, and its sign-off row is the whole
+run made at 7f3d2e9 with BUFx4 restored (TNS is sign-off's sum of misses).

@@ -9,29 +9,31 @@ and O-RAN U-plane headers, splits sections at the MTU and sends 512-bit words
 to the 100GbE MAC. Three clock families (core, lane, eth), two modes (`func`
 and `shift`) and 25 SRAMs. The specification is in `doc/`.
 
-![Routed top, run R10](runs/txs_routed.png)
+![Routed top, run R11](runs/txs_routed.png)
 
 ![Routed lane, run R6](runs/txs_lane_routed.png)
 
-The design is in its first full pass: both levels go from RTL to GDS under
-`make`, and `signoff` has judged each level as a whole. It is **not signed
-off**. The lane's verdict is SIGNOFF PASS (run R6, and again on the main
-build at 9539344 and at 472e1e3, lock included). The top's whole sign-off run on R10, the
-first routed top of the frozen RTL, is SIGNOFF FAIL with 21 checks passing.
-IR drop, DRC and LVS meet their limits, and failed only on their pending
-rows from R5, which are now removed. Slack, clocks, electrical, the RTL
-comparison, the levels check and the record stay open, with their figures
-in `signoff/pending`. The levels check failed only because the lane's own
-run predated its GDS; after the lane's run at 472e1e3 it passes when run
-alone (`--only levels`). R10's clock tree stage (gate clones, a banded core
-trunk and measured branch balance) brought the scheduled offsets and the
-hold buffers near the plan, but insertion, skew and idle power still miss.
+The design is in closure: both levels go from RTL to GDS under `make`, and
+`signoff` has judged each level as a whole. It is **not signed off**. The
+lane's verdict is SIGNOFF PASS (run R6, judged again at 7f3d2e9 with its
+outline goal). The top's whole run on R11 is SIGNOFF FAIL with 23 checks
+passing. R11 rebuilt the top's clock trees so that no balance delay sits
+above a gate, which brought the core insertion to 504 ps and its skew across
+levels to 93 ps at SS, and the sign-off slack to -41.0 ps (setup) and
+-40.5 ps (hold). The RTL comparison, IR drop, clock slew at TT, Liberty slew,
+the eth tree, the scheduled offsets, flat timing and idle power still miss,
+each with its figure in `signoff/pending`. The ECO stage on the routed top
+(`flow/scripts/eco.tcl`) is written but left out of the flow, because its
+routing step routed the whole top again. R11's stages up to detailed routing
+were built while the SDC drove the clock ports with BUFx16f; the locked port
+limits give BUFx4, and sign-off ran with BUFx4 restored
+(`runs/r11_top_clock_design.rst`).
 
-**RTL freeze: 975515f.** The last RTL changes were the ones that the idle
-power check called for: load enables on the write stages' beat registers
-(d843fa8) and on the bank trackers' state (975515f), which synthesis turns
-into clock gates. Any later RTL change needs a reason from a report, a
-review or a failing test, named in its commit.
+**RTL freeze: 975515f.** Changes since then, each with its reason in its
+commit: the walk rules and a clock gate of the sequencer's own (d8899c4,
+for the failing `test=downlink` run and the idle power check), the stale
+count taken a cycle late (6083336, -612 ps at placement), and a local
+variable that Icarus accepts (013f871, for the four-state reset run).
 
 ## Targets and results
 
@@ -41,7 +43,7 @@ fast corner (FF) for hold, with 5% OCV and the SDC's uncertainty.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Lane sign-off (`signoff run signoff/txs_lane.toml`) | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass, lock included | R6 rebuilt in the main build, 9539344 and again at 472e1e3 |
+| Lane sign-off (`signoff run signoff/txs_lane.toml`) | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass, lock and outline goal included | R6 rebuilt in the main build, judged again at 7f3d2e9 |
 | Lane setup WNS, func, SS | >= 0 | +251.2 ps | R6, dc0041c |
 | Lane hold WNS, func, FF | >= 0 | +4.2 ps | R6, dc0041c |
 | Lane register skew, core and lane | 80 ps (lane) | 52.0 ps | R6, dc0041c |
@@ -53,49 +55,60 @@ fast corner (FF) for hold, with 5% OCV and the SDC's uncertainty.
 | Lane cells (planned 14,500) | ceiling 29,000 | 14,573 logic cells at `WQ_DEPTH` 6 | R6, dc0041c |
 | Lane outline | 4,875 to 5,390 um2 | 5,131 um2 (50.544 x 101.520 um) | R6, dc0041c |
 | Lane utilization | 58% at placement | 58 +- 1.5% (floorplan check); 61.8% with taps after routing | CI at a58dbca; R6, dc0041c |
-| Top sign-off (`signoff run signoff/txs.toml`) | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass; rtl, slack, clocks, electrical, levels and record stay open (`runs/r10_top_tree.rst`) | R10 (5fe2c4d), judged at 472e1e3 |
-| Top setup WNS, sign-off, SS | >= 0 | -93.8 ps (func), bank 6's write data into the bank 6 and 7 SRAMs | R10, judged at 472e1e3 |
-| Top hold WNS, sign-off | >= 0 | -162.8 ps (SS), -157.4 ps (FF), scan-in paths into the bank trackers | R10, judged at 472e1e3 |
-| Top setup and hold, tree stage | >= 0 | setup -27.4 ps (SS), hold -8.0 ps (FF), estimate; 1,475 hold buffers | R10, 5fe2c4d |
-| Top static IR drop | 1.75% (the top's share) | VDD 1.50%, VSS 1.37%, fed at 50 um bump arrays | R10, judged at 472e1e3 |
-| Top DRC beyond a stock block | 0 | 0 | R10, judged at 472e1e3 |
-| Top LVS | clean | clean | R10, judged at 472e1e3 |
-| Top clock-pin slew, TT | 60 ps | 117.9 ps at 9 of 12,287 pins (miss) | R10, judged at 472e1e3 |
-| Flat timing, both netlists, func and shift, SS and FF | >= 0 | setup -93.8 ps (func SS); hold -170.0 ps (func SS), -157.4 ps (func FF), -137.9 ps (shift SS) (miss; `runs/r10_own_checks.txt`) | timing-checks on R10 and R6's lane, 472e1e3 |
-| Insertion and skew across levels, core / eth / lane | 600 and 100 / 350 and 80 / 600 and 80 ps | core 798.0 and 273.4 ps (SS), 530.8 and 192.1 ps (FF); eth 520.3 and 62.6 ps (SS) (miss); lanes 226.3 and 56.1 ps (SS) | timing-checks on R10, 472e1e3 |
-| Clock-path slew, every tree pin | Liberty's, as the SDC sets none | 2 core_clk pins over 320 ps, worst 434.4 ps (SS) (miss) | timing-checks on R10, 472e1e3 |
-| Static IR drop, levels added | 2.5% | VDD 1.67%, VSS 1.48% | ir-sum on R10 and R6's lane, 5781334 |
-| Hold buffers, lane / top | under 10% of cell area | lane 5.02%, top 8.12% | cell-share on R10 and R6's lane, 472e1e3 |
-| SLVT share, lane / top | <= 35% | 0.0% / 1.5% | cell-share on R10 and R6's lane, 472e1e3 |
+| Top sign-off (`signoff run signoff/txs.toml`) | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass; ir and levels fail, rtl, slack, clocks, electrical and record stay open (`runs/r11_top_clock_design.rst`) | R11 (6083336), judged at 7f3d2e9 |
+| Top setup WNS, sign-off, SS | >= 0 | -41.0 ps (func), the read mux selects into `read_data`, 20 endpoints | R11, judged at 7f3d2e9 |
+| Top hold WNS, sign-off | >= 0 | -30.7 ps (SS), -40.5 ps (FF), lane IQ input ports into the lane pins | R11, judged at 7f3d2e9 |
+| Top setup and hold, tree stage | >= 0 | setup +2.5 ps (SS), hold -3.6 ps (FF), estimate; 3,824 hold buffers | R11, 6083336 |
+| Top static IR drop | 1.75% (the top's share) | VDD 1.88%, VSS 2.14% at an SLVT trunk buffer (miss); R10 1.50% and 1.37% | R11, judged at 7f3d2e9 |
+| Top DRC beyond a stock block | 0 | 0 | R11, judged at 7f3d2e9 |
+| Top LVS | clean | clean | R11, judged at 7f3d2e9 |
+| Top clock-pin slew, TT | 60 ps | 117.4 ps at 11 of 12,472 pins (miss) | R11, judged at 7f3d2e9 |
+| Flat timing, both netlists, func and shift, SS and FF | >= 0 | setup -41.0 ps (func SS); hold -34.5 ps (func FF), -17.2 ps (func SS), -6.8 ps (shift FF) (miss; `runs/r11_own_checks.txt`) | timing-checks on R11 and R6's lane, 7f3d2e9 |
+| Insertion and skew across levels, core / eth / lane | 600 and 100 / 350 and 80 / 600 and 80 ps | core 504.1 and 92.6 ps (SS), 342.8 and 86.0 ps (FF); eth 445.3 and 142.8 ps (SS, miss); lanes 226.3 and 56.1 ps (SS) | timing-checks on R11, 7f3d2e9 |
+| Clock-path slew, every tree pin | Liberty's, as the SDC sets none | pass, every mode and corner | timing-checks on R11, 7f3d2e9 |
+| Static IR drop, levels added | 2.5% | VDD 2.06%, VSS 2.25% | ir-sum on R11 and R6's lane, 7f3d2e9 |
+| Hold buffers, lane / top | under 10% of cell area | lane 5.02%, top 6.25% | cell-share on R11 and R6's lane, 7f3d2e9 |
+| SLVT share, lane / top | <= 35% | 0.0% / 3.1% | cell-share on R11 and R6's lane, 7f3d2e9 |
 | Top placed setup WNS, core_clk | >= -51 ps | -4.8 ps | R3, 222452e |
-| Top's own cells, buffers and ties aside | at most 51,000 (1.5 x the 34,000 planned) | 44,515 (sign-off's size check passes) | R10, judged at 472e1e3 |
-| Scheduled offsets, SRAM clocks and next-read loop | within 20 ps of -40 ps (SS) and -22 ps (FF) | bank SRAM clocks -58.7 to +42.0 ps, FIFO write clocks -97.2 to -73.2 ps, loop -90.1 to -4.4 ps (SS) (miss; `doc/offsets.rst`) | timing-checks on R10, 472e1e3 |
-| Idle power, standard cells | <= 15% of full load | top 19.5% (1.885 of 9.690 mW, miss), lane 10.9%, routed databases, estimate (`runs/idle_power_r10_routed.txt`); placed R9 12.0% | idle-power on R10, 472e1e3 |
+| Top's own cells, buffers and ties aside | at most 51,000 (1.5 x the 34,000 planned) | 45,339 (sign-off's size check passes) | R11, judged at 7f3d2e9 |
+| Scheduled offsets, SRAM clocks and next-read loop | within 20 ps of -40 ps (SS) and -22 ps (FF) | bank SRAM clocks -71.6 to +61.6 ps, FIFO write clocks -58.4 to +4.8 ps, loop -77.5 to +54.7 ps (SS) (miss; `doc/offsets.rst`) | timing-checks on R11, 7f3d2e9 |
+| Idle power, standard cells | <= 15% of full load | top 57.2% (5.508 of 9.630 mW, miss), lane 10.9%, routed databases, idle run with strobes at their pace, estimate (`runs/idle_power_r11_routed.txt`); R10 19.5% without strobes | idle-power on R11, 7f3d2e9 |
 | Egress line rate, workload run | 100% | 100.00% | bench, e7cdd02 |
 | Ingest stall cycles, workload run | 0 | 0 | bench, e7cdd02 |
-| Testbench runs, top | all pass | 11 of 11 (23 of 23 sign-off bench items) | bench, 975515f |
-| Top mutants caught | 85% | 90% (27 of 30) | bench, f769c7b |
-| Scan shift simulation, every chain | flushes | 36 of 36 top chains and 4 of 4 lane chains, routed databases | scan-sim on R10, 472e1e3 |
-| Four-state reset simulation (Icarus) | no control output unknown | pass, every reset alone and together | xreset-sim, 472e1e3 |
+| Testbench runs, top | all pass | 12 of 12 (24 of 24 sign-off bench items) | bench, 013f871 |
+| Top mutants caught | 85% | 93.3% (28 of 30) | bench, 013f871 |
+| Scan shift simulation, every chain | flushes | 36 of 36 top chains and 4 of 4 lane chains, routed databases | scan-sim on R11, 7f3d2e9 |
+| Four-state reset simulation (Icarus) | no control output unknown | pass, every reset alone and together | xreset-sim, 013f871 |
 | Murphi models (`make model`) | no error, under 5 min | both pass | model, 8171ccb |
 
 ## Open items
 
-- The top's clock tree (R10) misses insertion and skew: core 798 ps and
-  273 ps at SS across levels. One net of the write band's register tree
-  was routed with 364 um of wire for an 80 um span and reads 182 ps at FF,
-  and the branch balance was sized
-  from placement parasitics at SS, which leaves the hold misses of
-  -157 ps (FF) and most of the skew. An ECO stage that rebalances on the
-  routed parasitics is the next step.
-- Idle power on the routed top is 19.5%: the 2,882 balance buffers sit
-  ahead of the gates and toggle while the units idle.
-- The RTL comparison (R10) finds 2,014 registers whose next states differ,
-  with 337 RTL and 328 netlist registers unpaired. equiv passes, so the
-  layout matches synthesis; the cause is not yet found.
-- Flat timing shows a hold miss of -170 ps from `scan_in[15]` into lane 3's
-  first synchronizer stage, which the top's sign-off, timing the lane by its
-  view, does not.
+- The RTL comparison (R11) finds 2,073 registers whose next states differ,
+  with 243 RTL and 258 netlist registers unpaired. Synthesis now keeps one
+  flop for each RTL register, and the same check passed 6 of 6 on the
+  floorplan database of that synthesis, so a later stage breaks the
+  pairing. The cause is not yet found.
+- The eth tree misses: 445 ps insertion and 143 ps skew at SS. Its latest
+  sinks are the configuration output registers on the west edge.
+- The scheduled offsets miss by up to 100 ps: the read gate's clones start
+  their trees too late for the early SRAM chains, and the hold repair then
+  buffers the bank inputs (3,824 hold buffers at the tree stage).
+- IR drop at the top is 2.14% (VSS) against 1.75%, at an SLVT trunk buffer
+  at the foot of the bank row.
+- Idle power is 57.2% of full load. The idle run now keeps the strobes at
+  the bench's pace, a walk lasts about `OVERDUE`, which is longer than that
+  pace, so the sequencer's gate stays open, and the trees and gate tap chains
+  above the gates toggle with every edge.
+- The ECO stage routed every net again on R11, so hold and slew were not
+  repaired on routed parasitics, and the global route runs no hold repair.
+- Flat timing reads each level's SPEF on its own, so the wire of a net that
+  crosses a lane pin is annotated on neither side in full; boundary paths
+  are not exact there. The -170 ps hold miss of R10 at lane 3 was such a
+  path, and the top's timing on the lane's view reads +56.7 ps for it.
+- Mutants that survive: four are equivalent at the ports by reasoning
+  (schedule bit 30, ADVANCE's `entry_valid`, commit-check entry 104, the
+  header fields), and one is the strobe queue's OVERFLOW saturating at
+  0xFFFD, which needs 65,534 strobes into a full queue.
 - TDD downlink slots (Design Review, S6). By reasoning, on the frozen RTL:
   when strobes keep coming while lanes are online but send nothing, every
   position waited `OVERDUE` core cycles, so a walk took about 32 x `OVERDUE`
@@ -150,6 +163,8 @@ did.
 | `make idle-power` | idle against full-load standard-cell power per level |
 | `make timing-checks` | flat timing, insertion and skew, offsets, clock slew, SLVT and hold-buffer shares, IR drop of both levels |
 | `make model` | reference-model self-tests, vector check and both Murphi models |
+| `make stage-checks STAGE=4_cts` (or `5_1_grt`) | the clock, offset and flat timing scripts on the tree stage or global route, from estimated parasitics |
+| `make views`, `make views-check` | hand-off views of both levels in `build/views/`, and the top timed on the lane's views against flat timing |
 
 The supply bump points in `signoff/txs.toml` are written by
 `scripts/bump_sources.py` from the top's grid (`build/txs/2_5_pdn.odb`).
@@ -171,5 +186,5 @@ passes only when the check fails. Set `THREADS` to pin the thread count
 | `flow/` | OpenROAD Tcl stages, per-level settings, SDC by level and mode, the offset table |
 | `scripts/`, `mk/` | the project's own checks and their make fragments |
 | `signoff/` | sign-off configurations, locked limits, `signoff/pending` |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, design review, integration datasheet, offsets, idle power |
 | `runs/` | table of runs, run records, `signoff.csv` and layout pictures |
