@@ -113,6 +113,10 @@ RTL comparison                 2,014 registers differ               pass
 IR drop, VDD / VSS             1.50% / 1.37%                        1.88% / 2.14% (miss)
 =============================  ===================================  ===================================
 
+The levels check failed because the lane's own run predated the RTL change
+of 013f871. The lane's whole run at 7432d5d gives SIGNOFF PASS (28 checks),
+and the top's levels check then passes when run alone (``--only levels``).
+
 The IR drop peaks at ``clock_trunk_link_0`` (332.3, 128.5 um), a BUFx16f
 SLVT trunk buffer at the foot of the bank row. The hold misses are the lane
 IQ input ports into the lane pins; the setup misses run from the read mux

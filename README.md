@@ -22,7 +22,10 @@ above a gate, which brought the core insertion to 504 ps and its skew across
 levels to 93 ps at SS, and the sign-off slack to -41.0 ps (setup) and
 -40.5 ps (hold). The RTL comparison, IR drop, clock slew at TT, Liberty slew,
 the eth tree, the scheduled offsets, flat timing and idle power still miss,
-each with its figure in `signoff/pending`. The ECO stage on the routed top
+each with its figure in `signoff/pending`. The levels check failed in that
+run only because the lane's own run predated the last RTL change; after the
+lane's whole run at 7432d5d (SIGNOFF PASS) it passes when run alone
+(`--only levels`). The ECO stage on the routed top
 (`flow/scripts/eco.tcl`) is written but left out of the flow, because its
 routing step routed the whole top again. R11's stages up to detailed routing
 were built while the SDC drove the clock ports with BUFx16f; the locked port
