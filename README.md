@@ -15,7 +15,7 @@ and `shift`) and 25 SRAMs. The specification is in `doc/`.
 
 The design is in closure: both levels go from RTL to GDS under `make`, and
 `signoff` has judged each level as a whole. It is **not signed off**. The
-lane's verdict is SIGNOFF PASS (run R6, judged again at 7f3d2e9 with its
+lane's verdict is SIGNOFF PASS (run R6, judged again at 7432d5d with its
 outline goal). The top's whole run on R11 is SIGNOFF FAIL with 23 checks
 passing. R11 rebuilt the top's clock trees so that no balance delay sits
 above a gate, which brought the core insertion to 504 ps and its skew across
@@ -46,7 +46,7 @@ fast corner (FF) for hold, with 5% OCV and the SDC's uncertainty.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Lane sign-off (`signoff run signoff/txs_lane.toml`) | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass, lock and outline goal included | R6 rebuilt in the main build, judged again at 7f3d2e9 |
+| Lane sign-off (`signoff run signoff/txs_lane.toml`) | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass, lock and outline goal included | R6 rebuilt in the main build, judged again at 7432d5d |
 | Lane setup WNS, func, SS | >= 0 | +251.2 ps | R6, dc0041c |
 | Lane hold WNS, func, FF | >= 0 | +4.2 ps | R6, dc0041c |
 | Lane register skew, core and lane | 80 ps (lane) | 52.0 ps | R6, dc0041c |
