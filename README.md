@@ -108,6 +108,9 @@ fast corner (FF) for hold, with 5% OCV and the SDC's uncertainty.
   crosses a lane pin is annotated on neither side in full; boundary paths
   are not exact there. The -170 ps hold miss of R10 at lane 3 was such a
   path, and the top's timing on the lane's view reads +56.7 ps for it.
+- The hand-off views and their check against flat timing (`make views`,
+  `make views-check`) have run on R10 and R6 only (`doc/integration.rst`);
+  no release has been built.
 - Mutants that survive: four are equivalent at the ports by reasoning
   (schedule bit 30, ADVANCE's `entry_valid`, commit-check entry 104, the
   header fields), and one is the strobe queue's OVERFLOW saturating at
