@@ -25,6 +25,11 @@ TOP_REPORT       ?= build/signoff/txs/report.json
 
 TIMING_MODES     := func shift
 TIMING_CORNERS   := SS FF
+SLEW_CORNERS     := $(TIMING_CORNERS) TT
+
+# Specification's clock slew limit at registers' clock pins, typical corner
+CLOCK_SLEW_TYPICAL_PS := 60
+
 TIMING_ENV       := FLOW_DIR=flow LIB_CACHE=build/asap7_lib OUT_DIR=$(TIMING_BUILD) THREADS=$(TIMING_THREADS) \
                     EXTRA_LEFS= EXTRA_LIBS_SS= EXTRA_LIBS_FF= TMPDIR=/tmp
 STA              := sta -no_splash -threads $(TIMING_THREADS) -exit
@@ -86,7 +91,7 @@ endef
 
 timing-inputs:
 
-$(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),\
+$(foreach mode,$(TIMING_MODES),$(foreach corner,$(SLEW_CORNERS),\
   $(eval $(call flat_session,$(TIMING_BUILD)/flat/$(mode)_$(corner),flow/sdc/txs_$(mode).sdc,$(corner),scripts/flat_lane_crossings.tcl))\
   $(eval $(call level_session,$(TIMING_BUILD)/lane/$(mode)_$(corner),flow/sdc/txs_lane_$(mode).sdc,$(corner),))))
 
@@ -94,6 +99,10 @@ FLAT_RUNS  := $(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),
 LANE_RUNS  := $(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(TIMING_BUILD)/lane/$(mode)_$(corner)))
 FLAT_FUNC  := $(TIMING_BUILD)/flat/func_SS $(TIMING_BUILD)/flat/func_FF
 LANE_FUNC  := $(TIMING_BUILD)/lane/func_SS $(TIMING_BUILD)/lane/func_FF
+
+# The typical corner is timed for the clock slew check alone
+FLAT_SLEW_RUNS := $(foreach mode,$(TIMING_MODES),$(foreach corner,$(SLEW_CORNERS),$(TIMING_BUILD)/flat/$(mode)_$(corner)))
+LANE_SLEW_RUNS := $(foreach mode,$(TIMING_MODES),$(foreach corner,$(SLEW_CORNERS),$(TIMING_BUILD)/lane/$(mode)_$(corner)))
 
 # run_arguments: design label, folders (MODE_CORNER as the last part)
 run_arguments = $(foreach run,$(2),$(1):$(subst _,:,$(notdir $(run)))=$(run))
@@ -157,18 +166,30 @@ clock-offsets-fails: $(addsuffix /done,$(FLAT_FUNC))
 # Clock slew
 # ---------------------------------------------------------------------------
 
-clock-slew: $(addsuffix /done,$(FLAT_RUNS)) $(addsuffix /done,$(LANE_RUNS))
-	python3 scripts/clock_slew.py --report $(TIMING_REPORTS)/clock_slew.txt \
-	  $(call run_arguments,flat,$(FLAT_RUNS)) $(call run_arguments,txs_lane,$(LANE_RUNS))
+clock-slew: $(addsuffix /done,$(FLAT_SLEW_RUNS)) $(addsuffix /done,$(LANE_SLEW_RUNS))
+	python3 scripts/clock_slew.py --typical-limit $(CLOCK_SLEW_TYPICAL_PS) --report $(TIMING_REPORTS)/clock_slew.txt \
+	  $(call run_arguments,flat,$(FLAT_SLEW_RUNS)) $(call run_arguments,txs_lane,$(LANE_SLEW_RUNS))
 
 # The kept SDC limits clock paths to 10 ps, which no pin of the lane meets.
-SLEW_BAD := $(TIMING_BUILD)/lane_bad/slew_SS
+# The kept script sets 100 ps at every lane register clock pin at TT, over
+# the typical limit and under the kit's max_transition.
+SLEW_BAD    := $(TIMING_BUILD)/lane_bad/slew_SS
+SLEW_BAD_TT := $(TIMING_BUILD)/lane_bad/slew_TT
 $(eval $(call level_session,$(SLEW_BAD),tests/cases/clock_slew_bad/txs_lane_func.sdc,SS,))
+$(eval $(call level_session,$(SLEW_BAD_TT),flow/sdc/txs_lane_func.sdc,TT,tests/cases/clock_slew_bad/slow_registers.tcl))
 
-clock-slew-fails: $(SLEW_BAD)/done
+clock-slew-fails: $(SLEW_BAD)/done $(SLEW_BAD_TT)/done
 	rm -f $(TIMING_REPORTS)/clock_slew_bad.txt
 	! python3 scripts/clock_slew.py --report $(TIMING_REPORTS)/clock_slew_bad.txt txs_lane:func:SS=$(SLEW_BAD)
 	grep -q "over 10.0 ps" $(TIMING_REPORTS)/clock_slew_bad.txt
+	rm -f $(TIMING_REPORTS)/clock_slew_bad.txt
+	! python3 scripts/clock_slew.py --typical-limit $(CLOCK_SLEW_TYPICAL_PS) \
+	  --report $(TIMING_REPORTS)/clock_slew_bad.txt txs_lane:func:TT=$(SLEW_BAD_TT)
+	grep -q "over the typical limit" $(TIMING_REPORTS)/clock_slew_bad.txt
+	! grep -q "Liberty .* FAIL" $(TIMING_REPORTS)/clock_slew_bad.txt
+	rm -f $(TIMING_REPORTS)/clock_slew_bad.txt
+	! python3 scripts/clock_slew.py --report $(TIMING_REPORTS)/clock_slew_bad.txt txs_lane:func:TT=$(SLEW_BAD_TT)
+	grep -q "no typical limit" $(TIMING_REPORTS)/clock_slew_bad.txt
 
 # ---------------------------------------------------------------------------
 # SLVT share and hold buffers
