@@ -139,7 +139,7 @@ $(eval $(call stage_rule,3_place.odb,flow/scripts/detail_place.tcl,$(OUT)/3_2_re
 # ---------------------------------------------------------------------------
 
 CTS_SETTINGS := $(LAYER_SETTINGS) CTS_ROOT_GATE CTS_BUFFER_DISTANCE CTS_BEFORE_SCRIPT CTS_AFTER_SCRIPT CTS_ROOT_BUFFER CTS_BUFFERS \
-  CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER SETUP_MARGIN_PS CTS_HOLD_MARGIN_PS MAX_UTILIZATION \
+  CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER SETUP_MARGIN_PS CTS_HOLD_MARGIN_PS CTS_HOLD_NET_DERATE MAX_UTILIZATION \
   CTS_OFFSET_TABLE CTS_OFFSET_RADIUS CTS_OFFSET_BUFFER CTS_OFFSET_BUFFER_LARGE CTS_OFFSET_BUFFER_DELAY \
   CTS_OFFSET_WIRE_DELAY CTS_OFFSET_TOLERANCE_PS CTS_OFFSET_FANOUT
 
@@ -149,7 +149,7 @@ $(eval $(call stage_rule,4_cts.odb,flow/scripts/cts.tcl,$(OUT)/3_place.odb,\
 
 $(eval $(call stage_rule,5_1_grt.odb,flow/scripts/global_route.tcl,$(OUT)/4_cts.odb,\
   $(TIMING_FILES) flow/scripts/test_ports.tcl,\
-  $(LAYER_SETTINGS) GRT_ADJUSTMENT GRT_REPAIR_HOLD SETUP_MARGIN_PS CTS_HOLD_MARGIN_PS MAX_UTILIZATION))
+  $(LAYER_SETTINGS) GRT_ADJUSTMENT GRT_REPAIR_HOLD GRT_SETUP_MARGIN_PS GRT_HOLD_MARGIN_PS MAX_UTILIZATION))
 
 $(eval $(call stage_rule,5_2_route.odb,flow/scripts/detail_route.tcl,$(OUT)/5_1_grt.odb,\
   $(COMMON_TCL),\

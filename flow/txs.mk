@@ -100,15 +100,20 @@ export CTS_BUFFERS          = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7
 export CTS_CLUSTER_SIZE     = 20
 export CTS_CLUSTER_DIAMETER = 30
 export CTS_HOLD_MARGIN_PS   = 5
+export CTS_HOLD_NET_DERATE  = 0.5
 
 # ---------------------------------------------------------------------------
 # Routing
 # ---------------------------------------------------------------------------
 
 export GRT_ADJUSTMENT       = 0.25
-# Hold is repaired at the tree stage only. A second repair here on R8's
-# skewed tree made no progress for two hours.
+# Setup read 40 ps worse after extraction than here on R11's read data
+# paths, so it is repaired with margin. Hold repair here made no progress in
+# 25 minutes on R11 (2,581 endpoints): hold is repaired at the tree stage
+# with its data net derate and on the routed database.
 export GRT_REPAIR_HOLD      = 0
+export GRT_SETUP_MARGIN_PS  = 30
+export GRT_HOLD_MARGIN_PS   = 10
 export DRT_END_ITERATION    = 64
 
 # ---------------------------------------------------------------------------

@@ -70,6 +70,7 @@ export CTS_CLUSTER_SIZE     = 20
 export CTS_CLUSTER_DIAMETER = 40
 # Flat timing reads hold inside a block a few ps worse than the block alone.
 export CTS_HOLD_MARGIN_PS   = 10
+export CTS_HOLD_NET_DERATE  = 1.0
 
 # ---------------------------------------------------------------------------
 # Routing
@@ -77,6 +78,8 @@ export CTS_HOLD_MARGIN_PS   = 10
 
 export GRT_ADJUSTMENT       = 0.25
 export GRT_REPAIR_HOLD      = 1
+export GRT_SETUP_MARGIN_PS  = 0
+export GRT_HOLD_MARGIN_PS   = 10
 export DRT_END_ITERATION    = 64
 
 # ---------------------------------------------------------------------------

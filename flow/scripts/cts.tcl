@@ -69,6 +69,16 @@ report_worst_slack -min -digits 1
 repair_clock_nets
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100 -max_utilization $::env(MAX_UTILIZATION)
+# Placement estimates overstate the delay of long data wires against
+# extraction (R11: 30 ps estimated and 12 ps extracted from a lane input
+# buffer to its lane pin), which hid 30 to 40 ps of hold misses at FF. Early
+# data net delays are scaled down for the hold repair and the rest of this
+# stage's reports.
+set hold_net_derate $::env(CTS_HOLD_NET_DERATE)
+if {$hold_net_derate != 1.0} {
+  set_timing_derate -early -data -net_delay $hold_net_derate
+  puts "Early data net derate for hold repair: $hold_net_derate"
+}
 # Hold repair stops at its buffer limit (RSZ-0060) with misses left, which
 # the stage reports instead of failing.
 if {[catch {repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN_PS) -max_utilization $::env(MAX_UTILIZATION)} message]} {

@@ -30,10 +30,10 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/reports/5_1_congestion_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100 -max_utilization $::env(MAX_UTILIZATION)
+repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN_PS) -repair_tns 100 -max_utilization $::env(MAX_UTILIZATION)
 # Hold repair stops at its buffer limit (RSZ-0060) with misses left, which
 # the stage reports instead of failing.
-if {$::env(GRT_REPAIR_HOLD) && [catch {repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN_PS) -max_utilization $::env(MAX_UTILIZATION)} message]} {
+if {$::env(GRT_REPAIR_HOLD) && [catch {repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN_PS) -max_utilization $::env(MAX_UTILIZATION)} message]} {
   puts "Hold repair stopped: $message"
 }
 global_route -start_incremental

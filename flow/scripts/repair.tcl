@@ -14,6 +14,13 @@ estimate_parasitics -placement
 # Slew, capacitance and fanout
 # ---------------------------------------------------------------------------
 
+# Synthesis leaves one tie cell per constant, which on R11 drove 21 reset
+# synchronizer pins across 130 um at 495 ps slew. Each load gets its own.
+foreach {cell port} {TIEHIx1_ASAP7_75t_R H TIELOx1_ASAP7_75t_R L} {
+  set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
+  repair_tie_fanout -separation 0 $library/$cell/$port
+}
+
 # Every switching port gets its own buffer, scan and reset ports too.
 buffer_ports -inputs -outputs
 repair_design -slew_margin 20 -cap_margin 20
