@@ -77,12 +77,24 @@ foreach inst [$block getInsts] {
 # lies below it as well as above it, and its enable loses that subtree's
 # delay. Each gate is cloned once per region of its loads, so that every
 # clone drives only a local tree. Regions are columns of one bank pair and
-# rows of about a third of the die; a region with few loads joins the
-# nearest larger one.
+# the three bands that the bank row divides the die into, since a region
+# that spanned the row on R11 left leaves 92 um long (93 ps clock slew at
+# TT).
 set clone_width  80.0
-set clone_height 110.0
 set clone_minimum 16
 set dbu [$block getDbUnitsPerMicron]
+set bank_bottom 1e12
+set bank_top    -1e12
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram7_256x256"} {
+    set bank_bottom [expr {min($bank_bottom, [[$inst getBBox] yMin])}]
+    set bank_top    [expr {max($bank_top, [[$inst getBBox] yMax])}]
+  }
+}
+proc clone_band {y} {
+  global bank_bottom bank_top
+  expr {$y < $bank_bottom ? 0 : ($y > $bank_top ? 2 : 1)}
+}
 set clone_count 0
 foreach gate [$block getInsts] {
   if {![string match ICG* [[$gate getMaster] getName]]} {
@@ -98,16 +110,18 @@ foreach gate [$block getInsts] {
       continue
     }
     lassign [$iterm getAvgXY] ok x y
-    set key [expr {int($x / ($clone_width * $dbu))}],[expr {int($y / ($clone_height * $dbu))}]
+    set key [expr {int($x / ($clone_width * $dbu))}],[clone_band $y]
     lappend region_loads($key) $iterm
   }
   if {[array size region_loads] < 2} {
     continue
   }
 
-  # Small regions join the nearest large one
+  # Small regions join a large one beside them in the same row
   # A region with an SRAM clock pin keeps its own clone, so that the SRAM's
-  # early clock is taken near it.
+  # early clock is taken near it. A small region joined to one a row away
+  # on R11 left a register 100 um from its leaf buffer (117 ps clock slew at
+  # TT), so a region with no large neighbour in its row keeps its own clone.
   set large {}
   foreach key [array names region_loads] {
     set macro 0
@@ -120,24 +134,27 @@ foreach gate [$block getInsts] {
       lappend large $key
     }
   }
-  if {[llength $large] < 2} {
-    continue
-  }
   foreach key [array names region_loads] {
     if {$key in $large} {
       continue
     }
     lassign [split $key ,] column row
-    set nearest ""
+    set neighbour ""
     foreach other $large {
       lassign [split $other ,] other_column other_row
-      set distance [expr {abs($other_column - $column) + abs($other_row - $row)}]
-      if {$nearest eq "" || $distance < [lindex $nearest 0]} {
-        set nearest [list $distance $other]
+      if {$other_row == $row && abs($other_column - $column) == 1} {
+        set neighbour $other
       }
     }
-    lappend region_loads([lindex $nearest 1]) {*}$region_loads($key)
+    if {$neighbour eq ""} {
+      lappend large $key
+      continue
+    }
+    lappend region_loads($neighbour) {*}$region_loads($key)
     unset region_loads($key)
+  }
+  if {[llength $large] < 2} {
+    continue
   }
 
   # The region nearest the gate keeps it; every other gets a clone at the
@@ -146,7 +163,7 @@ foreach gate [$block getInsts] {
   set home ""
   foreach key $large {
     lassign [split $key ,] column row
-    set distance [expr {abs(($column + 0.5) * $clone_width * $dbu - $gate_x) + abs(($row + 0.5) * $clone_height * $dbu - $gate_y)}]
+    set distance [expr {abs(($column + 0.5) * $clone_width * $dbu - $gate_x) + 100 * $dbu * abs($row - [clone_band $gate_y])}]
     if {$home eq "" || $distance < [lindex $home 0]} {
       set home [list $distance $key]
     }
@@ -297,10 +314,45 @@ foreach gap $gaps {
   }
 }
 
+# Supply straps on M5
+set ::power_straps {}
+foreach supply {VDD VSS} {
+  foreach swire [[$block findNet $supply] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M5"} {
+        lappend ::power_straps [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax]]
+      }
+    }
+  }
+}
+
+# A trunk buffer at the end of a rail that one strap feeds from the far
+# side dropped 15 mV on R11, so each one is centred on the nearest strap
+# within 20 um that has a cell row under it.
+proc strap_x {x y} {
+  set dbu   [[ord::get_db_block] getDbUnitsPerMicron]
+  set best  $x
+  set reach [expr {20 * $dbu}]
+  foreach strap $::power_straps {
+    lassign $strap strap_x bottom top
+    if {$y < $bottom || $y > $top || abs($strap_x - $x) >= $reach} {
+      continue
+    }
+    if {abs([lindex [nearest_site $strap_x $y] 0] - $strap_x) > $dbu / 5} {
+      continue
+    }
+    set reach [expr {abs($strap_x - $x)}]
+    set best  $strap_x
+  }
+  return $best
+}
+
 set ::trunk_places {}
 proc trunk_buffer {name x y input} {
   global block trunk_master
   set inst [odb::dbInst_create $block $trunk_master $name]
+  set width [[$inst getMaster] getWidth]
+  set x [expr {[strap_x $x $y] - $width / 2}]
   set place [nearest_site [expr {int($x)}] [expr {int($y)}]]
   $inst setLocation {*}$place
   lappend ::trunk_places [list $name $place]
@@ -362,12 +414,72 @@ foreach iterm [$eth_net getITerms] {
   $iterm disconnect
 }
 set eth_root [trunk_buffer clock_trunk_eth $eth_x [expr {$eth_y - 4 * $dbu}] $eth_net]
+
+# The configuration registers lie 150 to 200 um west of the port, most of
+# them behind gates, and were the eth tree's latest sinks on R11 (445 ps
+# against 296 ps at the egress). Registers and held gates more than 100 um
+# west of the port get a trunk of their own, with a buffer every 60 um along
+# the path down to their centre: the registers get a tree below it, and the
+# gates find their taps on it.
+set far_loads  {}
+set far_count 0
+set far_x 0
+set far_y 0
 foreach iterm $eth_loads {
-  $iterm connect $eth_root
+  lassign [$iterm getAvgXY] ok x y
+  if {$x < $eth_x - 100 * $dbu} {
+    lappend far_loads $iterm
+    incr far_count
+    incr far_x $x
+    incr far_y $y
+  } else {
+    $iterm connect $eth_root
+  }
+}
+foreach held $::held_pins {
+  lassign $held inst pin net intent kind
+  if {$kind ne "gate" || $net ne [$eth_net getName]} {
+    continue
+  }
+  lassign [[[$block findInst $inst] findITerm $pin] getAvgXY] ok x y
+  if {$x < $eth_x - 100 * $dbu} {
+    incr far_count
+    incr far_x $x
+    incr far_y $y
+  }
+}
+set eth_nets [list [$eth_root getName]]
+if {$far_count} {
+  set far_x [expr {$far_x / $far_count}]
+  set far_y [expr {$far_y / $far_count}]
+  set start_y [expr {$eth_y - 4 * $dbu}]
+  set across  [expr {$eth_x - $far_x}]
+  set down    [expr {$start_y - $far_y}]
+  set stages  [expr {max(1, int(ceil(($across + abs($down)) / (60.0 * $dbu))))}]
+  set far_net $eth_root
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set travel [expr {($across + abs($down)) * $stage / double($stages)}]
+    if {$travel <= $across} {
+      set x [expr {$eth_x - $travel}]
+      set y $start_y
+    } else {
+      set x $far_x
+      set y [expr {$start_y - ($travel - $across) * ($down < 0 ? -1 : 1)}]
+    }
+    set far_net [trunk_buffer clock_trunk_eth_west_$stage $x $y $far_net]
+  }
+  foreach iterm $far_loads {
+    $iterm connect $far_net
+  }
+  if {[llength $far_loads]} {
+    lappend eth_nets [$far_net getName]
+  }
+  puts [format "Eth clock trunk: %d registers and gates west, %d buffers to (%.1f, %.1f) um" $far_count $stages \
+    [expr {$far_x / double($dbu)}] [expr {$far_y / double($dbu)}]]
 }
 detailed_placement
 
-set ::cts_clock_nets [list [$lower_net getName] [$upper_net getName] [$eth_root getName]]
+set ::cts_clock_nets [concat [list [$lower_net getName] [$upper_net getName]] $eth_nets]
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {
     continue
