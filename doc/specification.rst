@@ -976,6 +976,31 @@ The farthest core sink is in lane 0 or lane 7, about 430 um from the entry
 between lanes 3 and 4. Placing the configuration core side and the ``sym_*``
 registers at the centre keeps every core sink within that distance.
 
+Across the hierarchy the budget is a window of arrival times at the sinks,
+measured from the clock port on the extracted layout. Every unscheduled core
+sink must arrive inside the core window, whether it is a register of the top
+or a register of a lane. A lane's registers are reached through its
+``core_clk`` pin, so the top must deliver that pin earlier by the lane's own
+insertion, which the lane's sign-off gave as 217 ps at SS (R6). The windows
+are listed below.
+
+=====  ======  ==================  ==========================  ======
+Clock  Corner  Register window     Lane ``core_clk`` pins      Width
+=====  ======  ==================  ==========================  ======
+core   SS      450 to 550 ps       233 to 333 ps               100 ps
+core   FF      260 to 360 ps       the lane's FF insertion     100 ps
+                                   earlier
+eth    SS      270 to 350 ps       none                        80 ps
+eth    FF      170 to 250 ps       none                        80 ps
+=====  ======  ==================  ==========================  ======
+
+The window ends 50 ps below the 600 ps limit at SS, which leaves room for
+OCV. The 5% derate applies only to the part of two paths that they do not
+share, at most 27 ps of a 550 ps path, so a window met without derate stays
+inside the limit with it. The FF windows follow from cell delays of about
+0.65 of SS on the tree. The lane's own core tree is kept under 250 ps at SS,
+so that its pins can be delivered late enough to share the top's trunk.
+
 9.8  Hold buffers
 -----------------
 
