@@ -8,11 +8,6 @@ load_design $out_dir/3_1_gplace.odb
 load_timing $::env(SDC_FILE)
 
 set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_LAYER)
-estimate_parasitics -placement
-
-# ---------------------------------------------------------------------------
-# Slew, capacitance and fanout
-# ---------------------------------------------------------------------------
 
 # Synthesis leaves one tie cell per constant, which on R11 drove 21 reset
 # synchronizer pins across 130 um at 495 ps slew. Each load gets its own.
@@ -20,6 +15,12 @@ foreach {cell port} {TIEHIx1_ASAP7_75t_R H TIELOx1_ASAP7_75t_R L} {
   set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
   repair_tie_fanout -separation 0 $library/$cell/$port
 }
+
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------------------
+# Slew, capacitance and fanout
+# ---------------------------------------------------------------------------
 
 # Every switching port gets its own buffer, scan and reset ports too.
 buffer_ports -inputs -outputs
