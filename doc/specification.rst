@@ -731,10 +731,14 @@ symbol is walked in full.
 
 The sequencer has a root gate of its own, which is open while a walk is in
 progress, a strobe is queued or a release is pending. The read path's root
-gate clocks the 16 banks, the schedule SRAM, the next-read loop, the read mux
-and the frame builder. It opens only for a frame descriptor, a schedule read
-or write, a bank write, a frame in flight or an egress abort, so a walk that
-waits at an empty bank clocks the sequencer alone.
+gate clocks the next-read loop, the read mux and the frame builder. It opens
+only for a frame descriptor, a schedule read or write, a bank write, a frame
+in flight or an egress abort, so a walk that waits at an empty bank clocks the
+sequencer alone. The SRAMs take the same enable through gates of their own,
+one for each bank pair and one for the schedule SRAM, and each egress FIFO
+macro has its own write and read gates. Each such gate sits beside its
+macros, so that the tree stage never copies a gate to reach SRAMs across the
+die.
 
 Root clock gates stop each unit that has no work. The following logic stays on
 the free-running clocks, so a transfer that arrives while idle opens its gate:

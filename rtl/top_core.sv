@@ -195,6 +195,28 @@ module top_core (
     .gclk        (sequencer_clk)
   );
 
+  // The SRAMs take the read enable through gates of their own, one for each
+  // bank pair and one for the schedule RAM, so that each gate sits beside
+  // its macros and no gate is copied to reach SRAMs across the die.
+  logic [7:0] bank_clk;
+  logic       schedule_clk;
+
+  for (genvar p = 0; p < 8; p++) begin : g_pair
+    lib_clock_gate u_bank_clock_gate (
+      .clk         (core_clk),
+      .enable      (read_enable),
+      .test_enable (scan_en || scan_mode),
+      .gclk        (bank_clk[p])
+    );
+  end
+
+  lib_clock_gate u_schedule_clock_gate (
+    .clk         (core_clk),
+    .enable      (read_enable),
+    .test_enable (scan_en || scan_mode),
+    .gclk        (schedule_clk)
+  );
+
   // ---------------------------------------------------------------------------
   // Schedule RAM
   // ---------------------------------------------------------------------------
@@ -216,7 +238,7 @@ module top_core (
   end
 
   lib_schedule_ram u_schedule_ram (
-    .clk        (read_clk),
+    .clk        (schedule_clk),
     .enable     (schedule_read || schedule_write),
     .write      (schedule_write),
     .address    (schedule_write ? sched_wr_addr : schedule_address),
@@ -367,7 +389,7 @@ module top_core (
   // kept the read off that bank.
   for (genvar b = 0; b < 16; b++) begin : g_bank
     lib_bank_ram u_bank (
-      .clk        (read_clk),
+      .clk        (bank_clk[b/2]),
       .enable     (bank_write[b] || read_select[b]),
       .write      (bank_write[b]),
       .address    (bank_write[b] ? stage2_addr[b/2] : read_address),

@@ -39,10 +39,8 @@ module top_egress (
   logic         flush_request;
   logic         flush_busy;
   logic         egress_rst_n;
-  logic         write_clk;
   logic         store_clk;
   logic         reader_clk;
-  logic         read_clk;
   logic         reader_enable;
   logic [6:0]   write_gray;
   logic [6:0]   read_gray;
@@ -95,13 +93,6 @@ module top_egress (
   // Clock gates
   // ---------------------------------------------------------------------------
 
-  lib_clock_gate u_write_clock_gate (
-    .clk         (core_clk),
-    .enable      (!egress_rst_n || (|fifo_wen)),
-    .test_enable (test_enable),
-    .gclk        (write_clk)
-  );
-
   lib_clock_gate u_store_clock_gate (
     .clk         (core_clk),
     .enable      (!egress_rst_n || frame_push),
@@ -116,12 +107,6 @@ module top_egress (
     .gclk        (reader_clk)
   );
 
-  lib_clock_gate u_read_clock_gate (
-    .clk         (eth_clk),
-    .enable      (!eth_rst_n_sync || ren),
-    .test_enable (test_enable),
-    .gclk        (read_clk)
-  );
 
   // ---------------------------------------------------------------------------
   // Word pointers (core side)
@@ -150,7 +135,26 @@ module top_egress (
   // FIFO macros
   // ---------------------------------------------------------------------------
 
+  // Each macro has its own write and read gates beside it, so that no gate
+  // is copied to reach macros apart.
   for (genvar m = 0; m < 8; m++) begin : g_macro
+    logic write_clk;
+    logic read_clk;
+
+    lib_clock_gate u_write_clock_gate (
+      .clk         (core_clk),
+      .enable      (!egress_rst_n || (|fifo_wen)),
+      .test_enable (test_enable),
+      .gclk        (write_clk)
+    );
+
+    lib_clock_gate u_read_clock_gate (
+      .clk         (eth_clk),
+      .enable      (!eth_rst_n_sync || ren),
+      .test_enable (test_enable),
+      .gclk        (read_clk)
+    );
+
     lib_fifo_ram u_fifo_ram (
       .wclk  (write_clk),
       .wen   (fifo_wen[m]),

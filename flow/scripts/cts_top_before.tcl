@@ -104,33 +104,33 @@ foreach gate [$block getInsts] {
   if {$output eq "NULL"} {
     continue
   }
+  # A gate that clocks an SRAM is never copied. The RTL comparison pairs
+  # latches by name, and on R11 the copies that reached bank and FIFO clock
+  # pins had no partner, which left 2,073 registers unproved.
   array unset region_loads
+  set macro 0
   foreach iterm [$output getITerms] {
     if {[$iterm isOutputSignal]} {
       continue
+    }
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set macro 1
     }
     lassign [$iterm getAvgXY] ok x y
     set key [expr {int($x / ($clone_width * $dbu))}],[clone_band $y]
     lappend region_loads($key) $iterm
   }
-  if {[array size region_loads] < 2} {
+  if {$macro || [array size region_loads] < 2} {
     continue
   }
 
   # Small regions join a large one beside them in the same row
-  # A region with an SRAM clock pin keeps its own clone, so that the SRAM's
-  # early clock is taken near it. A small region joined to one a row away
-  # on R11 left a register 100 um from its leaf buffer (117 ps clock slew at
-  # TT), so a region with no large neighbour in its row keeps its own clone.
+  # A small region joined to one a row away on R11 left a register 100 um
+  # from its leaf buffer (117 ps clock slew at TT), so a region with no large
+  # neighbour in its row keeps its own clone.
   set large {}
   foreach key [array names region_loads] {
-    set macro 0
-    foreach iterm $region_loads($key) {
-      if {[[[$iterm getInst] getMaster] isBlock]} {
-        set macro 1
-      }
-    }
-    if {$macro || [llength $region_loads($key)] >= $clone_minimum} {
+    if {[llength $region_loads($key)] >= $clone_minimum} {
       lappend large $key
     }
   }
