@@ -96,6 +96,7 @@ proc clone_band {y} {
   expr {$y < $bank_bottom ? 0 : ($y > $bank_top ? 2 : 1)}
 }
 set clone_count 0
+set moved_gates 0
 foreach gate [$block getInsts] {
   if {![string match ICG* [[$gate getMaster] getName]]} {
     continue
@@ -120,7 +121,26 @@ foreach gate [$block getInsts] {
     set key [expr {int($x / ($clone_width * $dbu))}],[clone_band $y]
     lappend region_loads($key) $iterm
   }
-  if {$macro || [array size region_loads] < 2} {
+  # Placement pulls such a gate towards its enable logic (240 um from its
+  # pair of banks on the first build of these gates), so it is moved to the
+  # centre of its clock pins.
+  if {$macro} {
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [$output getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lassign [$iterm getAvgXY] ok x y
+        incr sum_x $x
+        incr sum_y $y
+        incr count
+      }
+    }
+    $gate setLocation {*}[nearest_site [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    incr moved_gates
+    continue
+  }
+  if {[array size region_loads] < 2} {
     continue
   }
 
@@ -202,8 +222,8 @@ foreach gate [$block getInsts] {
   }
   puts [format "Gate %s: %d clones" [$gate getName] $index]
 }
-puts "Clock gate clones: $clone_count"
-if {$clone_count} {
+puts "Clock gate clones: $clone_count, SRAM gates moved to their pins: $moved_gates"
+if {$clone_count || $moved_gates} {
   detailed_placement
 }
 
