@@ -35,8 +35,11 @@ limits give BUFx4, and sign-off ran with BUFx4 restored
 **RTL freeze: 975515f.** Changes since then, each with its reason in its
 commit: the walk rules and a clock gate of the sequencer's own (d8899c4,
 for the failing `test=downlink` run and the idle power check), the stale
-count taken a cycle late (6083336, -612 ps at placement), and a local
-variable that Icarus accepts (013f871, for the four-state reset run).
+count taken a cycle late (6083336, -612 ps at placement), a local
+variable that Icarus accepts (013f871, for the four-state reset run), and
+clock gates of their own for each bank pair, the schedule SRAM and each
+egress FIFO macro (36ab7b8, for the RTL comparison of R11, whose unpaired
+latches were the tree stage's copies of shared gates at SRAM clock pins).
 
 ## Targets and results
 
@@ -78,8 +81,8 @@ fast corner (FF) for hold, with 5% OCV and the SDC's uncertainty.
 | Idle power, standard cells | <= 15% of full load | top 57.2% (5.508 of 9.630 mW, miss), lane 10.9%, routed databases, idle run with strobes at their pace, estimate (`runs/idle_power_r11_routed.txt`); R10 19.5% without strobes | idle-power on R11, 7f3d2e9 |
 | Egress line rate, workload run | 100% | 100.00% | bench, e7cdd02 |
 | Ingest stall cycles, workload run | 0 | 0 | bench, e7cdd02 |
-| Testbench runs, top | all pass | 12 of 12 (24 of 24 sign-off bench items) | bench, 013f871 |
-| Top mutants caught | 85% | 93.3% (28 of 30) | bench, 013f871 |
+| Testbench runs, top | all pass | 12 of 12 (24 of 24 sign-off bench items) | bench, 36ab7b8 |
+| Top mutants caught | 85% | 90.0% (27 of 30; control 85%, 17 of 20) | mutants, 36ab7b8 |
 | Scan shift simulation, every chain | flushes | 36 of 36 top chains and 4 of 4 lane chains, routed databases | scan-sim on R11, 7f3d2e9 |
 | Four-state reset simulation (Icarus) | no control output unknown | pass, every reset alone and together | xreset-sim, 013f871 |
 | Murphi models (`make model`) | no error, under 5 min | both pass | model, 8171ccb |
@@ -102,8 +105,15 @@ fast corner (FF) for hold, with 5% OCV and the SDC's uncertainty.
   the bench's pace, a walk lasts about `OVERDUE`, which is longer than that
   pace, so the sequencer's gate stays open, and the trees and gate tap chains
   above the gates toggle with every edge.
-- The ECO stage routed every net again on R11, so hold and slew were not
-  repaired on routed parasitics, and the global route runs no hold repair.
+- The ECO stage (`flow/scripts/eco.tcl`) is left out of the flow. On R11's
+  routed top its repair took hold from -40.1 to +5.0 ps with 1,948 buffers
+  and setup from -41.0 to +0.2 ps, but the new buffers were legalized up to
+  213 um from where repair put them, and 3,642 nets lost their wires. The
+  detailed router then visited every window of the die with about 100
+  markers each, and its first pass alone took over 14 GB with a single net
+  open; no trial finished. Hold repair at global route made no progress in
+  25 minutes on R11. Hold is therefore repaired at the tree stage only,
+  with early data net delays at half to cover the placement estimates.
 - Flat timing reads each level's SPEF on its own, so the wire of a net that
   crosses a lane pin is annotated on neither side in full; boundary paths
   are not exact there. The -170 ps hold miss of R10 at lane 3 was such a
@@ -111,10 +121,14 @@ fast corner (FF) for hold, with 5% OCV and the SDC's uncertainty.
 - The hand-off views and their check against flat timing (`make views`,
   `make views-check`) have run on R10 and R6 only (`doc/integration.rst`);
   no release has been built.
-- Mutants that survive: four are equivalent at the ports by reasoning
-  (schedule bit 30, ADVANCE's `entry_valid`, commit-check entry 104, the
-  header fields), and one is the strobe queue's OVERFLOW saturating at
-  0xFFFD, which needs 65,534 strobes into a full queue.
+- Mutants that survive (36ab7b8, 27 of 30 caught): four are equivalent at
+  the ports by reasoning (schedule bit 30, ADVANCE's `entry_valid`,
+  commit-check entry 104, the header fields), one is the strobe queue's
+  OVERFLOW saturating at 0xFFFD, which needs 65,534 strobes into a full
+  queue, and one holds the read gate of egress FIFO macro 0 open
+  (`ren` stuck at 1 in its enable). That one only clocks the macro in idle
+  cycles, whose reads `ren_in` still stops, so it shows in power and not at
+  the ports.
 - TDD downlink slots (Design Review, S6). By reasoning, on the frozen RTL:
   when strobes keep coming while lanes are online but send nothing, every
   position waited `OVERDUE` core cycles, so a walk took about 32 x `OVERDUE`
