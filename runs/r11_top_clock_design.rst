@@ -109,7 +109,7 @@ Setup WNS, func SS             -93.8 ps, 50 endpoints               -41.0 ps, 20
 Hold WNS, func FF              -157.4 ps, 799 endpoints             -40.5 ps, 605 endpoints (IQ ports)
 Clock slew, TT                 117.9 ps, 9 pins                     117.4 ps, 11 pins
 Liberty slew, SS               71 pins, 576.9 ps                    24 pins, 495.7 ps (egress reset)
-RTL comparison                 2,014 registers differ               pass
+RTL comparison                 2,014 registers differ               2,073 differ (miss)
 IR drop, VDD / VSS             1.50% / 1.37%                        1.88% / 2.14% (miss)
 =============================  ===================================  ===================================
 
