@@ -107,8 +107,12 @@ check-floorplan-fails: lane-place
 # an earlier one fails, and the target fails if any did.
 OWN_CHECKS := scan-sim xreset-sim idle-power timing-checks views views-check
 
-signoff: signoff-levels
-	$(MAKE) -k signoff-scripts
+# The project's checks run after a failing sign-off run too; the target
+# fails afterwards if either did.
+signoff:
+	$(MAKE) signoff-levels; levels=$$?; \
+	$(MAKE) -k signoff-scripts; scripts=$$?; \
+	test $$levels -eq 0 && test $$scripts -eq 0
 
 signoff-levels: lane-gds lane-reports lane-views top-gds top-reports
 	signoff run -j $(THREADS) signoff/txs_lane.toml
