@@ -2,8 +2,7 @@
 .. idle_power.rst: idle against full-load standard-cell power
 .. ---------------------------------------------------------------------------
 
-.. |top run| replace:: R11
-.. |lane run| replace:: R6
+.. |run| replace:: R12
 
 =================================
 Maas-Ymir TXS Idle Power
@@ -13,9 +12,9 @@ In TDD downlink slots the uplink carries nothing, and the radio's thermal
 budget is set by what the design draws then. Root clock gates stop every unit
 that has no work, and standard-cell power at idle must be at most 15% of that
 at full load, at each level (Maas-Ymir TXS Specification, section 7). The
-figures below come from run |top run|, the routed top with the lane of run
-|lane run|. They are estimates, because the activity comes from an RTL
-simulation and the SRAM views are typical only.
+figures below come from run |run|, the routed top and lane. They are
+estimates, because the activity comes from an RTL simulation and the SRAM
+views are typical only.
 
 1  Results
 ==========
@@ -26,7 +25,7 @@ below, at the typical corner (TT), in mW.
 =========  ================  =========  =====  =======  =====  ======
 Level      Scope             Full load  Idle   Ratio    Limit  Result
 =========  ================  =========  =====  =======  =====  ======
-txs        top, own cells    9.630      5.508  57.2%    15%    miss
+txs        top, own cells    10.330     6.148  59.5%    15%    miss
 txs_lane   ``u_lane0``       2.990      0.326  10.9%    15%    met
 =========  ================  =========  =====  =======  =====  ======
 
@@ -37,7 +36,7 @@ below by group, full load against idle, in mW.
 Level      Sequential  Sequential  Combinational  Combinational  Clock       Clock
            full load   idle        full load      idle           full load   idle
 =========  ==========  ==========  =============  =============  ==========  ==========
-txs        3.370       1.470       1.220          0.060       5.090       3.990
+txs        3.370       1.470       1.270          0.117          5.660       4.570
 txs_lane   1.050       0.132       1.490          0.004          0.452       0.190
 =========  ==========  ==========  =============  =============  ==========  ==========
 
@@ -67,7 +66,8 @@ symbols and drains them before the window opens. The window is 4 us, a
 part of a downlink slot in which the lanes stay online but send nothing while
 the symbol strobes keep coming. After the window a beat waits at every lane,
 a request at ``cfg_in`` and a strobe, all offered together, and the run checks
-that each of them is served.
+that each of them is served. In run |run| both runs passed, with 304 frames
+checked at the MAC in the workload run and 96 in the idle run.
 
 Every clock runs at its SDC period through both windows: ``core_clk``,
 ``eth_clk`` and the eight lane clocks. No clock is stopped at a port, so the
@@ -94,15 +94,16 @@ a transfer that arrives while idle opens its gate:
 
 Because the strobes keep their pace in the idle run, the sequencer walks
 each announced symbol behind a gate of its own, for about ``OVERDUE`` core
-cycles a walk. The read path, the banks, the next-read loop and the frame
-builder stay behind the read gate, which opens only while a section is read.
+cycles a walk. The read path, the next-read loop and the frame builder stay
+behind the read gate, which opens only while a section is read, and the banks
+and the schedule SRAM behind gates of their own on the same enable.
 
-At the top, the clock group is 3.990 mW of the 5.508 mW at idle. The core
+At the top, the clock group is 4.570 mW of the 6.148 mW at idle. The core
 and eth trees above the root gates, and the chains that tap each gate from
-them, toggle with every edge, and the tree stage of run |top run| builds
-them of SLVT buffers. A walk lasts about ``OVERDUE`` core cycles, which is
-longer than the bench's strobe period, so the sequencer's gate stays open
-through the idle window. In run R10, whose idle run had no strobes, the top
+them, toggle with every edge. The tree stage of run |run| builds them of
+SLVT buffers, apart from most of the trunk buffers, which are LVT. A walk
+lasts about ``OVERDUE`` core cycles, which is longer than the bench's strobe
+period, so the sequencer's gate stays open through the idle window. In run R10, whose idle run had no strobes, the top
 read 19.5%.
 
 4  What was not measured

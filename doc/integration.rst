@@ -2,8 +2,7 @@
 .. integration.rst: chip integration datasheet of the txs macro
 .. ---------------------------------------------------------------------------
 
-.. |top run| replace:: R10
-.. |lane run| replace:: R6
+.. |run| replace:: R12
 
 =================================
 Maas-Ymir TXS Integration
@@ -16,16 +15,21 @@ its own clock, reset, scan and stream ports, and at chip level the two share
 only the supply grid and whatever clock sources the chip gives them in
 common.
 
-The figures below come from the routed top of run |top run| with the routed
-lane of run |lane run|. Each table names its run, and figures that rest on
-the typical-only SRAM views are marked as estimates. Neither level is signed
-off yet. The top's sign-off run on |top run| fails on slack, clock insertion
-and skew, clock-pin slew and idle power, so the views carry those misses.
+The figures below come from run |run|, which rebuilt both levels. In it each
+bank pair, the schedule SRAM and each egress FIFO macro of the top have clock
+gates of their own. Each table names its run, and figures that rest on the
+typical-only SRAM views are marked as estimates.
+The lane passes sign-off in run |run|. The top does not. Its comparison with
+the RTL passed every item but was still listed as open, which the sign-off
+command counts as a failure, and slack, clock port skew, clock-pin slew,
+signal slew and static IR drop miss their limits. Of the project's own checks
+on the top, flat timing, the clock offsets, clock-pin slew and idle power
+fail. The views carry those misses.
 
 1  Outline and pins
 ===================
 
-The macro's outline and layers are listed below (run |top run|).
+The macro's outline and layers are listed below (run |run|).
 
 ======================  =================================================
 Item                    Value
@@ -79,29 +83,32 @@ VSS    72     50 um      16 um       (46, 35) um
 The two arrays are offset by half a pitch in both axes. The drop from the
 bumps to the cells is the macro's own, and any drop ahead of the bumps
 belongs to the chip. The limit of 2.5% per rail is shared between the levels
-as listed below, with the drops of runs |top run| and |lane run|.
+as listed below, with the drops of run |run|.
 
 ===========  =====  ==========  ==========
 Level        Share  VDD drop    VSS drop
 ===========  =====  ==========  ==========
-Top          1.75%  1.495%      1.374%
-Lane         0.75%  0.176%      0.108%
-Sum          2.5%   1.671%      1.482%
+Top          1.75%  1.862%      2.328%
+Lane         0.75%  0.136%      0.119%
+Sum          2.5%   1.998%      2.447%
 ===========  =====  ==========  ==========
+
+The sum stays within 2.5% on both rails, but the top exceeds its share on
+both. Its worst drops on both rails lie near (332, 117) um.
 
 The analysis took the SRAMs at 10 mW for each section bank, 3 mW for the
 schedule and 2 mW for each FIFO macro. The power at full load of one instance
-is listed below at the typical corner (run |top run|, estimate).
+is listed below at the typical corner (run |run|, estimate).
 
 ==================================  ==========  ========
 Part                                Full load   Idle
 ==================================  ==========  ========
-Top standard cells                  9.690 mW    1.885 mW
+Top standard cells                  10.330 mW   6.148 mW
 Lane standard cells (``u_lane0``)   2.990 mW    0.326 mW
-25 SRAMs (typical-only views)       57.810 mW   3.225 mW
+25 SRAMs (typical-only views)       31.970 mW   3.242 mW
 ==================================  ==========  ========
 
-With eight lanes, one instance draws about 91.4 mW at full load. The idle
+With eight lanes, one instance draws about 66.2 mW at full load. The idle
 figures and the clock state behind them are given in the Maas-Ymir TXS Idle
 Power, section 1.
 
@@ -111,25 +118,24 @@ Power, section 1.
 The three clock families are asynchronous to each other, and so are the eight
 lane clocks. Each port's frequency and its insertion delay to the registers
 behind it are listed below. The figures are those of the macro's Liberty
-models (clock tree path arcs, run |top run| top and run |lane run| lane), in
-ps, as minimum and maximum over the registers.
+models (clock tree path arcs for the rising edge, run |run|), in ps, as
+minimum and maximum over the registers.
 
 =============  ==========  ===============  ===============  ===============  =======
 Port           Frequency   SS               TT               FF               Limit
 =============  ==========  ===============  ===============  ===============  =======
-``core_clk``   983.04 MHz  426 to 552       331 to 449       271 to 390       600
-``eth_clk``    322.27 MHz  414 to 488       311 to 380       251 to 321       350
-``laneN_clk``  491.52 MHz  148 to 210       111 to 157       90 to 129        600
+``core_clk``   983.04 MHz  322 to 440       259 to 344       224 to 292       600
+``eth_clk``    322.27 MHz  247 to 304       195 to 238       168 to 209       350
+``laneN_clk``  491.52 MHz  148 to 209       111 to 156       90 to 128        600
 =============  ==========  ===============  ===============  ===============  =======
 
 The ``core_clk`` figures cover the registers of the top itself. The same
-clock reaches the lanes' core-side registers 158 to 189 ps (SS) after their
+clock reaches the lanes' core-side registers 157 to 189 ps (SS) after their
 pin, and the flat timing of both levels measured the latest ``core_clk``
-register at 798.0 ps (SS) and 530.8 ps (FF) from the port, with 273.4 ps and
-192.1 ps of skew. ``eth_clk`` reached its latest register at 520.3 ps (SS).
-Both miss their limits in run |top run|, and the chip must take the insertion
-as built until the top's tree is rebalanced. A lane clock passes about 1 ps
-of wire at the top, so its insertion is the lane's own.
+register at 488.3 ps (SS) and 316.5 ps (FF) from the port, with 83.2 ps and
+61.5 ps of skew. ``eth_clk`` reached its latest register at 329.8 ps (SS),
+with 48.2 ps of skew. Both meet their limits in run |run|. A lane clock
+passes about 1 ps of wire at the top, so its insertion is the lane's own.
 
 The SRAM clock pins and the next-read loop flops are built early on purpose.
 Their pins, intents and achieved offsets are kept in the Maas-Ymir TXS Clock
@@ -220,7 +226,7 @@ eth                ``egr_tvalid`` and ``cfg_in_tready`` are low in reset. A fram
 =======
 
 The macro has 36 scan chains. Each chain stays in one clock domain, so it has
-no lockup latch. The chains and their lengths in run |top run| are listed
+no lockup latch. The chains and their lengths in run |run| are listed
 below.
 
 ============  ======  =============  =============  ======
@@ -228,18 +234,18 @@ Chains        Level   Clock          Flops each     Count
 ============  ======  =============  =============  ======
 4N, 4N+1      lane N  ``laneN_clk``  1,664          16
 4N+2, 4N+3    lane N  ``core_clk``   200            16
-32, 33        top     ``core_clk``   5,314          2
-34            top     ``eth_clk``    1,591          1
+32, 33        top     ``core_clk``   5,406          2
+34            top     ``eth_clk``    1,592          1
 35            top     ``core_clk``   53             1
 ============  ======  =============  =============  ======
 
 In ``shift`` mode ``scan_en`` and ``scan_mode`` are held high, which opens
 every clock gate, and every clock runs at 100 MHz. In ``func`` mode both are
-held low. The longest chain takes 5,314 shift cycles, 53.1 us at 100 MHz.
+held low. The longest chain takes 5,406 shift cycles, 54.1 us at 100 MHz.
 The kit's scan flop has only an inverting output, so a chain can invert its
 data. Each chain's polarity follows from the netlist. The shift simulation
 flushed all 36 chains of the top and the 4 of the lane on the routed
-netlists of runs |top run| and |lane run|.
+netlists of run |run|.
 
 7  Views
 ========
@@ -287,34 +293,35 @@ parasitics.
 ``make views-check`` times the top with the lane as its Liberty view and
 compares it with flat timing of both netlists, in ``func`` mode at SS and FF.
 Both sessions read the top's netlist and parasitics from sign-off, so only
-the lane's side differs. The worst slacks of run |top run| with the lane
-views of run |lane run|, read with the constraints of commit d562e50, are
-listed below in ps (estimate). Apart is the view
-less flat, so a positive figure means the view is the more optimistic.
+the lane's side differs. The worst slacks of run |run|, read with the
+constraints of commit aedba84, are listed below in ps (estimate). Apart is
+the view less flat, so a positive figure means the view is the more
+optimistic.
 
 ======  =====  ======  ======  =====
 Corner  Check  View    Flat    Apart
 ======  =====  ======  ======  =====
-SS      setup  -93.8   -93.8   0.0
-SS      hold   -162.8  -170.0  7.2
-FF      setup  249.3   241.4   7.9
-FF      hold   -157.4  -157.4  0.0
+SS      setup  -22.1   -22.1   0.0
+SS      hold   -2.6    -2.6    0.0
+FF      setup  256.0   259.0   -3.1
+FF      hold   -12.1   -19.4   7.3
 ======  =====  ======  ======  =====
 
 The worst paths lie in the top, so the two agree except where flat timing
-finds a lane path first. The worst path through each of eight lane pins
-differs much more. A few of them are listed below (SS, slack in ps).
+finds a lane path first, as with the FF hold path from lane 1's bank write
+data into the top's write stage. The worst path through each of eight lane
+pins differs much more. A few of them are listed below (SS, slack in ps).
 
 ========================  =====  ======  ======  ======
 Lane pin                  Check  View    Flat    Apart
 ========================  =====  ======  ======  ======
-``u_lane7/bw_data[255]``  setup  632.7   677.5   -44.8
-``u_lane7/bw_data[255]``  hold   211.3   162.3   49.0
-``u_lane3/scan_in[3]``    hold   56.7    -170.0  226.7
-``u_lane0/iq_tdata[0]``   setup  1002.1  772.1   230.0
-``u_lane0/iq_tdata[0]``   hold   69.4    234.0   -164.6
-``u_lane7/iq_tready``     hold   513.6   188.3   325.3
-``u_lane0/bw_valid``      hold   260.4   117.0   143.4
+``u_lane7/bw_data[255]``  setup  736.3   781.4   -45.1
+``u_lane7/bw_data[255]``  hold   102.4   53.3    49.2
+``u_lane3/scan_in[3]``    hold   145.1   53.4    91.7
+``u_lane0/iq_tdata[0]``   setup  866.2   618.3   247.9
+``u_lane0/iq_tdata[0]``   hold   180.1   365.9   -185.8
+``u_lane7/iq_tready``     hold   536.8   190.7   346.1
+``u_lane0/bw_valid``      hold   187.1   58.2    128.8
 ========================  =====  ======  ======  ======
 
 Three causes account for the gaps:
@@ -322,15 +329,15 @@ Three causes account for the gaps:
 * Flat timing reads the SPEF of each level on its own. A net that crosses a
   lane pin then has one network in each level, and neither reaches the loads
   of the other, so its wire delay beyond the pin is lost. The flat session
-  counts 2,798 such drivers. The wire from ``scan_in[15]`` into lane 3 has
-  238 ps of delay at SS in the view and none in flat timing, so the flat
-  hold miss of -170.0 ps at lane 3's synchronizer is not real, and flat
-  setup is optimistic on every net across a lane edge (about 45 ps at
-  ``bw_data[255]``).
+  counts 2,791 such drivers. The path from ``scan_in[15]`` reaches lane 3
+  90.5 ps earlier at SS in flat timing than in the view, so flat hold is
+  pessimistic at lane 3's synchronizer, and flat setup is optimistic on
+  every net across a lane edge (about 45 ps at ``bw_data[255]``).
 * The lane clocks reach no register of the top, so the IQ budgets are taken
-  from the clock edge at the port with the lane as a view, and from a lane
-  register about 185 ps later (SS) in flat timing. The IQ paths move by that
-  much, in opposite directions for setup and hold.
+  from the clock edge at the port with the lane as a view, and in flat
+  timing from a lane register near the lane clock's mean arrival, 217.5 ps
+  after the port (SS). The IQ paths move by about that much, in opposite
+  directions for setup and hold.
 * A Liberty arc holds one delay for each corner. Hold through a lane output
   is therefore taken with the lane's late clock-to-output, which leaves the
   view optimistic where the lane's early and late paths differ, as at
@@ -355,15 +362,23 @@ The following was not checked:
   scan ports are timed at chip level from the written SDC alone.
 * Every corner rests on the typical-only SRAM views, derated by 10% either
   way, so all timing figures are estimates.
-* The top's sign-off fails (run |top run|): setup -93.8 ps and hold -162.8 ps
-  (SS) and -157.4 ps (FF), clock insertion and skew, clock-pin slew and idle
-  power. The views describe that layout as it stands.
+* The top's sign-off fails (run |run|): setup -22.1 ps (SS, 6 endpoints),
+  hold -2.6 ps (SS) and -12.1 ps (FF, 51 endpoints), ``core_clk`` port skew
+  of 61.6 ps against 50.9 ps (SS), clock-pin slew of 73.0 ps against 60 ps
+  (TT, 5 pins), signal slew over 320 ps on 34 pins (SS) and the IR drop of
+  section 2. Flat timing of both levels fails with setup -22.1 ps (SS) and
+  hold -19.4 ps (FF, 1,048 endpoints). At SS, 4 bank clocks, 7 FIFO write
+  clocks and 21 next-read loop flops lie more than 20 ps from their
+  scheduled offsets, and idle power reads 59.5% against 15%. The views
+  describe that layout as it stands.
 * Crosstalk, electromigration and the antenna rule at the macro's pins were
   not analysed for a chip-level context.
 * Flat timing of both levels loses the wire delay beyond each lane pin
   (section 8), so no timing of the top is exact at the lane edges.
-* The lane's models that the top of run |top run| was built and signed off
-  with were written before the extracted parasitics reached the timer. At
-  SS they give the lane's ``core_clk`` 158 ps of insertion against 189 ps
-  here, and clock-to-output about 115 ps short, so that sign-off is
-  optimistic at the lane edges.
+* The lane's models that the top of run |run| was built and signed off with
+  were written from the flow's own extraction, and the hand-off views from
+  sign-off's. The two give the same clock insertion and the same setup and
+  hold constraints, but the build models give a clock-to-output 22 to 28 ps
+  shorter at SS (12 to 14 ps at FF). The top's sign-off is therefore
+  optimistic for setup and pessimistic for hold at the lane outputs by as
+  much.
