@@ -35,6 +35,10 @@ R10  472e1e3  txs       sign-off   -93.8     -929.3    -157.4     0         0   
 R11  6083336  txs       tree       +2.5      0         -3.6       n/m       n/m     n/m         r11_top_clock_design.rst
 R11  6083336  txs       global     +0.1      0         -31.6      0         n/m     n/m         r11_top_clock_design.rst
 R11  7f3d2e9  txs       sign-off   -41.0     -246.8    -40.5      0         0       45,339      r11_top_clock_design.rst
+R12  aedba84  txs_lane  sign-off   +250.7    0         +1.6       0         0       14,573      r12_release.rst
+R12  aedba84  txs       tree       -77.9     -511.0    +3.8       n/m       n/m     45,564      r12_release.rst
+R12  aedba84  txs       global     +41.6     0         -34.3      0         n/m     45,564      r12_release.rst
+R12  aedba84  txs       sign-off   -22.1     -58.9     -12.1      0         0       45,538      r12_release.rst
 ===  =======  ========  =========  ========  ========  =========  ========  ======  ==========  ======================
 
 The slack column gives the worst clock of the level (core_clk at both
@@ -52,3 +56,10 @@ RTL changed after freeze (walk rules, 6083336), with its gates tapped off
 the band trees; its tree and global-route rows are the flow's estimates,
 built with BUFx16f on the clock ports, and its sign-off row is the whole
 run made at 7f3d2e9 with BUFx4 restored (TNS is sign-off's sum of misses).
+R12 is release 1.0, built by ``make signoff`` in a fresh clone: the lane
+rebuilt with one tie cell per load, and the top of the RTL changed at
+36ab7b8 (clock gates per bank pair, schedule SRAM and FIFO macro). Its
+tree-stage hold is read with the stage's data net derate, its global-route
+row is the report session's (the stage's own repair log read -108.8 ps of
+setup), and its sign-off rows are the whole runs (TNS from the flow's final
+report).

@@ -9,28 +9,21 @@ and O-RAN U-plane headers, splits sections at the MTU and sends 512-bit words
 to the 100GbE MAC. Three clock families (core, lane, eth), two modes (`func`
 and `shift`) and 25 SRAMs. The specification is in `doc/`.
 
-![Routed top, run R11](runs/txs_routed.png)
+![Routed top, run R12](runs/txs_routed.png)
 
-![Routed lane, run R6](runs/txs_lane_routed.png)
+![Routed lane, run R12](runs/txs_lane_routed.png)
 
-The design is in closure: both levels go from RTL to GDS under `make`, and
-`signoff` has judged each level as a whole. It is **not signed off**. The
-lane's verdict is SIGNOFF PASS (run R6, judged again at 7432d5d with its
-outline goal). The top's whole run on R11 is SIGNOFF FAIL with 23 checks
-passing. R11 rebuilt the top's clock trees so that no balance delay sits
-above a gate, which brought the core insertion to 504 ps and its skew across
-levels to 93 ps at SS, and the sign-off slack to -41.0 ps (setup) and
--40.5 ps (hold). The RTL comparison, IR drop, clock slew at TT, Liberty slew,
-the eth tree, the scheduled offsets, flat timing and idle power still miss,
-each with its figure in `signoff/pending`. The levels check failed in that
-run only because the lane's own run predated the last RTL change; after the
-lane's whole run at 7432d5d (SIGNOFF PASS) it passes when run alone
-(`--only levels`). The ECO stage on the routed top
-(`flow/scripts/eco.tcl`) is written but left out of the flow, because its
-routing step routed the whole top again. R11's stages up to detailed routing
-were built while the SDC drove the clock ports with BUFx16f; the locked port
-limits give BUFx4, and sign-off ran with BUFx4 restored
-(`runs/r11_top_clock_design.rst`).
+Release 1.0 is built, and it is **not signed off**. Both levels go from RTL
+to GDS under `make signoff`, with their hand-off views, and `signoff` judged
+each level as a whole in the release build R12 (`runs/r12_release.rst`).
+The lane's verdict is SIGNOFF PASS (27 checks). The top's is SIGNOFF FAIL
+with 23 checks passing: setup -22.1 ps, hold -12.1 ps (FF), IR drop 2.33%,
+clock slew and port skew, and Liberty slew stay open in `signoff/pending`,
+and the run failed its RTL comparison only on the pending row that R11 had
+left for it, since the comparison itself now passes. The project's own
+checks that still miss are listed under Open items and in
+`signoff/pending`. The ECO stage on the routed top (`flow/scripts/eco.tcl`)
+is written but left out of the flow (see Open items).
 
 **RTL freeze: 975515f.** Changes since then, each with its reason in its
 commit: the walk rules and a clock gate of the sequencer's own (d8899c4,
@@ -49,62 +42,102 @@ fast corner (FF) for hold, with 5% OCV and the SDC's uncertainty.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Lane sign-off (`signoff run signoff/txs_lane.toml`) | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass, lock and outline goal included | R6 rebuilt in the main build, judged again at 7432d5d |
-| Lane setup WNS, func, SS | >= 0 | +251.2 ps | R6, dc0041c |
-| Lane hold WNS, func, FF | >= 0 | +4.2 ps | R6, dc0041c |
-| Lane register skew, core and lane | 80 ps (lane) | 52.0 ps | R6, dc0041c |
-| Lane clock latency | 600 ps | 217.1 ps | R6, dc0041c |
-| Lane static IR drop | 0.75% (its share of 2.5%) | 0.176% | R6, dc0041c |
-| Lane workload power, TT | recorded | 2.11 mW | R6, dc0041c |
-| Lane DRC, router violations | 0 | 0, 0 | R6, dc0041c |
-| Lane mutants caught | 85% | 96.7% | R6, dc0041c |
-| Lane cells (planned 14,500) | ceiling 29,000 | 14,573 logic cells at `WQ_DEPTH` 6 | R6, dc0041c |
-| Lane outline | 4,875 to 5,390 um2 | 5,131 um2 (50.544 x 101.520 um) | R6, dc0041c |
-| Lane utilization | 58% at placement | 58 +- 1.5% (floorplan check); 61.8% with taps after routing | CI at a58dbca; R6, dc0041c |
-| Top sign-off (`signoff run signoff/txs.toml`) | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass; ir and levels fail, rtl, slack, clocks, electrical and record stay open (`runs/r11_top_clock_design.rst`) | R11 (6083336), judged at 7f3d2e9 |
-| Top setup WNS, sign-off, SS | >= 0 | -41.0 ps (func), the read mux selects into `read_data`, 20 endpoints | R11, judged at 7f3d2e9 |
-| Top hold WNS, sign-off | >= 0 | -30.7 ps (SS), -40.5 ps (FF), lane IQ input ports into the lane pins | R11, judged at 7f3d2e9 |
-| Top setup and hold, tree stage | >= 0 | setup +2.5 ps (SS), hold -3.6 ps (FF), estimate; 3,824 hold buffers | R11, 6083336 |
-| Top static IR drop | 1.75% (the top's share) | VDD 1.88%, VSS 2.14% at an SLVT trunk buffer (miss); R10 1.50% and 1.37% | R11, judged at 7f3d2e9 |
-| Top DRC beyond a stock block | 0 | 0 | R11, judged at 7f3d2e9 |
-| Top LVS | clean | clean | R11, judged at 7f3d2e9 |
-| Top clock-pin slew, TT | 60 ps | 117.4 ps at 11 of 12,472 pins (miss) | R11, judged at 7f3d2e9 |
-| Flat timing, both netlists, func and shift, SS and FF | >= 0 | setup -41.0 ps (func SS); hold -34.5 ps (func FF), -17.2 ps (func SS), -6.8 ps (shift FF) (miss; `runs/r11_own_checks.txt`) | timing-checks on R11 and R6's lane, 7f3d2e9 |
-| Insertion and skew across levels, core / eth / lane | 600 and 100 / 350 and 80 / 600 and 80 ps | core 504.1 and 92.6 ps (SS), 342.8 and 86.0 ps (FF); eth 445.3 and 142.8 ps (SS, miss); lanes 226.3 and 56.1 ps (SS) | timing-checks on R11, 7f3d2e9 |
-| Clock-path slew, every tree pin | Liberty's, as the SDC sets none | pass, every mode and corner | timing-checks on R11, 7f3d2e9 |
-| Static IR drop, levels added | 2.5% | VDD 2.06%, VSS 2.25% | ir-sum on R11 and R6's lane, 7f3d2e9 |
-| Hold buffers, lane / top | under 10% of cell area | lane 5.02%, top 6.25% | cell-share on R11 and R6's lane, 7f3d2e9 |
-| SLVT share, lane / top | <= 35% | 0.0% / 3.1% | cell-share on R11 and R6's lane, 7f3d2e9 |
-| Top placed setup WNS, core_clk | >= -51 ps | -4.8 ps | R3, 222452e |
-| Top's own cells, buffers and ties aside | at most 51,000 (1.5 x the 34,000 planned) | 45,339 (sign-off's size check passes) | R11, judged at 7f3d2e9 |
-| Scheduled offsets, SRAM clocks and next-read loop | within 20 ps of -40 ps (SS) and -22 ps (FF) | bank SRAM clocks -71.6 to +61.6 ps, FIFO write clocks -58.4 to +4.8 ps, loop -77.5 to +54.7 ps (SS) (miss; `doc/offsets.rst`) | timing-checks on R11, 7f3d2e9 |
-| Idle power, standard cells | <= 15% of full load | top 57.2% (5.508 of 9.630 mW, miss), lane 10.9%, routed databases, idle run with strobes at their pace, estimate (`runs/idle_power_r11_routed.txt`); R10 19.5% without strobes | idle-power on R11, 7f3d2e9 |
-| Egress line rate, workload run | 100% | 100.00% | bench, e7cdd02 |
-| Ingest stall cycles, workload run | 0 | 0 | bench, e7cdd02 |
-| Testbench runs, top | all pass | 12 of 12 (24 of 24 sign-off bench items) | bench, 36ab7b8 |
-| Top mutants caught | 85% | 90.0% (27 of 30; control 85%, 17 of 20) | mutants, 36ab7b8 |
-| Scan shift simulation, every chain | flushes | 36 of 36 top chains and 4 of 4 lane chains, routed databases | scan-sim on R11, 7f3d2e9 |
-| Four-state reset simulation (Icarus) | no control output unknown | pass, every reset alone and together | xreset-sim, 013f871 |
+| Lane sign-off (`signoff run signoff/txs_lane.toml`) | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass; `--release` passes too. Lock was not applicable in the release build's clone, and `signoff lock` passes in the repository | R12, aedba84 (lane stages of 18c39d2) |
+| Lane setup WNS, func, SS | >= 0 | +250.7 ps | R12, aedba84 |
+| Lane hold WNS, func, FF | >= 0 | +1.6 ps | R12, aedba84 |
+| Lane register skew, core and lane | 80 ps (lane) | 51.7 ps | R12, aedba84 |
+| Lane clock latency | 600 ps | 217.5 ps | R12, aedba84 |
+| Lane static IR drop | 0.75% (its share of 2.5%) | VDD 0.136%, VSS 0.119% | R12, aedba84 |
+| Lane workload power, TT | recorded | 2.11 mW | R12, aedba84 |
+| Lane DRC, router violations | 0 | 0, 0 | R12, aedba84 |
+| Lane mutants caught | 85% | 96.7% | R12, aedba84 |
+| Lane cells (planned 14,500) | ceiling 29,000 | 14,573 logic cells at `WQ_DEPTH` 6 | R12, aedba84 |
+| Lane outline | 4,875 to 5,390 um2 | 5,131 um2 (50.544 x 101.520 um) | R12, aedba84 |
+| Lane utilization | 58% at placement | 61.8% with taps after routing | R12, aedba84 |
+| Top sign-off (`signoff run signoff/txs.toml`) | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass; rtl failed only on the stale pending row, ir, slack, clocks, electrical and record stay open (`runs/r12_release.rst`) | R12, aedba84 |
+| Top setup WNS, sign-off, SS | >= 0 | -22.1 ps (func), the read mux select into `read_data`, 6 endpoints (miss) | R12, aedba84 |
+| Top hold WNS, sign-off | >= 0 | -2.6 ps (SS), -12.1 ps (FF, 51 endpoints), scan-in paths and lane 0 and 7 IQ inputs (miss) | R12, aedba84 |
+| Top RTL comparison (`rtl`) | every register proved | 12,497 registers and 6,170 macro inputs proved | R12, aedba84 |
+| Top static IR drop | 1.75% (the top's share) | VDD 1.86%, VSS 2.33% beside the schedule SRAM's halo (miss) | R12, aedba84 |
+| Top DRC beyond a stock block, LVS | 0, clean | 0, clean | R12, aedba84 |
+| Top clock-pin slew, TT | 60 ps | 73.0 ps at 5 of 12,472 pins (miss) | R12, aedba84 |
+| Top Liberty slew | 320 ps | 34 pins over at SS, worst 544.6 ps on a lane IQ port net (miss) | R12, aedba84 |
+| Top port skew, core_clk | 50.9 ps | 61.6 ps at a next-read loop flop that ends scan chain 35 (miss) | R12, aedba84 |
+| Flat timing, both netlists, func and shift, SS and FF | >= 0 | setup -22.1 ps (func SS); hold -19.4 ps (func FF), -2.6 ps (func SS, shift FF) (miss) | R12, aedba84 |
+| Insertion and skew across levels, core / eth / lane | 600 and 100 / 350 and 80 / 600 and 80 ps | core 488.3 and 83.2 ps (SS), 316.5 and 61.5 ps (FF); eth 329.8 and 48.2 ps (SS), 224.2 and 34.2 ps (FF); lanes 225.7 and 55.8 ps (SS), all pass | R12, aedba84 |
+| Clock-path slew, every tree pin, and register clock pins at TT | Liberty's; 60 ps at TT | Liberty's met at SS, TT and FF; 73.0 ps at TT on 5 register pins (miss) | R12, aedba84 |
+| Static IR drop, levels added | 2.5% | VDD 2.00%, VSS 2.45% | R12, aedba84 |
+| Hold buffers, lane / top | under 10% of cell area | lane 5.02%, top 5.45% | R12, aedba84 |
+| SLVT share, lane / top | <= 35% | 0.0% / 6.4% | R12, aedba84 |
+| Top's own cells, buffers and ties aside | at most 51,000 (1.5 x the 34,000 planned) | 45,538 (sign-off's size check passes) | R12, aedba84 |
+| Scheduled offsets, SRAM clocks and next-read loop | within 20 ps of -40 ps (SS) and -22 ps (FF) | bank SRAM clocks -56.0 to +26.3 ps, FIFO write clocks -73.5 to -54.8 ps, loop -62.3 to -29.4 ps, schedule SRAM -50.1 ps (SS) (miss; `doc/offsets.rst`) | R12, aedba84 |
+| Idle power, standard cells | <= 15% of full load | top 59.5% (6.148 of 10.330 mW, miss), lane 10.9%, estimate (`doc/idle_power.rst`) | R12, aedba84 |
+| Hand-off views against flat timing | agree | views-check passes; worst slacks within 7.3 ps of flat timing (FF hold -12.1 against -19.4 ps), single lane pins up to 248 ps apart, for the reasons in `doc/integration.rst` | R12, aedba84 |
+| Egress line rate, workload run | 100% | 100.00% | bench, 36ab7b8 |
+| Ingest stall cycles, workload run | 0 | 0 | bench, 36ab7b8 |
+| Testbench runs, top | all pass | 12 of 12 (24 of 24 sign-off bench items) | R12, aedba84 |
+| Top mutants caught | 85% | 90.0% (27 of 30; control 85%, 17 of 20) | R12, aedba84 |
+| Scan shift simulation, every chain | flushes | 36 of 36 top chains and 4 of 4 lane chains | R12, aedba84 |
+| Four-state reset simulation (Icarus) | no control output unknown | pass, every reset alone and together | R12, aedba84 |
 | Murphi models (`make model`) | no error, under 5 min | both pass | model, 8171ccb |
+
+## Release 1.0
+
+Release 1.0 is the build R12 (`runs/r12_release.rst`), made by
+`make signoff THREADS=10` in a fresh clone with an empty `build/`. Its
+flow, RTL and constraints are those of aedba84; the lane's stages were built
+at 18c39d2 and kept by their content keys, since none of their inputs
+changed after it. The project's checks ran as `make -k -j 4
+signoff-scripts` after the top's sign-off run had failed and stopped
+`make signoff`, which 0093940 corrects. Later commits change only the
+Makefile's sequencing, the pending rows, documents and records.
+
+The release is **not signed off**. `signoff run --release` passes on
+`txs_lane`. On `txs` the release bars allow no open row, and rows stay in
+`signoff/pending`: `txs:slack`, `txs:clocks`, `txs:electrical`, `txs:ir`
+and `txs:record`, each with its figure and cause there and under Open
+items.
+
+Closed in R12: the RTL comparison (12,497 registers proved), the eth tree
+(329.8 ps and 48.2 ps at SS), the reset synchronizers' slew, the hand-off
+views of both levels and their check against flat timing, and the lane at
+SIGNOFF PASS with `--release`. Still open: setup (-22.1 ps), hold
+(-12.1 ps at FF), IR drop (2.33%), clock slew at TT (73.0 ps) and port skew,
+34 Liberty slew pins, the scheduled offsets, flat timing and idle power
+(59.5%).
 
 ## Open items
 
-- The RTL comparison (R11) finds 2,073 registers whose next states differ,
-  with 243 RTL and 258 netlist registers unpaired. Synthesis now keeps one
-  flop for each RTL register, and the same check passed 6 of 6 on the
-  floorplan database of that synthesis, so a later stage breaks the
-  pairing. The cause is not yet found.
-- The eth tree misses: 445 ps insertion and 143 ps skew at SS. Its latest
-  sinks are the configuration output registers on the west edge.
-- The scheduled offsets miss by up to 100 ps: the read gate's clones start
-  their trees too late for the early SRAM chains, and the hold repair then
-  buffers the bank inputs (3,824 hold buffers at the tree stage).
-- IR drop at the top is 2.14% (VSS) against 1.75%, at an SLVT trunk buffer
-  at the foot of the bank row.
-- Idle power is 57.2% of full load. The idle run now keeps the strobes at
-  the bench's pace, a walk lasts about `OVERDUE`, which is longer than that
-  pace, so the sequencer's gate stays open, and the trees and gate tap chains
-  above the gates toggle with every edge.
+Each miss below stands in `signoff/pending` with its figure.
+
+- Setup at the top misses by 22.1 ps on the read mux select into
+  `read_data` (R12). The select launches 53 ps after the capture at the tree
+  stage, on a path of about 925 ps that spans the bank row; global route's
+  repair could not recover it.
+- Hold misses by 12.1 ps at FF on scan-in paths and lane 0 and 7 IQ inputs,
+  and flat timing reads -19.4 ps on the lanes' `bw_data_reg` into the write
+  stages. Flat timing reads each level's SPEF on its own, so the wire of a
+  net that crosses a lane pin is annotated on neither side in full, and
+  boundary paths are not exact there.
+- IR drop at the top is 2.33% (VSS) against 1.75%, at the west end of the
+  rows beside the schedule SRAM's halo, whose rails are fed only from a strap
+  9 um away. Moving the trunk buffer off such a rail end moved the peak to
+  the next cells there; the grid needs a strap at that edge.
+- Liberty slew: 34 pins, worst 544.6 ps on the lane 4 IQ `tuser` port nets,
+  which run 217 um from the south edge under the lane to their first buffer,
+  since the lanes leave no rows beside those ports; and one BUFx10 with 89
+  loads.
+- Clock slew at TT is 73.0 ps on 5 register pins (60 ps), and the port skew
+  of `core_clk` is 61.6 ps at a next-read loop flop built 62 ps early, which
+  ends scan chain 35.
+- The scheduled offsets miss: the bank clocks at the ends of the row
+  (banks 0, 1, 14, 15) come out up to 26 ps late, because their gates find
+  only late taps there, and the FIFO write clocks and some loop flops come
+  out up to 34 ps early.
+- Idle power is 59.5% of full load. A walk lasts about `OVERDUE`, longer
+  than the bench's strobe period, so the sequencer's gate stays open, and
+  the trees, trunks and gate tap chains above the gates toggle with every
+  edge (4.570 of 6.148 mW idle are the clock group).
 - The ECO stage (`flow/scripts/eco.tcl`) is left out of the flow. On R11's
   routed top its repair took hold from -40.1 to +5.0 ps with 1,948 buffers
   and setup from -41.0 to +0.2 ps, but the new buffers were legalized up to
@@ -114,21 +147,21 @@ fast corner (FF) for hold, with 5% OCV and the SDC's uncertainty.
   open; no trial finished. Hold repair at global route made no progress in
   25 minutes on R11. Hold is therefore repaired at the tree stage only,
   with early data net delays at half to cover the placement estimates.
-- Flat timing reads each level's SPEF on its own, so the wire of a net that
-  crosses a lane pin is annotated on neither side in full; boundary paths
-  are not exact there. The -170 ps hold miss of R10 at lane 3 was such a
-  path, and the top's timing on the lane's view reads +56.7 ps for it.
-- The hand-off views and their check against flat timing (`make views`,
-  `make views-check`) have run on R10 and R6 only (`doc/integration.rst`);
-  no release has been built.
-- Mutants that survive (36ab7b8, 27 of 30 caught): four are equivalent at
-  the ports by reasoning (schedule bit 30, ADVANCE's `entry_valid`,
-  commit-check entry 104, the header fields), one is the strobe queue's
+- The top's 37 synthesis-inferred clock gates stay unnamed in the RTL; the
+  RTL comparison passes with them.
+- The lock check was not applicable in the release build, whose clone had no
+  locked limits beside it; `signoff lock` passes in the repository.
+- Mutants that survive in R12 (27 of 30 caught, control 17 of 20): four
+  are equivalent at the ports by reasoning (schedule bit 30, ADVANCE's
+  `entry_valid`, the header fields, and the read gate of egress FIFO
+  macro 0 held open by `ren` stuck at 1, which only clocks the macro in
+  idle cycles whose reads `ren_in` still stops); one is the strobe queue's
   OVERFLOW saturating at 0xFFFD, which needs 65,534 strobes into a full
-  queue, and one holds the read gate of egress FIFO macro 0 open
-  (`ren` stuck at 1 in its enable). That one only clocks the macro in idle
-  cycles, whose reads `ren_in` still stops, so it shows in power and not at
-  the ports.
+  queue; and one, drawn in R12 in place of commit-check entry 104, keeps a
+  fifth section's later beats from being dropped in lane 6
+  (`lane_section.sv`, `extra_section && !beat.last` stuck at 0). That one
+  is not reasoned equivalent, and no top-level case sends a fifth section
+  of more than one beat; a test is owed.
 - TDD downlink slots (Design Review, S6). By reasoning, on the frozen RTL:
   when strobes keep coming while lanes are online but send nothing, every
   position waited `OVERDUE` core cycles, so a walk took about 32 x `OVERDUE`
