@@ -202,8 +202,9 @@ It runs, on at most eight threads:
 `make signoff` runs outside CI. It builds the lane to GDS, writes the lane's
 views from the routed lane (one corner a session), builds the top to GDS,
 runs `signoff run` on `txs_lane` and then `txs`, and then the project's own
-checks. Every own check runs even when one fails, and the target fails if any
-did.
+checks. The own checks run even when a sign-off run or another check fails,
+and the target fails if any part did. A full run took about 3.5 hours here
+(R12).
 
 | Target | Result |
 |---|---|
