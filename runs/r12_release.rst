@@ -133,7 +133,10 @@ top's run gives SIGNOFF FAIL with 23 checks passing::
             fail drop/VSS: 2.3283 % (at most 1.75), 16.3 mV at wire29496 (332.316, 116.64)
 
 The RTL comparison proved every register and macro input; it failed only on
-the pending row that R11 had left, which is removed since.
+the pending row that R11 had left, which is removed since. With the rows of
+fd5adf1, ``signoff run --release`` on the top gives SIGNOFF FAIL with 24
+checks passing (rtl among them) and ir, slack, clocks, electrical and record
+failing, as the release bars take no open row.
 
 =============================  ===================================  ===================================
 Check                          R11 (7f3d2e9)                        R12 (aedba84)

@@ -93,10 +93,11 @@ signoff-scripts` after the top's sign-off run had failed and stopped
 Makefile's sequencing, the pending rows, documents and records.
 
 The release is **not signed off**. `signoff run --release` passes on
-`txs_lane`. On `txs` the release bars allow no open row, and rows stay in
-`signoff/pending`: `txs:slack`, `txs:clocks`, `txs:electrical`, `txs:ir`
-and `txs:record`, each with its figure and cause there and under Open
-items.
+`txs_lane` (27 checks) and fails on `txs` (24 checks pass; ir, slack,
+clocks, electrical and record fail), since the release bars take no open
+row and the rows `txs:slack`, `txs:clocks`, `txs:electrical`, `txs:ir` and
+`txs:record` stay in `signoff/pending`, each with its figure and cause there
+and under Open items.
 
 Closed in R12: the RTL comparison (12,497 registers proved), the eth tree
 (329.8 ps and 48.2 ps at SS), the reset synchronizers' slew, the hand-off
