@@ -186,6 +186,25 @@ Project's checks
   per mode are built under ``build/views``; the top timed on the lane's
   views agrees with flat timing within 7.3 ps at its worst slacks.
 
+Trials on R11 that decided the changes
+======================================
+
+- RTL comparison by stage (``signoff run --only rtl`` with the database
+  swapped): 2_1_floorplan and 3_place pass 6 of 6, 4_cts fails with the
+  same listing as the routed top. A 3_place with only the clone step of the
+  tree stage fails the same way, and a 4_cts with the 13 SRAM clock pins of
+  the copied gates moved back to their original gates passes.
+- Global route on R11's tree with hold repair: setup repair went from
+  -146 ps to +0.1 ps (with its 30 ps margin), and hold repair over 2,581
+  endpoints stayed at its first iteration for 25 minutes and was stopped.
+- ECO on R11's routed top: repair took hold from -40.1 to +5.0 ps (1,948
+  buffers) and setup from -41.0 to +0.2 ps, but 3,642 nets lost their wires
+  and the detailed router's first pass passed 14 GB even with one net open;
+  no trial finished.
+- The tree stage on R11's placement with the new clock scripts: eth
+  439 ps and 125 ps skew before, 408 ps and 66 ps after; core 527 ps and
+  87 ps.
+
 What was not done
 =================
 
