@@ -20,12 +20,16 @@ all: lane-report top-report
 # Lane partition
 # ---------------------------------------------------------------------------
 
+# Placement and routing repeat exactly only at one thread count, so the lane
+# is always built at the count that gave its signed-off layout.
+LANE_THREADS ?= 5
+
 lane-synth lane-floorplan lane-place lane-report lane-abstract lane-cts lane-route lane-final lane-gds lane-reports:
-	$(LEVEL_FLOW) LEVEL=txs_lane $(@:lane-%=%)
+	$(LEVEL_FLOW) LEVEL=txs_lane THREADS=$(LANE_THREADS) $(@:lane-%=%)
 
 # The top is built against the routed lane's views, one corner a session.
 lane-views:
-	$(LEVEL_FLOW) LEVEL=txs_lane ABSTRACT_SOURCE=6_final abstract
+	$(LEVEL_FLOW) LEVEL=txs_lane THREADS=$(LANE_THREADS) ABSTRACT_SOURCE=6_final abstract
 
 # ---------------------------------------------------------------------------
 # Top, with the placed lane as a macro
@@ -111,7 +115,7 @@ OWN_CHECKS := scan-sim xreset-sim idle-power timing-checks views views-check
 # fails afterwards if either did.
 signoff:
 	$(MAKE) signoff-levels; levels=$$?; \
-	$(MAKE) -k signoff-scripts; scripts=$$?; \
+	$(MAKE) -k -j 4 signoff-scripts; scripts=$$?; \
 	test $$levels -eq 0 && test $$scripts -eq 0
 
 signoff-levels: lane-gds lane-reports lane-views top-gds top-reports

@@ -225,8 +225,10 @@ The supply bump points in `signoff/txs.toml` are written by
 `scripts/bump_sources.py` from the top's grid (`build/txs/2_5_pdn.odb`).
 
 Each own check has a `-fails` target that runs it on a kept bad input and
-passes only when the check fails. Set `THREADS` to pin the thread count
-(default 4). A stage reruns only when the content of its inputs changes.
+passes only when the check fails. Set `THREADS` to pin the top's thread
+count (default 4). The lane is built at `LANE_THREADS` (5), the count that
+gave its signed-off layout, because placement and routing repeat exactly
+only at one count. A stage reruns only when the content of its inputs changes.
 `build/` may be a link to a cache folder.
 
 ## Layout of the repository
