@@ -120,12 +120,14 @@ export DRT_END_ITERATION    = 64
 # ECO on the routed database
 # ---------------------------------------------------------------------------
 
-# The ECO script repairs setup, hold and slew once more on extracted
-# parasitics. It is left out of the flow: on R11 its incremental routing
-# routed every net again (a million markers in the first pass, 31 GB), so
-# the finish takes the routed database as it stands.
-export ECO_SCRIPT           =
+# Cells on the paths that miss after extraction move between the kit's
+# threshold-voltage flavours, which share one layout, so nothing is placed
+# or routed again. Inserting buffers here on R11 routed every net again (a
+# million markers in the first pass, 31 GB).
+export ECO_SCRIPT           = flow/scripts/eco.tcl
+export ECO_SETUP_MARGIN_PS  = 5
 export ECO_HOLD_MARGIN_PS   = 5
+export ECO_GUARD_PS         = 10
 
 # ---------------------------------------------------------------------------
 # Picture

@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# eco.tcl: timing and slew repair on the routed database
+# eco.tcl: threshold-voltage swaps on the routed database
 # ---------------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/scripts/load.tcl
@@ -9,9 +9,6 @@ set ::clock_tree_built 1
 load_timing $::env(SDC_FILE)
 source $::env(FLOW_DIR)/scripts/test_ports.tcl
 
-set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_LAYER)
-set block [ord::get_db_block]
-
 # Extracted values reach the timer only through a SPEF read back
 proc extract_routed {name} {
   global platform_dir out_dir
@@ -20,92 +17,207 @@ proc extract_routed {name} {
   read_spef $out_dir/reports/$name.spef
 }
 
-# Connections of every net, with the master and place of each cell on it
-proc net_signatures {} {
-  global block
-  set signatures [dict create]
-  foreach net [$block getNets] {
-    set pins {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend pins [$inst getName]/[[$iterm getMTerm] getName]/[[$inst getMaster] getName]/[$inst getLocation]
-    }
-    dict set signatures [$net getName] [lsort $pins]
+# ---------------------------------------------------------------------------
+# Swaps
+# ---------------------------------------------------------------------------
+
+# The kit's three flavours of a cell share one layout and differ only in
+# their implant, so a swap needs no placement or routing change.
+set vt_order {SL L R}
+set hold_margin  [expr {$::env(ECO_HOLD_MARGIN_PS) / 1000.0}]
+set setup_margin [expr {$::env(ECO_SETUP_MARGIN_PS) / 1000.0}]
+set guard        [expr {$::env(ECO_GUARD_PS) / 1000.0}]
+set swaps [dict create]
+
+proc vt_of {master} {
+  if {[regexp {_ASAP7_75t_(SL|L|R)$} $master -> vt]} {
+    return $vt
   }
-  return $signatures
+  return ""
+}
+
+proc swappable {inst} {
+  set db_inst [sta::sta_to_db_inst $inst]
+  set master [$db_inst getMaster]
+  if {[$master isBlock] || [$db_inst isDoNotTouch]} {
+    return 0
+  }
+  expr {[vt_of [$master getName]] ne ""}
+}
+
+# Worst slack over every pin of the cell, late or early
+proc cell_slack {inst min_max} {
+  set worst 1e30
+  foreach pin [get_pins -of_objects $inst] {
+    set slack [get_property $pin slack_$min_max]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc swap_to {inst vt} {
+  set master [[sta::sta_to_db_inst $inst] getMaster]
+  regsub {_ASAP7_75t_(SL|L|R)$} [$master getName] "_ASAP7_75t_$vt" name
+  set cell [lindex [get_lib_cells -quiet */$name] 0]
+  if {$cell eq "" || [get_property $cell dont_use]} {
+    return 0
+  }
+  replace_cell $inst $cell
+  return 1
+}
+
+# Moves one cell a flavour faster (step -1) or slower (+1) and keeps the swap
+# only when the endpoint gains and the other side of the cell keeps its
+# guard.
+proc try_swap {inst step endpoint min_max} {
+  global vt_order guard swaps
+  set other [expr {$min_max eq "min" ? "max" : "min"}]
+  set master [[sta::sta_to_db_inst $inst] getMaster]
+  set from [vt_of [$master getName]]
+  set index [expr {[lsearch $vt_order $from] + $step}]
+  if {$index < 0 || $index >= [llength $vt_order]} {
+    return 0
+  }
+  set before [get_property $endpoint slack_$min_max]
+  set other_before [cell_slack $inst $other]
+  if {![swap_to $inst [lindex $vt_order $index]]} {
+    return 0
+  }
+  set after [get_property $endpoint slack_$min_max]
+  set other_after [cell_slack $inst $other]
+  if {$after <= $before || ($other_after < $guard && $other_after < $other_before)} {
+    swap_to $inst $from
+    return 0
+  }
+  dict set swaps [[sta::sta_to_db_inst $inst] getName] [$master getName]
+  return 1
+}
+
+# Cells of an endpoint's worst path, launching register included and the
+# capturing register left out. Paths are found again after every swap,
+# since a swap invalidates the ones found before it.
+proc path_cells {endpoint min_max} {
+  set path_end [lindex [find_timing_paths -to $endpoint -path_delay $min_max] 0]
+  if {$path_end eq ""} {
+    return {}
+  }
+  set endpoint_inst [get_full_name [[$path_end pin] instance]]
+  set cells {}
+  foreach pin [[$path_end path] pins] {
+    if {[$pin is_top_level_port]} {
+      continue
+    }
+    set inst [$pin instance]
+    set name [get_full_name $inst]
+    if {$name eq $endpoint_inst || $name in $cells || ![swappable $inst]} {
+      continue
+    }
+    lappend cells $name
+  }
+  return $cells
+}
+
+proc failing_endpoints {min_max margin} {
+  set path_ends [find_timing_paths -path_delay $min_max -group_path_count 10000 \
+    -endpoint_path_count 1 -slack_max $margin -sort_by_slack]
+  lmap path_end $path_ends { get_full_name [$path_end pin] }
+}
+
+# Swaps cells of each failing path until it meets its margin, in three
+# passes, so that a cell can move two flavours. The capturing register is
+# tried last, in either direction, since its own setup and hold times
+# change with its flavour.
+proc repair {min_max margin step} {
+  set count 0
+  foreach pass {1 2 3} {
+    foreach name [failing_endpoints $min_max $margin] {
+      # Output ports are met by the port budgets, not here
+      if {[catch {get_pins $name} endpoint] || $endpoint eq ""} {
+        continue
+      }
+      foreach cell [path_cells $endpoint $min_max] {
+        if {[get_property $endpoint slack_$min_max] >= $margin} {
+          break
+        }
+        incr count [try_swap [get_cells $cell] $step $endpoint $min_max]
+      }
+      set capture [$endpoint instance]
+      foreach direction [list $step [expr {-$step}]] {
+        if {[get_property $endpoint slack_$min_max] < $margin && [swappable $capture]} {
+          incr count [try_swap $capture $direction $endpoint $min_max]
+        }
+      }
+    }
+  }
+  puts "Swaps for [expr {$min_max eq "max" ? "setup" : "hold"}]: $count"
 }
 
 # ---------------------------------------------------------------------------
-# Routed parasitics
+# Repair
 # ---------------------------------------------------------------------------
 
 extract_routed 5_3_eco_before
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
-report_check_types -max_slew -max_capacitance -violators
 
-# ---------------------------------------------------------------------------
-# Repair
-# ---------------------------------------------------------------------------
+repair max $setup_margin -1
+report_worst_slack -max -digits 1
+repair min $hold_margin 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 
-# Cells already placed stay where they are, so only the new and resized
-# ones are legalised and only their nets are routed again.
-set before [net_signatures]
-set placed {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    lappend placed $inst
+# Drivers of nets over the slew limit, a flavour faster where the slew falls
+# and the driver keeps its hold guard
+proc slew_violators {} {
+  tee -variable report {report_check_types -max_slew -violators}
+  set pins {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} {
+      lappend pins [get_pins $name]
+    }
   }
+  return $pins
 }
 
-global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization $::env(MAX_UTILIZATION)
-if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -max_utilization $::env(MAX_UTILIZATION)} message]} {
-  puts "Hold repair stopped: $message"
-}
-
-foreach inst $placed {
-  if {![catch {$inst getName}]} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-set_placement_padding -global -left 1 -right 1
-detailed_placement
-foreach inst $placed {
-  if {![catch {$inst getName}] && [$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
-global_connect
-
-# Wires of every net whose cells or connections changed
-set after [net_signatures]
-set changed 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} {
+set slew_swaps 0
+foreach pin [slew_violators] {
+  set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+  if {$driver eq "" || ![swappable [$driver instance]]} {
     continue
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  set inst [$driver instance]
+  set master [[sta::sta_to_db_inst $inst] getMaster]
+  set from [vt_of [$master getName]]
+  if {$from eq "SL"} {
+    continue
   }
-  incr changed
+  set slew_before [get_property $pin slew_max]
+  set hold_before [cell_slack $inst min]
+  swap_to $inst SL
+  set hold_after [cell_slack $inst min]
+  if {[get_property $pin slew_max] >= $slew_before || ($hold_after < $guard && $hold_after < $hold_before)} {
+    swap_to $inst $from
+    continue
+  }
+  dict set swaps [[sta::sta_to_db_inst $inst] getName] [$master getName]
+  incr slew_swaps
 }
-puts "Nets to route again: $changed"
-global_route -end_incremental -congestion_report_file $out_dir/reports/5_3_congestion.rpt
+puts "Swaps for slew: $slew_swaps"
 
-detailed_route \
-  -output_drc           $out_dir/reports/5_3_eco_drc.rpt \
-  -droute_end_iter      $::env(DRT_END_ITERATION) \
-  -or_seed              1 \
-  -verbose              1
+dict for {name master} $swaps {
+  set now [[[ord::get_db_block] findInst $name] getMaster]
+  puts [format "swap %-60s %-28s %s" $name $master [$now getName]]
+}
+puts "Cells swapped: [dict size $swaps]"
 
-extract_routed 5_3_eco_after
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
+report_check_types -max_slew -violators
+report_checks -path_delay max -group_path_count 50 -endpoint_path_count 1 -slack_max 0 -format end
+report_checks -path_delay min -group_path_count 50 -endpoint_path_count 1 -slack_max 0 -format end
 
 write_db $out_dir/5_3_eco.odb
