@@ -162,7 +162,7 @@ export ROUTED_STAGE
 
 ifneq ($(ECO_SCRIPT),)
 $(eval $(call stage_rule,5_3_eco.odb,$(ECO_SCRIPT),$(OUT)/5_2_route.odb,\
-  $(TIMING_FILES) flow/scripts/test_ports.tcl,\
+  $(TIMING_FILES) flow/scripts/test_ports.tcl flow/scripts/extract.tcl,\
   $(LAYER_SETTINGS) ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_GUARD_PS))
 endif
 

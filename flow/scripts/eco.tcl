@@ -9,13 +9,14 @@ set ::clock_tree_built 1
 load_timing $::env(SDC_FILE)
 source $::env(FLOW_DIR)/scripts/test_ports.tcl
 
-# Extracted values reach the timer only through a SPEF read back
-proc extract_routed {name} {
-  global platform_dir out_dir
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $out_dir/reports/$name.spef
-  read_spef $out_dir/reports/$name.spef
-}
+# Extraction rewrites the database's wires in its own order, and a database
+# written after it lost 17 wire pieces in the GDS, so the SPEF comes from a
+# session of its own.
+set spef $out_dir/reports/5_3_eco.spef
+exec env EXTRACT_DB=$out_dir/5_2_route.odb EXTRACT_SPEF=$spef \
+  openroad -no_init -no_splash -exit $::env(FLOW_DIR)/scripts/extract.tcl \
+  > $out_dir/reports/5_3_eco_extract.log 2>@1
+read_spef $spef
 
 # ---------------------------------------------------------------------------
 # Swaps
@@ -158,7 +159,6 @@ proc repair {min_max margin step} {
 # Repair
 # ---------------------------------------------------------------------------
 
-extract_routed 5_3_eco_before
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
