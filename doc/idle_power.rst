@@ -2,7 +2,7 @@
 .. idle_power.rst: idle against full-load standard-cell power
 .. ---------------------------------------------------------------------------
 
-.. |run| replace:: R12
+.. |run| replace:: R14
 
 =================================
 Maas-Ymir TXS Idle Power

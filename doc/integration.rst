@@ -2,7 +2,7 @@
 .. integration.rst: chip integration datasheet of the txs macro
 .. ---------------------------------------------------------------------------
 
-.. |run| replace:: R12
+.. |run| replace:: R14
 
 =================================
 Maas-Ymir TXS Integration
@@ -15,16 +15,14 @@ its own clock, reset, scan and stream ports, and at chip level the two share
 only the supply grid and whatever clock sources the chip gives them in
 common.
 
-The figures below come from run |run|, which rebuilt both levels. In it each
-bank pair, the schedule SRAM and each egress FIFO macro of the top have clock
-gates of their own. Each table names its run, and figures that rest on the
+The figures below come from run |run|, release 1.0, which built both levels
+from a clean checkout. Each table names its run, and figures that rest on the
 typical-only SRAM views are marked as estimates.
-The lane passes sign-off in run |run|. The top does not. Its comparison with
-the RTL passed every item but was still listed as open, which the sign-off
-command counts as a failure, and slack, clock port skew, clock-pin slew,
-signal slew and static IR drop miss their limits. Of the project's own checks
-on the top, flat timing, the clock offsets, clock-pin slew and idle power
-fail. The views carry those misses.
+The lane passes sign-off in run |run|. The top does not. Its setup is met
+after the ECO stage, but hold at the fast corner on nine IQ inputs, clock
+port skew, clock-pin slew, signal slew and static IR drop miss their limits.
+Of the project's own checks on the top, flat timing, the clock offsets,
+clock-pin slew and idle power fail. The views carry those misses.
 
 1  Outline and pins
 ===================
@@ -294,17 +292,17 @@ parasitics.
 compares it with flat timing of both netlists, in ``func`` mode at SS and FF.
 Both sessions read the top's netlist and parasitics from sign-off, so only
 the lane's side differs. The worst slacks of run |run|, read with the
-constraints of commit aedba84, are listed below in ps (estimate). Apart is
+constraints of commit d2b1279, are listed below in ps (estimate). Apart is
 the view less flat, so a positive figure means the view is the more
 optimistic.
 
 ======  =====  ======  ======  =====
 Corner  Check  View    Flat    Apart
 ======  =====  ======  ======  =====
-SS      setup  -22.1   -22.1   0.0
-SS      hold   -2.6    -2.6    0.0
-FF      setup  256.0   259.0   -3.1
-FF      hold   -12.1   -19.4   7.3
+SS      setup  3.2     3.2     0.0
+SS      hold   2.0     2.0     0.0
+FF      setup  254.5   260.7   -6.2
+FF      hold   -3.9    -19.4   15.6
 ======  =====  ======  ======  =====
 
 The worst paths lie in the top, so the two agree except where flat timing
@@ -317,7 +315,7 @@ Lane pin                  Check  View    Flat    Apart
 ========================  =====  ======  ======  ======
 ``u_lane7/bw_data[255]``  setup  736.3   781.4   -45.1
 ``u_lane7/bw_data[255]``  hold   102.4   53.3    49.2
-``u_lane3/scan_in[3]``    hold   145.1   53.4    91.7
+``u_lane3/scan_in[3]``    hold   146.5   55.4    91.2
 ``u_lane0/iq_tdata[0]``   setup  866.2   618.3   247.9
 ``u_lane0/iq_tdata[0]``   hold   180.1   365.9   -185.8
 ``u_lane7/iq_tready``     hold   536.8   190.7   346.1
@@ -362,15 +360,15 @@ The following was not checked:
   scan ports are timed at chip level from the written SDC alone.
 * Every corner rests on the typical-only SRAM views, derated by 10% either
   way, so all timing figures are estimates.
-* The top's sign-off fails (run |run|): setup -22.1 ps (SS, 6 endpoints),
-  hold -2.6 ps (SS) and -12.1 ps (FF, 51 endpoints), ``core_clk`` port skew
-  of 61.6 ps against 50.9 ps (SS), clock-pin slew of 73.0 ps against 60 ps
-  (TT, 5 pins), signal slew over 320 ps on 34 pins (SS) and the IR drop of
-  section 2. Flat timing of both levels fails with setup -22.1 ps (SS) and
-  hold -19.4 ps (FF, 1,048 endpoints). At SS, 4 bank clocks, 7 FIFO write
-  clocks and 21 next-read loop flops lie more than 20 ps from their
-  scheduled offsets, and idle power reads 59.5% against 15%. The views
-  describe that layout as it stands.
+* The top's sign-off is open (run |run|): hold -4.7 ps (FF, 9 IQ input
+  endpoints), ``core_clk`` port skew of 61.6 ps against 50.9 ps (SS),
+  clock-pin slew of 73.0 ps against 60 ps (TT, 5 pins), signal slew over
+  320 ps on 30 pins (SS) and the IR drop of section 2. Flat timing of both
+  levels meets setup (+3.2 ps, SS) and misses hold by 19.4 ps (FF, 1,011
+  endpoints). At SS, 4 bank clocks, 7 FIFO write clocks and 21 next-read
+  loop flops lie more than 20 ps from their scheduled offsets, and idle
+  power reads 59.5% against 15%. The views describe that layout as it
+  stands.
 * Crosstalk, electromigration and the antenna rule at the macro's pins were
   not analysed for a chip-level context.
 * Flat timing of both levels loses the wire delay beyond each lane pin

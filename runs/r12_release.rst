@@ -6,7 +6,8 @@
 R12: Release build of both levels under make
 =================================================
 
-R12 is release 1.0. Both levels were built and judged by
+R12 was the first release build; release 1.0 is R14
+(``r14_release.rst``). Both levels were built and judged by
 ``make signoff THREADS=10`` in a fresh clone whose ``build/`` folder began
 empty. The build ran in steps, because the top's scripts changed while the
 lane was built:

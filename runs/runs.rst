@@ -39,6 +39,13 @@ R12  aedba84  txs_lane  sign-off   +250.7    0         +1.6       0         0   
 R12  aedba84  txs       tree       -77.9     -511.0    +3.8       n/m       n/m     45,564      r12_release.rst
 R12  aedba84  txs       global     +41.6     0         -34.3      0         n/m     45,564      r12_release.rst
 R12  aedba84  txs       sign-off   -22.1     -58.9     -12.1      0         0       45,538      r12_release.rst
+R13  6ff28cc  txs       ECO        +3.2      0         -5.6       n/a       n/m     45,538      r13_eco.rst
+R13  6ff28cc  txs       sign-off   +3.2      0         -4.7       0         490     45,538      r13_eco.rst
+R14  d2b1279  txs_lane  sign-off   +250.7    0         +1.6       0         0       14,573      r14_release.rst
+R14  d2b1279  txs       tree       -77.9     -511.0    +3.7       n/m       n/m     45,564      r14_release.rst
+R14  d2b1279  txs       global     +41.6     0         -34.3      0         n/m     45,564      r14_release.rst
+R14  d2b1279  txs       ECO        +3.2      0         -5.6       n/a       n/m     45,538      r14_release.rst
+R14  d2b1279  txs       sign-off   +3.2      0         -4.7       0         0       45,538      r14_release.rst
 ===  =======  ========  =========  ========  ========  =========  ========  ======  ==========  ======================
 
 The slack column gives the worst clock of the level (core_clk at both
@@ -56,10 +63,17 @@ RTL changed after freeze (walk rules, 6083336), with its gates tapped off
 the band trees; its tree and global-route rows are the flow's estimates,
 built with BUFx16f on the clock ports, and its sign-off row is the whole
 run made at 7f3d2e9 with BUFx4 restored (TNS is sign-off's sum of misses).
-R12 is release 1.0, built by ``make signoff`` in a fresh clone: the lane
+R12 is the first release build, made by ``make signoff`` in a fresh clone
+in steps: the lane
 rebuilt with one tie cell per load, and the top of the RTL changed at
 36ab7b8 (clock gates per bank pair, schedule SRAM and FIFO macro). Its
 tree-stage hold is read with the stage's data net derate, its global-route
 row is the report session's (the stage's own repair log read -108.8 ps of
 setup), and its sign-off rows are the whole runs (TNS from the flow's final
-report).
+report). R13 is the ECO stage on R12's routed top, in a copy of R12's build:
+its ECO row is the stage's own figures (extracted, both corners in one
+session), and its sign-off row the whole run, whose DRC markers come from
+the database that the stage wrote after extracting (fixed in d2b1279). R14
+is release 1.0, one ``make signoff`` from a clean checkout of d2b1279; its
+stages up to detailed routing gave R12's figures, and its ECO made the same
+swaps as R13's.
