@@ -9,21 +9,20 @@ and O-RAN U-plane headers, splits sections at the MTU and sends 512-bit words
 to the 100GbE MAC. Three clock families (core, lane, eth), two modes (`func`
 and `shift`) and 25 SRAMs. The specification is in `doc/`.
 
-![Routed top, run R12](runs/txs_routed.png)
+![Routed top, run R14](runs/txs_routed.png)
 
-![Routed lane, run R12](runs/txs_lane_routed.png)
+![Routed lane, run R14](runs/txs_lane_routed.png)
 
-Release 1.0 is built, and it is **not signed off**. Both levels go from RTL
-to GDS under `make signoff`, with their hand-off views, and `signoff` judged
-each level as a whole in the release build R12 (`runs/r12_release.rst`).
-The lane's verdict is SIGNOFF PASS (27 checks). The top's is SIGNOFF FAIL
-with 23 checks passing: setup -22.1 ps, hold -12.1 ps (FF), IR drop 2.33%,
-clock slew and port skew, and Liberty slew stay open in `signoff/pending`,
-and the run failed its RTL comparison only on the pending row that R11 had
-left for it, since the comparison itself now passes. The project's own
-checks that still miss are listed under Open items and in
-`signoff/pending`. The ECO stage on the routed top (`flow/scripts/eco.tcl`)
-is written but left out of the flow (see Open items).
+Release 1.0 is built, and it is **not signed off**. One uninterrupted
+`make signoff` from a clean checkout of d2b1279 built both levels from RTL
+to GDS, with the top's ECO stage and the hand-off views, and `signoff`
+judged each level as a whole in that run, R14 (`runs/r14_release.rst`).
+The lane's verdict is SIGNOFF PASS (28 checks, lock included). The top's is
+SIGNOFF OPEN with 25 checks passing, every failure on a pending row.
+Setup is met; hold at FF (-4.7 ps on 9 IQ input endpoints), IR drop
+(2.33%), clock-pin slew at TT and port skew, and Liberty slew (30 pins)
+stay open in `signoff/pending`. The project's own
+checks that still miss are listed under Open items and in `signoff/pending`.
 
 **RTL freeze: 975515f.** Changes since then, each with its reason in its
 commit: the walk rules and a clock gate of the sequencer's own (d8899c4,
@@ -42,92 +41,101 @@ fast corner (FF) for hold, with 5% OCV and the SDC's uncertainty.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Lane sign-off (`signoff run signoff/txs_lane.toml`) | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass; `--release` passes too. Lock was not applicable in the release build's clone, and `signoff lock` passes in the repository | R12, aedba84 (lane stages of 18c39d2) |
-| Lane setup WNS, func, SS | >= 0 | +250.7 ps | R12, aedba84 |
-| Lane hold WNS, func, FF | >= 0 | +1.6 ps | R12, aedba84 |
-| Lane register skew, core and lane | 80 ps (lane) | 51.7 ps | R12, aedba84 |
-| Lane clock latency | 600 ps | 217.5 ps | R12, aedba84 |
-| Lane static IR drop | 0.75% (its share of 2.5%) | VDD 0.136%, VSS 0.119% | R12, aedba84 |
-| Lane workload power, TT | recorded | 2.11 mW | R12, aedba84 |
-| Lane DRC, router violations | 0 | 0, 0 | R12, aedba84 |
-| Lane mutants caught | 85% | 96.7% | R12, aedba84 |
-| Lane cells (planned 14,500) | ceiling 29,000 | 14,573 logic cells at `WQ_DEPTH` 6 | R12, aedba84 |
-| Lane outline | 4,875 to 5,390 um2 | 5,131 um2 (50.544 x 101.520 um) | R12, aedba84 |
-| Lane utilization | 58% at placement | 61.8% with taps after routing | R12, aedba84 |
-| Top sign-off (`signoff run signoff/txs.toml`) | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass; rtl failed only on the stale pending row, ir, slack, clocks, electrical and record stay open (`runs/r12_release.rst`) | R12, aedba84 |
-| Top setup WNS, sign-off, SS | >= 0 | -22.1 ps (func), the read mux select into `read_data`, 6 endpoints (miss) | R12, aedba84 |
-| Top hold WNS, sign-off | >= 0 | -2.6 ps (SS), -12.1 ps (FF, 51 endpoints), scan-in paths and lane 0 and 7 IQ inputs (miss) | R12, aedba84 |
-| Top RTL comparison (`rtl`) | every register proved | 12,497 registers and 6,170 macro inputs proved | R12, aedba84 |
-| Top static IR drop | 1.75% (the top's share) | VDD 1.86%, VSS 2.33% beside the schedule SRAM's halo (miss) | R12, aedba84 |
-| Top DRC beyond a stock block, LVS | 0, clean | 0, clean | R12, aedba84 |
-| Top clock-pin slew, TT | 60 ps | 73.0 ps at 5 of 12,472 pins (miss) | R12, aedba84 |
-| Top Liberty slew | 320 ps | 34 pins over at SS, worst 544.6 ps on a lane IQ port net (miss) | R12, aedba84 |
-| Top port skew, core_clk | 50.9 ps | 61.6 ps at a next-read loop flop that ends scan chain 35 (miss) | R12, aedba84 |
-| Flat timing, both netlists, func and shift, SS and FF | >= 0 | setup -22.1 ps (func SS); hold -19.4 ps (func FF), -2.6 ps (func SS, shift FF) (miss) | R12, aedba84 |
-| Insertion and skew across levels, core / eth / lane | 600 and 100 / 350 and 80 / 600 and 80 ps | core 488.3 and 83.2 ps (SS), 316.5 and 61.5 ps (FF); eth 329.8 and 48.2 ps (SS), 224.2 and 34.2 ps (FF); lanes 225.7 and 55.8 ps (SS), all pass | R12, aedba84 |
-| Clock-path slew, every tree pin, and register clock pins at TT | Liberty's; 60 ps at TT | Liberty's met at SS, TT and FF; 73.0 ps at TT on 5 register pins (miss) | R12, aedba84 |
-| Static IR drop, levels added | 2.5% | VDD 2.00%, VSS 2.45% | R12, aedba84 |
-| Hold buffers, lane / top | under 10% of cell area | lane 5.02%, top 5.45% | R12, aedba84 |
-| SLVT share, lane / top | <= 35% | 0.0% / 6.4% | R12, aedba84 |
-| Top's own cells, buffers and ties aside | at most 51,000 (1.5 x the 34,000 planned) | 45,538 (sign-off's size check passes) | R12, aedba84 |
-| Scheduled offsets, SRAM clocks and next-read loop | within 20 ps of -40 ps (SS) and -22 ps (FF) | bank SRAM clocks -56.0 to +26.3 ps, FIFO write clocks -73.5 to -54.8 ps, loop -62.3 to -29.4 ps, schedule SRAM -50.1 ps (SS) (miss; `doc/offsets.rst`) | R12, aedba84 |
-| Idle power, standard cells | <= 15% of full load | top 59.5% (6.148 of 10.330 mW, miss), lane 10.9%, estimate (`doc/idle_power.rst`) | R12, aedba84 |
-| Hand-off views against flat timing | agree | views-check passes; worst slacks within 7.3 ps of flat timing (FF hold -12.1 against -19.4 ps), single lane pins up to 248 ps apart, for the reasons in `doc/integration.rst` | R12, aedba84 |
+| Lane sign-off (`signoff run signoff/txs_lane.toml`) | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass, lock included; `--release` passes too | R14, d2b1279 |
+| Lane setup WNS, func, SS | >= 0 | +250.7 ps | R14, d2b1279 |
+| Lane hold WNS, func, FF | >= 0 | +1.6 ps | R14, d2b1279 |
+| Lane register skew, core and lane | 80 ps (lane) | 51.7 ps | R14, d2b1279 |
+| Lane clock latency | 600 ps | 217.5 ps | R14, d2b1279 |
+| Lane static IR drop | 0.75% (its share of 2.5%) | VDD 0.136%, VSS 0.119% | R14, d2b1279 |
+| Lane workload power, TT | recorded | 2.11 mW | R14, d2b1279 |
+| Lane DRC, router violations | 0 | 0, 0 | R14, d2b1279 |
+| Lane mutants caught | 85% | 96.7% | R14, d2b1279 |
+| Lane cells (planned 14,500) | ceiling 29,000 | 14,573 logic cells at `WQ_DEPTH` 6 | R14, d2b1279 |
+| Lane outline | 4,875 to 5,390 um2 | 5,131 um2 (50.544 x 101.520 um) | R14, d2b1279 |
+| Lane utilization | 58% at placement | 61.8% with taps after routing | R14, d2b1279 |
+| Top sign-off (`signoff run signoff/txs.toml`) | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass; ir, slack, clocks, electrical and record are open (`runs/r14_release.rst`) | R14, d2b1279 |
+| Top setup WNS, sign-off, SS | >= 0 | +3.2 ps (func), the read mux select into `read_data`, after the ECO stage | R14, d2b1279 |
+| Top hold WNS, sign-off | >= 0 | +2.0 ps (SS), -4.7 ps (FF, 9 endpoints), lane 7 and 0 IQ inputs (miss) | R14, d2b1279 |
+| Top RTL comparison (`rtl`) | every register proved | 12,497 registers and 6,170 macro inputs proved | R14, d2b1279 |
+| Top static IR drop | 1.75% (the top's share) | VDD 1.86%, VSS 2.33% beside the schedule SRAM's halo (miss) | R14, d2b1279 |
+| Top DRC beyond a stock block, LVS | 0, clean | 0, clean | R14, d2b1279 |
+| Top clock-pin slew, TT | 60 ps | 73.0 ps at 5 of 12,472 pins (miss) | R14, d2b1279 |
+| Top Liberty slew | 320 ps | 30 pins over at SS, worst 544.6 ps on a lane IQ port net (miss) | R14, d2b1279 |
+| Top port skew, core_clk | 50.9 ps | 61.6 ps at a next-read loop flop that ends scan chain 35 (miss) | R14, d2b1279 |
+| Flat timing, both netlists, func and shift, SS and FF | >= 0 | setup +3.2 ps (func SS); hold -19.4 ps (func FF, 1,011 endpoints from the lanes' `bw_data_reg`), -2.6 ps (shift FF) (miss) | R14, d2b1279 |
+| Insertion and skew across levels, core / eth / lane | 600 and 100 / 350 and 80 / 600 and 80 ps | core 488.3 and 83.2 ps (SS), 316.5 and 61.5 ps (FF); eth 329.8 and 48.2 ps (SS), 224.2 and 34.2 ps (FF); lanes 225.7 and 55.8 ps (SS), all pass | R14, d2b1279 |
+| Clock-path slew, every tree pin, and register clock pins at TT | Liberty's; 60 ps at TT | Liberty's met at SS, TT and FF; 73.0 ps at TT on 5 register pins (miss) | R14, d2b1279 |
+| Static IR drop, levels added | 2.5% | VDD 2.00%, VSS 2.45% | R14, d2b1279 |
+| Hold buffers, lane / top | under 10% of cell area | lane 5.02%, top 5.45% | R14, d2b1279 |
+| SLVT share, lane / top | <= 35% | 0.0% / 6.4% | R14, d2b1279 |
+| Top's own cells, buffers and ties aside | at most 51,000 (1.5 x the 34,000 planned) | 45,538 (sign-off's size check passes) | R14, d2b1279 |
+| Scheduled offsets, SRAM clocks and next-read loop | within 20 ps of -40 ps (SS) and -22 ps (FF) | bank SRAM clocks -56.0 to +26.3 ps, FIFO write clocks -73.6 to -54.9 ps, loop -62.3 to -29.4 ps, schedule SRAM -50.1 ps (SS) (miss; `doc/offsets.rst`) | R14, d2b1279 |
+| Idle power, standard cells | <= 15% of full load | top 59.5% (6.148 of 10.330 mW, miss), lane 10.9%, estimate (`doc/idle_power.rst`) | R14, d2b1279 |
+| Hand-off views against flat timing | agree | views-check passes; worst slacks within 15.6 ps of flat timing (FF hold -3.9 against -19.4 ps), single lane pins up to 346 ps apart, for the reasons in `doc/integration.rst` | R14, d2b1279 |
 | Egress line rate, workload run | 100% | 100.00% | bench, 36ab7b8 |
 | Ingest stall cycles, workload run | 0 | 0 | bench, 36ab7b8 |
-| Testbench runs, top | all pass | 12 of 12 (24 of 24 sign-off bench items) | R12, aedba84 |
-| Top mutants caught | 85% | 90.0% (27 of 30; control 85%, 17 of 20) | R12, aedba84 |
-| Scan shift simulation, every chain | flushes | 36 of 36 top chains and 4 of 4 lane chains | R12, aedba84 |
-| Four-state reset simulation (Icarus) | no control output unknown | pass, every reset alone and together | R12, aedba84 |
+| Testbench runs, top | all pass | 12 of 12 (24 of 24 sign-off bench items) | R14, d2b1279 |
+| Top mutants caught | 85% | 90.0% (27 of 30; control 85%, 17 of 20) | R14, d2b1279 |
+| Scan shift simulation, every chain | flushes | 36 of 36 top chains and 4 of 4 lane chains | R14, d2b1279 |
+| Four-state reset simulation (Icarus) | no control output unknown | pass, every reset alone and together | R14, d2b1279 |
 | Murphi models (`make model`) | no error, under 5 min | both pass | model, 8171ccb |
 
 ## Release 1.0
 
-Release 1.0 is the build R12 (`runs/r12_release.rst`), made by
-`make signoff THREADS=10` in a fresh clone with an empty `build/`. Its
-flow, RTL and constraints are those of aedba84; the lane's stages were built
-at 18c39d2 and kept by their content keys, since none of their inputs
-changed after it. The project's checks ran as `make -k -j 4
-signoff-scripts` after the top's sign-off run had failed and stopped
-`make signoff`, which 0093940 corrects. Later commits change only the
-Makefile's sequencing, the pending rows, documents and records.
+Release 1.0 is commit d2b1279 and its build R14 (`runs/r14_release.rst`):
+one `make signoff THREADS=10`, not stopped or resumed, in a fresh clone with
+an empty `build/` and the locked limits beside it. It built the lane (at its
+pinned 5 threads) and the top to GDS, ran the top's ECO stage, wrote the
+views of both levels, ran `signoff run` on `txs_lane` and then `txs`, and
+ran the project's checks. It took 3 hours and 31 minutes. Later commits
+change only the pending rows, documents and records.
 
-The release is **not signed off**. `signoff run --release` passes on
-`txs_lane` (27 checks) and fails on `txs` (24 checks pass; ir, slack,
-clocks, electrical and record fail), since the release bars take no open
-row and the rows `txs:slack`, `txs:clocks`, `txs:electrical`, `txs:ir` and
-`txs:record` stay in `signoff/pending`, each with its figure and cause there
-and under Open items.
+The release is **not signed off**. `signoff run` gives SIGNOFF PASS on
+`txs_lane` (28 checks) and SIGNOFF OPEN on `txs` (25 checks pass; ir,
+slack, clocks, electrical and record are open). `signoff run --release`
+passes on `txs_lane` (28 checks) and fails on `txs` (25 checks pass; ir,
+slack, clocks, electrical and record fail), since the release bars take no
+open row and the rows `txs:slack`, `txs:clocks`, `txs:electrical`,
+`txs:ir` and `txs:record` stay in `signoff/pending`, each with its figure
+and cause there and under Open items.
 
-Closed in R12: the RTL comparison (12,497 registers proved), the eth tree
-(329.8 ps and 48.2 ps at SS), the reset synchronizers' slew, the hand-off
-views of both levels and their check against flat timing, and the lane at
-SIGNOFF PASS with `--release`. Still open: setup (-22.1 ps), hold
-(-12.1 ps at FF), IR drop (2.33%), clock slew at TT (73.0 ps) and port skew,
-34 Liberty slew pins, the scheduled offsets, flat timing and idle power
-(59.5%).
+Closed since R12: setup at the top (+3.2 ps, from -22.1 ps), hold at SS
+(+2.0 ps), four Liberty slew pins, and the lock check inside the release
+build; hold at FF went from 51 failing endpoints to 9. Still open: hold at
+FF (-4.7 ps on 9 IQ inputs), IR drop (2.33%), clock slew at TT (73.0 ps)
+and port skew (61.6 ps), 30 Liberty slew pins, the scheduled offsets, flat
+timing hold and idle power (59.5%).
 
 ## Open items
 
 Each miss below stands in `signoff/pending` with its figure.
 
-- Setup at the top misses by 22.1 ps on the read mux select into
-  `read_data` (R12). The select launches 53 ps after the capture at the tree
-  stage, on a path of about 925 ps that spans the bank row; global route's
-  repair could not recover it.
-- Hold misses by 12.1 ps at FF on scan-in paths and lane 0 and 7 IQ inputs,
-  and flat timing reads -19.4 ps on the lanes' `bw_data_reg` into the write
-  stages. Flat timing reads each level's SPEF on its own, so the wire of a
-  net that crosses a lane pin is annotated on neither side in full, and
-  boundary paths are not exact there.
+- Hold at the top misses by 4.7 ps at FF on 9 endpoints, the IQ inputs of
+  lanes 7 and 0 into the lane pins (R14). The worst, `lane7_iq_tdata[12]`,
+  runs from the port through a hold buffer, the input buffer and a second
+  hold buffer, all already RVT, against the lane pin's hold constraint of
+  80 ps. The ECO
+  stage only swaps flavours, so a path that needs a delay cell stays open.
+- Flat timing reads -19.4 ps of hold at FF on 1,011 endpoints from the
+  lanes' `bw_data_reg` into the top's write stages, which the top alone,
+  timed on the lane's Liberty view, does not see. The lane's build models
+  give a clock-to-output 12 to 14 ps shorter at FF than the hand-off views,
+  and flat timing reads each level's SPEF on its own, so the wire of a net
+  that crosses a lane pin is annotated on neither side in full and boundary
+  paths are not exact there.
 - IR drop at the top is 2.33% (VSS) against 1.75%, at the west end of the
   rows beside the schedule SRAM's halo, whose rails are fed only from a strap
-  9 um away. Moving the trunk buffer off such a rail end moved the peak to
-  the next cells there; the grid needs a strap at that edge.
-- Liberty slew: 34 pins, worst 544.6 ps on the lane 4 IQ `tuser` port nets,
+  9 um away. R12's layout given M5 straps at 5.4 um in place of 10.8 um read
+  0.80% and 0.87% in the project's own solve with sign-off's instance power,
+  and global route with that grid kept its margins (R14 record); it needs a
+  rebuild of the top from its grid.
+- Liberty slew: 30 pins, worst 544.6 ps on the lane 4 IQ `tuser` port nets,
   which run 217 um from the south edge under the lane to their first buffer,
-  since the lanes leave no rows beside those ports; and one BUFx10 with 89
-  loads.
+  since the lanes leave no rows beside those ports; and the loads of one
+  BUFx10 with 89 loads, which global route estimated at 296 ps after its
+  only `repair_design`, run ahead of its timing repair. A second
+  `repair_design` after the timing repair split that net and estimated
+  117 ps in a trial (R14 record).
 - Clock slew at TT is 73.0 ps on 5 register pins (60 ps), and the port skew
   of `core_clk` is 61.6 ps at a next-read loop flop built 62 ps early, which
   ends scan chain 35.
@@ -139,30 +147,27 @@ Each miss below stands in `signoff/pending` with its figure.
   than the bench's strobe period, so the sequencer's gate stays open, and
   the trees, trunks and gate tap chains above the gates toggle with every
   edge (4.570 of 6.148 mW idle are the clock group).
-- The ECO stage (`flow/scripts/eco.tcl`) is left out of the flow. On R11's
-  routed top its repair took hold from -40.1 to +5.0 ps with 1,948 buffers
-  and setup from -41.0 to +0.2 ps, but the new buffers were legalized up to
-  213 um from where repair put them, and 3,642 nets lost their wires. The
-  detailed router then visited every window of the die with about 100
-  markers each, and its first pass alone took over 14 GB with a single net
-  open; no trial finished. Hold repair at global route made no progress in
-  25 minutes on R11. Hold is therefore repaired at the tree stage only,
-  with early data net delays at half to cover the placement estimates.
+- The ECO stage (`flow/scripts/eco.tcl`) moves cells on failing paths
+  between the kit's threshold-voltage flavours, which share one layout, so
+  nothing is placed or routed again. It inserts no buffer: on R11's routed
+  top a buffer ECO took hold from -40.1 to +5.0 ps with 1,948 buffers, but
+  3,642 nets lost their wires and the detailed router's first pass took
+  over 14 GB with a single net open; no trial finished. Hold is repaired
+  with buffers at the tree stage only, with early data net delays at half
+  to cover the placement estimates.
 - The top's 37 synthesis-inferred clock gates stay unnamed in the RTL; the
   RTL comparison passes with them.
-- The lock check was not applicable in the release build, whose clone had no
-  locked limits beside it; `signoff lock` passes in the repository.
-- Mutants that survive in R12 (27 of 30 caught, control 17 of 20): four
+- Mutants that survive in R14 (27 of 30 caught, control 17 of 20): five
   are equivalent at the ports by reasoning (schedule bit 30, ADVANCE's
-  `entry_valid`, the header fields, and the read gate of egress FIFO
-  macro 0 held open by `ren` stuck at 1, which only clocks the macro in
-  idle cycles whose reads `ren_in` still stops); one is the strobe queue's
-  OVERFLOW saturating at 0xFFFD, which needs 65,534 strobes into a full
-  queue; and one, drawn in R12 in place of commit-check entry 104, keeps a
-  fifth section's later beats from being dropped in lane 6
-  (`lane_section.sv`, `extra_section && !beat.last` stuck at 0). That one
-  is not reasoned equivalent, and no top-level case sends a fifth section
-  of more than one beat; a test is owed.
+  `entry_valid`, commit-check entry 104, the header fields, and the read
+  gate of egress FIFO macro 0 held open by `ren` stuck at 1, which only
+  clocks the macro in idle cycles whose reads `ren_in` still stops); one is
+  the strobe queue's OVERFLOW saturating at 0xFFFD, which needs 65,534
+  strobes into a full queue. R12 drew in place of commit-check entry 104 a
+  mutant that keeps a fifth section's later beats from being dropped in
+  lane 6 (`lane_section.sv`, `extra_section && !beat.last` stuck at 0), and
+  it survived. It is not reasoned equivalent, and no top-level case sends a
+  fifth section of more than one beat; a test is owed.
 - TDD downlink slots (Design Review, S6). By reasoning, on the frozen RTL:
   when strobes keep coming while lanes are online but send nothing, every
   position waited `OVERDUE` core cycles, so a walk took about 32 x `OVERDUE`
@@ -201,11 +206,11 @@ It runs, on at most eight threads:
   (`tests/cases/floorplan_bad_lane/`), which must fail.
 
 `make signoff` runs outside CI. It builds the lane to GDS, writes the lane's
-views from the routed lane (one corner a session), builds the top to GDS,
-runs `signoff run` on `txs_lane` and then `txs`, and then the project's own
-checks. The own checks run even when a sign-off run or another check fails,
-and the target fails if any part did. A full run took about 3.5 hours here
-(R12).
+views from the routed lane (one corner a session), builds the top to GDS
+with its ECO stage, runs `signoff run` on `txs_lane` and then `txs`, and
+then the project's own checks. The own checks run even when a sign-off run
+or another check fails, and the target fails if any part did. A full run
+took 3 hours and 31 minutes here (R14, `THREADS=10`).
 
 | Target | Result |
 |---|---|
