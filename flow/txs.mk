@@ -99,7 +99,8 @@ export CTS_BUFFER_DISTANCE  = 50
 export CTS_BUFFERS          = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
 export CTS_CLUSTER_SIZE     = 20
 export CTS_CLUSTER_DIAMETER = 30
-export CTS_HOLD_MARGIN_PS   = 5
+# R14 left 4.7 ps of FF hold on IQ inputs after routing with 5 ps here.
+export CTS_HOLD_MARGIN_PS   = 10
 export CTS_HOLD_NET_DERATE  = 0.5
 
 # ---------------------------------------------------------------------------
@@ -107,6 +108,7 @@ export CTS_HOLD_NET_DERATE  = 0.5
 # ---------------------------------------------------------------------------
 
 export GRT_ADJUSTMENT       = 0.25
+export GRT_SECOND_REPAIR    = 1
 # Setup read 40 ps worse after extraction than here on R11's read data
 # paths, so it is repaired with margin. Hold repair here made no progress in
 # 25 minutes on R11 (2,581 endpoints): hold is repaired at the tree stage

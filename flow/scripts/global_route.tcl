@@ -36,6 +36,15 @@ repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN_PS) -repair_tns 100 -
 if {$::env(GRT_REPAIR_HOLD) && [catch {repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN_PS) -max_utilization $::env(MAX_UTILIZATION)} message]} {
   puts "Hold repair stopped: $message"
 }
+# Timing repair buffers and resizes after the design repair above: on R12
+# and R14 it left a BUFx10 with 89 loads (net18919), which global route
+# estimated at 296 ps and sign-off read at 377 ps against Liberty's 320 ps.
+# A second design repair on the new netlist split it (117 ps estimated, on
+# R12's layout).
+if {$::env(GRT_SECOND_REPAIR)} {
+  estimate_parasitics -global_routing
+  repair_design -slew_margin 20 -cap_margin 20
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/reports/5_1_congestion_timing.rpt

@@ -10,7 +10,10 @@ define_pdn_grid -name top -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12  -pitch 10.8 -offset 2.0  -spacing 0.072
+# M5 straps every 5.4 um: at 10.8 um the rows beside the schedule SRAM's
+# halo were fed from one strap and dropped 2.33% at sign-off (R14); the
+# same layout regridded at 5.4 um read 0.87% in the project's own solve.
+add_pdn_stripe -grid top -layer M5 -width 0.12  -pitch 5.4  -offset 2.0  -spacing 0.072
 
 # The mesh is fed at bumps 50 um apart, and M8 and M9 are thin in this kit,
 # so their pairs repeat every 6 um to spread each bump's current. At a 40 um

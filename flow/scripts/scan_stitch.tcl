@@ -84,6 +84,41 @@ dict for {index chain} $chains {
       lappend rest $inst
     }
   }
+  # A chain's last flop drives its scan_out port, so sign-off judges its
+  # clock among the port registers. The flops that such a pattern takes
+  # carry a scheduled clock offset (the next-read loop, 62 ps early on R14,
+  # failed core_clk port skew), so the chain ends on the unscheduled flop
+  # of its clock nearest to the pattern's flops.
+  if {[llength $taken]} {
+    set sum_x 0
+    set sum_y 0
+    foreach inst $taken {
+      lassign [$inst getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set cx [expr {$sum_x / [llength $taken]}]
+    set cy [expr {$sum_y / [llength $taken]}]
+    set best ""
+    set best_distance 0
+    foreach inst $rest {
+      if {[string match *sync_stage* [$inst getName]]} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $inst
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      error "scan_stitch: no unscheduled flop on $clock to end chain $index"
+    }
+    lappend taken $best
+    set rest [lsearch -all -inline -not -exact $rest $best]
+    puts "scan_stitch: chain $index ends on [$best getName]"
+  }
   dict set by_clock $clock $rest
   dict set chains $index [list $clock $pattern $taken]
 }

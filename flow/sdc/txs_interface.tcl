@@ -31,6 +31,27 @@ set typical_macros [get_lib_cells {*/fakeram7_256x256 */fakeram7_128x64 */fakere
 set_timing_derate -early 0.90 -cell_delay $typical_macros
 set_timing_derate -late  1.10 -cell_delay $typical_macros
 
+# The lane's timing view is written by write_timing_model, whose clock to
+# output arcs are the lane's late arrivals: it has no early arc, and the
+# session's derates do not change it. On R14 the FF view gave
+# core_clk -> bw_data[88] 174 ps where the lane's own early path is about
+# 145 ps, so the top read +2.2 ps of hold on u_lane1/bw_data_reg[88] into
+# write stage 1 where flat timing of both netlists read -19.4 ps, and 1,011
+# lane-to-top endpoints missed only flat. The lane's arcs get an early
+# derate of 0.85 in place of 0.95; on R14's top at FF it gave 1,019 hold
+# misses down to -17.9 ps, against flat's 1,011 down to -19.4 ps. Late
+# arcs keep 1.05, and the lane's input checks are not derated.
+# Flat timing links the lanes' netlists, whose cells keep the 0.95 above.
+set lane_views {}
+foreach lane [get_cells -quiet u_lane*] {
+  if {![get_property $lane is_hierarchical]} {
+    lappend lane_views $lane
+  }
+}
+if {[llength $lane_views]} {
+  set_timing_derate -early 0.85 -cell_delay $lane_views
+}
+
 source /opt/signoff/sdc.tcl
 
 # ---------------------------------------------------------------------------
