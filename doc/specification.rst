@@ -101,7 +101,8 @@ A section holds at most 256 words (292 PRBs). The lane closes a section at TLAST
 or when word 255 is full, whichever comes first. Beats after the close and
 before TLAST are discarded (late TLAST). A TLAST that ends a partial PRB pads
 that PRB with zero samples (early TLAST). A fifth section in one symbol is
-discarded. Each of these cases is counted inside the lane. The lane counters
+discarded up to its TLAST, and a start-of-symbol flag on any of its later
+beats is ignored, as on the later beats of every section. Each of these cases is counted inside the lane. The lane counters
 are not readable through the register map.
 
 2.2  Gain

@@ -580,6 +580,31 @@ module txs_tb;
     if (strobe) strobes.push_back('{symbol, number, strobe_delay, (not_before > 0.0) ? not_before + strobe_delay : -1.0});
   endtask
 
+  // Appends a fifth section to the symbol last queued on a lane. Beat
+  // sos_beat (if above 0) carries tuser[0] with the next symbol's tag and
+  // stream 0, which the lane must ignore inside the section as well.
+  task automatic queue_fifth_section(input int lane, input int beats, input int sos_beat);
+    beat_t       beat;
+    logic [31:0] words [$];
+    logic [3:0]  tag;
+    int          symbol;
+
+    symbol = symbol_count - 1;
+    tag    = next_sym_num[3:0];
+
+    for (int i = 0; i < beats; i++) begin
+      beat.data       = sample_word(symbol, lane, 3, 512 + i, 0);
+      beat.user       = {8'h00, tag, 2'd0, 1'b0, 1'(sos_beat > 0 && i == sos_beat)};
+      beat.last       = (i == beats - 1);
+      beat.symbol     = symbol;
+      beat.first      = 0;
+      beat.not_before = 0.0;
+      lane_beats[lane].push_back(beat);
+      words.push_back(beat.data);
+    end
+    add_discarded_section(symbol, lane, 0, sos_beat, words);
+  endtask
+
   function automatic void uniform(output int samples [8][4], input int prbs [4]);
     foreach (samples[lane, stream]) samples[lane][stream] = 12 * prbs[stream];
   endfunction
@@ -1252,8 +1277,9 @@ module txs_tb;
   // Run: tlast
   // ===========================================================================
 
-  // Early and late TLAST, an omitted stream, a missing schedule entry and
-  // a missing strobe, each followed by normal symbols (R8).
+  // Early and late TLAST, an omitted stream, a missing schedule entry,
+  // fifth sections and a missing strobe, each followed by normal symbols
+  // (R8).
   task automatic run_tlast();
     config_t cfg;
     int      samples [8][4];
@@ -1289,8 +1315,11 @@ module txs_tb;
     samples[6][1] = 0;
     queue_symbol(samples, 0, 0.0, 1, 8'h00, symbol);
 
+    // fifth sections, one with a stray sos beat
     uniform(samples, prbs);
     queue_symbol(samples, 0, 0.0, 1, 8'h00, symbol);
+    queue_fifth_section(2, 12 * 3 + 5, 1);
+    queue_fifth_section(5, 12 * 2 + 7, 0);
     queue_symbol(samples, 0, 0.0, 1, 8'h00, symbol);
     drain(800);
 

@@ -69,6 +69,14 @@ package txs_tb_pkg;
 
   typedef frame_ref_t refs_t[$];
 
+  typedef struct {
+    int symbol;
+    int lane;
+    int stream;
+    int beats;
+    int sos_beat;
+  } discarded_t;
+
   // ===========================================================================
   // Shared state
   // ===========================================================================
@@ -92,6 +100,7 @@ package txs_tb_pkg;
   logic [31:0] sample_store [$];
   bit          scoreboard_on = 1;
   bytes_t      received_frames [$];
+  discarded_t  discarded [$];
 
   int          frames_checked  = 0;
   int          frames_of_walk [int];
@@ -405,6 +414,29 @@ package txs_tb_pkg;
     sections[skey(symbol, stream * 8 + lane)] = section;
   endfunction
 
+  // A fifth section is never expected at the MAC. Its beats from the
+  // stray sos beat on are kept under a negative symbol, so that a frame
+  // that carries them can be named.
+  function automatic void add_discarded_section(int symbol, int lane, int stream, int sos_beat,
+                                                logic [31:0] words [$]);
+    discarded_t entry;
+    section_t   section;
+
+    entry.symbol   = symbol;
+    entry.lane     = lane;
+    entry.stream   = stream;
+    entry.beats    = words.size();
+    entry.sos_beat = sos_beat;
+
+    section.samples  = words.size() - sos_beat;
+    section.pattern  = 0;
+    section.base     = sample_store.size();
+    section.optional = 0;
+    for (int i = sos_beat; i < words.size(); i++) sample_store.push_back(words[i]);
+    sections[skey(-1 - discarded.size(), stream * 8 + lane)] = section;
+    discarded.push_back(entry);
+  endfunction
+
   function automatic void lane_disturbed(int lane, int first_symbol, int last_symbol);
     for (int symbol = first_symbol; symbol <= last_symbol; symbol++) begin
       for (int stream = 0; stream < STREAMS; stream++) begin
@@ -566,10 +598,36 @@ package txs_tb_pkg;
                      item.symbol, item.first, item.count);
   endfunction
 
+  function automatic bit names_discarded();
+    frame_ref_t item;
+    discarded_t entry;
+
+    if (frame_bytes.size() <= HEADER || (frame_bytes.size() - HEADER) % PRB_BYTES != 0) return 0;
+    foreach (discarded[k]) begin
+      entry         = discarded[k];
+      item.position = entry.stream * 8 + entry.lane;
+      item.symbol   = -1 - k;
+      item.first    = 0;
+      item.count    = (frame_bytes.size() - HEADER) / PRB_BYTES;
+      item.whole    = 0;
+      for (int epoch = 0; epoch < configs.size(); epoch++) begin
+        if (payload_matches(item, epoch, frame_bytes.size())) begin
+          fail($sformatf("lane %0d symbol %0d: a frame (pcid %02h%02h, numPrbu %0d) carries beats %0d to %0d of the fifth section, which must be discarded",
+                         entry.lane, entry.symbol, frame_bytes[22], frame_bytes[23], frame_bytes[33],
+                         entry.sos_beat, entry.beats - 1));
+          return 1;
+        end
+      end
+    end
+    return 0;
+  endfunction
+
   function automatic void report_mismatch(int ci);
     byte unsigned head_bytes [36];
     frame_ref_t   item;
     int           cursor;
+
+    if (names_discarded()) return;
 
     cursor = candidate_cursor[ci];
     while (cursor < candidate_refs[ci].size() && ref_optional(candidate_refs[ci][cursor])) cursor++;
