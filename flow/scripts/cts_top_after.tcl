@@ -531,10 +531,13 @@ estimate_parasitics -placement
 # ---------------------------------------------------------------------------
 
 # A chain of buffers between a tree buffer and its register loads, so that
-# whatever else the buffer drives keeps its time
+# whatever else the buffer drives keeps its time. The link that drives the
+# loads is the large offset buffer: on R14 a BUFx4 there drove eight write
+# stage flops at 53 ps and reached 73 ps at the far pins at TT.
 set balance_master [$db findMaster $::env(CTS_OFFSET_BUFFER)]
+set balance_last_master [$db findMaster $::env(CTS_OFFSET_BUFFER_LARGE)]
 proc delay_loads {driver loads count prefix} {
-  global block balance_master
+  global block balance_master balance_last_master
   set sum_x 0
   set sum_y 0
   foreach iterm $loads {
@@ -546,7 +549,8 @@ proc delay_loads {driver loads count prefix} {
   set output_pin [expr {[string match ICG* [[$driver getMaster] getName]] ? "GCLK" : "Y"}]
   set input [[$driver findITerm $output_pin] getNet]
   for {set link 0} {$link < $count} {incr link} {
-    set buffer [odb::dbInst_create $block $balance_master ${prefix}_[$driver getName]_$link]
+    set master [expr {$link == $count - 1 ? $balance_last_master : $balance_master}]
+    set buffer [odb::dbInst_create $block $master ${prefix}_[$driver getName]_$link]
     $buffer setLocation {*}$place
     $buffer setPlacementStatus PLACED
     set output [odb::dbNet_create $block ${prefix}_[$driver getName]_net_$link]
