@@ -339,7 +339,16 @@ Three causes account for the gaps:
 * A Liberty arc holds one delay for each corner. Hold through a lane output
   is therefore taken with the lane's late clock-to-output, which leaves the
   view optimistic where the lane's early and late paths differ, as at
-  ``bw_valid``.
+  ``bw_valid``. ``write_timing_model`` builds each arc from the lane's late
+  arrivals whatever derates the session holds. From 8dcf6a9 the top's
+  constraints derate the lane instances' early cell delays to 0.85 in place
+  of 0.95. With the flow's FF model of the lane, which the top's sign-off
+  reads, that brought the top's FF hold on R14's layout to within 1.5 ps of
+  flat timing on the lanes' bank write data (1,019 misses against 1,011).
+  The hand-off FF view, written from sign-off's parasitics, has arcs about
+  12 ps later still, and on R15 it read -0.2 ps of FF hold where flat
+  timing read -19.5 ps. A chip that times the lanes through these views
+  needs an early derate on them that its own flat timing confirms.
 
 The view is the closer of the two on nets across a lane edge, and flat
 timing on the lane clocks' budgets and on hold at the lane outputs.

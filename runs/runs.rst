@@ -46,6 +46,11 @@ R14  d2b1279  txs       tree       -77.9     -511.0    +3.7       n/m       n/m 
 R14  d2b1279  txs       global     +41.6     0         -34.3      0         n/m     45,564      r14_release.rst
 R14  d2b1279  txs       ECO        +3.2      0         -5.6       n/a       n/m     45,538      r14_release.rst
 R14  d2b1279  txs       sign-off   +3.2      0         -4.7       0         0       45,538      r14_release.rst
+R15  8dcf6a9  txs_lane  sign-off   +250.7    0         +1.6       0         0       14,573      r15_run.rst
+R15  8dcf6a9  txs       tree       -77.9     -512.9    +7.3       n/m       n/m     n/m         r15_run.rst
+R15  8dcf6a9  txs       global     +67.8     0         -35.1      0         n/m     n/m         r15_run.rst
+R15  8dcf6a9  txs       ECO        -52.5     -60.6     -5.6       n/a       n/m     45,538      r15_run.rst
+R15  8dcf6a9  txs       sign-off   -52.5     -60.6     -4.8       0         0       45,538      r15_run.rst
 ===  =======  ========  =========  ========  ========  =========  ========  ======  ==========  ======================
 
 The slack column gives the worst clock of the level (core_clk at both
@@ -76,4 +81,8 @@ session), and its sign-off row the whole run, whose DRC markers come from
 the database that the stage wrote after extracting (fixed in d2b1279). R14
 is release 1.0, one ``make signoff`` from a clean checkout of d2b1279; its
 stages up to detailed routing gave R12's figures, and its ECO made the same
-swaps as R13's.
+swaps as R13's. R15 is one ``make signoff`` from a clean checkout of 8dcf6a9
+(lane views' early arcs derated at the top, M5 straps at 5.4 um, a second
+design repair at global route, a larger tree-stage hold margin); it is not a
+release. Its global-route row is the report session's (the stage's own log
+read -98.8 ps of setup and -3,540 ps in all).

@@ -21,7 +21,7 @@ The lane's verdict is SIGNOFF PASS (28 checks, lock included). The top's is
 SIGNOFF OPEN with 25 checks passing, every failure on a pending row.
 Setup is met; hold at FF (-4.7 ps on 9 IQ input endpoints), IR drop
 (2.33%), clock-pin slew at TT and port skew, and Liberty slew (30 pins)
-stay open in `signoff/pending`. The project's own
+stayed open at the release; R15 below closed IR drop and port skew. The project's own
 checks that still miss are listed under Open items and in `signoff/pending`.
 
 **RTL freeze: 975515f.** Changes since then, each with its reason in its
@@ -88,7 +88,8 @@ an empty `build/` and the locked limits beside it. It built the lane (at its
 pinned 5 threads) and the top to GDS, ran the top's ECO stage, wrote the
 views of both levels, ran `signoff run` on `txs_lane` and then `txs`, and
 ran the project's checks. It took 3 hours and 31 minutes. Later commits
-change only the pending rows, documents and records.
+change the top's flow and the testbench (below), the pending rows,
+documents and records.
 
 The release is **not signed off**. `signoff run` gives SIGNOFF PASS on
 `txs_lane` (28 checks) and SIGNOFF OPEN on `txs` (25 checks pass; ir,
@@ -96,8 +97,8 @@ slack, clocks, electrical and record are open). `signoff run --release`
 passes on `txs_lane` (28 checks) and fails on `txs` (25 checks pass; ir,
 slack, clocks, electrical and record fail), since the release bars take no
 open row and the rows `txs:slack`, `txs:clocks`, `txs:electrical`,
-`txs:ir` and `txs:record` stay in `signoff/pending`, each with its figure
-and cause there and under Open items.
+`txs:ir` and `txs:record` stood in `signoff/pending` at the release, each
+with its figure and cause. R15 removed `txs:ir`.
 
 Closed since R12: setup at the top (+3.2 ps, from -22.1 ps), hold at SS
 (+2.0 ps), four Liberty slew pins, and the lock check inside the release
@@ -106,39 +107,60 @@ FF (-4.7 ps on 9 IQ inputs), IR drop (2.33%), clock slew at TT (73.0 ps)
 and port skew (61.6 ps), 30 Liberty slew pins, the scheduled offsets, flat
 timing hold and idle power (59.5%).
 
+## Since release 1.0
+
+R15 (`runs/r15_run.rst`) is one `make signoff` from a clean checkout of
+8dcf6a9, with five changes to the top's flow: the lane views' early arcs
+derated to 0.85 at the top (below), M5 straps at 5.4 um, a second
+`repair_design` at global route, a tree-stage hold margin of 10 ps and a
+scan chain 35 that ends on an unscheduled flop. The lane passes again with
+the same layout. The top's sign-off run ends SIGNOFF FAIL with 25 checks
+passing: IR drop (1.08%) and port skew (32.1 ps) now pass, and `ir` fails
+only because its pending row has nothing left to hold, so the row is gone.
+Flat hold misses on 71 endpoints in place of 1,011. Setup misses by
+52.5 ps on two read data flops, hold at FF by 4.8 ps (46 endpoints), clock
+slew at TT reads 97.6 ps, Liberty slew 12 pins, core skew across levels
+111.8 ps at SS, and the top's hold buffers take 9.35% of its cell area.
+R15 is not a release. R16 is the same run at 71948b5, whose leaf balance
+chains end on the large offset buffer for the clock slew at TT.
+
 ## Open items
 
 Each miss below stands in `signoff/pending` with its figure.
 
-- Hold at the top misses by 4.7 ps at FF on 9 endpoints, the IQ inputs of
-  lanes 7 and 0 into the lane pins (R14). The worst, `lane7_iq_tdata[12]`,
-  runs from the port through a hold buffer, the input buffer and a second
-  hold buffer, all already RVT, against the lane pin's hold constraint of
-  80 ps. The ECO
-  stage only swaps flavours, so a path that needs a delay cell stays open.
-- Flat timing reads -19.4 ps of hold at FF on 1,011 endpoints from the
-  lanes' `bw_data_reg` into the top's write stages, which the top alone,
-  timed on the lane's Liberty view, does not see. The lane's build models
-  give a clock-to-output 12 to 14 ps shorter at FF than the hand-off views,
-  and flat timing reads each level's SPEF on its own, so the wire of a net
-  that crosses a lane pin is annotated on neither side in full and boundary
-  paths are not exact there.
-- IR drop at the top is 2.33% (VSS) against 1.75%, at the west end of the
-  rows beside the schedule SRAM's halo, whose rails are fed only from a strap
-  9 um away. R12's layout given M5 straps at 5.4 um in place of 10.8 um read
-  0.80% and 0.87% in the project's own solve with sign-off's instance power,
-  and global route with that grid kept its margins (R14 record); it needs a
-  rebuild of the top from its grid.
-- Liberty slew: 30 pins, worst 544.6 ps on the lane 4 IQ `tuser` port nets,
-  which run 217 um from the south edge under the lane to their first buffer,
-  since the lanes leave no rows beside those ports; and the loads of one
-  BUFx10 with 89 loads, which global route estimated at 296 ps after its
-  only `repair_design`, run ahead of its timing repair. A second
-  `repair_design` after the timing repair split that net and estimated
-  117 ps in a trial (R14 record).
-- Clock slew at TT is 73.0 ps on 5 register pins (60 ps), and the port skew
-  of `core_clk` is 61.6 ps at a next-read loop flop built 62 ps early, which
-  ends scan chain 35.
+- Setup at the top misses by 52.5 ps on `read_data[253]` in R15 (+3.2 ps
+  in R14). The read mux select runs through two buffers of 88 and 113 ps on
+  long wires, and the placement has changed from the grid stage on.
+- Hold at the top misses by 4.8 ps at FF in R15 (46 endpoints). At the IQ
+  inputs (`lane7_iq_tdata[12]`) the tree stage meets hold with two delay
+  cells, and global route's `repair_design` then sizes the second, which
+  drives the long wire to the lane pin, to a BUFx2 for its slew. The ECO
+  stage only swaps flavours and cannot put the delay back. Hold repair at
+  global route made no progress in 9 minutes on R15's database, and an
+  `insert_buffer` of a delay cell there stopped OpenROAD with a floating
+  point exception. The other misses are lane outputs into write stage 1
+  (-3.9 ps).
+- The lane's Liberty views come from `write_timing_model`, whose clock to
+  output arcs are the lane's late arrivals at every corner; the session's
+  derates do not change them. The FF view therefore gave the top 20 ps more
+  hold than flat timing on the lanes' bank write data (R14: 1,011 flat
+  misses, none at the top). The top's constraints derate the lane
+  instances' early cell delays to 0.85; flat timing then misses on 71
+  endpoints (-19.5 ps, R15), at the write stage flop behind the slowest
+  clock leaf. Flat timing reads each level's SPEF on its own, so the wire
+  of a net that crosses a lane pin is annotated on neither side in full and
+  boundary paths are not exact there.
+- Liberty slew: 12 pins in R15. The IQ port nets run up the lane channels
+  to repeaters above the bank row, since the lanes leave no rows beside
+  their ports, and the egress length queue's scan enable reads up to 357 ps
+  at FF after routing, which global route's second repair passed on its
+  estimates.
+- Clock slew at TT is 97.6 ps on 4 register pins in R15 (60 ps). The leaf
+  balance chains of the tree stage ended on a BUFx4 that drives the whole
+  leaf; from 71948b5 that link is the large offset buffer, and R15's
+  placement then read 30 ps at worst at global route (SS), against 57 ps.
+- Core skew across levels is 111.8 ps at SS in R15 (100 ps), from the same
+  late write stage pins.
 - The scheduled offsets miss: the bank clocks at the ends of the row
   (banks 0, 1, 14, 15) come out up to 26 ps late, because their gates find
   only late taps there, and the FIFO write clocks and some loop flops come
@@ -166,8 +188,12 @@ Each miss below stands in `signoff/pending` with its figure.
   strobes into a full queue. R12 drew in place of commit-check entry 104 a
   mutant that keeps a fifth section's later beats from being dropped in
   lane 6 (`lane_section.sv`, `extra_section && !beat.last` stuck at 0), and
-  it survived. It is not reasoned equivalent, and no top-level case sends a
-  fifth section of more than one beat; a test is owed.
+  it survived. A fifth section of clean beats cannot show it, since each
+  later beat is still dropped as an extra section. The `tlast` run now
+  sends fifth sections on lanes 2 and 5, lane 2's with a start-of-symbol
+  flag on its second beat, and that mutant fails the bench there (run by
+  the bench alone on a mutated copy of the RTL; sign-off's mutant check
+  draws its own set).
 - TDD downlink slots (Design Review, S6). By reasoning, on the frozen RTL:
   when strobes keep coming while lanes are online but send nothing, every
   position waited `OVERDUE` core cycles, so a walk took about 32 x `OVERDUE`
