@@ -51,6 +51,11 @@ R15  8dcf6a9  txs       tree       -77.9     -512.9    +7.3       n/m       n/m 
 R15  8dcf6a9  txs       global     +67.8     0         -35.1      0         n/m     n/m         r15_run.rst
 R15  8dcf6a9  txs       ECO        -52.5     -60.6     -5.6       n/a       n/m     45,538      r15_run.rst
 R15  8dcf6a9  txs       sign-off   -52.5     -60.6     -4.8       0         0       45,538      r15_run.rst
+R16  71948b5  txs_lane  sign-off   +250.7    0         +1.6       0         0       14,573      r16_run.rst
+R16  71948b5  txs       tree       -98.8     -748.3    +4.3       n/m       n/m     n/m         r16_run.rst
+R16  71948b5  txs       global     +30.7     0         -34.7      0         n/m     n/m         r16_run.rst
+R16  71948b5  txs       ECO        -36.3     n/m       -6.5       n/a       n/m     45,538      r16_run.rst
+R16  71948b5  txs       sign-off   -29.9     -128.5    -5.6       0         0       45,538      r16_run.rst
 ===  =======  ========  =========  ========  ========  =========  ========  ======  ==========  ======================
 
 The slack column gives the worst clock of the level (core_clk at both
@@ -85,4 +90,9 @@ swaps as R13's. R15 is one ``make signoff`` from a clean checkout of 8dcf6a9
 (lane views' early arcs derated at the top, M5 straps at 5.4 um, a second
 design repair at global route, a larger tree-stage hold margin); it is not a
 release. Its global-route row is the report session's (the stage's own log
-read -98.8 ps of setup and -3,540 ps in all).
+read -98.8 ps of setup and -3,540 ps in all). R16 is the same at 71948b5 (leaf balance chains
+end on the large offset buffer); its global-route row is the report
+session's (the stage's own log read -141.5 ps and -2,792 ps in all), and
+its ECO row the stage's setup figure before its hold swaps, since the
+session's figure after them (-2,018 ps) comes from ``scan_en`` paths that
+sign-off does not time.

@@ -121,17 +121,25 @@ Flat hold misses on 71 endpoints in place of 1,011. Setup misses by
 52.5 ps on two read data flops, hold at FF by 4.8 ps (46 endpoints), clock
 slew at TT reads 97.6 ps, Liberty slew 12 pins, core skew across levels
 111.8 ps at SS, and the top's hold buffers take 9.35% of its cell area.
-R15 is not a release. R16 is the same run at 71948b5, whose leaf balance
-chains end on the large offset buffer for the clock slew at TT.
+R15 is not a release.
+
+R16 (`runs/r16_run.rst`) is the same whole run at 71948b5, whose leaf
+balance chains end on the large offset buffer. The lane passes. At the top,
+clock pin slew (40.0 ps at TT), Liberty slew (no pin over), IR drop (1.10%)
+and port skew (31.7 ps) pass, and those pending rows are gone. Only slack
+and record stay open: setup misses by 29.9 ps on 8 read data flops and hold
+at FF by 5.6 ps on 9 IQ inputs of lane 7. R16 is not a release either.
 
 ## Open items
 
 Each miss below stands in `signoff/pending` with its figure.
 
-- Setup at the top misses by 52.5 ps on `read_data[253]` in R15 (+3.2 ps
-  in R14). The read mux select runs through two buffers of 88 and 113 ps on
-  long wires, and the placement has changed from the grid stage on.
-- Hold at the top misses by 4.8 ps at FF in R15 (46 endpoints). At the IQ
+- Setup at the top misses by 29.9 ps on 8 read data flops in R16 (52.5 ps
+  in R15, +3.2 ps in R14). The read mux select runs through buffers of 88
+  and 113 ps on long wires (R15), and the placement has changed from the
+  grid stage on.
+- Hold at the top misses by 5.6 ps at FF on 9 IQ inputs of lane 7 in R16
+  (4.8 ps on 46 endpoints in R15). At the IQ
   inputs (`lane7_iq_tdata[12]`) the tree stage meets hold with two delay
   cells, and global route's `repair_design` then sizes the second, which
   drives the long wire to the lane pin, to a BUFx2 for its slew. The ECO
@@ -150,15 +158,16 @@ Each miss below stands in `signoff/pending` with its figure.
   clock leaf. Flat timing reads each level's SPEF on its own, so the wire
   of a net that crosses a lane pin is annotated on neither side in full and
   boundary paths are not exact there.
-- Liberty slew: 12 pins in R15. The IQ port nets run up the lane channels
-  to repeaters above the bank row, since the lanes leave no rows beside
-  their ports, and the egress length queue's scan enable reads up to 357 ps
-  at FF after routing, which global route's second repair passed on its
+- Liberty slew passes in R16. In R15,
+  12 pins were over. The IQ port nets run up the lane channels to
+  repeaters above the bank row, since the lanes leave no rows beside their
+  ports, and R15's egress length queue scan enable read up to 357 ps at FF
+  after routing, which global route's second repair passed on its
   estimates.
-- Clock slew at TT is 97.6 ps on 4 register pins in R15 (60 ps). The leaf
+- Clock slew at TT was 97.6 ps on 4 register pins in R15 (60 ps). The leaf
   balance chains of the tree stage ended on a BUFx4 that drives the whole
-  leaf; from 71948b5 that link is the large offset buffer, and R15's
-  placement then read 30 ps at worst at global route (SS), against 57 ps.
+  leaf; from 71948b5 that link is the large offset buffer, and R16's
+  sign-off reads 40.0 ps at worst.
 - Core skew across levels is 111.8 ps at SS in R15 (100 ps), from the same
   late write stage pins.
 - The scheduled offsets miss: the bank clocks at the ends of the row
