@@ -56,4 +56,3 @@ holds ``scan_en`` by case analysis in each mode and does not time them; the
 ECO session should leave them out as well.
 
 Excerpts are in ``r16_worst_paths.txt``.
-The routed top of R16 is in ``txs_routed_r16.png``.
