@@ -47,8 +47,10 @@ R15's IQ port repeaters and scan enable loads are under 320 ps here, which
 was not traced further.
 
 Setup misses on 8 read data flops, worst ``read_data[247]`` by 29.9 ps,
-from ``u_read_mux.lane_select[1]`` as in R15. Hold misses at FF on 9 IQ
-inputs of lane 7, worst ``lane7_iq_tdata[0]`` by 5.6 ps, for R15's cause.
+from ``u_read_mux.lane_select[1]`` as in R15. Hold misses at FF on 9
+endpoints: IQ inputs of lane 7, worst ``lane7_iq_tdata[0]`` by 5.6 ps, for
+R15's cause, and lane outputs into write stage 1, worst lane 2's
+``bw_data[34]`` by 3.0 ps.
 
 The ECO stage's own session printed -2018 ps of setup after its hold swaps,
 on paths from ``scan_en`` through the crossings' ``set_max_delay``. Sign-off
@@ -56,3 +58,21 @@ holds ``scan_en`` by case analysis in each mode and does not time them; the
 ECO session should leave them out as well.
 
 Excerpts are in ``r16_worst_paths.txt``.
+
+The project's checks on R16 (build reports, figures in ps unless noted):
+
+======================================  ==================================  ======
+Check                                   R16                                 Result
+======================================  ==================================  ======
+Clock tree, core_clk SS                 insertion 505.4, skew 84.1          pass
+Clock slew, register pins at TT         40.0                                pass
+Flat timing                             setup -29.9 (8), FF hold -6.5 (17)  miss
+Scheduled offsets                       banks up to +28.6, FIFO to -77.4    miss
+Cell share, top                         SLVT 7.0%, hold buffers 9.16%       pass
+IR sum, VDD / VSS                       1.14% / 1.22%                       pass
+Idle power, top                         60.2%                               miss
+Scan shift, four-state reset, views     as R15                              pass
+======================================  ==================================  ======
+
+Flat hold misses on lane 2's bank write data into write stage 1 by up to
+6.5 ps at FF, where the top's own run, with the derated view, reads -3.0 ps.

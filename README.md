@@ -127,8 +127,12 @@ R16 (`runs/r16_run.rst`) is the same whole run at 71948b5, whose leaf
 balance chains end on the large offset buffer. The lane passes. At the top,
 clock pin slew (40.0 ps at TT), Liberty slew (no pin over), IR drop (1.10%)
 and port skew (31.7 ps) pass, and those pending rows are gone. Only slack
-and record stay open: setup misses by 29.9 ps on 8 read data flops and hold
-at FF by 5.6 ps on 9 IQ inputs of lane 7. R16 is not a release either.
+and record stay open: setup misses by 29.9 ps on 8 read data flops, and
+hold at FF by 5.6 ps on 9 endpoints (IQ inputs of lane 7, and lane 2's bank
+write data by 3.0 ps). The project's clock tree and clock slew checks pass
+on R16 (skew 84.1 ps at SS, 40.0 ps at TT); flat timing (hold -6.5 ps on
+17 endpoints), offsets and idle power (60.2%) miss. R16 is not a release
+either.
 
 ## Open items
 
@@ -138,8 +142,8 @@ Each miss below stands in `signoff/pending` with its figure.
   in R15, +3.2 ps in R14). The read mux select runs through buffers of 88
   and 113 ps on long wires (R15), and the placement has changed from the
   grid stage on.
-- Hold at the top misses by 5.6 ps at FF on 9 IQ inputs of lane 7 in R16
-  (4.8 ps on 46 endpoints in R15). At the IQ
+- Hold at the top misses by 5.6 ps at FF on 9 endpoints in R16 (4.8 ps on
+  46 endpoints in R15). At the IQ
   inputs (`lane7_iq_tdata[12]`) the tree stage meets hold with two delay
   cells, and global route's `repair_design` then sizes the second, which
   drives the long wire to the lane pin, to a BUFx2 for its slew. The ECO
@@ -154,8 +158,8 @@ Each miss below stands in `signoff/pending` with its figure.
   hold than flat timing on the lanes' bank write data (R14: 1,011 flat
   misses, none at the top). The top's constraints derate the lane
   instances' early cell delays to 0.85; flat timing then misses on 71
-  endpoints (-19.5 ps, R15), at the write stage flop behind the slowest
-  clock leaf. Flat timing reads each level's SPEF on its own, so the wire
+  endpoints in R15 (-19.5 ps, behind the slowest clock leaf) and on 17 in
+  R16 (-6.5 ps, lane 2's bank write data, -3.0 ps at the top). Flat timing reads each level's SPEF on its own, so the wire
   of a net that crosses a lane pin is annotated on neither side in full and
   boundary paths are not exact there.
 - Liberty slew passes in R16. In R15,
