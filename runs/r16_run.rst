@@ -76,3 +76,6 @@ Scan shift, four-state reset, views     as R15                              pass
 
 Flat hold misses on lane 2's bank write data into write stage 1 by up to
 6.5 ps at FF, where the top's own run, with the derated view, reads -3.0 ps.
+
+The routed top of R16 is in ``txs_routed_r16.png`` (written after the run by
+``make -f flow/flow.mk LEVEL=txs picture-final`` from its final database).
