@@ -134,6 +134,25 @@ on R16 (skew 84.1 ps at SS, 40.0 ps at TT); flat timing (hold -6.5 ps on
 17 endpoints), offsets and idle power (60.2%) miss. R16 is not a release
 either.
 
+The top's targets on the latest whole run, R16 at 71948b5 (sign-off's
+figures unless a project check is named):
+
+| Target | Limit | Measured | Run, commit |
+|---|---|---|---|
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass; slack and record open; ir, clocks and electrical fail only on their emptied pending rows, since removed | R16, 71948b5 |
+| Top setup WNS, func, SS | >= 0 | -29.9 ps on 8 read data flops (miss) | R16, 71948b5 |
+| Top hold WNS, FF | >= 0 | -5.6 ps on 9 endpoints, lane 7 IQ inputs and lane 2 write data (miss) | R16, 71948b5 |
+| Top static IR drop | 1.75% | 1.10% | R16, 71948b5 |
+| Top clock-pin slew, TT | 60 ps | 40.0 ps | R16, 71948b5 |
+| Top Liberty slew | 320 ps | no pin over | R16, 71948b5 |
+| Top port skew, core_clk | 50.9 ps | 31.7 ps | R16, 71948b5 |
+| Insertion and skew across levels, core_clk SS | 600 and 100 ps | 505.4 and 84.1 ps | R16, 71948b5 |
+| Flat timing | >= 0 | setup -29.9 ps; hold -6.5 ps (func FF, 17 endpoints) (miss) | R16, 71948b5 |
+| Static IR drop, levels added | 2.5% | VDD 1.14%, VSS 1.22% | R16, 71948b5 |
+| Hold buffers, top / SLVT share, top | 10% / 35% | 9.16% / 7.0% | R16, 71948b5 |
+| Scheduled offsets | within 20 ps of -40 ps (SS) and -22 ps (FF) | bank SRAM clocks -54.0 to +28.6 ps, FIFO write clocks -77.4 to -49.4 ps (SS) (miss) | R16, 71948b5 |
+| Idle power, top | <= 15% | 60.2% (miss) | R16, 71948b5 |
+
 ## Open items
 
 Each miss below stands in `signoff/pending` with its figure.
