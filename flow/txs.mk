@@ -108,6 +108,10 @@ export CTS_HOLD_NET_DERATE  = 0.5
 # ---------------------------------------------------------------------------
 
 export GRT_ADJUSTMENT       = 0.25
+# The read mux select and data nets cross the bank row, about 300 um each
+# way. Routed for resistance on R16's tree stage, the worst setup slack
+# before repair read -34.3 ps in place of -158.1 ps.
+export GRT_ARGS             = -resistance_aware -critical_nets_percentage 10
 export GRT_SECOND_REPAIR    = 1
 # Setup read 40 ps worse after extraction than here on R11's read data
 # paths, so it is repaired with margin. Hold repair here made no progress in
@@ -116,6 +120,7 @@ export GRT_SECOND_REPAIR    = 1
 export GRT_REPAIR_HOLD      = 0
 export GRT_SETUP_MARGIN_PS  = 30
 export GRT_HOLD_MARGIN_PS   = 10
+export GRT_KEEP_HOLD_CELLS  = 1
 export DRT_END_ITERATION    = 64
 
 # ---------------------------------------------------------------------------

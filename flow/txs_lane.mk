@@ -77,12 +77,14 @@ export CTS_HOLD_NET_DERATE  = 1.0
 # ---------------------------------------------------------------------------
 
 export GRT_ADJUSTMENT       = 0.25
+export GRT_ARGS             =
 export GRT_REPAIR_HOLD      = 1
 export GRT_SETUP_MARGIN_PS  = 0
 export GRT_HOLD_MARGIN_PS   = 10
 # The top's second design repair at global route is left out: the
 # signed-off lane layout was built without it.
 export GRT_SECOND_REPAIR    = 0
+export GRT_KEEP_HOLD_CELLS  = 0
 export DRT_END_ITERATION    = 64
 
 # ---------------------------------------------------------------------------

@@ -13,7 +13,7 @@ set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock $::env(MIN
 set_global_routing_layer_adjustment $::env(MIN_LAYER)-$::env(MAX_LAYER) $::env(GRT_ADJUSTMENT)
 
 pin_access
-global_route -congestion_report_file $out_dir/reports/5_1_congestion.rpt -verbose
+global_route -congestion_report_file $out_dir/reports/5_1_congestion.rpt -verbose {*}$::env(GRT_ARGS)
 
 # ---------------------------------------------------------------------------
 # Repair on global route parasitics
@@ -23,6 +23,17 @@ set_placement_padding -global -left 1 -right 1
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+
+# The tree stage's hold cells keep their masters through the repairs below
+# where this stage does not repair hold itself. On R16 the design repair
+# sized eleven HB4xp67 cells ahead of lane 7's IQ pins down to BUFx2, and
+# their lost delay came back as hold misses at sign-off.
+set hold_cells {}
+if {$::env(GRT_KEEP_HOLD_CELLS)} {
+  set hold_cells [get_cells -quiet hold*]
+  set_dont_touch $hold_cells
+  puts "Hold cells kept: [llength $hold_cells]"
+}
 
 repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
@@ -44,6 +55,9 @@ if {$::env(GRT_REPAIR_HOLD) && [catch {repair_timing -hold -hold_margin $::env(G
 if {$::env(GRT_SECOND_REPAIR)} {
   estimate_parasitics -global_routing
   repair_design -slew_margin 20 -cap_margin 20
+}
+if {[llength $hold_cells]} {
+  unset_dont_touch $hold_cells
 }
 global_route -start_incremental
 detailed_placement
