@@ -163,8 +163,8 @@ export ROUTED_STAGE
 
 ifneq ($(ECO_SCRIPT),)
 $(eval $(call stage_rule,5_3_eco.odb,$(ECO_SCRIPT),$(OUT)/5_2_route.odb,\
-  $(TIMING_FILES) flow/scripts/test_ports.tcl flow/scripts/extract.tcl,\
-  $(LAYER_SETTINGS) ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_GUARD_PS))
+  $(TIMING_FILES) flow/scripts/test_ports.tcl flow/scripts/extract.tcl flow/scripts/eco_footprint.py,\
+  $(LAYER_SETTINGS) ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_GUARD_PS ECO_FOOTPRINT_PAIRS ECO_FOOTPRINT_SPACING_UM))
 endif
 
 $(eval $(call stage_rule,6_final.odb,flow/scripts/finish.tcl,$(OUT)/$(ROUTED_STAGE).odb,\

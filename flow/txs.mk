@@ -130,11 +130,18 @@ export DRT_END_ITERATION    = 64
 # Cells on the paths that miss after extraction move between the kit's
 # threshold-voltage flavours, which share one layout, so nothing is placed
 # or routed again. Inserting buffers here on R11 routed every net again (a
-# million markers in the first pass, 31 GB).
+# million markers in the first pass, 31 GB). Buffers on hold paths may also
+# become the delay cell of the same width where their routed contacts land
+# on its pins and keep M1 spacing (0.018 um) to its other shapes.
 export ECO_SCRIPT           = flow/scripts/eco.tcl
+# Hold takes 10 ps: on R16 sign-off read lane 2's write data 3.7 ps below
+# this stage's view, and flat timing 3.5 ps below sign-off. A swap may not
+# take the other side of its cell below zero.
 export ECO_SETUP_MARGIN_PS  = 5
-export ECO_HOLD_MARGIN_PS   = 5
-export ECO_GUARD_PS         = 10
+export ECO_HOLD_MARGIN_PS   = 10
+export ECO_GUARD_PS         = 0
+export ECO_FOOTPRINT_PAIRS  = BUFx2:HB2xp67 BUFx3:HB3xp67 BUFx4:HB4xp67
+export ECO_FOOTPRINT_SPACING_UM = 0.018
 
 # ---------------------------------------------------------------------------
 # Picture

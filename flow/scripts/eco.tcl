@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# eco.tcl: threshold-voltage swaps on the routed database
+# eco.tcl: cell swaps on the routed database
 # ---------------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/scripts/load.tcl
@@ -18,16 +18,31 @@ exec env EXTRACT_DB=$out_dir/5_2_route.odb EXTRACT_SPEF=$spef \
   > $out_dir/reports/5_3_eco_extract.log 2>@1
 read_spef $spef
 
+# Buffers whose routed pin contacts and spacing hold for the delay cell of
+# the same width, found in a session of their own from the same database
+set footprint_list $out_dir/reports/5_3_eco_footprint.txt
+exec env ECO_FOOTPRINT_DB=$out_dir/5_2_route.odb ECO_FOOTPRINT_LIST=$footprint_list \
+  openroad -python -no_splash -exit $::env(FLOW_DIR)/scripts/eco_footprint.py \
+  > $out_dir/reports/5_3_eco_footprint.log 2>@1
+puts [exec grep -v "^\\\[" $out_dir/reports/5_3_eco_footprint.log]
+set footprint [dict create]
+foreach line [split [string trim [exec cat $footprint_list]] "\n"] {
+  dict set footprint {*}$line
+}
+
 # ---------------------------------------------------------------------------
 # Swaps
 # ---------------------------------------------------------------------------
 
 # The kit's three flavours of a cell share one layout and differ only in
-# their implant, so a swap needs no placement or routing change.
+# their implant, so a swap needs no placement or routing change. A buffer on
+# a hold path may also become the delay cell of its width where the list
+# above shows that its routed contacts still land on the new pins.
 set vt_order {SL L R}
-set hold_margin  [expr {$::env(ECO_HOLD_MARGIN_PS) / 1000.0}]
-set setup_margin [expr {$::env(ECO_SETUP_MARGIN_PS) / 1000.0}]
-set guard        [expr {$::env(ECO_GUARD_PS) / 1000.0}]
+# The kit's Liberty times are in ps, and so are the session's slacks
+set hold_margin  $::env(ECO_HOLD_MARGIN_PS)
+set setup_margin $::env(ECO_SETUP_MARGIN_PS)
+set guard        $::env(ECO_GUARD_PS)
 set swaps [dict create]
 
 proc vt_of {master} {
@@ -69,31 +84,57 @@ proc swap_to {inst vt} {
   return 1
 }
 
-# Moves one cell a flavour faster (step -1) or slower (+1) and keeps the swap
-# only when the endpoint gains and the other side of the cell keeps its
-# guard.
-proc try_swap {inst step endpoint min_max} {
-  global vt_order guard swaps
+# Keeps a new master only when the endpoint gains and the other side of the
+# cell keeps its guard.
+proc try_master {inst cell endpoint min_max} {
+  global guard swaps
   set other [expr {$min_max eq "min" ? "max" : "min"}]
   set master [[sta::sta_to_db_inst $inst] getMaster]
-  set from [vt_of [$master getName]]
-  set index [expr {[lsearch $vt_order $from] + $step}]
-  if {$index < 0 || $index >= [llength $vt_order]} {
-    return 0
-  }
+  set from [lindex [get_lib_cells -quiet */[$master getName]] 0]
   set before [get_property $endpoint slack_$min_max]
   set other_before [cell_slack $inst $other]
-  if {![swap_to $inst [lindex $vt_order $index]]} {
-    return 0
-  }
+  replace_cell $inst $cell
   set after [get_property $endpoint slack_$min_max]
   set other_after [cell_slack $inst $other]
   if {$after <= $before || ($other_after < $guard && $other_after < $other_before)} {
-    swap_to $inst $from
+    replace_cell $inst $from
     return 0
   }
-  dict set swaps [[sta::sta_to_db_inst $inst] getName] [$master getName]
+  set name [[sta::sta_to_db_inst $inst] getName]
+  if {![dict exists $swaps $name]} {
+    dict set swaps $name [$master getName]
+  }
   return 1
+}
+
+# One flavour faster (step -1) or slower (+1)
+proc try_swap {inst step endpoint min_max} {
+  global vt_order
+  set master [[sta::sta_to_db_inst $inst] getMaster]
+  set index [expr {[lsearch $vt_order [vt_of [$master getName]]] + $step}]
+  if {$index < 0 || $index >= [llength $vt_order]} {
+    return 0
+  }
+  regsub {_ASAP7_75t_(SL|L|R)$} [$master getName] "_ASAP7_75t_[lindex $vt_order $index]" name
+  set cell [lindex [get_lib_cells -quiet */$name] 0]
+  if {$cell eq "" || [get_property $cell dont_use]} {
+    return 0
+  }
+  try_master $inst $cell $endpoint $min_max
+}
+
+# The delay cell of the buffer's width, for hold only
+proc try_footprint {inst endpoint} {
+  global footprint
+  set name [[sta::sta_to_db_inst $inst] getName]
+  if {![dict exists $footprint $name]} {
+    return 0
+  }
+  set cell [lindex [get_lib_cells -quiet */[dict get $footprint $name]] 0]
+  if {$cell eq "" || [[[sta::sta_to_db_inst $inst] getMaster] getName] eq [dict get $footprint $name]} {
+    return 0
+  }
+  try_master $inst $cell $endpoint min
 }
 
 # Cells of an endpoint's worst path, launching register included and the
@@ -143,6 +184,14 @@ proc repair {min_max margin step} {
           break
         }
         incr count [try_swap [get_cells $cell] $step $endpoint $min_max]
+      }
+      if {$min_max eq "min"} {
+        foreach cell [path_cells $endpoint min] {
+          if {[get_property $endpoint slack_min] >= $margin} {
+            break
+          }
+          incr count [try_footprint [get_cells $cell] $endpoint]
+        }
       }
       set capture [$endpoint instance]
       foreach direction [list $step [expr {-$step}]] {
