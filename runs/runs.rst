@@ -56,6 +56,11 @@ R16  71948b5  txs       tree       -98.8     -748.3    +4.3       n/m       n/m 
 R16  71948b5  txs       global     +30.7     0         -34.7      0         n/m     n/m         r16_run.rst
 R16  71948b5  txs       ECO        -36.3     n/m       -6.5       n/a       n/m     45,538      r16_run.rst
 R16  71948b5  txs       sign-off   -29.9     -128.5    -5.6       0         0       45,538      r16_run.rst
+R17  f789384  txs_lane  sign-off   +250.7    0         +1.6       0         0       14,573      r17_run.rst
+R17  f789384  txs       tree       -98.8     -748.3    +4.3       n/m       n/m     n/m         r17_run.rst
+R17  f789384  txs       global     +81.0     0         -36.4      0         n/m     n/m         r17_run.rst
+R17  f789384  txs       ECO        +6.9      0         +0.1       n/a       n/m     45,538      r17_run.rst
+R17  f789384  txs       sign-off   +6.9      0         -2.5       0         0       45,538      r17_run.rst
 ===  =======  ========  =========  ========  ========  =========  ========  ======  ==========  ======================
 
 The slack column gives the worst clock of the level (core_clk at both
@@ -95,4 +100,7 @@ end on the large offset buffer); its global-route row is the report
 session's (the stage's own log read -141.5 ps and -2,792 ps in all), and
 its ECO row the stage's setup figure before its hold swaps, since the
 session's figure after them (-2,018 ps) comes from ``scan_en`` paths that
-sign-off does not time.
+sign-off does not time. R17 is one ``make signoff`` from a clean checkout of
+f789384 (resistance-aware global routing, the tree stage's hold cells kept
+through global route's repairs); its global-route row is the report
+session's and its ECO row the stage's own figures after its swaps.

@@ -134,43 +134,56 @@ on R16 (skew 84.1 ps at SS, 40.0 ps at TT); flat timing (hold -6.5 ps on
 17 endpoints), offsets and idle power (60.2%) miss. R16 is not a release
 either.
 
-The top's targets on the latest whole run, R16 at 71948b5 (sign-off's
+R17 (`runs/r17_run.rst`) is the same whole run at f789384. Global route
+assigns layers by wire resistance for the 10% most critical nets, and keeps
+the tree stage's hold cells through its repairs. The lane passes. At the
+top, setup passes (+6.9 ps, from -29.9 ps) and no IQ input misses hold.
+The top's sign-off run ends SIGNOFF FAIL with 26 checks passing: hold at FF
+misses by 2.5 ps on 6 lane outputs into write stage 1, electrical fails on
+two IQ port nets (406.5 and 381.4 ps against 320 ps), and record stays
+open. The project's clock tree, clock slew, cell share, IR sum, scan,
+reset and views checks pass; flat timing (hold -5.6 ps on 18 endpoints),
+offsets and idle power (59.8%) miss. R17's ECO stage still read its
+margins in ns, which 230b20d corrects. R17 is not a release.
+
+The top's targets on the latest whole run, R17 at f789384 (sign-off's
 figures unless a project check is named):
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass; slack and record open; ir, clocks and electrical fail only on their emptied pending rows, since removed | R16, 71948b5 |
-| Top setup WNS, func, SS | >= 0 | -29.9 ps on 8 read data flops (miss) | R16, 71948b5 |
-| Top hold WNS, FF | >= 0 | -5.6 ps on 9 endpoints, lane 7 IQ inputs and lane 2 write data (miss) | R16, 71948b5 |
-| Top static IR drop | 1.75% | 1.10% | R16, 71948b5 |
-| Top clock-pin slew, TT | 60 ps | 40.0 ps | R16, 71948b5 |
-| Top Liberty slew | 320 ps | no pin over | R16, 71948b5 |
-| Top port skew, core_clk | 50.9 ps | 31.7 ps | R16, 71948b5 |
-| Insertion and skew across levels, core_clk SS | 600 and 100 ps | 505.4 and 84.1 ps | R16, 71948b5 |
-| Flat timing | >= 0 | setup -29.9 ps; hold -6.5 ps (func FF, 17 endpoints) (miss) | R16, 71948b5 |
-| Static IR drop, levels added | 2.5% | VDD 1.14%, VSS 1.22% | R16, 71948b5 |
-| Hold buffers, top / SLVT share, top | 10% / 35% | 9.16% / 7.0% | R16, 71948b5 |
-| Scheduled offsets | within 20 ps of -40 ps (SS) and -22 ps (FF) | bank SRAM clocks -54.0 to +28.6 ps, FIFO write clocks -77.4 to -49.4 ps (SS) (miss) | R16, 71948b5 |
-| Idle power, top | <= 15% | 60.2% (miss) | R16, 71948b5 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass; electrical fails, slack and record open | R17, f789384 |
+| Top setup WNS, func, SS | >= 0 | +6.9 ps | R17, f789384 |
+| Top hold WNS, FF | >= 0 | -2.5 ps on 6 endpoints, lane outputs into write stage 1 (miss) | R17, f789384 |
+| Top static IR drop | 1.75% | 1.16% | R17, f789384 |
+| Top clock-pin slew, TT | 60 ps | 39.6 ps | R17, f789384 |
+| Top Liberty slew | 320 ps | 2 pins over, 406.5 ps at worst, IQ port nets (miss) | R17, f789384 |
+| Top port skew, core_clk | 50.9 ps | 30.6 ps | R17, f789384 |
+| Insertion and skew across levels, core_clk SS | 600 and 100 ps | 521.1 and 89.4 ps | R17, f789384 |
+| Flat timing | >= 0 | setup +6.9 ps; hold -5.6 ps (func FF, 18 endpoints) (miss) | R17, f789384 |
+| Static IR drop, levels added | 2.5% | VDD 1.06%, VSS 1.27% | R17, f789384 |
+| Hold buffers, top / SLVT share, top | 10% / 35% | 9.19% / 4.6% | R17, f789384 |
+| Scheduled offsets | within 20 ps of -40 ps (SS) and -22 ps (FF) | bank SRAM clocks -50.9 to +29.0 ps, FIFO write clocks -81.0 to -55.4 ps (SS) (miss) | R17, f789384 |
+| Idle power, top | <= 15% | 59.8% (miss) | R17, f789384 |
 
 ## Open items
 
 Each miss below stands in `signoff/pending` with its figure.
 
-- Setup at the top misses by 29.9 ps on 8 read data flops in R16 (52.5 ps
-  in R15, +3.2 ps in R14). The read mux select runs through buffers of 88
-  and 113 ps on long wires (R15), and the placement has changed from the
-  grid stage on.
-- Hold at the top misses by 5.6 ps at FF on 9 endpoints in R16 (4.8 ps on
-  46 endpoints in R15). At the IQ
-  inputs (`lane7_iq_tdata[12]`) the tree stage meets hold with two delay
-  cells, and global route's `repair_design` then sizes the second, which
-  drives the long wire to the lane pin, to a BUFx2 for its slew. The ECO
-  stage only swaps flavours and cannot put the delay back. Hold repair at
-  global route made no progress in 9 minutes on R15's database, and an
-  `insert_buffer` of a delay cell there stopped OpenROAD with a floating
-  point exception. The other misses are lane outputs into write stage 1
-  (-3.9 ps).
+- Setup at the top passes in R17 (+6.9 ps). It missed by 29.9 ps in R16
+  and 52.5 ps in R15 on read data flops, whose select crosses the bank row
+  twice; resistance-aware layer assignment at global route cleared it.
+- Hold at the top misses by 2.5 ps at FF on 6 lane outputs into write
+  stage 1 in R17 (R16: 5.6 ps on 9 endpoints). The IQ input misses of R15
+  and R16 came from global route's `repair_design`, which sized the tree
+  stage's delay cells down to BUFx2; those cells are now kept through that
+  stage's repairs, and R17 has no IQ miss. The ECO stage of R17 read its
+  margins in ns and repaired to zero in its own view, which sign-off reads
+  3 to 4 ps lower on these paths; from 230b20d it repairs hold to 10 ps.
+- Liberty slew fails on two IQ port nets in R17 (406.5 and 381.4 ps against
+  320 ps). The lanes leave no rows beside the south ports, so the first cell
+  of an IQ port net sits above the lane row and the port net runs over
+  200 um up a lane channel. A row strip under the lanes is the candidate
+  fix; it changes the floorplan and every stage after it.
 - The lane's Liberty views come from `write_timing_model`, whose clock to
   output arcs are the lane's late arrivals at every corner; the session's
   derates do not change them. The FF view therefore gave the top 20 ps more
@@ -181,30 +194,35 @@ Each miss below stands in `signoff/pending` with its figure.
   R16 (-6.5 ps, lane 2's bank write data, -3.0 ps at the top). Flat timing reads each level's SPEF on its own, so the wire
   of a net that crosses a lane pin is annotated on neither side in full and
   boundary paths are not exact there.
-- Liberty slew passes in R16. In R15,
-  12 pins were over. The IQ port nets run up the lane channels to
-  repeaters above the bank row, since the lanes leave no rows beside their
-  ports, and R15's egress length queue scan enable read up to 357 ps at FF
-  after routing, which global route's second repair passed on its
-  estimates.
+- In R15, 12 pins were over Liberty's slew limit, and R15's egress length
+  queue scan enable read up to 357 ps at FF after routing, which global
+  route's second repair passed on its estimates.
 - Clock slew at TT was 97.6 ps on 4 register pins in R15 (60 ps). The leaf
   balance chains of the tree stage ended on a BUFx4 that drives the whole
   leaf; from 71948b5 that link is the large offset buffer, and R16's
   sign-off reads 40.0 ps at worst.
-- Core skew across levels is 111.8 ps at SS in R15 (100 ps), from the same
-  late write stage pins.
+- Core skew across levels was 111.8 ps at SS in R15 (100 ps), from the same
+  late write stage pins; it is 89.4 ps in R17.
 - The scheduled offsets miss: the bank clocks at the ends of the row
-  (banks 0, 1, 14, 15) come out up to 26 ps late, because their gates find
-  only late taps there, and the FIFO write clocks and some loop flops come
-  out up to 34 ps early.
-- Idle power is 59.5% of full load. A walk lasts about `OVERDUE`, longer
-  than the bench's strobe period, so the sequencer's gate stays open, and
-  the trees, trunks and gate tap chains above the gates toggle with every
-  edge (4.570 of 6.148 mW idle are the clock group).
+  (banks 0, 1, 14, 15) come out up to 29 ps late in R17 (69 ps after their
+  intent), because their gates find only late taps there, and the FIFO
+  write clocks come out up to 41 ps before their intent. A trunk along the
+  bank row with early taps at its ends is the candidate fix.
+- Idle power is 59.8% of full load in R17. A walk lasts about `OVERDUE`,
+  longer than the bench's strobe period, so the sequencer's gate stays
+  open, and the trees, trunks and gate tap chains above the gates toggle
+  with every edge (5.000 of 6.538 mW idle are the clock group).
 - The ECO stage (`flow/scripts/eco.tcl`) moves cells on failing paths
   between the kit's threshold-voltage flavours, which share one layout, so
-  nothing is placed or routed again. It inserts no buffer: on R11's routed
-  top a buffer ECO took hold from -40.1 to +5.0 ps with 1,948 buffers, but
+  nothing is placed or routed again. From 230b20d it also turns a buffer on
+  a hold path into the delay cell of its width (BUFx2 into HB2xp67, BUFx3
+  into HB3xp67, BUFx4 into HB4xp67) where `flow/scripts/eco_footprint.py`
+  finds that every routed contact of its pins still lands on the new pins
+  and keeps M1 spacing to the new cell's other shapes; on R16's routed top
+  5,107 of 9,818 BUFx2 qualified. Before 230b20d the stage divided its
+  margins by 1,000 although the session's times are in ps, so it repaired
+  to 0.005 ps and guarded 0.01 ps in R13 to R17. It inserts no buffer. On
+  R11's routed top a buffer ECO took hold from -40.1 to +5.0 ps with 1,948 buffers, but
   3,642 nets lost their wires and the detailed router's first pass took
   over 14 GB with a single net open; no trial finished. Hold is repaired
   with buffers at the tree stage only, with early data net delays at half
