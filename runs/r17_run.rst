@@ -94,3 +94,6 @@ Scan shift, four-state reset, views     36 chains, reset, views               pa
 Flat timing meets setup and misses hold at FF on 18 endpoints by up to
 5.6 ps, lane outputs into write stage 1 as at the top. The offsets and
 idle power miss for the causes given in R16's record, unchanged.
+
+The routed top of R17 is in ``txs_routed_r17.png`` (written after the run by
+``make -f flow/flow.mk LEVEL=txs picture-final`` from its final database).
