@@ -61,6 +61,10 @@ R17  f789384  txs       tree       -98.8     -748.3    +4.3       n/m       n/m 
 R17  f789384  txs       global     +81.0     0         -36.4      0         n/m     n/m         r17_run.rst
 R17  f789384  txs       ECO        +6.9      0         +0.1       n/a       n/m     45,538      r17_run.rst
 R17  f789384  txs       sign-off   +6.9      0         -2.5       0         0       45,538      r17_run.rst
+R18  230b20d  txs_lane  sign-off   +250.7    0         +1.6       0         0       14,573      r18_run.rst
+R18  230b20d  txs       global     +90.7     0         -32.5      0         n/m     n/m         r18_run.rst
+R18  230b20d  txs       ECO        +6.9      0         +7.6       n/a       n/m     45,538      r18_run.rst
+R18  230b20d  txs       sign-off   +6.9      0         +5.6       0         0       45,538      r18_run.rst
 ===  =======  ========  =========  ========  ========  =========  ========  ======  ==========  ======================
 
 The slack column gives the worst clock of the level (core_clk at both
@@ -103,4 +107,7 @@ session's figure after them (-2,018 ps) comes from ``scan_en`` paths that
 sign-off does not time. R17 is one ``make signoff`` from a clean checkout of
 f789384 (resistance-aware global routing, the tree stage's hold cells kept
 through global route's repairs); its global-route row is the report
-session's and its ECO row the stage's own figures after its swaps.
+session's and its ECO row the stage's own figures after its swaps. R18 is
+the same at 230b20d (the ECO stage's margins in ps, delay cells of a
+buffer's width), started again after its detailed routing was killed for
+memory; its tree stage equals R17's, so it has no tree row.

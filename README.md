@@ -146,24 +146,36 @@ reset and views checks pass; flat timing (hold -5.6 ps on 18 endpoints),
 offsets and idle power (59.8%) miss. R17's ECO stage still read its
 margins in ns, which 230b20d corrects. R17 is not a release.
 
-The top's targets on the latest whole run, R17 at f789384 (sign-off's
+R18 (`runs/r18_run.rst`) is the same whole run at 230b20d, whose ECO stage
+takes its margins in ps (hold 10 ps) and may turn a buffer on a hold path
+into the delay cell of its width; its detailed routing was started again
+after the kernel stopped it for memory. The lane passes. At the top, setup
+(+6.9 ps) and hold (+5.6 ps at FF) pass in both modes at every corner, and
+`slack` fails only on its emptied pending row, since removed. The top's
+sign-off run ends SIGNOFF FAIL with 27 checks passing: electrical fails on
+one IQ port net (370.2 ps at SS), and record stays open. Flat timing passes
+(hold +2.6 ps), as do the clock tree, clock slew, cell share, IR sum, scan,
+reset and views checks; offsets and idle power (59.8%) miss. R18 is not a
+release.
+
+The top's targets on the latest whole run, R18 at 230b20d (sign-off's
 figures unless a project check is named):
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass; electrical fails, slack and record open | R17, f789384 |
-| Top setup WNS, func, SS | >= 0 | +6.9 ps | R17, f789384 |
-| Top hold WNS, FF | >= 0 | -2.5 ps on 6 endpoints, lane outputs into write stage 1 (miss) | R17, f789384 |
-| Top static IR drop | 1.75% | 1.16% | R17, f789384 |
-| Top clock-pin slew, TT | 60 ps | 39.6 ps | R17, f789384 |
-| Top Liberty slew | 320 ps | 2 pins over, 406.5 ps at worst, IQ port nets (miss) | R17, f789384 |
-| Top port skew, core_clk | 50.9 ps | 30.6 ps | R17, f789384 |
-| Insertion and skew across levels, core_clk SS | 600 and 100 ps | 521.1 and 89.4 ps | R17, f789384 |
-| Flat timing | >= 0 | setup +6.9 ps; hold -5.6 ps (func FF, 18 endpoints) (miss) | R17, f789384 |
-| Static IR drop, levels added | 2.5% | VDD 1.06%, VSS 1.27% | R17, f789384 |
-| Hold buffers, top / SLVT share, top | 10% / 35% | 9.19% / 4.6% | R17, f789384 |
-| Scheduled offsets | within 20 ps of -40 ps (SS) and -22 ps (FF) | bank SRAM clocks -50.9 to +29.0 ps, FIFO write clocks -81.0 to -55.4 ps (SS) (miss) | R17, f789384 |
-| Idle power, top | <= 15% | 59.8% (miss) | R17, f789384 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass; electrical fails, record open, slack fails only on its emptied pending row (removed) | R18, 230b20d |
+| Top setup WNS, func, SS | >= 0 | +6.9 ps | R18, 230b20d |
+| Top hold WNS, FF | >= 0 | +5.6 ps | R18, 230b20d |
+| Top static IR drop | 1.75% | 1.17% | R18, 230b20d |
+| Top clock-pin slew, TT | 60 ps | 38.5 ps | R18, 230b20d |
+| Top Liberty slew | 320 ps | 1 pin over, 370.2 ps, an IQ port net (miss) | R18, 230b20d |
+| Top port skew, core_clk | 50.9 ps | 30.7 ps | R18, 230b20d |
+| Insertion and skew across levels, core_clk SS | 600 and 100 ps | 513.5 and 86.9 ps | R18, 230b20d |
+| Flat timing | >= 0 | setup +6.9 ps, hold +2.6 ps | R18, 230b20d |
+| Static IR drop, levels added | 2.5% | VDD 1.06%, VSS 1.29% | R18, 230b20d |
+| Hold buffers, top / SLVT share, top | 10% / 35% | 9.19% / 4.5% | R18, 230b20d |
+| Scheduled offsets | within 20 ps of -40 ps (SS) and -22 ps (FF) | bank SRAM clocks -47.3 to +28.3 ps, FIFO write clocks -83.0 to -60.2 ps (SS) (miss) | R18, 230b20d |
+| Idle power, top | <= 15% | 59.8% (miss) | R18, 230b20d |
 
 ## Open items
 
@@ -172,15 +184,15 @@ Each miss below stands in `signoff/pending` with its figure.
 - Setup at the top passes in R17 (+6.9 ps). It missed by 29.9 ps in R16
   and 52.5 ps in R15 on read data flops, whose select crosses the bank row
   twice; resistance-aware layer assignment at global route cleared it.
-- Hold at the top misses by 2.5 ps at FF on 6 lane outputs into write
-  stage 1 in R17 (R16: 5.6 ps on 9 endpoints). The IQ input misses of R15
-  and R16 came from global route's `repair_design`, which sized the tree
-  stage's delay cells down to BUFx2; those cells are now kept through that
-  stage's repairs, and R17 has no IQ miss. The ECO stage of R17 read its
-  margins in ns and repaired to zero in its own view, which sign-off reads
-  3 to 4 ps lower on these paths; from 230b20d it repairs hold to 10 ps.
-- Liberty slew fails on two IQ port nets in R17 (406.5 and 381.4 ps against
-  320 ps). The lanes leave no rows beside the south ports, so the first cell
+- Hold at the top passes in R18 (+5.6 ps at FF), and flat timing with it
+  (+2.6 ps). R17 missed by 2.5 ps on 6 lane outputs into write stage 1,
+  since its ECO stage read its margins in ns and repaired to zero in its
+  own view, which sign-off reads 3 to 4 ps lower on these paths. The IQ
+  input misses of R15 and R16 came from global route's `repair_design`,
+  which sized the tree stage's delay cells down to BUFx2; those cells are
+  kept through that stage's repairs from f789384.
+- Liberty slew fails on one IQ port net in R18 (370.2 ps against 320 ps;
+  two in R17, 406.5 ps at worst). The lanes leave no rows beside the south ports, so the first cell
   of an IQ port net sits above the lane row and the port net runs over
   200 um up a lane channel. A row strip under the lanes is the candidate
   fix; it changes the floorplan and every stage after it.
