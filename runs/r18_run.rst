@@ -86,3 +86,6 @@ causes given in R16's record. Three next-read loop flops also come out up
 to 1.7 ps past their window at SS.
 
 Excerpts are in ``r18_worst_paths.txt``.
+
+The routed top of R18 is in ``txs_routed_r18.png`` (written after the run by
+``make -f flow/flow.mk LEVEL=txs picture-final`` from its final database).
