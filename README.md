@@ -181,6 +181,9 @@ figures unless a project check is named):
 
 Each miss below stands in `signoff/pending` with its figure.
 
+- Sign-off's record check stays open at the top: `runs/signoff.csv` gets
+  the top's row only from a whole run that passes, and none has yet (R18
+  fails on Liberty slew alone).
 - Setup at the top passes in R17 (+6.9 ps). It missed by 29.9 ps in R16
   and 52.5 ps in R15 on read data flops, whose select crosses the bank row
   twice; resistance-aware layer assignment at global route cleared it.
