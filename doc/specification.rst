@@ -791,7 +791,9 @@ power on M8 and M9. It is built in bands from south to north, as listed below.
 ===========  ========  ============================================================
 Band         Height    Contents
 ===========  ========  ============================================================
-Lanes        120 um    ``u_lane0`` (west) to ``u_lane7``, channels of at most 12 um
+Lanes        120 um    a strip of rows (8.64 um) along the core's south edge for the
+                       IQ port buffers and hold cells, and on it ``u_lane0`` (west)
+                       to ``u_lane7``, channels of at most 12 um
 Write band   25 um     WS1 over each lane, sequencer, next-read loop, schedule SRAM,
                        ``sym_*`` registers and the configuration core side at the
                        centre
@@ -809,6 +811,12 @@ span 564 um, so each pair stands over its lane with an offset that grows by
 4.5 um a lane, to 15.75 um at lanes 0 and 7. The schedule SRAM
 (16.7 x 21.6 um) fits the 25 um write band, and the 8 FIFO macros
 (8.36 x 28 um each) take 67 um of the egress band.
+
+The IQ ports sit on the south edge under their lanes, and the lane channels
+are too narrow for rows, so the strip under the lanes is the only place beside
+those ports for their buffers and hold cells. Without it (R18) they stood above
+the lane row and an IQ port net ran over 200 um up a lane channel, with 370 ps
+of slew at its first cell against Liberty's 320 ps.
 
 The banks are mirrored so that ``rd_out`` sits on the upper half of each pin
 edge, and the address, enable and clock pins face the write band. Signals leave

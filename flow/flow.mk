@@ -101,11 +101,11 @@ $(OUT)/1_synth.v: $(KEYS)/1_synth.v.key
 
 $(eval $(call stage_rule,2_1_floorplan.odb,flow/scripts/floorplan.tcl,$(OUT)/1_synth.v,\
   $(TIMING_FILES) flow/scripts/scan_swap.tcl,\
-  FLOORPLAN_STYLE CORE_UTILIZATION PLACE_GROWTH ASPECT_RATIO CORE_MARGIN TOP_BANDS BANK_PIN_CHANNEL BANK_PAIR_GAP))
+  FLOORPLAN_STYLE CORE_UTILIZATION PLACE_GROWTH ASPECT_RATIO CORE_MARGIN TOP_BANDS LANE_SOUTH_STRIP BANK_PIN_CHANNEL BANK_PAIR_GAP))
 
 $(eval $(call stage_rule,2_2_macros.odb,flow/scripts/place_macros.tcl,$(OUT)/2_1_floorplan.odb,\
   $(COMMON_TCL) $(MACRO_SCRIPT),\
-  MACRO_SCRIPT MACRO_HALO LANE_CHANNEL BANK_PIN_CHANNEL BANK_PAIR_GAP FIFO_CHANNEL TOP_BANDS))
+  MACRO_SCRIPT MACRO_HALO LANE_CHANNEL LANE_SOUTH_STRIP BANK_PIN_CHANNEL BANK_PAIR_GAP FIFO_CHANNEL TOP_BANDS))
 
 $(eval $(call stage_rule,2_3_pins.odb,flow/scripts/place_pins.tcl,$(OUT)/2_2_macros.odb,\
   $(COMMON_TCL) $(PIN_SCRIPT),\

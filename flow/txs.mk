@@ -46,6 +46,12 @@ export BANK_PAIR_GAP        = 3.0
 export FIFO_CHANNEL         = 12.0
 export MACRO_SCRIPT         = flow/scripts/macros_top.tcl
 export MACRO_HALO           = 2.0
+# Rows under the lanes (um, a multiple of the 0.27 um row): the lanes' IQ
+# ports sit on the south edge under their lanes, and without rows there the
+# port buffers and hold cells stood above the lane row, so each IQ port net
+# ran over 200 um up a lane channel (R18: 370 ps slew at the first cell).
+# Less the 2 um halo, 8.64 um leaves 24 rows for them.
+export LANE_SOUTH_STRIP     = 8.64
 
 # ---------------------------------------------------------------------------
 # Pins and power

@@ -18,6 +18,7 @@ LANE_UTILIZATION = 58.0
 UTILIZATION_TOLERANCE = 1.5
 ASPECT_TOLERANCE = 0.02
 MAX_CHANNEL_UM = 12.0
+LANE_BAND_UM = 120.0
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 
 TARGETS = {
@@ -241,10 +242,15 @@ def check_top_macros(check, block, settings):
     if len(lanes) != 8 or len(banks) != 16 or len(fifos) != 8 or len(schedules) != 1:
         return lanes
 
-    # Lanes in a row on the south edge, west to east, narrow channels
+    # Lanes in a row on the strip of rows along the core's south edge, west
+    # to east, narrow channels, inside the plan's 120 um lane band
+    strip = round(float(settings.get("LANE_SOUTH_STRIP", "0")) * block.getDbUnitsPerMicron())
     for index, lane in enumerate(lanes):
         box = lane.getBBox()
-        check.expect(box.yMin() == core.yMin(), f"macros: lane {index} is not on the core's south edge")
+        check.expect(box.yMin() == core.yMin() + strip,
+                     f"macros: lane {index} is not on the strip of rows along the core's south edge")
+        check.expect(microns(block, box.yMax() - core.yMin()) <= LANE_BAND_UM,
+                     f"macros: lane {index} reaches past the {LANE_BAND_UM:g} um lane band")
         check.expect(lane.getOrient() == "R0", f"macros: lane {index} is {lane.getOrient()}, not R0")
         if index:
             channel = microns(block, box.xMin() - lanes[index - 1].getBBox().xMax())

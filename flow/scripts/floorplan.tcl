@@ -55,10 +55,10 @@ if {$::env(FLOORPLAN_STYLE) eq "utilization"} {
   set die_width  [snap_up $die_width 0.432]
   set die_height [snap_up [expr {$die_width * $aspect}] 2.16]
 } else {
-  # The top's height follows its bands, south to north, and its width the
-  # aspect ratio.
+  # The top's height follows its bands, south to north (the row strip under
+  # the lanes, the lanes, then TOP_BANDS), and its width the aspect ratio.
   set lane_master [[ord::get_db] findMaster txs_lane]
-  set die_height  [expr {2 * $margin + [$lane_master getHeight] / double($dbu)}]
+  set die_height  [expr {2 * $margin + $::env(LANE_SOUTH_STRIP) + [$lane_master getHeight] / double($dbu)}]
   foreach band $::env(TOP_BANDS) {
     set die_height [expr {$die_height + $band}]
   }

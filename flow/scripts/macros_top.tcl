@@ -30,11 +30,14 @@ lassign [master_size txs_lane] lane_width lane_height
 set lanes       [macros_of txs_lane]
 set lane_pitch  [expr {floor(($lane_width + $::env(LANE_CHANNEL)) / 0.432 + 1e-9) * 0.432}]
 set lane_x0     [expr {round(($centre_x - (8 * $lane_width + 7 * ($lane_pitch - $lane_width)) / 2) / 0.432) * 0.432}]
-set lane_top    [expr {$core_y0 + $lane_height}]
+# The lanes stand on a strip of rows that holds their IQ port buffers and
+# hold cells beside the south ports.
+set lane_y      [expr {$core_y0 + $::env(LANE_SOUTH_STRIP)}]
+set lane_top    [expr {$lane_y + $lane_height}]
 
 foreach lane $lanes {
   regexp {(\d+)} [$lane getName] -> index
-  place_at $lane [expr {$lane_x0 + $index * $lane_pitch}] $core_y0 R0
+  place_at $lane [expr {$lane_x0 + $index * $lane_pitch}] $lane_y R0
 }
 
 # ---------------------------------------------------------------------------
