@@ -100,6 +100,9 @@ export CTS_OFFSET_FANOUT     = 2
 # Trees and trunks are built of SLVT buffers, since insertion across the
 # die binds and they are a few hundred cells of the SLVT share.
 export CTS_ROOT_BUFFER      = BUFx16f_ASAP7_75t_SL
+# Spacing (um) of the core clock spine's buffers from the root to the bank
+# row's ends; 0 builds no spine.
+export CTS_ROW_SPINE_HOP    = 60
 export CTS_ROOT_GATE        = ICGx5_ASAP7_75t_SL
 export CTS_BUFFER_DISTANCE  = 50
 export CTS_BUFFERS          = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
@@ -148,6 +151,10 @@ export ECO_HOLD_MARGIN_PS   = 10
 export ECO_GUARD_PS         = 0
 export ECO_FOOTPRINT_PAIRS  = BUFx2:HB2xp67 BUFx3:HB3xp67 BUFx4:HB4xp67
 export ECO_FOOTPRINT_SPACING_UM = 0.018
+# Scheduled offsets within 20 ps of intent at sign-off; the chains are
+# brought within 8 ps in this stage's view, which read FF clock arrivals
+# about 2.4% below sign-off's on R18.
+export ECO_OFFSET_WINDOW_PS = 8
 
 # ---------------------------------------------------------------------------
 # Picture

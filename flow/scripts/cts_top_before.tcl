@@ -411,6 +411,31 @@ for {set link 0} {$link < $links} {incr link} {
   set link_net [trunk_buffer clock_trunk_link_$link $gap_x $y $link_net]
 }
 set upper_net [trunk_buffer clock_trunk_upper $gap_x [expr {$row_top + 12 * $dbu}] $link_net]
+
+# The gates of the bank pairs at the row's ends found only the write band's
+# late leaves in reach, 200 um and more from the trunk, and came out 85 to
+# 90 ps after their target at the tree stage (R18), which put banks 0, 1, 14
+# and 15 up to 48 ps past their offset at sign-off. A spine of trunk buffers
+# runs from the root along the write band to the pin channel of each end
+# pair, a buffer every CTS_ROW_SPINE_HOP um. It has no loads of its own: the
+# gates find their taps on it after the trees are built, and the bank pins'
+# chains below each gate take up what arrives early.
+if {$::env(CTS_ROW_SPINE_HOP) > 0} {
+  set spine_y [expr {$row_bottom - 12 * $dbu}]
+  set spans   [lsort -integer -index 0 $bank_spans]
+  set west_x  [expr {([lindex $spans 0 1] + [lindex $spans 1 0]) / 2}]
+  set east_x  [expr {([lindex $spans end-1 1] + [lindex $spans end 0]) / 2}]
+  foreach side {west east} end_x [list $west_x $east_x] {
+    set span  [expr {abs($end_x - $port_x)}]
+    set count [expr {max(1, int(ceil($span / ($::env(CTS_ROW_SPINE_HOP) * $dbu))))}]
+    set spine_net $root_net
+    for {set link 1} {$link <= $count} {incr link} {
+      set x [expr {$port_x + ($end_x - $port_x) * $link / double($count)}]
+      set spine_net [trunk_buffer clock_trunk_${side}_$link $x $spine_y $spine_net]
+    }
+    puts [format "Core clock spine %s: %d buffers to %.1f um" $side $count [expr {$end_x / double($dbu)}]]
+  }
+}
 foreach iterm $lower {
   $iterm connect $lower_net
 }

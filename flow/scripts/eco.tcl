@@ -205,6 +205,193 @@ proc repair {min_max margin step} {
 }
 
 # ---------------------------------------------------------------------------
+# Scheduled offsets
+# ---------------------------------------------------------------------------
+
+# The tree stage builds each scheduled pin's chain on placement estimates,
+# and routing moves it against the registers: on R18 the FIFO write clocks
+# came out 14 to 21 ps earlier than at the tree stage, up to 43 ps before
+# their intent at SS. Each chain whose pins lie more than ECO_OFFSET_WINDOW_PS
+# from their intent at either corner moves its buffers one flavour at a
+# time, nearest the pins first, while that brings its worst pin nearer its
+# intent. An offset is the pin's arrival less the mean arrival of the
+# clock's other register pins in the top, late at SS and early at FF; the
+# offset check takes the mean of early and late, which differs by the OCV
+# derate, about 5% of the offset.
+set offset_window $::env(ECO_OFFSET_WINDOW_PS)
+
+proc plain {name} {
+  string map {\\ ""} $name
+}
+
+proc offset_table {path} {
+  set rows {}
+  set text [open $path]
+  foreach line [split [read $text] "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || [string match "#*" $line] || [string match "pins,*" $line]} {
+      continue
+    }
+    lassign [split $line ,] pattern clock ss ff
+    lappend rows [list [string map {\[ \\\[ \] \\\]} $pattern] $clock $ss $ff]
+  }
+  close $text
+  if {![llength $rows]} {
+    error "offset table $path holds no rows"
+  }
+  return $rows
+}
+
+# Scheduled pins by the chain buffer that drives them, and the nominal
+# arrival of each clock at both corners
+proc offset_chains {table} {
+  global offset_nominal
+  set block [ord::get_db_block]
+  set chains [dict create]
+  set sums [dict create]
+  set pins {}
+  foreach pin [all_registers -clock_pins] {
+    lappend pins $pin
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne "txs_lane"} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+          set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+          if {$pin ne "" && [sta::is_clock $pin]} {
+            lappend pins $pin
+          }
+        }
+      }
+    }
+  }
+  set seen [dict create]
+  foreach pin $pins {
+    set name [plain [get_full_name $pin]]
+    if {[dict exists $seen $name]} {
+      continue
+    }
+    dict set seen $name 1
+    set db_inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set master [$db_inst getMaster]
+    set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
+    set row ""
+    foreach entry $table {
+      if {[string match [lindex $entry 0] $name] && [lindex $entry 1] in $clocks} {
+        set row $entry
+      }
+    }
+    if {$row ne ""} {
+      set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+      set chain [expr {$driver eq "" ? "" : [get_full_name [$driver instance]]}]
+      dict lappend chains $chain [list $pin [lindex $row 1] [lindex $row 2] [lindex $row 3]]
+    } elseif {![$master isBlock] && ![string match ICG* [$master getName]]} {
+      foreach clock $clocks {
+        dict incr sums "$clock count"
+        foreach corner {ss ff} arrival [list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]] {
+          set sum [expr {[dict exists $sums "$clock $corner"] ? [dict get $sums "$clock $corner"] : 0.0}]
+          dict set sums "$clock $corner" [expr {$sum + $arrival}]
+        }
+      }
+    }
+  }
+  foreach key [dict keys $sums "* count"] {
+    set clock [lindex $key 0]
+    set count [dict get $sums $key]
+    set offset_nominal($clock) [list [expr {[dict get $sums "$clock ss"] / $count}] [expr {[dict get $sums "$clock ff"] / $count}]]
+  }
+  return $chains
+}
+
+# Worst distance from intent over a chain's pins, and the mean error at SS
+proc chain_error {members} {
+  global offset_nominal
+  set worst 0.0
+  set sum 0.0
+  foreach member $members {
+    lassign $member pin clock ss ff
+    lassign $offset_nominal($clock) nominal_ss nominal_ff
+    set error_ss [expr {[get_property $pin arrival_max_rise] - $nominal_ss - $ss}]
+    set error_ff [expr {[get_property $pin arrival_min_rise] - $nominal_ff - $ff}]
+    set worst [expr {max($worst, abs($error_ss), abs($error_ff))}]
+    set sum [expr {$sum + $error_ss}]
+  }
+  return [list $worst [expr {$sum / [llength $members]}]]
+}
+
+proc report_offsets {chains title} {
+  global offset_nominal
+  puts "Scheduled offsets, $title (ps; late at SS, early at FF, against the clock's other registers):"
+  dict for {chain members} $chains {
+    foreach member $members {
+      lassign $member pin clock ss ff
+      lassign $offset_nominal($clock) nominal_ss nominal_ff
+      puts [format "  %-50s SS %7.1f (%4.0f)  FF %7.1f (%4.0f)  chain %s" [plain [get_full_name $pin]] \
+        [expr {[get_property $pin arrival_max_rise] - $nominal_ss}] $ss \
+        [expr {[get_property $pin arrival_min_rise] - $nominal_ff}] $ff $chain]
+    }
+  }
+}
+
+# Buffers of a chain, nearest the pins first, up to the tree or the gate
+proc chain_cells {driver} {
+  set cells {}
+  set inst [get_cells -quiet $driver]
+  while {$inst ne "" && [string match offset_* [get_full_name $inst]]} {
+    lappend cells $inst
+    set input [get_pins -quiet [get_full_name $inst]/A]
+    set upstream [lindex [get_pins -quiet -of_objects [get_nets -of_objects $input] -filter "direction == output"] 0]
+    set inst [expr {$upstream eq "" ? "" : [$upstream instance]}]
+  }
+  return $cells
+}
+
+proc trim_offsets {chains window} {
+  global vt_order swaps
+  set count 0
+  dict for {chain members} $chains {
+    lassign [chain_error $members] worst mean
+    if {$worst <= $window} {
+      continue
+    }
+    # Early pins take slower flavours, late pins faster ones
+    set step [expr {$mean < 0 ? 1 : -1}]
+    foreach pass {1 2} {
+      foreach inst [chain_cells $chain] {
+        if {$worst <= $window || ![swappable $inst]} {
+          continue
+        }
+        set db_inst [sta::sta_to_db_inst $inst]
+        set from [[$db_inst getMaster] getName]
+        set index [expr {[lsearch $vt_order [vt_of $from]] + $step}]
+        if {$index < 0 || $index >= [llength $vt_order]} {
+          continue
+        }
+        if {![swap_to $inst [lindex $vt_order $index]]} {
+          continue
+        }
+        lassign [chain_error $members] after
+        if {$after < $worst} {
+          set worst $after
+          if {![dict exists $swaps [$db_inst getName]]} {
+            dict set swaps [$db_inst getName] $from
+          }
+          incr count
+        } else {
+          swap_to $inst [vt_of $from]
+        }
+      }
+    }
+  }
+  puts "Swaps for offsets: $count"
+}
+
+set offset_chains [offset_chains [offset_table $::env(CTS_OFFSET_TABLE)]]
+report_offsets $offset_chains "before"
+trim_offsets $offset_chains $offset_window
+report_offsets $offset_chains "after"
+
+# ---------------------------------------------------------------------------
 # Repair
 # ---------------------------------------------------------------------------
 
