@@ -1014,6 +1014,17 @@ inside the limit with it. The FF windows follow from cell delays of about
 0.65 of SS on the tree. The lane's own core tree is kept under 250 ps at SS,
 so that its pins can be delivered late enough to share the top's trunk.
 
+The core trunk runs from the port up the channel between lanes 3 and 4 to a
+root buffer above the lanes. The root drives the write band's tree, a chain
+of buffers across the bank row in the pair gap nearest the port to the bands
+above, and a spine along the write band, a buffer every 60 um, to the pin
+channels of the two end bank pairs, where those pairs' gates take their
+clock. Each pin with a scheduled offset (section 5.3) hangs on a chain of buffers below
+its gate, built to its offset at the tree stage. On the routed layout the ECO
+stage moves chain buffers between threshold-voltage flavours, which share one
+layout, until each chain's pins are within 8 ps of their intent in that
+stage's own timing view, or its flavours are spent.
+
 9.8  Hold buffers
 -----------------
 

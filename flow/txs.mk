@@ -100,6 +100,8 @@ export CTS_OFFSET_FANOUT     = 2
 # Trees and trunks are built of SLVT buffers, since insertion across the
 # die binds and they are a few hundred cells of the SLVT share.
 export CTS_ROOT_BUFFER      = BUFx16f_ASAP7_75t_SL
+# Leaf balance chains serve their loads in clusters of this reach (um).
+export CTS_BALANCE_REACH    = 30
 # Spacing (um) of the core clock spine's buffers from the root to the bank
 # row's ends; 0 builds no spine.
 export CTS_ROW_SPINE_HOP    = 60

@@ -536,33 +536,73 @@ estimate_parasitics -placement
 # stage flops at 53 ps and reached 73 ps at the far pins at TT.
 set balance_master [$db findMaster $::env(CTS_OFFSET_BUFFER)]
 set balance_last_master [$db findMaster $::env(CTS_OFFSET_BUFFER_LARGE)]
+# The builder hangs a few registers straight on its upper nets, and such a
+# group can be spread wide: on R19 one chain's last link drove eight flops
+# over 124 um, and the flop 100 um from the rest read 66 ps of slew at TT
+# (60 allowed); a faster flavour or a larger buffer there still read 64 and
+# 62 ps. The loads are therefore split into clusters, each within
+# CTS_BALANCE_REACH um of its first load, and each cluster gets a chain of
+# its own at its centre.
+proc load_clusters {loads reach} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set limit [expr {$reach * $dbu}]
+  set clusters {}
+  set remaining $loads
+  while {[llength $remaining]} {
+    lassign [[lindex $remaining 0] getAvgXY] ok seed_x seed_y
+    set members {}
+    set others {}
+    foreach iterm $remaining {
+      lassign [$iterm getAvgXY] ok x y
+      if {abs($x - $seed_x) + abs($y - $seed_y) <= $limit} {
+        lappend members $iterm
+      } else {
+        lappend others $iterm
+      }
+    }
+    lappend clusters $members
+    set remaining $others
+  }
+  return $clusters
+}
+
 proc delay_loads {driver loads count prefix} {
   global block balance_master balance_last_master
-  set sum_x 0
-  set sum_y 0
-  foreach iterm $loads {
-    lassign [$iterm getAvgXY] ok x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  set place [nearest_site [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]]
   set output_pin [expr {[string match ICG* [[$driver getMaster] getName]] ? "GCLK" : "Y"}]
-  set input [[$driver findITerm $output_pin] getNet]
-  for {set link 0} {$link < $count} {incr link} {
-    set master [expr {$link == $count - 1 ? $balance_last_master : $balance_master}]
-    set buffer [odb::dbInst_create $block $master ${prefix}_[$driver getName]_$link]
-    $buffer setLocation {*}$place
-    $buffer setPlacementStatus PLACED
-    set output [odb::dbNet_create $block ${prefix}_[$driver getName]_net_$link]
-    $output setSigType CLOCK
-    [$buffer findITerm A] connect $input
-    [$buffer findITerm Y] connect $output
-    set input $output
+  set source [[$driver findITerm $output_pin] getNet]
+  set part 0
+  foreach cluster [load_clusters $loads $::env(CTS_BALANCE_REACH)] {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $cluster {
+      lassign [$iterm getAvgXY] ok x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set place [nearest_site [expr {$sum_x / [llength $cluster]}] [expr {$sum_y / [llength $cluster]}]]
+    set name ${prefix}_[$driver getName]
+    if {$part > 0} {
+      append name _part$part
+    }
+    set input $source
+    for {set link 0} {$link < $count} {incr link} {
+      set master [expr {$link == $count - 1 ? $balance_last_master : $balance_master}]
+      set buffer [odb::dbInst_create $block $master ${name}_$link]
+      $buffer setLocation {*}$place
+      $buffer setPlacementStatus PLACED
+      set output [odb::dbNet_create $block ${name}_net_$link]
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect $input
+      [$buffer findITerm Y] connect $output
+      set input $output
+    }
+    foreach iterm $cluster {
+      $iterm disconnect
+      $iterm connect $input
+    }
+    incr part
   }
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $input
-  }
+  return $part
 }
 
 # The registers on each net of a tree that the builder made form a group.
@@ -645,8 +685,7 @@ for {set pass 0} {$pass < 2} {incr pass} {
     }
     set count [expr {min(8, int(round(([dict get $targets $clock] - $mean) / $balance_delay)))}]
     if {$count > 0} {
-      delay_loads $driver $loads $count balance_$pass
-      incr inserted $count
+      incr inserted [expr {$count * [delay_loads $driver $loads $count balance_$pass]}]
     }
   }
   dict for {clock target} $targets {
