@@ -468,15 +468,13 @@ set eth_root [trunk_buffer clock_trunk_eth $eth_x [expr {$eth_y - 4 * $dbu}] $et
 # gates find their taps on it.
 set far_loads  {}
 set far_count 0
-set far_x 0
-set far_y 0
+set far_points {}
 foreach iterm $eth_loads {
   lassign [$iterm getAvgXY] ok x y
   if {$x < $eth_x - 100 * $dbu} {
     lappend far_loads $iterm
     incr far_count
-    incr far_x $x
-    incr far_y $y
+    lappend far_points [list $x $y]
   } else {
     $iterm connect $eth_root
   }
@@ -489,19 +487,33 @@ foreach held $::held_pins {
   lassign [[[$block findInst $inst] findITerm $pin] getAvgXY] ok x y
   if {$x < $eth_x - 100 * $dbu} {
     incr far_count
-    incr far_x $x
-    incr far_y $y
+    lappend far_points [list $x $y]
   }
 }
 set eth_nets [list [$eth_root getName]]
+# The trunk runs to the far item farthest from the port's row, not to their
+# centre: on R19 the centre of the four far items fell on bank 0 at
+# (47, 185) um, the trunk's end was legalised to (48, 226) um above the bank
+# row, and the decoder's gate clones below the row, at (17, 135) and
+# (20, 134) um, took chains of three links and 97 ps from it, which put the
+# decoder's registers at 378.5 ps at SS (350 allowed). Each register joins
+# the trunk buffer nearest it, and the gates find their taps along the
+# trunk.
 if {$far_count} {
-  set far_x [expr {$far_x / $far_count}]
-  set far_y [expr {$far_y / $far_count}]
   set start_y [expr {$eth_y - 4 * $dbu}]
+  lassign [lindex $far_points 0] far_x far_y
+  foreach point $far_points {
+    lassign $point x y
+    if {abs($start_y - $y) > abs($start_y - $far_y) || (abs($start_y - $y) == abs($start_y - $far_y) && $x < $far_x)} {
+      set far_x $x
+      set far_y $y
+    }
+  }
   set across  [expr {$eth_x - $far_x}]
   set down    [expr {$start_y - $far_y}]
   set stages  [expr {max(1, int(ceil(($across + abs($down)) / (60.0 * $dbu))))}]
   set far_net $eth_root
+  set far_stages {}
   for {set stage 1} {$stage <= $stages} {incr stage} {
     set travel [expr {($across + abs($down)) * $stage / double($stages)}]
     if {$travel <= $across} {
@@ -512,12 +524,24 @@ if {$far_count} {
       set y [expr {$start_y - ($travel - $across) * ($down < 0 ? -1 : 1)}]
     }
     set far_net [trunk_buffer clock_trunk_eth_west_$stage $x $y $far_net]
+    lappend far_stages [list $far_net $x $y]
   }
+  set far_used {}
   foreach iterm $far_loads {
-    $iterm connect $far_net
+    lassign [$iterm getAvgXY] ok x y
+    set best ""
+    foreach stage $far_stages {
+      lassign $stage net sx sy
+      set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $net]
+      }
+    }
+    $iterm connect [lindex $best 1]
+    dict set far_used [[lindex $best 1] getName] 1
   }
-  if {[llength $far_loads]} {
-    lappend eth_nets [$far_net getName]
+  foreach name [dict keys $far_used] {
+    lappend eth_nets $name
   }
   puts [format "Eth clock trunk: %d registers and gates west, %d buffers to (%.1f, %.1f) um" $far_count $stages \
     [expr {$far_x / double($dbu)}] [expr {$far_y / double($dbu)}]]
