@@ -65,6 +65,11 @@ R18  230b20d  txs_lane  sign-off   +250.7    0         +1.6       0         0   
 R18  230b20d  txs       global     +90.7     0         -32.5      0         n/m     n/m         r18_run.rst
 R18  230b20d  txs       ECO        +6.9      0         +7.6       n/a       n/m     45,538      r18_run.rst
 R18  230b20d  txs       sign-off   +6.9      0         +5.6       0         0       45,538      r18_run.rst
+R19  7ae9d19  txs_lane  sign-off   +250.7    0         +1.6       0         0       14,573      r19_run.rst
+R19  7ae9d19  txs       tree       +3.1      0         +7.5       n/m       n/m     n/m         r19_run.rst
+R19  7ae9d19  txs       global     +85.5     0         -22.7      0         n/m     n/m         r19_run.rst
+R19  7ae9d19  txs       ECO        +3.0      0         +7.6       n/a       n/m     45,538      r19_run.rst
+R19  7ae9d19  txs       sign-off   +3.0      0         +6.7       0         0       45,538      r19_run.rst
 ===  =======  ========  =========  ========  ========  =========  ========  ======  ==========  ======================
 
 The slack column gives the worst clock of the level (core_clk at both
@@ -110,4 +115,7 @@ through global route's repairs); its global-route row is the report
 session's and its ECO row the stage's own figures after its swaps. R18 is
 the same at 230b20d (the ECO stage's margins in ps, delay cells of a
 buffer's width), started again after its detailed routing was killed for
-memory; its tree stage equals R17's, so it has no tree row.
+memory; its tree stage equals R17's, so it has no tree row. R19 is one ``make signoff`` from a clean
+checkout of 7ae9d19 (a strip of rows under the lanes); its tree and
+global-route rows are the report sessions', and its ECO row the stage's own
+figures after its swaps.

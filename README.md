@@ -158,32 +158,46 @@ one IQ port net (370.2 ps at SS), and record stays open. Flat timing passes
 reset and views checks; offsets and idle power (59.8%) miss. R18 is not a
 release.
 
-The top's targets on the latest whole run, R18 at 230b20d (sign-off's
+R19 (`runs/r19_run.rst`) is the same whole run at 7ae9d19, whose lanes
+stand on a strip of rows 8.64 um high along the core's south edge, so that
+the IQ ports' buffers and hold cells sit beside the ports. The lane passes.
+At the top no pin is over Liberty's slew limit, and `electrical` fails only
+on its emptied pending row, since removed; setup (+3.0 ps) and hold
+(+6.7 ps at FF) pass. The top's sign-off run ends SIGNOFF FAIL with 27
+checks passing: `clocks` fails on two register clock pins over 60 ps at TT
+(66.0 and 60.0 ps), each on a leaf balance chain that drove flops spread
+over 124 and 137 um, and record stays open. Flat timing (hold +1.3 ps),
+cell share, IR sum, scan, reset and views pass; the clock tree check misses
+on eth insertion (378.5 ps at SS, 350 allowed), and clock slew, offsets and
+idle power (58.8%) miss. R19 is not a release.
+
+The top's targets on the latest whole run, R19 at 7ae9d19 (sign-off's
 figures unless a project check is named):
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass; electrical fails, record open, slack fails only on its emptied pending row (removed) | R18, 230b20d |
-| Top setup WNS, func, SS | >= 0 | +6.9 ps | R18, 230b20d |
-| Top hold WNS, FF | >= 0 | +5.6 ps | R18, 230b20d |
-| Top static IR drop | 1.75% | 1.17% | R18, 230b20d |
-| Top clock-pin slew, TT | 60 ps | 38.5 ps | R18, 230b20d |
-| Top Liberty slew | 320 ps | 1 pin over, 370.2 ps, an IQ port net (miss) | R18, 230b20d |
-| Top port skew, core_clk | 50.9 ps | 30.7 ps | R18, 230b20d |
-| Insertion and skew across levels, core_clk SS | 600 and 100 ps | 513.5 and 86.9 ps | R18, 230b20d |
-| Flat timing | >= 0 | setup +6.9 ps, hold +2.6 ps | R18, 230b20d |
-| Static IR drop, levels added | 2.5% | VDD 1.06%, VSS 1.29% | R18, 230b20d |
-| Hold buffers, top / SLVT share, top | 10% / 35% | 9.19% / 4.5% | R18, 230b20d |
-| Scheduled offsets | within 20 ps of -40 ps (SS) and -22 ps (FF) | bank SRAM clocks -47.3 to +28.3 ps, FIFO write clocks -83.0 to -60.2 ps (SS) (miss) | R18, 230b20d |
-| Idle power, top | <= 15% | 59.8% (miss) | R18, 230b20d |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass; clocks fails (clock-pin slew), record open, electrical fails only on its emptied pending row (removed) | R19, 7ae9d19 |
+| Top setup WNS, func, SS | >= 0 | +3.0 ps | R19, 7ae9d19 |
+| Top hold WNS, FF | >= 0 | +6.7 ps | R19, 7ae9d19 |
+| Top static IR drop | 1.75% | 1.01% | R19, 7ae9d19 |
+| Top clock-pin slew, TT | 60 ps | 66.0 ps, 2 pins over (miss) | R19, 7ae9d19 |
+| Top Liberty slew | 320 ps | no pin over | R19, 7ae9d19 |
+| Top port skew, core_clk | 50.9 ps | 40.7 ps | R19, 7ae9d19 |
+| Insertion and skew across levels, core_clk SS | 600 and 100 ps | 519.3 and 90.6 ps | R19, 7ae9d19 |
+| Insertion and skew, eth_clk SS | 350 and 80 ps | 378.5 ps (miss) and 76.3 ps | R19, 7ae9d19 |
+| Flat timing | >= 0 | setup +3.0 ps, hold +1.3 ps | R19, 7ae9d19 |
+| Static IR drop, levels added | 2.5% | VDD 1.05%, VSS 1.13% | R19, 7ae9d19 |
+| Hold buffers, top / SLVT share, top | 10% / 35% | 7.94% / 3.8% | R19, 7ae9d19 |
+| Scheduled offsets | within 20 ps of -40 ps (SS) and -22 ps (FF) | bank SRAM clocks -58.5 to -8.1 ps, FIFO write clocks -74.8 to -51.8 ps (SS) (miss) | R19, 7ae9d19 |
+| Idle power, top | <= 15% | 58.8% (miss) | R19, 7ae9d19 |
 
 ## Open items
 
 Each miss below stands in `signoff/pending` with its figure.
 
 - Sign-off's record check stays open at the top: `runs/signoff.csv` gets
-  the top's row only from a whole run that passes, and none has yet (R18
-  fails on Liberty slew alone).
+  the top's row only from a whole run that passes, and none has yet (R19
+  fails on clock-pin slew alone).
 - Setup at the top passes in R17 (+6.9 ps). It missed by 29.9 ps in R16
   and 52.5 ps in R15 on read data flops, whose select crosses the bank row
   twice; resistance-aware layer assignment at global route cleared it.
@@ -194,11 +208,25 @@ Each miss below stands in `signoff/pending` with its figure.
   input misses of R15 and R16 came from global route's `repair_design`,
   which sized the tree stage's delay cells down to BUFx2; those cells are
   kept through that stage's repairs from f789384.
-- Liberty slew fails on one IQ port net in R18 (370.2 ps against 320 ps;
-  two in R17, 406.5 ps at worst). The lanes leave no rows beside the south ports, so the first cell
-  of an IQ port net sits above the lane row and the port net runs over
-  200 um up a lane channel. A row strip under the lanes is the candidate
-  fix; it changes the floorplan and every stage after it.
+- Liberty slew failed on IQ port nets in R17 (two, 406.5 ps at worst) and
+  R18 (one, 370.2 ps against 320 ps): the lanes left no rows beside the
+  south ports, so the first cell of an IQ port net sat above the lane row
+  and the port net ran over 200 um up a lane channel. From 7ae9d19 the lanes
+  stand on a strip of rows along the core's south edge, and R19 has no pin
+  over the limit.
+- Clock-pin slew at TT fails in R19 on two register pins (66.0 and 60.0 ps
+  against 60 ps; R18 read 38.5 ps). Each hangs on a leaf balance chain whose
+  last link drove eight flops spread over 124 and 137 um, since the tree
+  builder hangs a few registers straight on its upper nets. From 40149de
+  each balance chain serves its loads in clusters of 30 um; that was judged
+  at the tree stage only.
+- Eth insertion misses in R19 (378.5 ps at SS, 350 allowed; R18 327.6 ps).
+  The western eth trunk ended at the centre of its far items, which the
+  strip moved onto bank 0, so it was legalised above the bank row and the
+  decoder's gate clone below the row took a chain of three links and 97 ps.
+  From 18ec943 the trunk runs to the farthest item; at the tree stage, the
+  only stage that has judged it, eth insertion reads 365.5 ps (391.4 ps
+  without it, and 360.0 ps on R18's tree stage, which routed to 327.6 ps).
 - The lane's Liberty views come from `write_timing_model`, whose clock to
   output arcs are the lane's late arrivals at every corner; the session's
   derates do not change them. The FF view therefore gave the top 20 ps more
@@ -218,15 +246,35 @@ Each miss below stands in `signoff/pending` with its figure.
   sign-off reads 40.0 ps at worst.
 - Core skew across levels was 111.8 ps at SS in R15 (100 ps), from the same
   late write stage pins; it is 89.4 ps in R17.
-- The scheduled offsets miss: the bank clocks at the ends of the row
-  (banks 0, 1, 14, 15) come out up to 29 ps late in R17 (69 ps after their
-  intent), because their gates find only late taps there, and the FIFO
-  write clocks come out up to 41 ps before their intent. A trunk along the
-  bank row with early taps at its ends is the candidate fix.
-- Idle power is 59.8% of full load in R17. A walk lasts about `OVERDUE`,
-  longer than the bench's strobe period, so the sequencer's gate stays
-  open, and the trees, trunks and gate tap chains above the gates toggle
-  with every edge (5.000 of 6.538 mW idle are the clock group).
+- The scheduled offsets miss: in R19 the bank clocks at the row's east end
+  (banks 14 and 15) come out at -8.1 ps against -40 ps, because their gate
+  finds only late taps there, and five of eight FIFO write clocks come out
+  early, to -74.8 ps at SS, since routing takes their long chains 15 to
+  21 ps earlier than the tree stage's estimate. Three designs have missed
+  the target so far: offset chains on the gated subtrees of the first trees
+  (R5 to R7, up to 407 ps late), chains along their route, a link at most
+  50 um apart (R10), and gates tapped off the band trees near their own
+  loads, with each gate retapped once its own tree is measured (R11 to R19).
+  In R18 and R19 every pin is within 20 ps but those at the row's ends, the
+  FIFO write clocks and one to three next-read loop flops (up to 4.0 ps
+  outside in R19). A fourth came in 50dfe55: a spine of the core clock from
+  the root to the end bank pairs, and an ECO-stage trim that moves offset
+  chain buffers between threshold-voltage flavours until each pin is within
+  8 ps of its intent in the stage's view. At the tree stage every offset is
+  then within its window; on R18's routed top the trim brought six of eight
+  FIFO write clocks within 5 ps of intent in the stage's view, and the two
+  with chains of one and two buffers to -65 ps.
+- Idle power misses: 58.8% of full load at the top in R19 (15% allowed),
+  the clock group taking 4.560 of the 6.078 mW at idle. Three designs have
+  missed it: root clock gates for each unit (R7 to R10; 19.5% in R10, whose
+  idle run had no strobes), trees designed with gates at the trunk's taps
+  and balancing only below the gates (R11 on), and a gate of the
+  sequencer's own with the walk rules of d8899c4 (R14 on, 59.5% to 58.8%
+  with the strobes at the bench's pace). What limits it: a walk lasts about
+  `OVERDUE`, longer than the bench's strobe period, so the sequencer's gate
+  stays open through the idle window, and the core and eth trees, trunks
+  and gate tap chains above the gates toggle with every edge. The target
+  stays listed with that figure.
 - The ECO stage (`flow/scripts/eco.tcl`) moves cells on failing paths
   between the kit's threshold-voltage flavours, which share one layout, so
   nothing is placed or routed again. From 230b20d it also turns a buffer on
