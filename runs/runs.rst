@@ -70,6 +70,11 @@ R19  7ae9d19  txs       tree       +3.1      0         +7.5       n/m       n/m 
 R19  7ae9d19  txs       global     +85.5     0         -22.7      0         n/m     n/m         r19_run.rst
 R19  7ae9d19  txs       ECO        +3.0      0         +7.6       n/a       n/m     45,538      r19_run.rst
 R19  7ae9d19  txs       sign-off   +3.0      0         +6.7       0         0       45,538      r19_run.rst
+R20  50dfe55  txs_lane  sign-off   +250.7    0         +1.6       0         0       14,573      r20_run.rst
+R20  50dfe55  txs       tree       +1.3      0         +8.2       n/m       n/m     n/m         r20_run.rst
+R20  50dfe55  txs       global     +89.7     0         -27.8      0         n/m     n/m         r20_run.rst
+R20  50dfe55  txs       ECO        +6.6      0         +8.4       n/a       n/m     45,538      r20_run.rst
+R20  50dfe55  txs       sign-off   +6.6      0         +6.5       0         0       45,538      r20_run.rst
 ===  =======  ========  =========  ========  ========  =========  ========  ======  ==========  ======================
 
 The slack column gives the worst clock of the level (core_clk at both
@@ -118,4 +123,6 @@ buffer's width), started again after its detailed routing was killed for
 memory; its tree stage equals R17's, so it has no tree row. R19 is one ``make signoff`` from a clean
 checkout of 7ae9d19 (a strip of rows under the lanes); its tree and
 global-route rows are the report sessions', and its ECO row the stage's own
-figures after its swaps.
+figures after its swaps. R20 is the same at 50dfe55 (a core clock spine to the end
+bank pairs, an offset trim in the ECO stage), started again after its
+detailed routing was killed for memory.

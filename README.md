@@ -171,6 +171,19 @@ cell share, IR sum, scan, reset and views pass; the clock tree check misses
 on eth insertion (378.5 ps at SS, 350 allowed), and clock slew, offsets and
 idle power (58.8%) miss. R19 is not a release.
 
+R20 (`runs/r20_run.rst`) is the same whole run at 50dfe55: a spine of the
+core clock from the root to the end bank pairs, and an offset trim in the
+ECO stage; its detailed routing was started again after the kernel stopped
+it for memory. The lane passes. The top's sign-off run ends as R19's, 27
+checks passing, with setup +6.6 ps and hold +6.5 ps, and clock-pin slew at
+TT (66.1 ps on one pin) failing. Every scheduled offset pin lies within
+20 ps of its intent at SS and FF for the first time, but the unscheduled
+core sinks spread 126.2 ps at SS across the lanes (100 allowed; R19
+90.6 ps), so the offset and clock tree checks miss on that, eth insertion
+misses as in R19 (376.7 ps), and flat hold misses by 1.8 ps on five
+endpoints. R20 is not a release. The leaf balance clusters (40149de) and
+the eth trunk (18ec943) came after R20 and have no whole run yet.
+
 The top's targets on the latest whole run, R19 at 7ae9d19 (sign-off's
 figures unless a project check is named):
 
@@ -263,7 +276,11 @@ Each miss below stands in `signoff/pending` with its figure.
   8 ps of its intent in the stage's view. At the tree stage every offset is
   then within its window; on R18's routed top the trim brought six of eight
   FIFO write clocks within 5 ps of intent in the stage's view, and the two
-  with chains of one and two buffers to -65 ps.
+  with chains of one and two buffers to -65 ps. In R20, the whole run of
+  50dfe55, every scheduled pin is within 20 ps of its intent at SS and FF
+  (banks -49.0 to -27.4 ps, FIFO write clocks -49.9 to -38.0 ps at SS), but
+  the unscheduled core sinks spread 126.2 ps across the lanes at SS, so the
+  check still misses.
 - Idle power misses: 58.8% of full load at the top in R19 (15% allowed),
   the clock group taking 4.560 of the 6.078 mW at idle. Three designs have
   missed it: root clock gates for each unit (R7 to R10; 19.5% in R10, whose
