@@ -62,9 +62,7 @@ After 104 swaps for setup, 665 for hold and 2 for slew (788 cells in all)
 the stage read +6.6 and +8.4 ps. Sign-off's sampled DRC (429 of 2,145
 windows), LVS, routing, IR drop (1.01%) and the lock pass.
 
-The project's checks on R20 (build reports, figures in ps unless noted; the
-clock slew and idle power reports had not been written when this record
-was made):
+The project's checks on R20 (build reports, figures in ps unless noted):
 
 ======================================  ====================================  ======
 Check                                   R20                                   Result
@@ -74,8 +72,10 @@ Scheduled offsets, unscheduled spread   core_clk 126.2 at SS (100)            mi
 Clock tree, core_clk SS                 insertion 498.8, skew 126.2           miss
 Clock tree, eth_clk SS                  insertion 376.7 (350), skew 78.2      miss
 Flat timing                             setup +6.6, FF hold -1.8 (5)          miss
+Clock slew, register pins               1 pin at TT, 66.1                     miss
 Cell share, top                         SLVT 3.6%, hold buffers 8.00%         pass
 IR sum, VDD / VSS                       0.97% / 1.13%                         pass
+Idle power, top                         55.5% (5.728 of 10.330 mW)            miss
 Scan shift, four-state reset, views     36 chains, reset, views               pass
 ======================================  ====================================  ======
 

@@ -181,7 +181,7 @@ TT (66.1 ps on one pin) failing. Every scheduled offset pin lies within
 core sinks spread 126.2 ps at SS across the lanes (100 allowed; R19
 90.6 ps), so the offset and clock tree checks miss on that, eth insertion
 misses as in R19 (376.7 ps), and flat hold misses by 1.8 ps on five
-endpoints. R20 is not a release. The leaf balance clusters (40149de) and
+endpoints; idle power reads 55.5%. R20 is not a release. The leaf balance clusters (40149de) and
 the eth trunk (18ec943) came after R20 and have no whole run yet.
 
 The top's targets on the latest whole run, R19 at 7ae9d19 (sign-off's
