@@ -281,12 +281,13 @@ Each miss below stands in `signoff/pending` with its figure.
   (banks -49.0 to -27.4 ps, FIFO write clocks -49.9 to -38.0 ps at SS), but
   the unscheduled core sinks spread 126.2 ps across the lanes at SS, so the
   check still misses.
-- Idle power misses: 58.8% of full load at the top in R19 (15% allowed),
-  the clock group taking 4.560 of the 6.078 mW at idle. Three designs have
+- Idle power misses: 55.5% of full load at the top in R20 and 58.8% in R19
+  (15% allowed), the clock group taking 4.220 of the 5.728 mW at idle in
+  R20. Three designs have
   missed it: root clock gates for each unit (R7 to R10; 19.5% in R10, whose
   idle run had no strobes), trees designed with gates at the trunk's taps
   and balancing only below the gates (R11 on), and a gate of the
-  sequencer's own with the walk rules of d8899c4 (R14 on, 59.5% to 58.8%
+  sequencer's own with the walk rules of d8899c4 (R14 on, 59.5% to 55.5%
   with the strobes at the bench's pace). What limits it: a walk lasts about
   `OVERDUE`, longer than the bench's strobe period, so the sequencer's gate
   stays open through the idle window, and the core and eth trees, trunks
