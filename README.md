@@ -184,8 +184,11 @@ misses as in R19 (376.7 ps), and flat hold misses by 1.8 ps on five
 endpoints; idle power reads 55.5%. R20 is not a release. The leaf balance clusters (40149de) and
 the eth trunk (18ec943) came after R20 and have no whole run yet.
 
-The top's targets on the latest whole run, R19 at 7ae9d19 (sign-off's
-figures unless a project check is named):
+The top's targets on R19 at 7ae9d19 (sign-off's figures unless a project
+check is named). R20 at 50dfe55 is the later whole run; its figures are in
+the paragraph above and in `runs/r20_run.rst` (offset pins all within their
+window, core skew across levels 126.2 ps, flat hold -1.8 ps, idle power
+55.5%, clock-pin slew 66.1 ps on one pin):
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
