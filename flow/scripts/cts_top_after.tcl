@@ -218,12 +218,17 @@ set wire_delay   $::env(CTS_OFFSET_WIRE_DELAY)
 set hop 50.0
 # A gate this close to a tree net (um) is joined to it without a buffer
 set direct 20.0
+# So is a lane's core clock pin this close to a trunk net, since it drives
+# one buffer inside the lane. Lane 7's pin lies 33 um from the east spine's
+# third buffer, and a link there put it 54 ps past its target at the tree
+# stage.
+set direct_lane 40.0
 set small_master [$db findMaster $::env(CTS_OFFSET_BUFFER)]
 set large_master [$db findMaster $::env(CTS_OFFSET_BUFFER_LARGE)]
 set next_index 0
 
 proc build_chains {phase rounds {replan {}}} {
-  global block db dbu nominal hop direct buffer_delay wire_delay small_master large_master next_index
+  global block db dbu nominal hop direct direct_lane buffer_delay wire_delay small_master large_master next_index
   global offset_plan offset_kind offset_correction offset_chain offset_done offset_source offset_load offset_achieved
 
   # Clusters; every gate has its own. A second call rebuilds the chains
@@ -317,11 +322,15 @@ proc build_chains {phase rounds {replan {}}} {
       # A gate's own output is used only where it has no tree, and no tree
       # net feeds more than CTS_OFFSET_FANOUT chains, so no driver is
       # overloaded. Where every net is at its limit, the limit is lifted.
-      # A trunk net may feed twice as many gate chains
+      # A trunk net may feed twice as many gate chains. A pin chain whose
+      # best net under the limit cannot reach its target looks past the
+      # limit as well, since a far pin (lane 7's core clock) otherwise hangs
+      # on the trunk's late end once the nets before it are taken.
       set fanout [expr {$phase eq "gate" ? 2 * $::env(CTS_OFFSET_FANOUT) : $::env(CTS_OFFSET_FANOUT)}]
+      set lane_pin [expr {[[[[lindex $members 0] getInst] getMaster] getName] eq "txs_lane"}]
       set best ""
       foreach limit [list $fanout 1000] {
-        if {$best ne ""} {
+        if {$best ne "" && ($phase eq "gate" || [lindex $best 6] <= $::env(CTS_OFFSET_TOLERANCE_PS))} {
           break
         }
         foreach candidate $candidates {
@@ -337,18 +346,22 @@ proc build_chains {phase rounds {replan {}}} {
           if {$phase eq "gate" && $distance <= $direct} {
             set hops 0
           }
+          if {$lane_pin && $distance <= $direct_lane && [string match clock_trunk_* [$net getName]]} {
+            set hops 0
+          }
           set base  [expr {$arrival + $wire_delay * $distance + $offset_correction($index)}]
           set count [expr {max($hops, min(8, round(($target - $base) / $buffer_delay)))}]
           if {$phase eq "gate"} {
             set count $hops
           }
-          set error [expr {abs($base + $count * $buffer_delay - $target) + 0.05 * $distance}]
+          set timing [expr {abs($base + $count * $buffer_delay - $target)}]
+          set error  [expr {$timing + 0.05 * $distance}]
           if {$best eq "" || $error < [lindex $best 0]} {
-            set best [list $error $net $count $x $y $hops]
+            set best [list $error $net $count $x $y $hops $timing]
           }
         }
       }
-      lassign $best error source count source_x source_y hops
+      lassign $best error source count source_x source_y hops timing
       incr offset_load($source)
       set offset_source($index) $source
       # SRAM clock pins load a small buffer by about 90 ps
