@@ -57,7 +57,7 @@ SESSION_FILES    := scripts/clock_dump.tcl flow/scripts/libs.tcl $(sort $(wildca
 # flat_session: folder, mode SDC, corner, extra Tcl
 define flat_session
 $(1)/inputs.key: timing-inputs
-	@$(TIMING_KEY) $$@ scripts/flat_timing.tcl $(SESSION_FILES) $(2) $(TOP_NETLIST) $(LANE_NETLIST) $(4) \
+	@$(TIMING_KEY) $$@ scripts/flat_timing.tcl scripts/flat_spef.py $(SESSION_FILES) $(2) $(TOP_NETLIST) $(LANE_NETLIST) $(4) \
 	  $(filter-out none,$(call spef_of,$(TOP_PARASITICS),$(3)) $(call spef_of,$(LANE_PARASITICS),$(3))) \
 	  -- TOP_SPEF=$(call spef_of,$(TOP_PARASITICS),$(3)) LANE_SPEF=$(call spef_of,$(LANE_PARASITICS),$(3)) \
 	  CLOCK_TREE_BUILT=$(CLOCK_TREE_BUILT)
@@ -125,6 +125,11 @@ flat-timing-fails: $(FLAT_BAD)/done
 	rm -f $(TIMING_REPORTS)/flat_timing_bad.txt
 	! python3 scripts/flat_timing.py --report $(TIMING_REPORTS)/flat_timing_bad.txt func:SS=$(FLAT_BAD)
 	grep -q "core_clk: [0-9]* setup endpoints fail" $(TIMING_REPORTS)/flat_timing_bad.txt
+	python3 scripts/flat_spef.py --top tests/cases/flat_spef/top.spef --lane tests/cases/flat_spef/lane.spef \
+	  --out $(TIMING_BUILD)/flat_spef_good.spef
+	grep -q "^3 u_lane0/driver:Y data:1000004 10$$" $(TIMING_BUILD)/flat_spef_good.spef
+	! python3 scripts/flat_spef.py --top tests/cases/flat_spef/top.spef --lane tests/cases/flat_spef/lane_bad.spef \
+	  --out $(TIMING_BUILD)/flat_spef_bad.spef
 
 # ---------------------------------------------------------------------------
 # Clock trees

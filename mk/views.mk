@@ -128,7 +128,7 @@ VIEWS_LANE_RUN      ?=
 
 # views_check_session: folder, corner, lane Liberty or nothing for flat, extra Tcl
 define views_check_session
-$(1)/done: scripts/views_check.tcl flow/scripts/libs.tcl flow/sdc/txs_func.sdc flow/sdc/txs_interface.tcl $(4) \
+$(1)/done: scripts/views_check.tcl scripts/flat_spef.py flow/scripts/libs.tcl flow/sdc/txs_func.sdc flow/sdc/txs_interface.tcl $(4) \
     $(TOP_NETLIST) $(call spef_of,$(TOP_PARASITICS),$(2)) \
     $(if $(3),$(3),$(LANE_NETLIST) $(call spef_of,$(LANE_PARASITICS),$(2)))
 	@mkdir -p $(1)

@@ -41,12 +41,18 @@ proc read_parasitics {spef args} {
   sta::set_path_divider /
 }
 
-if {$::env(LANE_SPEF) ne "none"} {
+# Nets that cross a lane's boundary take one network from both sides
+if {$::env(LANE_SPEF) ne "none" && $::env(TOP_SPEF) ne "none"} {
+  set flat_spef $out_dir/flat.spef
+  exec python3 [file join [file dirname [info script]] flat_spef.py] --top $::env(TOP_SPEF) \
+    --lane $::env(LANE_SPEF) --out $flat_spef 2>@ stdout
+  read_parasitics $flat_spef
+  file delete $flat_spef
+} elseif {$::env(LANE_SPEF) ne "none"} {
   foreach lane $lanes {
     read_parasitics $::env(LANE_SPEF) -path [get_full_name $lane]
   }
-}
-if {$::env(TOP_SPEF) ne "none"} {
+} elseif {$::env(TOP_SPEF) ne "none"} {
   read_parasitics $::env(TOP_SPEF)
 }
 

@@ -40,12 +40,17 @@ proc read_parasitics {spef args} {
   sta::set_path_divider /
 }
 
+# Linked flat, nets that cross a lane's boundary take one network from both
+# sides, as in flat timing
 if {$lane_lib eq ""} {
-  foreach lane $lanes {
-    read_parasitics $::env(LANE_SPEF) -path [get_full_name $lane]
-  }
+  set flat_spef $out_dir/flat.spef
+  exec python3 [file join [file dirname [info script]] flat_spef.py] --top $::env(TOP_SPEF) \
+    --lane $::env(LANE_SPEF) --out $flat_spef 2>@ stdout
+  read_parasitics $flat_spef
+  file delete $flat_spef
+} else {
+  read_parasitics $::env(TOP_SPEF)
 }
-read_parasitics $::env(TOP_SPEF)
 
 # ---------------------------------------------------------------------------
 # Constraints
