@@ -324,13 +324,15 @@ Lane pin                  Check  View    Flat    Apart
 
 Three causes account for the gaps:
 
-* Flat timing reads the SPEF of each level on its own. A net that crosses a
-  lane pin then has one network in each level, and neither reaches the loads
-  of the other, so its wire delay beyond the pin is lost. The flat session
-  counts 2,791 such drivers. The path from ``scan_in[15]`` reaches lane 3
-  90.5 ps earlier at SS in flat timing than in the view, so flat hold is
-  pessimistic at lane 3's synchronizer, and flat setup is optimistic on
-  every net across a lane edge (about 45 ps at ``bw_data[255]``).
+* Flat timing in run |run| read the SPEF of each level on its own. A net
+  that crosses a lane pin then has one network in each level, and neither
+  reaches the loads of the other, so its wire delay beyond the pin is lost.
+  The flat session counts 2,791 such drivers. The path from
+  ``scan_in[15]`` reaches lane 3 90.5 ps earlier at SS in flat timing than
+  in the view, so flat hold is pessimistic at lane 3's synchronizer, and
+  flat setup is optimistic on every net across a lane edge (about 45 ps at
+  ``bw_data[255]``). From commit 099b006 both flat sessions join each such
+  net into one network first, so this cause is gone from later runs.
 * The lane clocks reach no register of the top, so the IQ budgets are taken
   from the clock edge at the port with the lane as a view, and in flat
   timing from a lane register near the lane clock's mean arrival, 217.5 ps
@@ -380,8 +382,10 @@ The following was not checked:
   stands.
 * Crosstalk, electromigration and the antenna rule at the macro's pins were
   not analysed for a chip-level context.
-* Flat timing of both levels loses the wire delay beyond each lane pin
-  (section 8), so no timing of the top is exact at the lane edges.
+* Flat timing of both levels in run |run| lost the wire delay beyond each
+  lane pin (section 8), so no timing of the top in that run is exact at the
+  lane edges. The joined networks of later runs ground coupling
+  capacitance, as the separate reads did.
 * The lane's models that the top of run |run| was built and signed off with
   were written from the flow's own extraction, and the hand-off views from
   sign-off's. The two give the same clock insertion and the same setup and

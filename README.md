@@ -250,9 +250,12 @@ Each miss below stands in `signoff/pending` with its figure.
   misses, none at the top). The top's constraints derate the lane
   instances' early cell delays to 0.85; flat timing then misses on 71
   endpoints in R15 (-19.5 ps, behind the slowest clock leaf) and on 17 in
-  R16 (-6.5 ps, lane 2's bank write data, -3.0 ps at the top). Flat timing reads each level's SPEF on its own, so the wire
-  of a net that crosses a lane pin is annotated on neither side in full and
-  boundary paths are not exact there.
+  R16 (-6.5 ps, lane 2's bank write data, -3.0 ps at the top). Up to R20, flat timing read each level's SPEF on its own,
+  so the wire of a net that crosses a lane pin was annotated on neither side
+  in full. From 099b006 each such net is joined into one network
+  (`scripts/flat_spef.py`); on R20's layout that moved flat FF hold on the
+  lanes' bank write data from -1.8 to +8.6 ps, and the views check still
+  passes.
 - In R15, 12 pins were over Liberty's slew limit, and R15's egress length
   queue scan enable read up to 357 ps at FF after routing, which global
   route's second repair passed on its estimates.
