@@ -92,6 +92,33 @@ own insertion, did not follow evenly; that was not traced further in this
 run. Eth insertion misses as in R19, since the eth trunk of 18ec943 is not
 in R20. Flat hold misses by 1.8 ps on five core endpoints at FF.
 
+Traced after the run
+====================
+
+The lanes' ``core_clk`` pins arrive at SS (top netlist, lane views, the
+sign-off SPEF) between 196.9 ps (lane 3) and 230.2 ps (lane 2), except lane
+7 at 308.6 ps. Lane 7's chain hung on the east spine's last buffer, past
+the lane, and ran back two links, because the two spine nets before it
+already fed the two chains that ``CTS_OFFSET_FANOUT`` allows, and the
+chain builder lifted that limit only where no net at all was under it. The
+tree stage had already put that pin at 354.0 ps against its target of
+244.8 ps. From 7a2ff12 a pin chain that cannot reach its target under the
+limit looks past it, and a lane's pin within 40 um of a trunk net joins it
+without a link; on the strip's placement the tree stage then puts lane 7's
+pin at 276.8 ps and lane 0's at 242.2 ps (R20's tree stage: 354.0 and
+265.4 ps).
+
+Flat hold missed on lane 2's bank write data into write stage 1 because
+flat timing read each level's SPEF on its own: the top's 9.0 fF of wire
+from the lane pin to the hold buffer was annotated nowhere, so the lane's
+output buffer drove 0.4 fF. The top's sign-off, on the lane's FF view, read
++15.8 ps on that path. With the nets joined (099b006) the flat timing and
+views checks were run again on R20's layout: flat timing passes (func SS
+setup +6.6 ps, func FF hold +8.6 ps, shift FF hold +10.9 ps) and the views
+check passes. The joined sessions move the clock figures a little (core
+insertion 511.2 ps, skew 126.4 ps at SS; lane clocks 250 ps, since their
+port wires now count).
+
 Excerpts are in ``r20_worst_paths.txt``.
 
 The routed top of R20 is in ``txs_routed_r20.png`` (written after the run by
