@@ -322,15 +322,15 @@ proc build_chains {phase rounds {replan {}}} {
       # A gate's own output is used only where it has no tree, and no tree
       # net feeds more than CTS_OFFSET_FANOUT chains, so no driver is
       # overloaded. Where every net is at its limit, the limit is lifted.
-      # A trunk net may feed twice as many gate chains. A pin chain whose
-      # best net under the limit cannot reach its target looks past the
-      # limit as well, since a far pin (lane 7's core clock) otherwise hangs
-      # on the trunk's late end once the nets before it are taken.
+      # A trunk net may feed twice as many gate chains. A chain whose best
+      # net under the limit cannot reach its target looks past the limit as
+      # well, since a far pin (lane 7's core clock) or gate (the decoder's
+      # clones) otherwise hangs on a late net once the early ones are taken.
       set fanout [expr {$phase eq "gate" ? 2 * $::env(CTS_OFFSET_FANOUT) : $::env(CTS_OFFSET_FANOUT)}]
       set lane_pin [expr {[[[[lindex $members 0] getInst] getMaster] getName] eq "txs_lane"}]
       set best ""
       foreach limit [list $fanout 1000] {
-        if {$best ne "" && ($phase eq "gate" || [lindex $best 6] <= $::env(CTS_OFFSET_TOLERANCE_PS))} {
+        if {$best ne "" && ($target <= 0 || [lindex $best 6] <= $::env(CTS_OFFSET_TOLERANCE_PS))} {
           break
         }
         foreach candidate $candidates {

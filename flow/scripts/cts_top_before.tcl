@@ -512,7 +512,11 @@ if {$far_count} {
   set across  [expr {$eth_x - $far_x}]
   set down    [expr {$start_y - $far_y}]
   set stages  [expr {max(1, int(ceil(($across + abs($down)) / (60.0 * $dbu))))}]
-  set far_net $eth_root
+  # The trunk hangs on the port's own net, beside the root buffer: hung on
+  # the root, the builder's tree put two levels above its first buffer, and
+  # the decoder's gate clones at its end came out 50 ps past their target
+  # at the tree stage.
+  set far_net $eth_net
   set far_stages {}
   for {set stage 1} {$stage <= $stages} {incr stage} {
     set travel [expr {($across + abs($down)) * $stage / double($stages)}]
