@@ -14,15 +14,15 @@ mean of early and late, read on the flat netlists of both levels at the slow
 give the least and the greatest offset over the pins of a row, in ps. Each
 pin must lie within 20 ps of its intent at both corners.
 
-The figures come from R19, the whole run of 7ae9d19.
+The figures come from R22, the whole run of 099b006.
 
 The offsets of the design are listed below.
 
 =========================================  =====  =========  =============  =========  =============  ===============================================================================================================================================================
 Pins                                       Count  SS intent  SS achieved    FF intent  FF achieved    Reason
 =========================================  =====  =========  =============  =========  =============  ===============================================================================================================================================================
-u_core.g_bank[*].u_bank.u_sram/clk         16     -40        -58.5 / -8.1   -22        -39.9 / -2.9   The banks' inputs need 50 ps of hold, which an early clock meets without buffers on about 2800 nets, and the read data gains the same time towards the read mux
-u_core.u_schedule_ram.u_sram/clk           1      -40        -48.7 / -48.7  -22        -34.6 / -34.6  Input hold as for the banks, and the schedule word reaches the sequencer earlier
-u_egress.g_macro[*].u_fifo_ram.u_ram/wclk  8      -40        -74.8 / -51.8  -22        -47.8 / -32.4  The FIFO write inputs need the same 50 ps of hold as the banks
-u_core.u_read_loop.*/CLK                   53     -40        -42.6 / -16.0  -22        -30.9 / -14.6  The next-read loop launches the bank address with the bank clock's offset, so the address keeps its full cycle to the early bank clock
+u_core.g_bank[*].u_bank.u_sram/clk         16     -40        -44.4 / -32.9  -22        -34.7 / -24.6  The banks' inputs need 50 ps of hold, which an early clock meets without buffers on about 2800 nets, and the read data gains the same time towards the read mux
+u_core.u_schedule_ram.u_sram/clk           1      -40        -40.4 / -40.4  -22        -32.2 / -32.2  Input hold as for the banks, and the schedule word reaches the sequencer earlier
+u_egress.g_macro[*].u_fifo_ram.u_ram/wclk  8      -40        -48.4 / -36.0  -22        -34.7 / -26.2  The FIFO write inputs need the same 50 ps of hold as the banks
+u_core.u_read_loop.*/CLK                   53     -40        -47.5 / -24.6  -22        -32.9 / -16.5  The next-read loop launches the bank address with the bank clock's offset, so the address keeps its full cycle to the early bank clock
 =========================================  =====  =========  =============  =========  =============  ===============================================================================================================================================================

@@ -75,6 +75,11 @@ R20  50dfe55  txs       tree       +1.3      0         +8.2       n/m       n/m 
 R20  50dfe55  txs       global     +89.7     0         -27.8      0         n/m     n/m         r20_run.rst
 R20  50dfe55  txs       ECO        +6.6      0         +8.4       n/a       n/m     45,538      r20_run.rst
 R20  50dfe55  txs       sign-off   +6.6      0         +6.5       0         0       45,538      r20_run.rst
+R22  099b006  txs_lane  sign-off   +250.7    0         +1.6       0         0       14,573      r22_run.rst
+R22  099b006  txs       tree       +1.4      0         +7.7       n/m       n/m     n/m         r22_run.rst
+R22  099b006  txs       global     +87.4     0         -26.2      0         n/m     n/m         r22_run.rst
+R22  099b006  txs       ECO        +5.3      0         +8.4       n/a       n/m     45,538      r22_run.rst
+R22  099b006  txs       sign-off   +5.3      0         +6.0       0         0       45,538      r22_run.rst
 ===  =======  ========  =========  ========  ========  =========  ========  ======  ==========  ======================
 
 The slack column gives the worst clock of the level (core_clk at both
