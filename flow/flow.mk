@@ -123,13 +123,17 @@ $(eval $(call stage_rule,2_5_pdn.odb,flow/scripts/pdn.tcl,$(OUT)/2_4_tapcell.odb
 # Placement
 # ---------------------------------------------------------------------------
 
+# Fanout limit of the design repairs, none unless the level sets one
+REPAIR_MAX_FANOUT ?=
+export REPAIR_MAX_FANOUT
+
 $(eval $(call stage_rule,3_1_gplace.odb,flow/scripts/global_place.tcl,$(OUT)/2_5_pdn.odb,\
   $(TIMING_FILES) flow/scripts/scan_stitch.tcl,\
   $(LAYER_SETTINGS) PLACE_DENSITY GPL_ARGS SCAN_CHAINS))
 
 $(eval $(call stage_rule,3_2_repair.odb,flow/scripts/repair.tcl,$(OUT)/3_1_gplace.odb,\
   $(TIMING_FILES),\
-  $(LAYER_SETTINGS) SETUP_MARGIN_PS HOLD_MARGIN_PS MAX_UTILIZATION))
+  $(LAYER_SETTINGS) SETUP_MARGIN_PS HOLD_MARGIN_PS MAX_UTILIZATION REPAIR_MAX_FANOUT))
 
 $(eval $(call stage_rule,3_place.odb,flow/scripts/detail_place.tcl,$(OUT)/3_2_repair.odb,\
   $(COMMON_TCL),))
@@ -149,7 +153,7 @@ $(eval $(call stage_rule,4_cts.odb,flow/scripts/cts.tcl,$(OUT)/3_place.odb,\
 
 $(eval $(call stage_rule,5_1_grt.odb,flow/scripts/global_route.tcl,$(OUT)/4_cts.odb,\
   $(TIMING_FILES) flow/scripts/test_ports.tcl,\
-  $(LAYER_SETTINGS) GRT_ADJUSTMENT GRT_ARGS GRT_REPAIR_HOLD GRT_SETUP_MARGIN_PS GRT_HOLD_MARGIN_PS GRT_SECOND_REPAIR \
+  $(LAYER_SETTINGS) GRT_ADJUSTMENT GRT_ARGS GRT_REPAIR_HOLD GRT_SETUP_MARGIN_PS GRT_HOLD_MARGIN_PS GRT_SECOND_REPAIR REPAIR_MAX_FANOUT \
   GRT_KEEP_HOLD_CELLS MAX_UTILIZATION))
 
 $(eval $(call stage_rule,5_2_route.odb,flow/scripts/detail_route.tcl,$(OUT)/5_1_grt.odb,\

@@ -75,6 +75,7 @@ export GPL_ARGS             = -timing_driven
 export SETUP_MARGIN_PS      = 0
 export HOLD_MARGIN_PS       = 5
 export MAX_UTILIZATION      = 70
+export REPAIR_MAX_FANOUT    = 40
 
 # Chains 32, 33 and 35 on core_clk, 34 on eth_clk; 35 holds the next-read
 # loop flops alone.

@@ -35,6 +35,9 @@ if {$::env(GRT_KEEP_HOLD_CELLS)} {
   puts "Hold cells kept: [llength $hold_cells]"
 }
 
+if {$::env(REPAIR_MAX_FANOUT) ne ""} {
+  set_max_fanout $::env(REPAIR_MAX_FANOUT) [current_design]
+}
 repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement

@@ -24,6 +24,12 @@ estimate_parasitics -placement
 
 # Every switching port gets its own buffer, scan and reset ports too.
 buffer_ports -inputs -outputs
+# A fanout limit for the repairs alone, not for sign-off: estimates read
+# the slew of a wide net low, and R22's read mux select (a BUFx5 with 81
+# loads) passed them and read 321.5 ps at sign-off against Liberty's 320 ps.
+if {$::env(REPAIR_MAX_FANOUT) ne ""} {
+  set_max_fanout $::env(REPAIR_MAX_FANOUT) [current_design]
+}
 repair_design -slew_margin 20 -cap_margin 20
 
 # ---------------------------------------------------------------------------
