@@ -182,38 +182,50 @@ core sinks spread 126.2 ps at SS across the lanes (100 allowed; R19
 90.6 ps), so the offset and clock tree checks miss on that, eth insertion
 misses as in R19 (376.7 ps), and flat hold misses by 1.8 ps on five
 endpoints; idle power reads 55.5%. R20 is not a release. The leaf balance clusters (40149de) and
-the eth trunk (18ec943) came after R20 and have no whole run yet.
+the eth trunk (18ec943) came after R20.
 
-The top's targets on R19 at 7ae9d19 (sign-off's figures unless a project
-check is named). R20 at 50dfe55 is the later whole run; its figures are in
-the paragraph above and in `runs/r20_run.rst` (offset pins all within their
-window, core skew across levels 126.2 ps, flat hold -1.8 ps, idle power
-55.5%, clock-pin slew 66.1 ps on one pin):
+R22 (`runs/r22_run.rst`) is the same whole run at 099b006, with the leaf
+balance clusters, the eth trunk to the farthest item, lane pins tapped
+straight off the trunk where one is within 40 um (lane 7's pin had hung on
+the east spine's last buffer in R20), and flat timing on joined parasitic
+networks. The lane passes. The top's sign-off run ends SIGNOFF FAIL with 27
+checks passing: no clock pin is over 60 ps at TT (47.7 ps), so `clocks`
+fails only on its pending row, since removed; electrical fails on five load
+pins of one net at SS (321.5 ps against 320 ps, a BUFx5 with 81 loads on the
+read mux select), and record stays open. Setup (+5.3 ps) and hold (+6.0 ps)
+pass. Every project check passes but idle power (56.0%): the clock tree
+(core skew 63.7 ps, eth insertion 325.7 ps), the offsets, clock slew, flat
+timing, cell share, IR sum, scan, reset and views. R22 is not a release.
+
+The top's targets on R22 at 099b006 (sign-off's figures unless a project
+check is named):
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass; clocks fails (clock-pin slew), record open, electrical fails only on its emptied pending row (removed) | R19, 7ae9d19 |
-| Top setup WNS, func, SS | >= 0 | +3.0 ps | R19, 7ae9d19 |
-| Top hold WNS, FF | >= 0 | +6.7 ps | R19, 7ae9d19 |
-| Top static IR drop | 1.75% | 1.01% | R19, 7ae9d19 |
-| Top clock-pin slew, TT | 60 ps | 66.0 ps, 2 pins over (miss) | R19, 7ae9d19 |
-| Top Liberty slew | 320 ps | no pin over | R19, 7ae9d19 |
-| Top port skew, core_clk | 50.9 ps | 40.7 ps | R19, 7ae9d19 |
-| Insertion and skew across levels, core_clk SS | 600 and 100 ps | 519.3 and 90.6 ps | R19, 7ae9d19 |
-| Insertion and skew, eth_clk SS | 350 and 80 ps | 378.5 ps (miss) and 76.3 ps | R19, 7ae9d19 |
-| Flat timing | >= 0 | setup +3.0 ps, hold +1.3 ps | R19, 7ae9d19 |
-| Static IR drop, levels added | 2.5% | VDD 1.05%, VSS 1.13% | R19, 7ae9d19 |
-| Hold buffers, top / SLVT share, top | 10% / 35% | 7.94% / 3.8% | R19, 7ae9d19 |
-| Scheduled offsets | within 20 ps of -40 ps (SS) and -22 ps (FF) | bank SRAM clocks -58.5 to -8.1 ps, FIFO write clocks -74.8 to -51.8 ps (SS) (miss) | R19, 7ae9d19 |
-| Idle power, top | <= 15% | 58.8% (miss) | R19, 7ae9d19 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass; electrical fails (5 pins of one net), record open, clocks fails only on its emptied pending row (removed) | R22, 099b006 |
+| Top setup WNS, func, SS | >= 0 | +5.3 ps | R22, 099b006 |
+| Top hold WNS, FF | >= 0 | +6.0 ps | R22, 099b006 |
+| Top static IR drop | 1.75% | 1.01% | R22, 099b006 |
+| Top clock-pin slew, TT | 60 ps | 47.7 ps | R22, 099b006 |
+| Top Liberty slew | 320 ps | 321.5 ps on 5 pins of one net (miss) | R22, 099b006 |
+| Top port skew, core_clk | 50.9 ps | 39.3 ps | R22, 099b006 |
+| Insertion and skew across levels, core_clk SS | 600 and 100 ps | 442.9 and 63.7 ps | R22, 099b006 |
+| Insertion and skew, eth_clk SS | 350 and 80 ps | 325.7 and 39.3 ps | R22, 099b006 |
+| Flat timing | >= 0 | setup +5.3 ps, hold +6.0 ps | R22, 099b006 |
+| Clock slew at register pins, project check | 60 ps at TT | none over | R22, 099b006 |
+| Static IR drop, levels added | 2.5% | VDD 0.99%, VSS 1.13% | R22, 099b006 |
+| Hold buffers, top / SLVT share, top | 10% / 35% | 8.05% / 3.7% | R22, 099b006 |
+| Scheduled offsets | within 20 ps of -40 ps (SS) and -22 ps (FF) | -48.4 to -24.6 ps (SS), -34.7 to -16.5 ps (FF) | R22, 099b006 |
+| Idle power, top | <= 15% | 56.0% (miss) | R22, 099b006 |
 
 ## Open items
 
 Each miss below stands in `signoff/pending` with its figure.
 
 - Sign-off's record check stays open at the top: `runs/signoff.csv` gets
-  the top's row only from a whole run that passes, and none has yet (R19
-  fails on clock-pin slew alone).
+  the top's row only from a whole run that passes, and none has yet (R22
+  fails on five load pins of one net, up to 1.5 ps over Liberty's slew
+  limit).
 - Setup at the top passes in R17 (+6.9 ps). It missed by 29.9 ps in R16
   and 52.5 ps in R15 on read data flops, whose select crosses the bank row
   twice; resistance-aware layer assignment at global route cleared it.
@@ -228,14 +240,19 @@ Each miss below stands in `signoff/pending` with its figure.
   R18 (one, 370.2 ps against 320 ps): the lanes left no rows beside the
   south ports, so the first cell of an IQ port net sat above the lane row
   and the port net ran over 200 um up a lane channel. From 7ae9d19 the lanes
-  stand on a strip of rows along the core's south edge, and R19 has no pin
-  over the limit.
+  stand on a strip of rows along the core's south edge, and R19 and R20
+  have no pin over the limit. R22 has five, all loads of one net at SS
+  (321.5 ps against 320 ps): a BUFx5 with 81 loads on the read mux's
+  `lane_select[1]` tree, whose driver was already SLVT, so the ECO stage
+  had no swap for it. Placement and global route estimate such wide nets
+  low, and the design repairs had no fanout limit; they now take one of 40
+  (`REPAIR_MAX_FANOUT`), which no whole run has yet.
 - Clock-pin slew at TT fails in R19 on two register pins (66.0 and 60.0 ps
   against 60 ps; R18 read 38.5 ps). Each hangs on a leaf balance chain whose
   last link drove eight flops spread over 124 and 137 um, since the tree
   builder hangs a few registers straight on its upper nets. From 40149de
-  each balance chain serves its loads in clusters of 30 um; that was judged
-  at the tree stage only.
+  each balance chain serves its loads in clusters of 30 um, and R22 reads
+  47.7 ps at worst, so the target is met.
 - Eth insertion misses in R19 (378.5 ps at SS, 350 allowed; R18 327.6 ps).
   The western eth trunk ended at the centre of its far items, which the
   strip moved onto bank 0, so it was legalised above the bank row and the
@@ -243,6 +260,10 @@ Each miss below stands in `signoff/pending` with its figure.
   From 18ec943 the trunk runs to the farthest item; at the tree stage, the
   only stage that has judged it, eth insertion reads 365.5 ps (391.4 ps
   without it, and 360.0 ps on R18's tree stage, which routed to 327.6 ps).
+  R22 reads 325.7 ps (skew 39.3 ps), so the target is met. From 4289f13
+  the trunk hangs on the port's own net, which puts the decoder's gate
+  clones at their target (336.3 ps at the tree stage); no whole run has it
+  yet.
 - The lane's Liberty views come from `write_timing_model`, whose clock to
   output arcs are the lane's late arrivals at every corner; the session's
   derates do not change them. The FF view therefore gave the top 20 ps more
@@ -286,10 +307,14 @@ Each miss below stands in `signoff/pending` with its figure.
   50dfe55, every scheduled pin is within 20 ps of its intent at SS and FF
   (banks -49.0 to -27.4 ps, FIFO write clocks -49.9 to -38.0 ps at SS), but
   the unscheduled core sinks spread 126.2 ps across the lanes at SS, so the
-  check still misses.
-- Idle power misses: 55.5% of full load at the top in R20 and 58.8% in R19
-  (15% allowed), the clock group taking 4.220 of the 5.728 mW at idle in
-  R20. Three designs have
+  check still misses. Lane 7's `core_clk` pin had hung on the east spine's
+  last buffer, past the lane, at 308.6 ps against 197 to 230 ps for the
+  others. From 7a2ff12 a lane pin within 40 um of a trunk net joins it
+  directly, and in R22 every pin lies within its window and the spread is
+  63.7 ps, so the target is met.
+- Idle power misses: 56.0% of full load at the top in R22, 55.5% in R20
+  and 58.8% in R19 (15% allowed), the clock group taking 4.430 of the
+  5.948 mW at idle in R22. Three designs have
   missed it: root clock gates for each unit (R7 to R10; 19.5% in R10, whose
   idle run had no strobes), trees designed with gates at the trunk's taps
   and balancing only below the gates (R11 on), and a gate of the
