@@ -246,7 +246,9 @@ Each miss below stands in `signoff/pending` with its figure.
   `lane_select[1]` tree, whose driver was already SLVT, so the ECO stage
   had no swap for it. Placement and global route estimate such wide nets
   low, and the design repairs had no fanout limit; they now take one of 40
-  (`REPAIR_MAX_FANOUT`), which no whole run has yet.
+  (`REPAIR_MAX_FANOUT`). From R22's global placement, global route then
+  leaves no signal net over 40 loads and ends its repair at +25.5 and
+  +1.4 ps (R22: +29.9 and -1.6 ps); no whole run has it yet.
 - Clock-pin slew at TT fails in R19 on two register pins (66.0 and 60.0 ps
   against 60 ps; R18 read 38.5 ps). Each hangs on a leaf balance chain whose
   last link drove eight flops spread over 124 and 137 um, since the tree
