@@ -125,11 +125,12 @@ flat-timing-fails: $(FLAT_BAD)/done
 	rm -f $(TIMING_REPORTS)/flat_timing_bad.txt
 	! python3 scripts/flat_timing.py --report $(TIMING_REPORTS)/flat_timing_bad.txt func:SS=$(FLAT_BAD)
 	grep -q "core_clk: [0-9]* setup endpoints fail" $(TIMING_REPORTS)/flat_timing_bad.txt
-	python3 scripts/flat_spef.py --top tests/cases/flat_spef/top.spef --lane tests/cases/flat_spef/lane.spef \
-	  --out $(TIMING_BUILD)/flat_spef_good.spef
-	grep -q "^3 u_lane0/driver:Y data:1000004 10$$" $(TIMING_BUILD)/flat_spef_good.spef
-	! python3 scripts/flat_spef.py --top tests/cases/flat_spef/top.spef --lane tests/cases/flat_spef/lane_bad.spef \
-	  --out $(TIMING_BUILD)/flat_spef_bad.spef
+	python3 tests/cases/flat_spef/cases.py $(TIMING_BUILD)/flat_spef
+	python3 scripts/flat_spef.py --top $(TIMING_BUILD)/flat_spef/top.spef --lane $(TIMING_BUILD)/flat_spef/lane.spef \
+	  --out $(TIMING_BUILD)/flat_spef/good_out.spef
+	grep -q "^3 u_lane0/driver:Y data:1000004 10$$" $(TIMING_BUILD)/flat_spef/good_out.spef
+	! python3 scripts/flat_spef.py --top $(TIMING_BUILD)/flat_spef/top.spef --lane $(TIMING_BUILD)/flat_spef/lane_bad.spef \
+	  --out $(TIMING_BUILD)/flat_spef/bad_out.spef
 
 # ---------------------------------------------------------------------------
 # Clock trees
