@@ -130,4 +130,7 @@ checkout of 7ae9d19 (a strip of rows under the lanes); its tree and
 global-route rows are the report sessions', and its ECO row the stage's own
 figures after its swaps. R20 is the same at 50dfe55 (a core clock spine to the end
 bank pairs, an offset trim in the ECO stage), started again after its
-detailed routing was killed for memory.
+detailed routing was killed for memory. R21, the same at 29576ef, was stopped at
+the top's placement once a tree-stage trial had shown why lane 7's clock
+was late, and has no row. R22 is the same at 099b006 (lane pins tapped off
+the trunk, flat timing on joined parasitics), without a restart.
