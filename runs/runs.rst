@@ -80,6 +80,11 @@ R22  099b006  txs       tree       +1.4      0         +7.7       n/m       n/m 
 R22  099b006  txs       global     +87.4     0         -26.2      0         n/m     n/m         r22_run.rst
 R22  099b006  txs       ECO        +5.3      0         +8.4       n/a       n/m     45,538      r22_run.rst
 R22  099b006  txs       sign-off   +5.3      0         +6.0       0         0       45,538      r22_run.rst
+R23  d35a4c2  txs_lane  sign-off   +250.7    0         +1.6       0         0       14,573      r23_run.rst
+R23  d35a4c2  txs       tree       +1.5      0         +8.2       n/m       n/m     n/m         r23_run.rst
+R23  d35a4c2  txs       global     +78.9     0         -73.9      0         n/m     n/m         r23_run.rst
+R23  d35a4c2  txs       ECO        +2.4      0         +8.6       n/a       n/m     45,538      r23_run.rst
+R23  d35a4c2  txs       sign-off   +2.4      0         +9.6       0         0       45,538      r23_run.rst
 ===  =======  ========  =========  ========  ========  =========  ========  ======  ==========  ======================
 
 The slack column gives the worst clock of the level (core_clk at both
@@ -133,4 +138,7 @@ bank pairs, an offset trim in the ECO stage), started again after its
 detailed routing was killed for memory. R21, the same at 29576ef, was stopped at
 the top's placement once a tree-stage trial had shown why lane 7's clock
 was late, and has no row. R22 is the same at 099b006 (lane pins tapped off
-the trunk, flat timing on joined parasitics), without a restart.
+the trunk, flat timing on joined parasitics), without a restart. R23 is the
+same at d35a4c2 (eth trunk on its port net, repairs with a fanout limit of
+40), without a restart; its global-route hold row is the report session's
+estimate before the ECO stage, whose swaps took it to +8.6 ps.

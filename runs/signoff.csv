@@ -1,4 +1,22 @@
 name,figure,value
+txs,bench_cycles,29737
+txs,bench_egress_line_rate_pct,100
+txs,bench_idle_end_ns,7774
+txs,bench_idle_start_ns,3774
+txs,bench_ingest_stall_cycles,0
+txs,cell_area_um2,9876.99
+txs,core_area_um2,198353
+txs,die_area_um2,206606
+txs,excepted_endpoints,7628
+txs,exceptions,10
+txs,hold_slack_ns,0.009598
+txs,max_delays_ns,3.017
+txs,period_ns,1.01725
+txs,power_mw,238.922
+txs,setup_slack_ns,0.002385
+txs,synth_cells,49427
+txs,timed_endpoints,63478
+txs,wire_length_um,1.33566e+06
 txs_lane,bench_cycles,29737
 txs_lane,bench_egress_line_rate_pct,100
 txs_lane,bench_idle_end_ns,7774

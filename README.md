@@ -197,35 +197,50 @@ pass. Every project check passes but idle power (56.0%): the clock tree
 (core skew 63.7 ps, eth insertion 325.7 ps), the offsets, clock slew, flat
 timing, cell share, IR sum, scan, reset and views. R22 is not a release.
 
-The top's targets on R22 at 099b006 (sign-off's figures unless a project
+R23 (`runs/r23_run.rst`) is the same whole run at d35a4c2, with the eth
+trunk hung on its port's net and the top's design repairs held to a fanout
+limit of 40. The lane passes. The top's sign-off run ends SIGNOFF FAIL with
+28 checks passing: no pin is over Liberty's slew limit, so `electrical`
+fails only on its pending row, since removed, and record stays open. Setup
+(+2.4 ps) and hold (+9.6 ps) pass. `signoff run --record` on R23's build
+then wrote the top's rows of `runs/signoff.csv`. The project's checks pass
+but two: one next-read loop flop (`busy_bank[2]`) is 20.2 ps from its
+scheduled offset at SS, 0.2 ps outside its window, since its chain of three
+SLVT buffers came out 10 ps later after routing and the ECO stage's trim had
+no faster flavour left; and idle power reads 57.8%. From the commit after
+R23, chains to scheduled pins are built of LVT buffers, so that the trim can
+move them either way; no whole run has it yet. R23 is not a release.
+
+The top's targets on R23 at d35a4c2 (sign-off's figures unless a project
 check is named):
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass; electrical fails (5 pins of one net), record open, clocks fails only on its emptied pending row (removed) | R22, 099b006 |
-| Top setup WNS, func, SS | >= 0 | +5.3 ps | R22, 099b006 |
-| Top hold WNS, FF | >= 0 | +6.0 ps | R22, 099b006 |
-| Top static IR drop | 1.75% | 1.01% | R22, 099b006 |
-| Top clock-pin slew, TT | 60 ps | 47.7 ps | R22, 099b006 |
-| Top Liberty slew | 320 ps | 321.5 ps on 5 pins of one net (miss) | R22, 099b006 |
-| Top port skew, core_clk | 50.9 ps | 39.3 ps | R22, 099b006 |
-| Insertion and skew across levels, core_clk SS | 600 and 100 ps | 442.9 and 63.7 ps | R22, 099b006 |
-| Insertion and skew, eth_clk SS | 350 and 80 ps | 325.7 and 39.3 ps | R22, 099b006 |
-| Flat timing | >= 0 | setup +5.3 ps, hold +6.0 ps | R22, 099b006 |
-| Clock slew at register pins, project check | 60 ps at TT | none over | R22, 099b006 |
-| Static IR drop, levels added | 2.5% | VDD 0.99%, VSS 1.13% | R22, 099b006 |
-| Hold buffers, top / SLVT share, top | 10% / 35% | 8.05% / 3.7% | R22, 099b006 |
-| Scheduled offsets | within 20 ps of -40 ps (SS) and -22 ps (FF) | -48.4 to -24.6 ps (SS), -34.7 to -16.5 ps (FF) | R22, 099b006 |
-| Idle power, top | <= 15% | 56.0% (miss) | R22, 099b006 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 28 checks pass; electrical fails only on its emptied pending row (removed), record open (the top's rows written from R23 by `--record` after the run) | R23, d35a4c2 |
+| Top setup WNS, func, SS | >= 0 | +2.4 ps | R23, d35a4c2 |
+| Top hold WNS, FF | >= 0 | +9.6 ps | R23, d35a4c2 |
+| Top static IR drop | 1.75% | 1.01% | R23, d35a4c2 |
+| Top clock-pin slew, TT | 60 ps | 46.1 ps | R23, d35a4c2 |
+| Top Liberty slew | 320 ps | no pin over | R23, d35a4c2 |
+| Top port skew, core_clk | 50.9 ps | 33.9 ps | R23, d35a4c2 |
+| Insertion and skew across levels, core_clk SS | 600 and 100 ps | 438.1 and 58.6 ps | R23, d35a4c2 |
+| Insertion and skew, eth_clk SS | 350 and 80 ps | 318.3 and 45.0 ps | R23, d35a4c2 |
+| Flat timing | >= 0 | setup +2.4 ps, hold +4.3 ps (inside the lanes; +8.6 ps on core_clk) | R23, d35a4c2 |
+| Clock slew at register pins, project check | 60 ps at TT | 38.7 ps, none over | R23, d35a4c2 |
+| Static IR drop, levels added | 2.5% | VDD 0.97%, VSS 1.13% | R23, d35a4c2 |
+| Hold buffers, top / SLVT share, top | 10% / 35% | 8.33% / 3.5% | R23, d35a4c2 |
+| Scheduled offsets | within 20 ps of -40 ps (SS) and -22 ps (FF) | -44.1 to -19.8 ps (SS), -34.6 to -12.4 ps (FF): `busy_bank[2]` 0.2 ps outside at SS (miss) | R23, d35a4c2 |
+| Idle power, top | <= 15% | 57.8% (miss) | R23, d35a4c2 |
 
 ## Open items
 
 Each miss below stands in `signoff/pending` with its figure.
 
-- Sign-off's record check stays open at the top: `runs/signoff.csv` gets
-  the top's row only from a whole run that passes, and none has yet (R22
-  fails on five load pins of one net, up to 1.5 ps over Liberty's slew
-  limit).
+- Sign-off's record check was open at the top until R23: `runs/signoff.csv`
+  had no row for it. R23 failed sign-off only on an emptied pending row and
+  the missing record, so `signoff run signoff/txs.toml --record` on R23's
+  build wrote the top's rows. A whole run judged against them is still to
+  come.
 - Setup at the top passes in R17 (+6.9 ps). It missed by 29.9 ps in R16
   and 52.5 ps in R15 on read data flops, whose select crosses the bank row
   twice; resistance-aware layer assignment at global route cleared it.
@@ -248,7 +263,8 @@ Each miss below stands in `signoff/pending` with its figure.
   low, and the design repairs had no fanout limit; they now take one of 40
   (`REPAIR_MAX_FANOUT`). From R22's global placement, global route then
   leaves no signal net over 40 loads and ends its repair at +25.5 and
-  +1.4 ps (R22: +29.9 and -1.6 ps); no whole run has it yet.
+  +1.4 ps (R22: +29.9 and -1.6 ps). R23, its whole run, has no pin over
+  the limit.
 - Clock-pin slew at TT fails in R19 on two register pins (66.0 and 60.0 ps
   against 60 ps; R18 read 38.5 ps). Each hangs on a leaf balance chain whose
   last link drove eight flops spread over 124 and 137 um, since the tree
@@ -264,8 +280,8 @@ Each miss below stands in `signoff/pending` with its figure.
   without it, and 360.0 ps on R18's tree stage, which routed to 327.6 ps).
   R22 reads 325.7 ps (skew 39.3 ps), so the target is met. From 4289f13
   the trunk hangs on the port's own net, which puts the decoder's gate
-  clones at their target (336.3 ps at the tree stage); no whole run has it
-  yet.
+  clones at their target (336.3 ps at the tree stage); R23 reads 318.3 ps
+  (skew 45.0 ps).
 - The lane's Liberty views come from `write_timing_model`, whose clock to
   output arcs are the lane's late arrivals at every corner; the session's
   derates do not change them. The FF view therefore gave the top 20 ps more
@@ -313,10 +329,18 @@ Each miss below stands in `signoff/pending` with its figure.
   last buffer, past the lane, at 308.6 ps against 197 to 230 ps for the
   others. From 7a2ff12 a lane pin within 40 um of a trunk net joins it
   directly, and in R22 every pin lies within its window and the spread is
-  63.7 ps, so the target is met.
-- Idle power misses: 56.0% of full load at the top in R22, 55.5% in R20
-  and 58.8% in R19 (15% allowed), the clock group taking 4.430 of the
-  5.948 mW at idle in R22. Three designs have
+  63.7 ps, so the target is met. In R23 one next-read loop flop
+  (`busy_bank[2]`, 47 um from its gate clone) reads -19.8 ps at SS against
+  -40 ps, 0.2 ps outside: its chain of three SLVT links came out 8.2 ps late
+  at the tree stage and 10 ps later again after routing, and the trim could
+  only slow SLVT links. From the commit after R23, chains to the scheduled
+  pins that the trim moves are built of LVT links (about 4 ps faster or
+  7 ps slower per link at SS after a swap); at the tree stage on R23's
+  placement that chain comes out 3.7 ps early with two links. No whole run
+  has it yet.
+- Idle power misses: 57.8% of full load at the top in R23, 56.0% in R22,
+  55.5% in R20 and 58.8% in R19 (15% allowed), the clock group taking 4.510
+  of the 6.028 mW at idle in R23. Three designs have
   missed it: root clock gates for each unit (R7 to R10; 19.5% in R10, whose
   idle run had no strobes), trees designed with gates at the trunk's taps
   and balancing only below the gates (R11 on), and a gate of the
