@@ -1023,7 +1023,11 @@ clock. Each pin with a scheduled offset (section 5.3) hangs on a chain of buffer
 its gate, built to its offset at the tree stage. On the routed layout the ECO
 stage moves chain buffers between threshold-voltage flavours, which share one
 layout, until each chain's pins are within 8 ps of their intent in that
-stage's own timing view, or its flavours are spent.
+stage's own timing view, or its flavours are spent. So that a chain can be
+moved either way, its buffers are built in the middle flavour (LVT): a
+chain of SLVT buffers that routing makes late cannot be brought earlier.
+Gate chains and the lanes' core clock pins, which the ECO stage does not
+trim, keep SLVT buffers.
 
 9.8  Hold buffers
 -----------------

@@ -225,10 +225,18 @@ set direct 20.0
 set direct_lane 40.0
 set small_master [$db findMaster $::env(CTS_OFFSET_BUFFER)]
 set large_master [$db findMaster $::env(CTS_OFFSET_BUFFER_LARGE)]
+# The ECO stage trims each scheduled chain after routing by moving its
+# buffers between threshold-voltage flavours, so a chain to a scheduled
+# pin is built in the middle flavour and can be moved either way. R23's
+# chain to busy_bank[2] was three SLVT links, 10 ps later after routing
+# than at this stage and 20.2 ps past its intent, with no faster flavour
+# left to trim it with. Gate chains and lane pins keep the fast flavour,
+# since the trim does not move them.
+set pin_large_master [$db findMaster $::env(CTS_OFFSET_PIN_BUFFER_LARGE)]
 set next_index 0
 
 proc build_chains {phase rounds {replan {}}} {
-  global block db dbu nominal hop direct direct_lane buffer_delay wire_delay small_master large_master next_index
+  global block db dbu nominal hop direct direct_lane buffer_delay wire_delay small_master large_master pin_large_master next_index
   global offset_plan offset_kind offset_correction offset_chain offset_done offset_source offset_load offset_achieved
 
   # Clusters; every gate has its own. A second call rebuilds the chains
@@ -372,6 +380,9 @@ proc build_chains {phase rounds {replan {}}} {
         }
       }
       set master [expr {$macro || [llength $members] > 8 || $hops > 1 ? $large_master : $small_master}]
+      if {$master eq $large_master && $phase eq "pin" && !$lane_pin} {
+        set master $pin_large_master
+      }
 
       set input $source
       for {set link 0} {$link < $count} {incr link} {
