@@ -99,7 +99,21 @@ large buffers in LVT (``CTS_OFFSET_PIN_BUFFER_LARGE``), so that the trim
 can speed each link by about 4 ps or slow it by about 7 ps at SS (the
 kit's BUFx12 at light load: 24.0, 28.3 and 35.8 ps for SLVT, LVT and RVT).
 Gate chains and lane pins keep SLVT links, since the trim does not move
-them. No whole run has it yet.
+them. Trial on R23's placement at 10 threads, with the project's stage
+checks:
+
+- Tree stage: the ``busy_bank[2]`` chain comes out 3.7 ps early with two
+  links (R23: 8.2 ps late with three). The clock tree passes (core
+  insertion 488.3 ps, skew 74.7 ps; eth 336.3 ps, 27.2 ps), and so does
+  flat timing. Offsets miss only on banks 14 and 15, by 0.3 ps on the
+  placement estimate; routing moved bank 14 by -25.9 ps in R23.
+- Global route: the repair ends at +30.2 and +0.9 ps. On the pre-ECO
+  estimate, R23's own database and the trial read alike: core skew 102.3
+  and 99.5 ps at SS, and offsets outside their windows on both (banks to
+  -3.1 and -2.2 ps), as at global route in earlier runs, since the ECO
+  stage's trim sets them on the routed database.
+
+No whole run has it yet.
 
 The routed top of R23 is in ``txs_routed_r23.png``, written by
 ``make -f flow/flow.mk LEVEL=txs picture-final`` from its final database
