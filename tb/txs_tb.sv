@@ -1321,6 +1321,12 @@ module txs_tb;
     queue_fifth_section(2, 12 * 3 + 5, 1);
     queue_fifth_section(5, 12 * 2 + 7, 0);
     queue_symbol(samples, 0, 0.0, 1, 8'h00, symbol);
+
+    // every other lane, so that a fault in any one lane's drop shows
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane != 2 && lane != 5) queue_fifth_section(lane, 12 + lane, 1);
+    end
+    queue_symbol(samples, 0, 0.0, 1, 8'h00, symbol);
     drain(800);
 
     // A symbol without a strobe leaves streams 0 and 1 of every lane older
