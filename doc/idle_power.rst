@@ -2,7 +2,7 @@
 .. idle_power.rst: idle against full-load standard-cell power
 .. ---------------------------------------------------------------------------
 
-.. |run| replace:: R14
+.. |run| replace:: R24
 
 =================================
 Maas-Ymir TXS Idle Power
@@ -25,7 +25,7 @@ below, at the typical corner (TT), in mW.
 =========  ================  =========  =====  =======  =====  ======
 Level      Scope             Full load  Idle   Ratio    Limit  Result
 =========  ================  =========  =====  =======  =====  ======
-txs        top, own cells    10.330     6.148  59.5%    15%    miss
+txs        top, own cells    10.430     6.018  57.7%    15%    miss
 txs_lane   ``u_lane0``       2.990      0.326  10.9%    15%    met
 =========  ================  =========  =====  =======  =====  ======
 
@@ -36,7 +36,7 @@ below by group, full load against idle, in mW.
 Level      Sequential  Sequential  Combinational  Combinational  Clock       Clock
            full load   idle        full load      idle           full load   idle
 =========  ==========  ==========  =============  =============  ==========  ==========
-txs        3.370       1.470       1.270          0.117          5.660       4.570
+txs        3.370       1.470       1.270          0.057          5.770       4.500
 txs_lane   1.050       0.132       1.490          0.004          0.452       0.190
 =========  ==========  ==========  =============  =============  ==========  ==========
 
@@ -98,13 +98,14 @@ cycles a walk. The read path, the next-read loop and the frame builder stay
 behind the read gate, which opens only while a section is read, and the banks
 and the schedule SRAM behind gates of their own on the same enable.
 
-At the top, the clock group is 4.570 mW of the 6.148 mW at idle. The core
+At the top, the clock group is 4.500 mW of the 6.018 mW at idle. The core
 and eth trees above the root gates, and the chains that tap each gate from
-them, toggle with every edge. The tree stage of run |run| builds them of
-SLVT buffers, apart from most of the trunk buffers, which are LVT. A walk
-lasts about ``OVERDUE`` core cycles, which is longer than the bench's strobe
-period, so the sequencer's gate stays open through the idle window. In run R10, whose idle run had no strobes, the top
-read 19.5%.
+them, toggle with every edge. Most clock buffers of run |run| are SLVT
+(62 of the 64 trunk buffers, 1,374 of the 1,621 tree buffers and 218 of
+the 290 offset chain links). A walk lasts about ``OVERDUE`` core cycles,
+which is longer than the bench's strobe period, so the sequencer's gate
+stays open through the idle window. In run R10, whose idle run had no
+strobes, the top read 19.5%.
 
 4  What was not measured
 ========================

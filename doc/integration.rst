@@ -2,7 +2,7 @@
 .. integration.rst: chip integration datasheet of the txs macro
 .. ---------------------------------------------------------------------------
 
-.. |run| replace:: R14
+.. |run| replace:: R24
 
 =================================
 Maas-Ymir TXS Integration
@@ -15,14 +15,12 @@ its own clock, reset, scan and stream ports, and at chip level the two share
 only the supply grid and whatever clock sources the chip gives them in
 common.
 
-The figures below come from run |run|, release 1.0, which built both levels
-from a clean checkout. Each table names its run, and figures that rest on the
-typical-only SRAM views are marked as estimates.
-The lane passes sign-off in run |run|. The top does not. Its setup is met
-after the ECO stage, but hold at the fast corner on nine IQ inputs, clock
-port skew, clock-pin slew, signal slew and static IR drop miss their limits.
-Of the project's own checks on the top, flat timing, the clock offsets,
-clock-pin slew and idle power fail. The views carry those misses.
+The figures below come from run |run|, release 2.0, which built both levels
+from a clean checkout of 8e453e8. Each table names its run, and figures that
+rest on the typical-only SRAM views are marked as estimates. Both levels
+pass sign-off in run |run|, and so does every check of the project's own
+but idle power, which reads 57.7% of full load against 15% (Maas-Ymir TXS
+Idle Power, section 1). The macro is therefore not signed off.
 
 1  Outline and pins
 ===================
@@ -86,13 +84,14 @@ as listed below, with the drops of run |run|.
 ===========  =====  ==========  ==========
 Level        Share  VDD drop    VSS drop
 ===========  =====  ==========  ==========
-Top          1.75%  1.862%      2.328%
+Top          1.75%  0.836%      1.008%
 Lane         0.75%  0.136%      0.119%
-Sum          2.5%   1.998%      2.447%
+Sum          2.5%   0.972%      1.126%
 ===========  =====  ==========  ==========
 
-The sum stays within 2.5% on both rails, but the top exceeds its share on
-both. Its worst drops on both rails lie near (332, 117) um.
+Each level stays within its share on both rails. The top's worst drop is
+beside the SRAM of bank 0 on VSS, near (21, 182) um, and beside FIFO macro
+5 on VDD, near (352, 297) um.
 
 The analysis took the SRAMs at 10 mW for each section bank, 3 mW for the
 schedule and 2 mW for each FIFO macro. The power at full load of one instance
@@ -101,12 +100,12 @@ is listed below at the typical corner (run |run|, estimate).
 ==================================  ==========  ========
 Part                                Full load   Idle
 ==================================  ==========  ========
-Top standard cells                  10.330 mW   6.148 mW
+Top standard cells                  10.430 mW   6.018 mW
 Lane standard cells (``u_lane0``)   2.990 mW    0.326 mW
 25 SRAMs (typical-only views)       31.970 mW   3.242 mW
 ==================================  ==========  ========
 
-With eight lanes, one instance draws about 66.2 mW at full load. The idle
+With eight lanes, one instance draws about 66.3 mW at full load. The idle
 figures and the clock state behind them are given in the Maas-Ymir TXS Idle
 Power, section 1.
 
@@ -122,17 +121,18 @@ minimum and maximum over the registers.
 =============  ==========  ===============  ===============  ===============  =======
 Port           Frequency   SS               TT               FF               Limit
 =============  ==========  ===============  ===============  ===============  =======
-``core_clk``   983.04 MHz  322 to 440       259 to 344       224 to 292       600
-``eth_clk``    322.27 MHz  247 to 304       195 to 238       168 to 209       350
-``laneN_clk``  491.52 MHz  148 to 209       111 to 156       90 to 128        600
+``core_clk``   983.04 MHz  289 to 375       228 to 294       193 to 249       600
+``eth_clk``    322.27 MHz  231 to 277       184 to 219       157 to 190       350
+``laneN_clk``  491.52 MHz  147 to 208       110 to 155       90 to 127        600
 =============  ==========  ===============  ===============  ===============  =======
 
 The ``core_clk`` figures cover the registers of the top itself. The same
 clock reaches the lanes' core-side registers 157 to 189 ps (SS) after their
 pin, and the flat timing of both levels measured the latest ``core_clk``
-register at 488.3 ps (SS) and 316.5 ps (FF) from the port, with 83.2 ps and
-61.5 ps of skew. ``eth_clk`` reached its latest register at 329.8 ps (SS),
-with 48.2 ps of skew. Both meet their limits in run |run|. A lane clock
+register at 432.5 ps (SS) and 276.3 ps (FF) from the port, with 56.6 ps and
+43.6 ps of skew. ``eth_clk`` reached its latest register at 319.6 ps (SS),
+with 36.3 ps of skew. Both meet their limits in run |run|. The ``laneN_clk``
+row is the lane's own model. A lane clock
 passes about 1 ps of wire at the top, so its insertion is the lane's own.
 
 The SRAM clock pins and the next-read loop flops are built early on purpose.
@@ -232,9 +232,9 @@ Chains        Level   Clock          Flops each     Count
 ============  ======  =============  =============  ======
 4N, 4N+1      lane N  ``laneN_clk``  1,664          16
 4N+2, 4N+3    lane N  ``core_clk``   200            16
-32, 33        top     ``core_clk``   5,406          2
+32, 33        top     ``core_clk``   5,406, 5,405   2
 34            top     ``eth_clk``    1,592          1
-35            top     ``core_clk``   53             1
+35            top     ``core_clk``   54             1
 ============  ======  =============  =============  ======
 
 In ``shift`` mode ``scan_en`` and ``scan_mode`` are held high, which opens
@@ -292,47 +292,38 @@ parasitics.
 compares it with flat timing of both netlists, in ``func`` mode at SS and FF.
 Both sessions read the top's netlist and parasitics from sign-off, so only
 the lane's side differs. The worst slacks of run |run|, read with the
-constraints of commit d2b1279, are listed below in ps (estimate). Apart is
+constraints of commit 8e453e8, are listed below in ps (estimate). Apart is
 the view less flat, so a positive figure means the view is the more
 optimistic.
 
 ======  =====  ======  ======  =====
 Corner  Check  View    Flat    Apart
 ======  =====  ======  ======  =====
-SS      setup  3.2     3.2     0.0
-SS      hold   2.0     2.0     0.0
-FF      setup  254.5   260.7   -6.2
-FF      hold   -3.9    -19.4   15.6
+SS      setup  6.8     6.8     0.0
+SS      hold   19.1    19.1    0.0
+FF      setup  269.3   270.1   -0.9
+FF      hold   8.0     4.3     3.6
 ======  =====  ======  ======  =====
 
 The worst paths lie in the top, so the two agree except where flat timing
-finds a lane path first, as with the FF hold path from lane 1's bank write
-data into the top's write stage. The worst path through each of eight lane
+finds a path inside a lane first, as with the FF hold path inside lane 6
+from ``section_q`` into its ingest skid buffer, which the view does not time. The worst path through each of eight lane
 pins differs much more. A few of them are listed below (SS, slack in ps).
 
 ========================  =====  ======  ======  ======
 Lane pin                  Check  View    Flat    Apart
 ========================  =====  ======  ======  ======
-``u_lane7/bw_data[255]``  setup  736.3   781.4   -45.1
-``u_lane7/bw_data[255]``  hold   102.4   53.3    49.2
-``u_lane3/scan_in[3]``    hold   146.5   55.4    91.2
-``u_lane0/iq_tdata[0]``   setup  866.2   618.3   247.9
-``u_lane0/iq_tdata[0]``   hold   180.1   365.9   -185.8
-``u_lane7/iq_tready``     hold   536.8   190.7   346.1
-``u_lane0/bw_valid``      hold   187.1   58.2    128.8
+``u_lane7/bw_data[255]``  setup  697.5   712.7   -15.2
+``u_lane7/bw_data[255]``  hold   134.0   143.1   -9.1
+``u_lane3/scan_in[3]``    hold   204.6   262.5   -57.9
+``u_lane0/iq_tdata[0]``   setup  863.0   619.9   243.1
+``u_lane0/iq_tdata[0]``   hold   136.5   308.7   -172.2
+``u_lane7/iq_tready``     hold   441.8   172.9   268.8
+``u_lane0/bw_valid``      hold   205.5   189.7   15.7
 ========================  =====  ======  ======  ======
 
-Three causes account for the gaps:
+Two causes account for the larger gaps:
 
-* Flat timing in run |run| read the SPEF of each level on its own. A net
-  that crosses a lane pin then has one network in each level, and neither
-  reaches the loads of the other, so its wire delay beyond the pin is lost.
-  The flat session counts 2,791 such drivers. The path from
-  ``scan_in[15]`` reaches lane 3 90.5 ps earlier at SS in flat timing than
-  in the view, so flat hold is pessimistic at lane 3's synchronizer, and
-  flat setup is optimistic on every net across a lane edge (about 45 ps at
-  ``bw_data[255]``). From commit 099b006 both flat sessions join each such
-  net into one network first, so this cause is gone from later runs.
 * The lane clocks reach no register of the top, so the IQ budgets are taken
   from the clock edge at the port with the lane as a view, and in flat
   timing from a lane register near the lane clock's mean arrival, 217.5 ps
@@ -351,6 +342,13 @@ Three causes account for the gaps:
   12 ps later still, and on R15 it read -0.2 ps of FF hold where flat
   timing read -19.5 ps. A chip that times the lanes through these views
   needs an early derate on them that its own flat timing confirms.
+
+The gap at ``u_lane3/scan_in[3]`` (58 ps at SS hold, with equal arrivals)
+lies in the lane's hold arc at that pin and was not traced further. Up to
+commit 099b006, flat timing read the SPEF of each level on its own, so the
+wire delay beyond a lane pin was lost on every net that crosses one (2,791
+drivers in R14). Both flat sessions now join each such net into one
+network first.
 
 The view is the closer of the two on nets across a lane edge, and flat
 timing on the lane clocks' budgets and on hold at the lane outputs.
@@ -371,25 +369,21 @@ The following was not checked:
   scan ports are timed at chip level from the written SDC alone.
 * Every corner rests on the typical-only SRAM views, derated by 10% either
   way, so all timing figures are estimates.
-* The top's sign-off is open (run |run|): hold -4.7 ps (FF, 9 IQ input
-  endpoints), ``core_clk`` port skew of 61.6 ps against 50.9 ps (SS),
-  clock-pin slew of 73.0 ps against 60 ps (TT, 5 pins), signal slew over
-  320 ps on 30 pins (SS) and the IR drop of section 2. Flat timing of both
-  levels meets setup (+3.2 ps, SS) and misses hold by 19.4 ps (FF, 1,011
-  endpoints). At SS, 4 bank clocks, 7 FIFO write clocks and 21 next-read
-  loop flops lie more than 20 ps from their scheduled offsets, and idle
-  power reads 59.5% against 15%. The views describe that layout as it
-  stands.
+* Both levels pass sign-off in run |run|, and two figures do so with
+  almost no margin: the clock pin of ``u_config.u_decoder.in_last`` reads
+  59.98 ps at TT against 60 ps, and the worst signal slew 316.9 ps at SS
+  against 320 ps. Idle power reads 57.7% against 15%. The views describe
+  that layout as it stands.
 * Crosstalk, electromigration and the antenna rule at the macro's pins were
   not analysed for a chip-level context.
-* Flat timing of both levels in run |run| lost the wire delay beyond each
-  lane pin (section 8), so no timing of the top in that run is exact at the
-  lane edges. The joined networks of later runs ground coupling
-  capacitance, as the separate reads did.
+* Flat timing joins each net that crosses a lane pin into one network
+  (section 8) and grounds its coupling capacitance, as the separate reads
+  of each level do.
 * The lane's models that the top of run |run| was built and signed off with
   were written from the flow's own extraction, and the hand-off views from
   sign-off's. The two give the same clock insertion and the same setup and
   hold constraints, but the build models give a clock-to-output 22 to 28 ps
-  shorter at SS (12 to 14 ps at FF). The top's sign-off is therefore
+  shorter at SS (12 to 14 ps at FF), as measured on R14's lane, whose
+  layout figures run |run| repeats. The top's sign-off is therefore
   optimistic for setup and pessimistic for hold at the lane outputs by as
   much.

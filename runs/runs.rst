@@ -85,6 +85,11 @@ R23  d35a4c2  txs       tree       +1.5      0         +8.2       n/m       n/m 
 R23  d35a4c2  txs       global     +78.9     0         -73.9      0         n/m     n/m         r23_run.rst
 R23  d35a4c2  txs       ECO        +2.4      0         +8.6       n/a       n/m     45,538      r23_run.rst
 R23  d35a4c2  txs       sign-off   +2.4      0         +9.6       0         0       45,538      r23_run.rst
+R24  8e453e8  txs_lane  sign-off   +250.7    0         +1.6       0         0       14,573      r24_run.rst
+R24  8e453e8  txs       tree       +1.5      0         +8.2       n/m       n/m     n/m         r24_run.rst
+R24  8e453e8  txs       global     +90.7     0         -74.8      0         n/m     n/m         r24_run.rst
+R24  8e453e8  txs       ECO        +6.8      0         +8.4       n/a       n/m     45,538      r24_run.rst
+R24  8e453e8  txs       sign-off   +6.8      0         +8.0       0         0       45,538      r24_run.rst
 ===  =======  ========  =========  ========  ========  =========  ========  ======  ==========  ======================
 
 The slack column gives the worst clock of the level (core_clk at both
@@ -141,4 +146,7 @@ was late, and has no row. R22 is the same at 099b006 (lane pins tapped off
 the trunk, flat timing on joined parasitics), without a restart. R23 is the
 same at d35a4c2 (eth trunk on its port net, repairs with a fanout limit of
 40), without a restart; its global-route hold row is the report session's
-estimate before the ECO stage, whose swaps took it to +8.6 ps.
+estimate before the ECO stage, whose swaps took it to +8.6 ps. R24 is the
+same at 8e453e8 (LVT chains to the scheduled pins), without a restart, and
+the first whole run in which both levels give SIGNOFF PASS; its global-route
+row is the report session's estimate before the ECO stage.
