@@ -15,7 +15,7 @@ led to a fix that the Maas-Ymir TXS Specification now states. Rows R1 to R15
 are the findings on the plan. Rows S1 to S5 are a second set of cases worked
 through the design after the plan had been fixed. Rows S6 to S8 are cases run
 on the design in the top-level testbench, each marked with its result. S6
-fails, and its fix is open.
+failed on the frozen RTL and passes since the walk rules were changed.
 
 Runs named ``test=`` are runs of the top-level testbench. The Murphi models
 run under ``make model``, and sign-off runs are those of the ``signoff``
@@ -70,24 +70,24 @@ R8    serious   A section that ends early, late or not at all   The lane closes 
                 frame being read.                               after the frame in progress.
 R9    serious   Gating the core side of a queue in a downlink   Synchronizers, ``sym_*`` registers, input       ``test=idle`` (ends with a transfer waiting
                 slot also stops its pointer synchronizer, so    registers and gate enables run on the free      at every input), four-state reset simulation
-                the first uplink word never opens the gate.     clocks, and gates are open in reset.            (planned)
+                the first uplink word never opens the gate.     clocks, and gates are open in reset.            (``make xreset-sim``)
                 An unreset gate enable gives no edges in
                 reset.
 R10   serious   A late SRAM clock of 120 ps needs 3 to 5 hold   SRAM clocks and the next-read loop flops are    Offset table script (SS and FF, intent
-                buffers on each SRAM input net, about 20% of    40 ps early at SS, and the hold-buffer          against achieved) (planned), hold-buffer
-                the top's cell area against a 10% limit.        allowance is about 270 um2 at the top.          area script on the routed top (planned)
+                buffers on each SRAM input net, about 20% of    40 ps early at SS, and the hold-buffer          against achieved), hold-buffer area script
+                the top's cell area against a 10% limit.        allowance is about 270 um2 at the top.          on the routed top
 R11   serious   With the configuration at the north-west        The configuration core side and ``sym_*`` sit   Insertion and skew script across both
-                corner the core trunk is about 610 um, and      at the centre of the write band, clock          levels on the routed design (planned)
+                corner the core trunk is about 610 um, and      at the centre of the write band, clock          levels on the routed design
                 insertion reaches 450 to 540 ps before any      buffers are LVT, and each clock has an
                 offset. RVT buffers break 600 ps.               insertion budget.
 R12   serious   With a header that misaligns the payload,       Bytes are written under ``wmask_in`` in the     Assertion of read issue to FIFO write within
                 whole-word FIFO writes land 9 or 10 cycles      cycle they arrive, the pointer advances on a    7 cycles, ``test=backpressure`` (FIFO at its
                 after the read, so the MTU credit misses a      complete word, and the credit counts the        credit limit)
                 word and a full FIFO overflows.                 partial word.
-R13   minor     FF delays are about 0.55 of SS, so one offset   Each offset has its own SS and FF intent, and   Offset table script (planned)
+R13   minor     FF delays are about 0.55 of SS, so one offset   Each offset has its own SS and FF intent, and   Offset table script
                 intent above about 89 ps misses 20 ps at one    both are measured.
                 corner.
-R14   minor     A built tree carries offsets into shift, where  Shift is timed with the offsets, and the loop   Sign-off timing in ``shift`` mode (planned)
+R14   minor     A built tree carries offsets into shift, where  Shift is timed with the offsets, and the loop   Sign-off timing in ``shift`` mode
                 a late loop flop after a nominal neighbour      flops sit together in chain 35.
                 needs hold buffers.
 R15   minor     Registered ready and valid with synchronous     Ready and valid are gated by the synchronized   ``test=reset_phases`` (lane reset on each
