@@ -114,14 +114,15 @@ Idle power reads 57.7% at the top (6.018 of 10.430 mW; R23 57.8%), with
 the clock group at 4.500 mW of the idle figure. Its cause is unchanged
 (``doc/idle_power.rst``), and it stays listed in ``signoff/pending``.
 
-Not run
-=======
+Views, release runs and what was not run
+========================================
 
 The hand-off views were written and checked against flat timing
-(``views-check``) in this run. The lane's ``signoff run --release`` and
-the top's were run afterwards on R24's build in the same clone; their
-verdicts are in the README. No picture of the global-route congestion was
-taken.
+(``views-check``) in this run. ``signoff run --release`` was run afterwards
+on R24's build in the same clone and gave SIGNOFF PASS on the lane (28
+checks) and on the top (30 checks); the top's read the pending rows of
+f83f569, without the ``clock_offsets`` row. No picture of the global-route
+congestion was taken.
 
 The routed top and lane of R24 are in ``txs_routed_r24.png`` and
 ``txs_lane_routed_r24.png``, written by ``make -f flow/flow.mk LEVEL=...
