@@ -158,8 +158,10 @@ Each miss below stands in `signoff/pending` with its figure and cause.
   that mutant survived in lane 6. After R24 the run gives one to every
   lane, and with that mutant and a fifth section on lane 6 alone it fails
   (run by the bench alone on a mutated copy of the RTL). Sign-off's mutant
-  check draws its own set, and R23 drew commit-check entry 104, equivalent
-  by reasoning, in place of lane 6's drop.
+  check draws its own set and replaces a mutant that it proves equivalent.
+  R23 and the landing check of a7883eb drew commit-check entry 104,
+  equivalent by reasoning but not proved there, in place of lane 6's drop,
+  so sign-off has not yet judged that mutant against the changed run.
 - TDD downlink slots (Design Review, S6). By reasoning, on the frozen RTL:
   when strobes keep coming while lanes are online but send nothing, every
   position waited `OVERDUE` core cycles, so a walk took about 32 x `OVERDUE`
