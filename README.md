@@ -42,48 +42,48 @@ named. Sign-off figures are extracted, at the slow corner (SS) for setup
 and the fast corner (FF) for hold, with 5% OCV and the SDC's uncertainty.
 The project's own checks are named as such.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Lane sign-off (`signoff run signoff/txs_lane.toml`) | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass, lock included | R24 |
-| Lane setup WNS, func, SS | >= 0 | +250.7 ps | R24 |
-| Lane hold WNS, func, FF | >= 0 | +1.6 ps | R24 |
-| Lane register skew, lane_clk, SS | 80 ps | 51.7 ps | R24 |
-| Lane clock latency, SS | 600 ps | 217.5 ps | R24 |
-| Lane static IR drop | 0.75% (its share of 2.5%) | VDD 0.136%, VSS 0.119% | R24 |
-| Lane workload power, TT | recorded | 2.11 mW | R24 |
-| Lane DRC, router violations | 0 | 0, 0 | R24 |
-| Lane mutants caught | 85% | 96.7% (control 95%) | R24 |
-| Lane line and branch coverage | 90% | 100%, 100% | R24 |
-| Lane cells (planned 14,500) | ceiling 29,000 | 14,573 logic cells at `WQ_DEPTH` 6 | R24 |
-| Lane outline | 4,875 to 5,390 um2 | 5,131 um2 (50.544 x 101.520 um) | R24 |
-| Lane utilization | 58% at placement | 61.8% with taps after routing | R24 |
-| Top sign-off (`signoff run signoff/txs.toml`) | SIGNOFF PASS | SIGNOFF PASS, 30 checks pass, record and levels included | R24 |
-| Top setup WNS, SS | >= 0 | +6.8 ps (func), the read mux's pair select into `read_data[146]`; +30.3 ps (shift) | R24 |
-| Top hold WNS | >= 0 | +8.0 ps (FF), +19.1 ps (SS) | R24 |
-| Top RTL comparison (`rtl`) | every register proved | 12,497 registers and 6,170 macro inputs proved | R24 |
-| Top static IR drop | 1.75% (the top's share) | VDD 0.84%, VSS 1.01% | R24 |
-| Top DRC beyond a stock block, LVS, routing | 0, clean | 0, clean, 0 violations | R24 |
-| Top clock-pin slew, TT | 60 ps | 59.98 ps at `u_config.u_decoder.in_last/CLK`, none over | R24 |
-| Top Liberty slew and capacitance | 320 ps, Liberty's | no pin over, worst slew 316.9 ps at SS | R24 |
-| Top port skew, core_clk / eth_clk, SS | 50.9 / 155.2 ps | 37.6 / 21.3 ps | R24 |
-| Top's own cells, buffers and ties aside | at most 51,000 (1.5 x the 34,000 planned) | 45,538 | R24 |
-| Top mutants caught | 85% (control 70%) | 90.0%, 27 of 30 (control 85%, 17 of 20) | R24 |
-| Top line and branch coverage | 90% | 98.0%, 96.3% | R24 |
-| Testbench runs on RTL, synthesized and final netlists | all pass | 12 of 12 on each | R24 |
-| Egress line rate, workload run | 100% | 100.00% | R24 |
-| Ingest stall cycles, workload run | 0 | 0 | R24 |
-| Flat timing, both netlists, func and shift, SS and FF (project check) | >= 0 | setup +6.8 ps (func SS); hold +4.3 ps (func FF, inside lane 6), +8.0 ps on core_clk | R24 |
-| Insertion and skew across levels, SS (project check) | core 600 and 100 ps, eth 350 and 80 ps, lanes 600 and 80 ps | core 432.5 and 56.6 ps, eth 319.6 and 36.3 ps, lanes 249.5 to 251.6 and 51.7 ps | R24 |
-| Insertion and skew across levels, FF (project check) | as at SS | core 276.3 and 43.6 ps, eth 211.4 and 28.7 ps | R24 |
-| Scheduled offsets (project check, `doc/offsets.rst`) | within 20 ps of -40 ps (SS) and -22 ps (FF) | -46.1 to -30.4 ps (SS), -36.9 to -20.4 ps (FF) | R24 |
-| Clock slew, every tree pin and register clock pins (project check) | Liberty's; 60 ps at TT | Liberty's met at SS, TT and FF; 60.0 ps at TT, none over | R24 |
-| Static IR drop, levels added (project check) | 2.5% | VDD 0.97%, VSS 1.13% | R24 |
-| Hold buffers, lane / top (project check) | under 10% of cell area | 5.02% / 8.03% | R24 |
-| SLVT share, lane / top (project check) | <= 35% | 0.0% / 3.4% | R24 |
-| Idle power, standard cells (project check, `doc/idle_power.rst`) | <= 15% of full load | top 57.7% (6.018 of 10.430 mW, miss), lane 10.9%, estimate | R24 |
-| Hand-off views against flat timing (project check) | agree | views-check passes; worst slacks equal at SS, FF hold 8.0 ps on the views against 4.3 ps flat (inside a lane, which the views do not time) | R24 |
-| Scan shift simulation, every chain (project check) | flushes | 36 of 36 top chains and 4 of 4 lane chains | R24 |
-| Four-state reset simulation, Icarus (project check) | no control output unknown | pass, every reset alone and together | R24 |
+| Lane sign-off (`signoff run signoff/txs_lane.toml`) | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass, lock included | R24, 8e453e8 |
+| Lane setup WNS, func, SS | >= 0 | +250.7 ps | R24, 8e453e8 |
+| Lane hold WNS, func, FF | >= 0 | +1.6 ps | R24, 8e453e8 |
+| Lane register skew, lane_clk, SS | 80 ps | 51.7 ps | R24, 8e453e8 |
+| Lane clock latency, SS | 600 ps | 217.5 ps | R24, 8e453e8 |
+| Lane static IR drop | 0.75% (its share of 2.5%) | VDD 0.136%, VSS 0.119% | R24, 8e453e8 |
+| Lane workload power, TT | recorded | 2.11 mW | R24, 8e453e8 |
+| Lane DRC, router violations | 0 | 0, 0 | R24, 8e453e8 |
+| Lane mutants caught | 85% | 96.7% (control 95%) | R24, 8e453e8 |
+| Lane line and branch coverage | 90% | 100%, 100% | R24, 8e453e8 |
+| Lane cells (planned 14,500) | ceiling 29,000 | 14,573 logic cells at `WQ_DEPTH` 6 | R24, 8e453e8 |
+| Lane outline | 4,875 to 5,390 um2 | 5,131 um2 (50.544 x 101.520 um) | R24, 8e453e8 |
+| Lane utilization | 58% at placement | 61.8% with taps after routing | R24, 8e453e8 |
+| Top sign-off (`signoff run signoff/txs.toml`) | SIGNOFF PASS | SIGNOFF PASS, 30 checks pass, record and levels included | R24, 8e453e8 |
+| Top setup WNS, SS | >= 0 | +6.8 ps (func), the read mux's pair select into `read_data[146]`; +30.3 ps (shift) | R24, 8e453e8 |
+| Top hold WNS | >= 0 | +8.0 ps (FF), +19.1 ps (SS) | R24, 8e453e8 |
+| Top RTL comparison (`rtl`) | every register proved | 12,497 registers and 6,170 macro inputs proved | R24, 8e453e8 |
+| Top static IR drop | 1.75% (the top's share) | VDD 0.84%, VSS 1.01% | R24, 8e453e8 |
+| Top DRC beyond a stock block, LVS, routing | 0, clean | 0, clean, 0 violations | R24, 8e453e8 |
+| Top clock-pin slew, TT | 60 ps | 59.98 ps at `u_config.u_decoder.in_last/CLK`, none over | R24, 8e453e8 |
+| Top Liberty slew and capacitance | 320 ps, Liberty's | no pin over, worst slew 316.9 ps at SS | R24, 8e453e8 |
+| Top port skew, core_clk / eth_clk, SS | 50.9 / 155.2 ps | 37.6 / 21.3 ps | R24, 8e453e8 |
+| Top's own cells, buffers and ties aside | at most 51,000 (1.5 x the 34,000 planned) | 45,538 | R24, 8e453e8 |
+| Top mutants caught | 85% (control 70%) | 90.0%, 27 of 30 (control 85%, 17 of 20) | R24, 8e453e8 |
+| Top line and branch coverage | 90% | 98.0%, 96.3% | R24, 8e453e8 |
+| Testbench runs on RTL, synthesized and final netlists | all pass | 12 of 12 on each | R24, 8e453e8 |
+| Egress line rate, workload run | 100% | 100.00% | R24, 8e453e8 |
+| Ingest stall cycles, workload run | 0 | 0 | R24, 8e453e8 |
+| Flat timing, both netlists, func and shift, SS and FF (project check) | >= 0 | setup +6.8 ps (func SS); hold +4.3 ps (func FF, inside lane 6), +8.0 ps on core_clk | R24, 8e453e8 |
+| Insertion and skew across levels, SS (project check) | core 600 and 100 ps, eth 350 and 80 ps, lanes 600 and 80 ps | core 432.5 and 56.6 ps, eth 319.6 and 36.3 ps, lanes 249.5 to 251.6 and 51.7 ps | R24, 8e453e8 |
+| Insertion and skew across levels, FF (project check) | as at SS | core 276.3 and 43.6 ps, eth 211.4 and 28.7 ps | R24, 8e453e8 |
+| Scheduled offsets (project check, `doc/offsets.rst`) | within 20 ps of -40 ps (SS) and -22 ps (FF) | -46.1 to -30.4 ps (SS), -36.9 to -20.4 ps (FF) | R24, 8e453e8 |
+| Clock slew, every tree pin and register clock pins (project check) | Liberty's; 60 ps at TT | Liberty's met at SS, TT and FF; 60.0 ps at TT, none over | R24, 8e453e8 |
+| Static IR drop, levels added (project check) | 2.5% | VDD 0.97%, VSS 1.13% | R24, 8e453e8 |
+| Hold buffers, lane / top (project check) | under 10% of cell area | 5.02% / 8.03% | R24, 8e453e8 |
+| SLVT share, lane / top (project check) | <= 35% | 0.0% / 3.4% | R24, 8e453e8 |
+| Idle power, standard cells (project check, `doc/idle_power.rst`) | <= 15% of full load | top 57.7% (6.018 of 10.430 mW, miss), lane 10.9%, estimate | R24, 8e453e8 |
+| Hand-off views against flat timing (project check) | agree | views-check passes; worst slacks equal at SS, FF hold 8.0 ps on the views against 4.3 ps flat (inside a lane, which the views do not time) | R24, 8e453e8 |
+| Scan shift simulation, every chain (project check) | flushes | 36 of 36 top chains and 4 of 4 lane chains | R24, 8e453e8 |
+| Four-state reset simulation, Icarus (project check) | no control output unknown | pass, every reset alone and together | R24, 8e453e8 |
 | Murphi models (`make model`) | no error, under 5 min | both pass | model, 8171ccb |
 
 ## Release 2.0
