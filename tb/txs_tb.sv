@@ -862,6 +862,79 @@ module txs_tb;
   endtask
 
   // ===========================================================================
+  // Run: slot
+  // ===========================================================================
+
+  // One symbol of the radio, 1 / 28,000 s
+  localparam real RADIO_SYMBOL = 1.0e9 / 28000.0;
+
+  real strobes_seen [$];
+
+  always @(posedge core_clk) begin
+    if (sym_strobe) strobes_seen.push_back($realtime);
+  end
+
+  // A downlink slot at the radio's timing, which starts and ends as the idle
+  // run does (R9). Each strobe is due 10 ps before a core edge. The strobe
+  // that opens the window is then seen one edge later, and each later one
+  // no earlier than a whole number of symbols after it, so the window never
+  // takes in the strobe that follows it.
+  task automatic run_slot();
+    config_t     cfg;
+    logic [63:0] words [$];
+    int          prbs [4];
+    int          none [4];
+    int          symbol;
+    int          counts [5];
+    int          in_window;
+    real         edge_ns;
+    real         slot_start;
+    real         slot_end;
+
+    deadline_ns = 150000.0;
+    cfg = make_config(1500, 0, '1);
+    power_on(cfg);
+    prbs = '{8, 6, 10, 7};
+    none = '{0, 0, 0, 0};
+    paced_symbol(prbs, 0.0, 0, 8'h00, symbol);
+    paced_symbol(prbs, 0.0, 0, 8'h00, symbol);
+    drain(400);
+
+    // two empty symbols at the radio's pace
+    strobe_delay = 0.0;
+    @(posedge core_clk);
+    edge_ns = $realtime;
+    @(posedge core_clk);
+    next_start = 2.0 * $realtime - edge_ns - 0.01;
+    paced_symbol(none, RADIO_SYMBOL, 0, 8'h00, symbol);
+    paced_symbol(none, RADIO_SYMBOL, 0, 8'h00, symbol);
+
+    wait_strobe();
+    slot_start = $realtime;
+    slot_end   = slot_start + 2.0 * RADIO_SYMBOL;
+    $display("FIGURE slot_start_ns %0.3f", slot_start);
+    #(slot_end - $realtime);
+    $display("FIGURE slot_end_ns %0.3f", $realtime);
+
+    next_start = $realtime;
+    paced_symbol(prbs, 0.0, 1, 8'hff, symbol);
+    cfg_read(A_MTU, 1, words);
+    if (words.size() != 1 || words[0] != 64'(cfg.mtu)) fail("MTU read after the slot is wrong");
+    drain(400);
+    if (mac_frames == 0) fail("slot run sent no frame");
+
+    // strobes and counters after the window
+    in_window = 0;
+    foreach (strobes_seen[i]) if (strobes_seen[i] >= slot_start && strobes_seen[i] < slot_end) in_window++;
+    for (int i = 0; i < 5; i++) read_counter(A_COUNTERS + i, counts[i]);
+    $display("FIGURE slot_strobes %0d", in_window);
+    $display("slot: SKIPPED %0d OVERDUES %0d STALE %0d ABORTED %0d OVERFLOW %0d", counts[0], counts[1], counts[2],
+             counts[3], counts[4]);
+    if (in_window != 2) fail($sformatf("slot window holds %0d strobes, not 2", in_window));
+    if (counts[4] != 0) fail($sformatf("slot run dropped %0d strobes", counts[4]));
+  endtask
+
+  // ===========================================================================
   // Run: resets
   // ===========================================================================
 
@@ -1708,6 +1781,14 @@ module txs_tb;
 
   initial begin
     wait (test_started);
+    if (test_name == "slot") begin
+      run_slot();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
     if (test_name == "resets") begin
       run_resets();
       test_finished = 1'b1;
@@ -1798,7 +1879,7 @@ module txs_tb;
     data_seed = mix(seed);
     $display("txs_tb: test %s seed %0d core period %0.5f ns", test_name, seed, core_period);
 
-    if (!(test_name inside {"workload", "idle", "resets", "reset_phases", "config", "mtu", "tlast",
+    if (!(test_name inside {"workload", "idle", "slot", "resets", "reset_phases", "config", "mtu", "tlast",
                             "backpressure", "review", "downlink", "vectors", "vectors_gaps"})) begin
       fail($sformatf("unknown test %s", test_name));
     end
