@@ -6,15 +6,16 @@ ifdef POWER_CASE
 include $(POWER_CASE)
 endif
 
-POWER_STAGE     ?= 6_final
-POWER_IDLE_TEST ?= idle
-POWER_THREADS   ?= 3
-POWER_DIR       ?= build/power
-POWER_REPORT    ?= build/reports/idle_power.txt
+POWER_STAGE       ?= 6_final
+POWER_IDLE_TEST   ?= slot
+POWER_STRESS_TEST ?= idle
+POWER_THREADS     ?= 3
+POWER_DIR         ?= build/power
+POWER_REPORT      ?= build/reports/idle_power.txt
 
-POWER_RUNS      := $(POWER_DIR)/rtl
-POWER_FIGURES   := $(POWER_DIR)/$(POWER_STAGE)
-POWER_LOGS      := $(POWER_DIR)/logs
+POWER_RUNS        := $(POWER_DIR)/rtl
+POWER_FIGURES     := $(POWER_DIR)/$(POWER_STAGE)
+POWER_LOGS        := $(POWER_DIR)/logs
 
 .PHONY: idle-power idle-power-fails
 
@@ -59,7 +60,7 @@ $(POWER_RUNS)/obj/bench: $(POWER_DIR)/power_trace.vlt $(POWER_SIM_FILES) $(POWER
 
 POWER_SEED := +verilator+seed+1
 
-POWER_TESTS := $(sort workload $(POWER_IDLE_TEST))
+POWER_TESTS := $(sort workload $(POWER_IDLE_TEST) $(POWER_STRESS_TEST))
 .SECONDARY: $(foreach test,$(POWER_TESTS),$(POWER_RUNS)/$(test).log $(POWER_RUNS)/$(test).window $(POWER_RUNS)/$(test).saif)
 
 # The first run finds the window and the second, which repeats it exactly,
@@ -102,15 +103,22 @@ $(POWER_FIGURES)/%.txs_lane.power: build/txs_lane/$(POWER_STAGE).odb $(POWER_RUN
 POWER_RESULTS := $(foreach level,txs txs_lane,$(foreach test,$(POWER_TESTS),$(POWER_FIGURES)/$(test).$(level).power))
 
 # The verdict is taken afresh on every call, so a failing report is never
-# left standing as an up-to-date target.
+# left standing as an up-to-date target. The stress run is reported beside
+# the idle run and has no verdict of its own.
+POWER_STRESS_ARGS := $(if $(POWER_STRESS_TEST),--stress $(POWER_STRESS_TEST) \
+                       --stress-window $(POWER_RUNS)/$(POWER_STRESS_TEST).window)
+
 idle-power: $(POWER_RESULTS) scripts/power_ratio.py
 	@mkdir -p $(dir $(POWER_REPORT))
 	python3 scripts/power_ratio.py --stage $(POWER_STAGE) --idle $(POWER_IDLE_TEST) \
-	  --windows $(POWER_RUNS)/workload.window $(POWER_RUNS)/$(POWER_IDLE_TEST).window \
+	  --windows $(POWER_RUNS)/workload.window $(POWER_RUNS)/$(POWER_IDLE_TEST).window $(POWER_STRESS_ARGS) \
 	  --figures $(POWER_FIGURES) --report $(POWER_REPORT)
 
+# The bad case must fail on its verdict rows, at 100% on both levels, and
+# not on a missing figure or on the stress case beside them.
 idle-power-fails:
 	rm -f $(POWER_DIR)/idle_power_bad.txt
 	! $(MAKE) --no-print-directory idle-power POWER_CASE=tests/cases/power_bad/power.mk \
 	  POWER_REPORT=$(POWER_DIR)/idle_power_bad.txt
 	grep -q "^Result: FAIL" $(POWER_DIR)/idle_power_bad.txt
+	test $$(grep -Ec "^txs(_lane)? .* 100\.0  FAIL( |$$)" $(POWER_DIR)/idle_power_bad.txt) -eq 2

@@ -62,19 +62,26 @@ def read_run(path):
     return figures
 
 
+IDLE_WINDOWS = {
+    "slot": ("slot_start_ns", "slot_end_ns"),
+    "idle": ("idle_start_ns", "idle_end_ns"),
+}
+
+
 def write_window(arguments):
     figures = read_run(arguments.log)
-    if arguments.test == "idle":
-        keys = ("idle_start_ns", "idle_end_ns")
-    else:
-        keys = ("load_start_ns", "load_stop_ns")
+    keys = IDLE_WINDOWS.get(arguments.test, ("load_start_ns", "load_stop_ns"))
     if any(key not in figures for key in keys):
         fail(f"{arguments.log} has no {keys[0]} and {keys[1]}")
     start, stop = (figures[key] for key in keys)
+    if stop <= start:
+        fail(f"{arguments.log}: window {start} to {stop} ns is empty")
 
     # The load span opens with the pipelines filling and ends with them
-    # draining, so only its middle half is taken.
-    if arguments.test != "idle":
+    # draining, so only its middle half is taken. An idle window is taken
+    # whole, because the slot's window holds exactly two symbol periods from
+    # a strobe and a trimmed one would weigh the walks unevenly.
+    if arguments.test not in IDLE_WINDOWS:
         start, stop = start + 0.25 * (stop - start), start + 0.75 * (stop - start)
     Path(arguments.output).write_text(f"{start:.3f} {stop:.3f}\n")
 

@@ -11,6 +11,11 @@ from pathlib import Path
 LIMIT_PCT = 15.0
 LEVELS = (("txs", "top, own cells"), ("txs_lane", "u_lane0"))
 GROUPS = ("Sequential", "Combinational", "Clock")
+IDLE_RUNS = {
+    "slot": "two symbol periods at the radio's timing from a strobe",
+    "idle": "strobes at the testbench's pace",
+}
+STRESS_TITLE = "Strobe-pace stress case"
 
 
 def fail(message):
@@ -87,16 +92,36 @@ def share(pair):
     return 100.0 * part / total if total else 100.0
 
 
+def read_window(path):
+    fields = read_text(path).split()
+    if len(fields) != 2:
+        fail(f"{path}: no window")
+    return fields
+
+
+def window_lines(title, window, test, note=""):
+    lines = [f"{title:<19}{window[0]} to {window[1]} ns of +test={test}, clocks running"]
+    described = ", ".join(text for text in (IDLE_RUNS.get(test, ""), note) if text)
+    if described:
+        lines[0] += ":"
+        lines.append(" " * 19 + described)
+    return lines
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--stage", required=True)
     parser.add_argument("--idle", required=True)
     parser.add_argument("--windows", nargs=2, required=True)
+    parser.add_argument("--stress")
+    parser.add_argument("--stress-window")
     parser.add_argument("--figures", required=True)
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
+    if (arguments.stress is None) != (arguments.stress_window is None):
+        fail("--stress and --stress-window go together")
 
-    windows = [read_text(path).split() for path in arguments.windows]
+    windows = [read_window(path) for path in arguments.windows]
     passed = True
     rows = []
     for level, scope in LEVELS:
@@ -107,7 +132,13 @@ def main():
         ratio = 100.0 * idle["cells_mw"] / load["cells_mw"]
         verdict = "PASS" if ratio <= LIMIT_PCT else "FAIL"
         passed = passed and verdict == "PASS"
-        rows.append((level, scope, load, idle, ratio, verdict))
+
+        # stress case, without a verdict
+        stress = None
+        if arguments.stress:
+            stress = level_figures(arguments.figures, arguments.stress, level)
+            stress["ratio"] = 100.0 * stress["cells_mw"] / load["cells_mw"]
+        rows.append((level, scope, load, idle, ratio, verdict, stress))
 
     lines = [
         "Idle power against full load",
@@ -123,39 +154,64 @@ def main():
         "                   those pins (zero-delay, so glitches are not counted); SRAM figures rest",
         "                   on typical-only views",
         f"Full-load window   {windows[0][0]} to {windows[0][1]} ns of +test=workload, middle half of the sustained load",
-        f"Idle window        {windows[1][0]} to {windows[1][1]} ns of +test={arguments.idle}, clocks running",
-        "Power              report_power, standard cells only (the SRAMs and the txs_lane blocks are left out)",
-        f"Limit              idle at most {LIMIT_PCT:.0f}% of full load at each level",
-        "",
-        f"{'Level':<10}{'Scope':<16}{'Full load mW':>14}{'Idle mW':>10}{'Ratio %':>10}  Result",
     ]
-    for level, scope, load, idle, ratio, verdict in rows:
-        lines.append(f"{level:<10}{scope:<16}{load['cells_mw']:>14.3f}{idle['cells_mw']:>10.3f}"
-                     f"{ratio:>10.1f}  {verdict}")
+    lines += window_lines("Idle window", windows[1], arguments.idle)
+    if arguments.stress:
+        lines += window_lines("Stress window", read_window(arguments.stress_window), arguments.stress,
+                              "reported without a verdict")
+    lines += [
+        "Power              report_power, standard cells only (the SRAMs and the txs_lane blocks are left out)",
+        f"Limit              idle at most {LIMIT_PCT:.0f}% of full load at each level, judged on +test={arguments.idle}",
+        "",
+    ]
 
+    # Verdict table, with the stress case beside it
+    header = f"{'Level':<10}{'Scope':<16}{'Full load mW':>14}{'Idle mW':>10}{'Ratio %':>10}  {'Result':<6}"
+    if arguments.stress:
+        lines.append(" " * len(header) + f"{STRESS_TITLE:>23}")
+        header += f"{'Idle mW':>13}{'Ratio %':>10}"
+    lines.append(header.rstrip())
+    for level, scope, load, idle, ratio, verdict, stress in rows:
+        line = f"{level:<10}{scope:<16}{load['cells_mw']:>14.3f}{idle['cells_mw']:>10.3f}{ratio:>10.1f}  {verdict:<6}"
+        if stress:
+            line += f"{stress['cells_mw']:>13.3f}{stress['ratio']:>10.1f}"
+        lines.append(line.rstrip())
+
+    # Groups
+    width = 32 if arguments.stress else 22
+    against = "idle and the stress case" if arguments.stress else "idle"
     lines += [
         "",
-        "Standard-cell power by group, full load against idle (mW):",
+        f"Standard-cell power by group, full load against {against} (mW):",
         "",
-        f"{'Level':<10}" + "".join(f"{group:>22}" for group in GROUPS),
+        f"{'Level':<10}" + "".join(f"{group:>{width}}" for group in GROUPS),
     ]
-    for level, scope, load, idle, ratio, verdict in rows:
-        cells = "".join(f"{load['groups_mw'][group]:>12.3f}{idle['groups_mw'][group]:>10.3f}" for group in GROUPS)
+    if arguments.stress:
+        lines.append(" " * 10 + f"{'full':>12}{'idle':>10}{'stress':>10}" * len(GROUPS))
+    for level, scope, load, idle, ratio, verdict, stress in rows:
+        cells = ""
+        for group in GROUPS:
+            cells += f"{load['groups_mw'][group]:>12.3f}{idle['groups_mw'][group]:>10.3f}"
+            if stress:
+                cells += f"{stress['groups_mw'][group]:>10.3f}"
         lines.append(f"{level:<10}{cells}")
     lines += [
         "",
         "The groups hold standard cells only, because the timer puts the SRAMs and lanes in its macro group.",
         "",
-        "Annotation from the RTL (workload run; the idle run maps the same pins):",
+        f"Annotation from the RTL (workload run; the idle {'runs map' if arguments.stress else 'run maps'} the same pins):",
         "",
         f"{'Level':<10}{'Registers %':>13}{'Clock gates':>13}{'Inferred':>10}{'Macro pins %':>14}{'Ports %':>9}{'Pins set %':>12}",
     ]
-    for level, scope, load, idle, ratio, verdict in rows:
+    for level, scope, load, idle, ratio, verdict, stress in rows:
         mapped = load["mapped"]
         annotated, pins = load["pins"]
         gates = f"{mapped['gate'][1]}/{mapped['gate'][0]}"
         lines.append(f"{level:<10}{share(mapped['register']):>13.1f}{gates:>13}{mapped['inferred'][0]:>10}{share(mapped['macro']):>14.1f}"
                      f"{share(mapped['port']):>9.1f}{100.0 * annotated / pins:>12.1f}")
+    srams = f"full load {rows[0][2]['sram_mw']:.3f} mW, idle {rows[0][3]['sram_mw']:.3f} mW"
+    if arguments.stress:
+        srams += f", stress case {rows[0][6]['sram_mw']:.3f} mW"
     lines += [
         "",
         "Pins set counts every pin whose activity is set from the RTL, out of all pins that the timer",
@@ -163,8 +219,7 @@ def main():
         "inferred ones come from synthesis, have no RTL signal, and take the activity that the timer",
         "propagates from their clock and enable.",
         "",
-        f"SRAM power at the top (estimate, typical-only views, not in the ratio): "
-        f"full load {rows[0][2]['sram_mw']:.3f} mW, idle {rows[0][3]['sram_mw']:.3f} mW",
+        f"SRAM power at the top (estimate, typical-only views, not in the ratio): {srams}",
         "",
         f"Result: {'PASS' if passed else 'FAIL'}",
     ]
