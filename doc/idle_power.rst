@@ -47,29 +47,54 @@ typical-only views).
 2  Activity
 ===========
 
-The activity comes from two runs of the top-level testbench in Verilator with
-SAIF tracing, both with the seed ``+verilator+seed+1``. The windows are listed
-below.
+The activity comes from three runs of the top-level testbench in Verilator
+with SAIF tracing, all with the seed ``+verilator+seed+1``. Each run is made
+twice. The first finds the window, and the second repeats it exactly and
+writes the activity over that window alone. The windows are listed below.
 
-==========  ==================  ==========================  =====================================
-Window      Run                 Span                        Traffic
-==========  ==================  ==========================  =====================================
-Full load   ``+test=workload``  9,136.048 to 24,261.048 ns  middle half of the sustained load,
-                                                            a section in every stream of every
-                                                            symbol, lanes never pausing
-Idle        ``+test=idle``      3,774.000 to 7,774.000 ns   lanes online and silent, strobes at
-                                                            their pace, no configuration request
-==========  ==================  ==========================  =====================================
+=============  ==================  ==============================  =====================================
+Window         Run                 Span                            Traffic
+=============  ==================  ==============================  =====================================
+Full load      ``+test=workload``  middle half of the sustained    a section in every stream of every
+                                   load (9,136.048 to 24,261.048   symbol, lanes never pausing
+                                   ns in run |run|)
+Idle           ``+test=slot``      two symbol periods (71,428.571  lanes online and silent, a strobe
+                                   ns) from the core cycle in      every 35.714 us, no configuration
+                                   which a strobe is seen          request
+Stress case    ``+test=idle``      3,774.000 to 7,774.000 ns       lanes online and silent, strobes at
+                                                                   the testbench's symbol pace, no
+                                                                   configuration request
+=============  ==================  ==============================  =====================================
 
-The idle run configures the design with an MTU of 1,500 bytes, sends two
-symbols and drains them before the window opens. The window is 4 us, a
-part of a downlink slot in which the lanes stay online but send nothing while
-the symbol strobes keep coming. After the window a beat waits at every lane,
-a request at ``cfg_in`` and a strobe, all offered together, and the run checks
-that each of them is served. In run |run| both runs passed, with 304 frames
-checked at the MAC in the workload run and 96 in the idle run.
+Both idle runs configure the design with an MTU of 1,500 bytes, send two
+small symbols and drain them before the window opens. ``OVERDUE`` keeps its
+reset value. After the window a beat waits at every lane, a request at
+``cfg_in`` and a strobe, all offered together, and the run checks that each
+of them is served, that the MTU reads back and that frames reach the MAC.
 
-Every clock runs at its SDC period through both windows: ``core_clk``,
+The slot run is the one that the limit is judged on. Its strobes come at the
+radio's timing, each seen at the first core edge at or after a whole number
+of symbol periods from the strobe that opens the window, so the window holds
+exactly two strobes. Each walk finds every bank empty, spends its budget at
+position 0 and skips the other positions at once, and the sequencer's gate
+closes until the next strobe. The window is taken whole. After the window,
+and so outside it, the run reads the counters and prints them with the
+number of strobes seen in the window. The testbench gives two strobes
+and, for the whole run, SKIPPED 0, OVERDUES 64 (32 for each empty walk) and
+OVERFLOW 0.
+
+The idle run is kept as a strobe-pace stress case. Its strobes come at the
+testbench's symbol pace, which is shorter than a walk of an empty symbol, so
+the sequencer's gate never closes. Its 4 us window is taken whole. The report
+lists its figures beside those of the slot run, without a verdict of its own.
+
+The figures of section 1 come from run |run|, which measured the idle run
+alone as the idle figure, before the slot run was added. The slot run has not
+yet been measured on the routed databases. In run |run| the workload and idle
+runs passed, with 304 frames checked at the MAC in the workload run and 96 in
+the idle run.
+
+Every clock runs at its SDC period through every window: ``core_clk``,
 ``eth_clk`` and the eight lane clocks. No clock is stopped at a port, so the
 saving comes from the root clock gates alone, each of which follows its
 enable. The resets are released.
@@ -79,7 +104,8 @@ outputs and input ports, mapped by name onto the routed netlist. The timer
 propagates it through the combinational logic with zero delay, so glitches
 are not counted. Power is taken by ``report_power`` on the routed databases
 with extracted parasitics and the kit's TT Liberty. The lane is measured on
-``u_lane0``. ``make idle-power`` repeats the measurement.
+``u_lane0``. ``make idle-power`` repeats the measurement for all three runs
+at both levels.
 
 3  What stays on while idle
 ===========================

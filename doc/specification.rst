@@ -751,9 +751,15 @@ the free-running clocks, so a transfer that arrives while idle opens its gate:
 
 A gate is open while its reset is asserted, so every register sees edges in
 reset. Standard-cell power at idle must be at most 15% of that at full load.
-It is measured from the idle testbench run with every clock running, against
-the sustained workload run. The idle run is a downlink slot as the radio sees
-it, with strobes at the testbench's symbol pace.
+It is measured with every clock running, against the sustained workload run.
+The target is judged on a downlink slot at the radio's timing, in which a
+strobe comes every 35.714 us and the window spans two symbol periods from the
+cycle in which a strobe is seen. The radio's thermal budget is set by the
+average power over whole symbol periods at that timing, and such a window
+holds each walk together with the quiet time after it in the proportion that
+the radio gives. A run with strobes at the testbench's symbol pace is kept as
+a stress case and reported beside it. That pace is shorter than a walk of an
+empty symbol, so the sequencer's gate never closes in that run.
 
 8  Floorplan
 ============
