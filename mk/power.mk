@@ -80,6 +80,7 @@ $(POWER_RUNS)/%.saif: $(POWER_RUNS)/obj/bench $(POWER_RUNS)/%.window
 # Power per level
 # ---------------------------------------------------------------------------
 
+POWER_BREAKDOWN      := scripts/power_breakdown.tcl scripts/power_breakdown.py
 POWER_SCOPE_txs      := TOP/txs_tb/dut
 POWER_SCOPE_txs_lane := TOP/txs_tb/dut/u_lane0
 
@@ -90,14 +91,15 @@ define power_session
 	POWER_LIB_DIR=$(POWER_DIR)/lib POWER_OUTPUT=$@ \
 	  openroad -no_init -no_splash -exit -threads $(POWER_THREADS) scripts/power_report.tcl \
 	  > $(POWER_LOGS)/power_$*_$(1)_$(POWER_STAGE).log 2>&1
+	python3 scripts/power_breakdown.py --prefix $@ --run $* --output $@.breakdown
 endef
 
 $(POWER_FIGURES)/%.txs.power: build/txs/$(POWER_STAGE).odb $(POWER_RUNS)/%.saif \
-                              scripts/power_report.tcl scripts/power_activity.py $(POWER_LIBS)
+                              scripts/power_report.tcl scripts/power_activity.py $(POWER_BREAKDOWN) $(POWER_LIBS)
 	$(call power_session,txs)
 
 $(POWER_FIGURES)/%.txs_lane.power: build/txs_lane/$(POWER_STAGE).odb $(POWER_RUNS)/%.saif \
-                                   scripts/power_report.tcl scripts/power_activity.py $(POWER_LIBS)
+                                   scripts/power_report.tcl scripts/power_activity.py $(POWER_BREAKDOWN) $(POWER_LIBS)
 	$(call power_session,txs_lane)
 
 POWER_RESULTS := $(foreach level,txs txs_lane,$(foreach test,$(POWER_TESTS),$(POWER_FIGURES)/$(test).$(level).power))
@@ -112,12 +114,16 @@ idle-power: $(POWER_RESULTS) scripts/power_ratio.py
 	@mkdir -p $(dir $(POWER_REPORT))
 	python3 scripts/power_ratio.py --stage $(POWER_STAGE) --idle $(POWER_IDLE_TEST) \
 	  --windows $(POWER_RUNS)/workload.window $(POWER_RUNS)/$(POWER_IDLE_TEST).window $(POWER_STRESS_ARGS) \
-	  --figures $(POWER_FIGURES) --report $(POWER_REPORT)
+	  --figures $(POWER_FIGURES) --report $(POWER_REPORT) \
+	  --breakdowns $(foreach test,$(POWER_IDLE_TEST) $(POWER_STRESS_TEST),$(POWER_FIGURES)/$(test).txs.power.breakdown)
 
 # The bad case must fail on its verdict rows, at 100% on both levels, and
 # not on a missing figure or on the stress case beside them.
 idle-power-fails:
 	rm -f $(POWER_DIR)/idle_power_bad.txt
+	@mkdir -p $(POWER_DIR)
+	! python3 scripts/power_breakdown.py --prefix tests/cases/power_breakdown_bad/bad.power --run bad \
+	  --output $(POWER_DIR)/breakdown_bad.txt
 	! $(MAKE) --no-print-directory idle-power POWER_CASE=tests/cases/power_bad/power.mk \
 	  POWER_REPORT=$(POWER_DIR)/idle_power_bad.txt
 	grep -q "^Result: FAIL" $(POWER_DIR)/idle_power_bad.txt

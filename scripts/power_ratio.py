@@ -117,6 +117,7 @@ def main():
     parser.add_argument("--stress-window")
     parser.add_argument("--figures", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--breakdowns", nargs="*", default=[])
     arguments = parser.parse_args()
     if (arguments.stress is None) != (arguments.stress_window is None):
         fail("--stress and --stress-window go together")
@@ -221,6 +222,10 @@ def main():
         "",
         f"SRAM power at the top (estimate, typical-only views, not in the ratio): {srams}",
         "",
+    ]
+    for path in arguments.breakdowns:
+        lines += [f"Breakdown of {Path(path).name.split('.power')[0]}", ""] + read_text(path).splitlines() + [""]
+    lines += [
         f"Result: {'PASS' if passed else 'FAIL'}",
     ]
     Path(arguments.report).write_text("\n".join(lines) + "\n")

@@ -105,6 +105,7 @@ set_power_activity -input -density 0.0 -duty 0.5
 
 report_activity_annotation > $output.annotation
 report_power -format json > $output.json
+source scripts/power_breakdown.tcl
 
 # Macros are the SRAMs and, at the top, the lanes
 set macros [get_cells -quiet -filter "ref_name !~ *_ASAP7_75t_*" *]
