@@ -16,6 +16,11 @@ are the findings on the plan. Rows S1 to S5 are a second set of cases worked
 through the design after the plan had been fixed. Rows S6 to S8 are cases run
 on the design in the top-level testbench, each marked with its result. S6
 failed on the frozen RTL and passes since the walk rules were changed.
+Rows C1 to C5 are cases worked through the clock structure with the gates
+tapped early and the delay built below them. Their figures come from the
+kit's Liberty tables and from R24's routed top with the early tap rule
+applied to its tree, and are estimates unless a row gives them as R24's.
+Their fixes are proposed and not yet made in the flow.
 
 Runs named ``test=`` are runs of the top-level testbench. The Murphi models
 run under ``make model``, and sign-off runs are those of the ``signoff``
@@ -138,4 +143,79 @@ S8    serious   S1 with the MAC holding: a core reset while     As S1. The flush
                 ``core_rst_n``. A beat withdrawn or changed, a
                 missing closing beat, or a flush that clears
                 first leaves the MAC a broken frame.
+C1    serious   The egress FIFO write gates find no core tree   Gates that drive scheduled pins (banks,         ``make stage-checks STAGE=4_cts`` (offsets
+                net within 50 um that is early enough for       schedule SRAM, FIFO write clocks, read gate)    at SS and FF on the tree stage), then ``make
+                their target, so the early tap still gives      keep BUFx12 SLVT tap links, the flavour their   timing-checks`` (offsets) on the next whole
+                them 2 to 5 links, now BUFx6f LVT. Over 50 um   FF intents were set on, about 35 links in all.  run
+                a link is 26 to 31 ps at SS and about 0.52 of   Otherwise the tree stage measures those pins
+                that at FF, against 24 to 27 ps and 0.62 for    at FF in its rounds, and the trim reaches the
+                R24's BUFx12 SLVT links, and the offset trim    gate's links.
+                stops at the gate. The write clocks come 1 to
+                12 ps earlier at FF against the nominal, and
+                macros 1 and 5 (-35.3 and -33.5 ps in R24)
+                reach about -45 ps, past the -42 ps bound of
+                their -22 ps intent (estimate).
+C2    serious   A gate that takes the nearest early net leaves  Each early tap is taken among the ancestors of  ``make stage-checks STAGE=4_cts`` (flat
+                the tree at the root or a spine buffer where    the net that the nearest-target rule would      timing, hold at FF in ``func`` and
+                it shared a leaf net with other gates, and the  choose, so that gates keep their common path,   ``shift``), then ``make timing-checks``
+                delay cells (0.54 of SS at FF) and BUFx6f       and the clones of one gate are tapped from one  (flat timing, hold-buffer share) and
+                links (0.52) shrink more at FF than the SLVT    net. The tree stage's hold repair takes the     sign-off hold on the next whole run
+                tree (0.65). Worked through R24's routed FF     rest, at least one cell on each of the 139
+                parasitics with the early taps, 2,007 hold      endpoints (about 12 um2 of the 193 um2 left
+                endpoints between registers under different     under the 10% limit), since the ECO stage adds
+                gates or clones lose 6.5 ps on average and up   no buffer.
+                to 23.5 ps (up to 16.5 ps of reconvergence
+                credit, up to 16.8 ps from the FF shares). 139
+                fall under the tree stage's 10 ps hold margin
+                and 12 below zero, 11 of them scan inputs that
+                shift times too. Write stage 6
+                ``stage1_data[13]`` into tracker 13's SI goes
+                from 14.2 to -7.7 ps, and clone 2 to clone 1
+                of the register gate (``gain_active[442]``)
+                from 14.4 to 0.0 ps (estimate).
+C3    minor     The sequencer gate's enable is launched by      A gate whose enable has less than 50 ps of      ``make stage-checks STAGE=4_cts`` (flat
+                ``u_core.u_sequencer.bank[0]`` under clone 3    setup at the tree stage is tapped no earlier    timing, clock gating checks at SS), sign-off
+                (406 ps at SS) and reaches the ENA of clone 2   than the nearest-target rule would tap it, and  setup on the next whole run
+                163 ps into the next cycle, with 32.9 ps of     the sequencer's clones take the net of the
+                setup in R24 (clone 0 28.1 ps). Tapped early,   clone that launches their enable.
+                clone 2's clock pin comes about 9 ps sooner,
+                and its path shares with clone 3 only up to
+                the root instead of
+                ``clknet_0_clock_trunk_lower_net`` (7.8 ps
+                less credit), which leaves about 17 ps. The
+                bank pair gates move 10 to 106 ps earlier and
+                keep at least 54 ps. Hold at the enables
+                gains, from 90.7 ps at worst at FF in R24
+                (estimate).
+C4    minor     The chain below a gate is built once and never  Each gate's registers are measured after its    ``make stage-checks STAGE=4_cts`` (insertion
+                measured. It counts 58 ps a delay cell and 32   chain is built, and the chain is trimmed in     and skew across levels), ``make
+                ps for the drive buffer, but in the kit's SS    rounds as the pin chains are, with cell and     timing-checks`` on the next whole run
+                tables an HB4xp67 driving the next cell of the  link delays taken from the timer at the built
+                chain is 60 to 66 ps, and the drive buffer      loads.
+                adds only 7 to 19 ps, because the gate it
+                unloads took 30 to 57 ps into 10 to 40 fF and
+                takes 21 ps into a delay cell. The tap rule
+                counts 24 ps a link, while a BUFx6f over 50 um
+                is 26 to 31 ps. A chain built for 200 ps comes
+                out 211 to 223 ps, one for 40 ps comes out 7
+                to 19 ps, and a gate on 5 links can land up to
+                35 ps past its target with no chain. The leaf
+                balance delays early groups only, so late
+                gated registers add to core skew (56.6 of 100
+                ps in R24) and eth insertion (319.6 of 350
+                ps).
+C5    minor     The register windows of section 9.7 (core 450   The windows are restated from the tree's tap    (planned) window columns in the insertion
+                to 550 ps at SS and 260 to 360 ps at FF, lane   target (the 80% point of the gated registers)   and skew check of ``make timing-checks``, on
+                ``core_clk`` pins 233 to 333 ps) are not met    and from the FF shares that the next build      the next whole run
+                by the built tree, and nothing checks them.     measures, or the insertion and skew check gets
+                R24's routed top has its core registers at 344  window columns. The table stays as it is until
+                to 431 ps at SS (late arrival, nominal 375 ps)  one is chosen.
+                and from about 233 ps at FF, and the lane pins
+                near 207 ps (432.5 less the lane's 225.7). The
+                insertion check reads only the 600 ps maximum
+                and the 100 ps spread. The early taps aim at
+                the same tap target, and the FF shares of C1
+                and C2 move core FF skew from 43.6 to about 64
+                ps and eth from 28.7 to about 49 ps
+                (estimate), against windows derived from 0.65.
 ====  ========  ==============================================  ==============================================  ============================================

@@ -980,16 +980,42 @@ configuration.
 9.7  Clock insertion
 --------------------
 
-The insertion budget is listed below. It assumes LVT clock buffers on M5 and
-above, at about 0.55 ps/um of repeated trunk at SS (estimate).
+Each clock runs from its port through a trunk and a tree of SLVT buffers to
+the nets on which the root gates are tapped. Of the nets that arrive no later
+than its target, a gate takes the one that needs the fewest links, one BUFx6f
+LVT link for every 50 um. The rest of the delay that brings the gate's
+registers to the clock's tap time is built below the gate, between its output
+and its own tree, so that it toggles only while the gate is open. That chain
+is made of delay cells (HB4xp67 LVT, 60 to 66 ps each at SS) and BUFx4 LVT,
+and a BUFx12 LVT drives the tree. Below it come the gate's own tree and the
+leaf balance, whose chains of the same cells delay early register groups to
+the clock's 90% mean.
 
-=======  ========================  ===================  ===========  ========  ======  ======
-Clock    Trunk                     Root gate, leaves    In the lane  Total     Limit   Margin
-=======  ========================  ===================  ===========  ========  ======  ======
-core     430 um, 240 ps            120 ps               150 ps       510 ps    600 ps  90 ps
-lane     under 20 um, 10 ps        120 ps               250 ps       380 ps    600 ps  220 ps
-eth      150 um, 85 ps             120 ps               none         205 ps    350 ps  145 ps
-=======  ========================  ===================  ===========  ========  ======  ======
+The insertion budget at SS is listed below, as late arrivals from the port.
+The trunk and leaf figures are those of R24's routed top. The tap, gate and
+below-gate figures are estimates from the kit's SS tables and from R24's
+tree with the early taps. The parts of one path add up to the tap target
+plus that path's leaves, so a gate with more tap links has less delay below
+it, and the total is the latest sink rather than the sum of the columns.
+
+============  ============  ============  ==============  ============  ======  ======  ======
+Clock, sinks  Trunk         Tap and gate  Below the gate  Leaves        Total   Limit   Margin
+============  ============  ============  ==============  ============  ======  ======  ======
+core, top     80 to 250 ps  20 to 175 ps  0 to 180 ps     35 to 130 ps  450 ps  600 ps  150 ps
+core, lanes   210 ps        none          none            226 ps        435 ps  600 ps  165 ps
+lane          20 ps         none          none            230 ps        250 ps  600 ps  350 ps
+eth           45 to 220 ps  20 to 145 ps  0 to 165 ps     35 to 115 ps  330 ps  350 ps  20 ps
+============  ============  ============  ==============  ============  ======  ======  ======
+
+The core trunk reaches 80 ps at the root buffer, 190 to 220 ps at the bands
+above the bank row and 240 to 250 ps at the ends of the spine, about 430 um
+from the port. A gate beside the spine or the write band's tree needs no
+link, while the egress FIFO write gates need up to five at about 26 to 31 ps
+each. The gate itself adds about 21 ps into its delay chain. The lanes' core
+clock pins hang on trunk nets, and the in-lane figures (226 ps for core, about
+230 ps for the lane clock) are R24's. The totals add to R24's latest sinks up
+to 20 ps for the chains below the gates, which are built without being
+measured (Maas-Ymir TXS Design Review, row C4).
 
 The farthest core sink is in lane 0 or lane 7, about 430 um from the entry
 between lanes 3 and 4. Placing the configuration core side and the ``sym_*``
@@ -1032,8 +1058,9 @@ layout, until each chain's pins are within 8 ps of their intent in that
 stage's own timing view, or its flavours are spent. So that a chain can be
 moved either way, its buffers are built in the middle flavour (LVT): a
 chain of SLVT buffers that routing makes late cannot be brought earlier.
-Gate chains and the lanes' core clock pins, which the ECO stage does not
-trim, keep SLVT buffers.
+The lanes' core clock pins, which the ECO stage does not trim, keep SLVT
+buffers. The gates' tap links are not trimmed either, and they are BUFx6f LVT
+because they toggle on every edge while the gates are shut.
 
 9.8  Hold buffers
 -----------------
