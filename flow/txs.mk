@@ -99,6 +99,16 @@ export CTS_OFFSET_BUFFER_DELAY = 24
 export CTS_OFFSET_WIRE_DELAY   = 0.25
 export CTS_OFFSET_TOLERANCE_PS = 8
 export CTS_OFFSET_FANOUT     = 2
+# Gate chains toggle on every edge, so they are built of smaller LVT
+# buffers, and the delay that brings a gate's registers to the clock's tap
+# time is built below the gate from delay cells (SS delays in ps).
+export CTS_GATE_CHAIN_BUFFER  = BUFx6f_ASAP7_75t_L
+export CTS_DELAY_CELL         = HB4xp67_ASAP7_75t_L
+export CTS_DELAY_CELL_DELAY   = 58
+export CTS_DRIVE_BUFFER_DELAY = 32
+# A leaf buffer serves no load farther than this (um)
+export CTS_LEAF_REACH         = 50
+CTS_LEVEL_SETTINGS := CTS_GATE_CHAIN_BUFFER CTS_DELAY_CELL CTS_DELAY_CELL_DELAY CTS_DRIVE_BUFFER_DELAY CTS_LEAF_REACH
 # Trees and trunks are built of SLVT buffers, since insertion across the
 # die binds and they are a few hundred cells of the SLVT share.
 export CTS_ROOT_BUFFER      = BUFx16f_ASAP7_75t_SL

@@ -64,6 +64,30 @@ proc tree_nets {root} {
   return $nets
 }
 
+# Loads grouped so that each lies within reach (um) of its group's first
+proc leaf_clusters {loads reach} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set limit [expr {$reach * $dbu}]
+  set clusters {}
+  set remaining $loads
+  while {[llength $remaining]} {
+    lassign [[lindex $remaining 0] getAvgXY] ok seed_x seed_y
+    set members {}
+    set others {}
+    foreach iterm $remaining {
+      lassign [$iterm getAvgXY] ok x y
+      if {abs($x - $seed_x) + abs($y - $seed_y) <= $limit} {
+        lappend members $iterm
+      } else {
+        lappend others $iterm
+      }
+    }
+    lappend clusters $members
+    set remaining $others
+  }
+  return $clusters
+}
+
 # ---------------------------------------------------------------------------
 # Tree buffer placement
 # ---------------------------------------------------------------------------
@@ -134,6 +158,64 @@ detailed_placement
 estimate_parasitics -placement
 
 # ---------------------------------------------------------------------------
+# Far leaf loads
+# ---------------------------------------------------------------------------
+
+# The centre of a leaf's loads can lie far from one of them: on R24 a leaf
+# buffer beside seven decoder flops also drove u_config.u_decoder.in_last,
+# 101 um away, at 59.98 ps of slew at TT (60 allowed). Loads beyond
+# CTS_LEAF_REACH of their leaf buffer move to a copy of the buffer, on the
+# same input net, at their own centre.
+set leaf_copies 0
+foreach inst $tree_buffers {
+  if {[catch {$inst getName}]} {
+    continue
+  }
+  set output [[$inst findITerm Y] getNet]
+  set input  [[$inst findITerm A] getNet]
+  if {$output eq "NULL" || $input eq "NULL"} {
+    continue
+  }
+  lassign [$inst getLocation] buffer_x buffer_y
+  set far {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isOutputSignal] || [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] ok x y
+    if {(abs($x - $buffer_x) + abs($y - $buffer_y)) / double($dbu) > $::env(CTS_LEAF_REACH)} {
+      lappend far $iterm
+    }
+  }
+  set part 0
+  foreach cluster [leaf_clusters $far $::env(CTS_BALANCE_REACH)] {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $cluster {
+      lassign [$iterm getAvgXY] ok x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set copy [odb::dbInst_create $block [$inst getMaster] clkbuf_leafcopy_${part}_[$inst getName]]
+    $copy setLocation {*}[nearest_site [expr {$sum_x / [llength $cluster]}] [expr {$sum_y / [llength $cluster]}]]
+    $copy setPlacementStatus PLACED
+    set net [odb::dbNet_create $block clkbuf_leafcopy_${part}_[$output getName]]
+    $net setSigType CLOCK
+    [$copy findITerm A] connect $input
+    [$copy findITerm Y] connect $net
+    foreach iterm $cluster {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    incr part
+    incr leaf_copies
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+puts "Leaf buffers copied to far loads: $leaf_copies"
+
+# ---------------------------------------------------------------------------
 # Tree wiring rule
 # ---------------------------------------------------------------------------
 
@@ -167,7 +249,7 @@ proc branch_registers {net {through_gates 0}} {
       }
       set inst   [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if {[string match BUF* $master]} {
+      if {[string match BUF* $master] || [string match HB* $master]} {
         set output [[$inst findITerm Y] getNet]
         if {$output ne "NULL"} {
           lappend queue $output
@@ -233,10 +315,14 @@ set large_master [$db findMaster $::env(CTS_OFFSET_BUFFER_LARGE)]
 # left to trim it with. Gate chains and lane pins keep the fast flavour,
 # since the trim does not move them.
 set pin_large_master [$db findMaster $::env(CTS_OFFSET_PIN_BUFFER_LARGE)]
+# A gate chain drives one clock pin and toggles on every edge, idle or
+# not. R24's gate chains were 226 SLVT BUFx12 links and drew 1.6 mW at
+# idle, so their links are the smaller LVT buffer.
+set gate_master [$db findMaster $::env(CTS_GATE_CHAIN_BUFFER)]
 set next_index 0
 
 proc build_chains {phase rounds {replan {}}} {
-  global block db dbu nominal hop direct direct_lane buffer_delay wire_delay small_master large_master pin_large_master next_index
+  global block db dbu nominal hop direct direct_lane buffer_delay wire_delay small_master large_master pin_large_master gate_master next_index
   global offset_plan offset_kind offset_correction offset_chain offset_done offset_source offset_load offset_achieved
 
   # Clusters; every gate has its own. A second call rebuilds the chains
@@ -364,6 +450,18 @@ proc build_chains {phase rounds {replan {}}} {
           }
           set timing [expr {abs($base + $count * $buffer_delay - $target)}]
           set error  [expr {$timing + 0.05 * $distance}]
+          # A gate with a target takes the tap with the fewest links that
+          # is not later than its target, and the latest of those, since
+          # the rest of the delay is built below the gate.
+          if {$phase eq "gate" && $target > 0} {
+            set early [expr {$target - ($base + $count * $buffer_delay)}]
+            if {$early >= -$::env(CTS_OFFSET_TOLERANCE_PS)} {
+              set error [expr {100.0 * $count + max(0.0, $early) / 10.0}]
+            } else {
+              set error [expr {10000.0 - $early}]
+            }
+            set timing [expr {max(0.0, -$early)}]
+          }
           if {$best eq "" || $error < [lindex $best 0]} {
             set best [list $error $net $count $x $y $hops $timing]
           }
@@ -382,6 +480,9 @@ proc build_chains {phase rounds {replan {}}} {
       set master [expr {$macro || [llength $members] > 8 || $hops > 1 ? $large_master : $small_master}]
       if {$master eq $large_master && $phase eq "pin" && !$lane_pin} {
         set master $pin_large_master
+      }
+      if {$phase eq "gate"} {
+        set master $gate_master
       }
 
       set input $source
@@ -505,6 +606,86 @@ foreach index [array names offset_plan] {
   }
 }
 build_chains gate 1 $retapped
+
+# ---------------------------------------------------------------------------
+# Delay below the gates
+# ---------------------------------------------------------------------------
+
+# Masters of a delay chain of about the given delay at SS: delay cells for
+# the bulk, buffers for the rest, and a large buffer that drives the loads.
+# A delay cell gives about twice a buffer's delay for a third of its
+# internal power.
+set delay_cell_master  [$db findMaster $::env(CTS_DELAY_CELL)]
+set delay_cell_delay   $::env(CTS_DELAY_CELL_DELAY)
+set fine_master        [$db findMaster $::env(CTS_OFFSET_BUFFER)]
+set fine_delay         [expr {$::env(CTS_OFFSET_BUFFER_DELAY) + 2}]
+set drive_master       [$db findMaster $::env(CTS_OFFSET_PIN_BUFFER_LARGE)]
+set drive_delay        $::env(CTS_DRIVE_BUFFER_DELAY)
+
+proc chain_masters {delay} {
+  global delay_cell_master delay_cell_delay fine_master fine_delay drive_master drive_delay
+  if {$delay < $drive_delay - $fine_delay / 2.0} {
+    return {}
+  }
+  set rest [expr {$delay - $drive_delay}]
+  set cells [expr {max(0, int(floor(($rest + $fine_delay / 2.0) / $delay_cell_delay)))}]
+  set rest [expr {$rest - $cells * $delay_cell_delay}]
+  set fine [expr {max(0, int(round($rest / $fine_delay)))}]
+  set masters {}
+  for {set link 0} {$link < $cells} {incr link} {
+    lappend masters $delay_cell_master
+  }
+  for {set link 0} {$link < $fine} {incr link} {
+    lappend masters $fine_master
+  }
+  lappend masters $drive_master
+  return $masters
+}
+
+# The gates are tapped early, and the delay that brings their registers to
+# the clock's tap time is built between the gate's output and its tree, so
+# it toggles only while the gate is open.
+set below_cells 0
+set below_gates 0
+foreach index $retapped {
+  lassign $offset_plan($index) clock intent target
+  set achieved $offset_achieved($index)
+  if {![string is double -strict $achieved] || abs($achieved) > 1e5} {
+    continue
+  }
+  set masters [chain_masters [expr {$target - $achieved}]]
+  if {![llength $masters]} {
+    continue
+  }
+  set gate [[lindex [lindex $offset_plan($index) 6] 0] getInst]
+  set output_pin [$gate findITerm GCLK]
+  set tree [$output_pin getNet]
+  $output_pin disconnect
+  set place [nearest_site {*}[$gate getLocation]]
+  set input_net [odb::dbNet_create $block gate_delay_${index}_net_in]
+  $input_net setSigType CLOCK
+  $output_pin connect $input_net
+  set link 0
+  foreach master $masters {
+    set cell [odb::dbInst_create $block $master gate_delay_${index}_$link]
+    $cell setLocation {*}$place
+    $cell setPlacementStatus PLACED
+    [$cell findITerm A] connect $input_net
+    if {$link == [llength $masters] - 1} {
+      [$cell findITerm Y] connect $tree
+    } else {
+      set input_net [odb::dbNet_create $block gate_delay_${index}_net_$link]
+      $input_net setSigType CLOCK
+      [$cell findITerm Y] connect $input_net
+    }
+    incr link
+  }
+  incr below_cells [llength $masters]
+  incr below_gates
+}
+detailed_placement
+estimate_parasitics -placement
+puts "Delay below the gates: $below_cells cells below $below_gates gates"
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]] && [[$inst findITerm CLK] getNet] eq "NULL"} {
     puts "Gate without a clock: [$inst getName]"
@@ -554,12 +735,10 @@ estimate_parasitics -placement
 # Leaf balance
 # ---------------------------------------------------------------------------
 
-# A chain of buffers between a tree buffer and its register loads, so that
-# whatever else the buffer drives keeps its time. The link that drives the
-# loads is the large offset buffer: on R14 a BUFx4 there drove eight write
-# stage flops at 53 ps and reached 73 ps at the far pins at TT.
-set balance_master [$db findMaster $::env(CTS_OFFSET_BUFFER)]
-set balance_last_master [$db findMaster $::env(CTS_OFFSET_BUFFER_LARGE)]
+# A chain between a tree buffer and its register loads, so that whatever
+# else the buffer drives keeps its time. The link that drives the loads is
+# a large buffer: on R14 a BUFx4 there drove eight write stage flops at
+# 53 ps and reached 73 ps at the far pins at TT.
 # The builder hangs a few registers straight on its upper nets, and such a
 # group can be spread wide: on R19 one chain's last link drove eight flops
 # over 124 um, and the flop 100 um from the rest read 66 ps of slew at TT
@@ -567,35 +746,17 @@ set balance_last_master [$db findMaster $::env(CTS_OFFSET_BUFFER_LARGE)]
 # 62 ps. The loads are therefore split into clusters, each within
 # CTS_BALANCE_REACH um of its first load, and each cluster gets a chain of
 # its own at its centre.
-proc load_clusters {loads reach} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set limit [expr {$reach * $dbu}]
-  set clusters {}
-  set remaining $loads
-  while {[llength $remaining]} {
-    lassign [[lindex $remaining 0] getAvgXY] ok seed_x seed_y
-    set members {}
-    set others {}
-    foreach iterm $remaining {
-      lassign [$iterm getAvgXY] ok x y
-      if {abs($x - $seed_x) + abs($y - $seed_y) <= $limit} {
-        lappend members $iterm
-      } else {
-        lappend others $iterm
-      }
-    }
-    lappend clusters $members
-    set remaining $others
+proc delay_loads {driver loads delay prefix} {
+  global block
+  set masters [chain_masters $delay]
+  set count [llength $masters]
+  if {$count == 0} {
+    return 0
   }
-  return $clusters
-}
-
-proc delay_loads {driver loads count prefix} {
-  global block balance_master balance_last_master
   set output_pin [expr {[string match ICG* [[$driver getMaster] getName]] ? "GCLK" : "Y"}]
   set source [[$driver findITerm $output_pin] getNet]
   set part 0
-  foreach cluster [load_clusters $loads $::env(CTS_BALANCE_REACH)] {
+  foreach cluster [leaf_clusters $loads $::env(CTS_BALANCE_REACH)] {
     set sum_x 0
     set sum_y 0
     foreach iterm $cluster {
@@ -610,7 +771,7 @@ proc delay_loads {driver loads count prefix} {
     }
     set input $source
     for {set link 0} {$link < $count} {incr link} {
-      set master [expr {$link == $count - 1 ? $balance_last_master : $balance_master}]
+      set master [lindex $masters $link]
       set buffer [odb::dbInst_create $block $master ${name}_$link]
       $buffer setLocation {*}$place
       $buffer setPlacementStatus PLACED
@@ -626,7 +787,7 @@ proc delay_loads {driver loads count prefix} {
     }
     incr part
   }
-  return $part
+  return [expr {$part * $count}]
 }
 
 # The registers on each net of a tree that the builder made form a group.
@@ -647,8 +808,8 @@ for {set pass 0} {$pass < 2} {incr pass} {
     set name   [$inst getName]
     set master [[$inst getMaster] getName]
     set gate   [string match ICG* $master]
-    if {!$gate && !([string match BUF* $master] \
-        && ([string match clkbuf_* $name] || ([string match balance_* $name] && $pass > 0)))} {
+    if {!$gate && !([string match BUF* $master] && ([string match clkbuf_* $name] \
+        || [string match gate_delay_* $name] || ([string match balance_* $name] && $pass > 0)))} {
       continue
     }
     set output [[$inst findITerm [expr {$gate ? "GCLK" : "Y"}]] getNet]
@@ -660,6 +821,7 @@ for {set pass 0} {$pass < 2} {incr pass} {
     foreach iterm [$output getITerms] {
       set load [$iterm getInst]
       if {![$iterm isOutputSignal] && ![string match BUF* [[$load getMaster] getName]] \
+          && ![string match HB* [[$load getMaster] getName]] \
           && ![string match ICG* [[$load getMaster] getName]] && ![[$load getMaster] isBlock]} {
         lappend loads $iterm
         lappend pins [get_pins [$load getName]/[[$iterm getMTerm] getName]]
@@ -707,9 +869,9 @@ for {set pass 0} {$pass < 2} {incr pass} {
     if {$mean eq "" || ![dict exists $targets $clock]} {
       continue
     }
-    set count [expr {min(8, int(round(([dict get $targets $clock] - $mean) / $balance_delay)))}]
-    if {$count > 0} {
-      incr inserted [expr {$count * [delay_loads $driver $loads $count balance_$pass]}]
+    set delay [expr {min(8 * $balance_delay, [dict get $targets $clock] - $mean)}]
+    if {$delay > 0} {
+      incr inserted [delay_loads $driver $loads $delay balance_$pass]
     }
   }
   dict for {clock target} $targets {
