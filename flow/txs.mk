@@ -108,7 +108,11 @@ export CTS_DELAY_CELL_DELAY   = 58
 export CTS_DRIVE_BUFFER_DELAY = 32
 # A leaf buffer serves no load farther than this (um)
 export CTS_LEAF_REACH         = 50
-CTS_LEVEL_SETTINGS := CTS_GATE_CHAIN_BUFFER CTS_DELAY_CELL CTS_DELAY_CELL_DELAY CTS_DRIVE_BUFFER_DELAY CTS_LEAF_REACH
+# A delay chain to this many loads or fewer ends on the smaller buffer
+export CTS_DRIVE_SMALL_BUFFER = BUFx6f_ASAP7_75t_L
+export CTS_DRIVE_SMALL_LOADS  = 12
+CTS_LEVEL_SETTINGS := CTS_GATE_CHAIN_BUFFER CTS_DELAY_CELL CTS_DELAY_CELL_DELAY CTS_DRIVE_BUFFER_DELAY CTS_LEAF_REACH \
+  CTS_DRIVE_SMALL_BUFFER CTS_DRIVE_SMALL_LOADS
 # Trees and trunks are built of SLVT buffers, since insertion across the
 # die binds and they are a few hundred cells of the SLVT share.
 export CTS_ROOT_BUFFER      = BUFx16f_ASAP7_75t_SL
@@ -119,7 +123,7 @@ export CTS_BALANCE_REACH    = 30
 export CTS_ROW_SPINE_HOP    = 60
 export CTS_ROOT_GATE        = ICGx5_ASAP7_75t_SL
 export CTS_BUFFER_DISTANCE  = 50
-export CTS_BUFFERS          = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
+export CTS_BUFFERS          = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export CTS_CLUSTER_SIZE     = 20
 export CTS_CLUSTER_DIAMETER = 30
 # R14 left 4.7 ps of FF hold on IQ inputs after routing with 5 ps here.

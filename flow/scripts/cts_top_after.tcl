@@ -746,8 +746,11 @@ estimate_parasitics -placement
 # 62 ps. The loads are therefore split into clusters, each within
 # CTS_BALANCE_REACH um of its first load, and each cluster gets a chain of
 # its own at its centre.
+# A cluster of a few loads is driven by a smaller buffer
+set small_drive_master [$db findMaster $::env(CTS_DRIVE_SMALL_BUFFER)]
+
 proc delay_loads {driver loads delay prefix} {
-  global block
+  global block small_drive_master
   set masters [chain_masters $delay]
   set count [llength $masters]
   if {$count == 0} {
@@ -772,6 +775,9 @@ proc delay_loads {driver loads delay prefix} {
     set input $source
     for {set link 0} {$link < $count} {incr link} {
       set master [lindex $masters $link]
+      if {$link == $count - 1 && [llength $cluster] <= $::env(CTS_DRIVE_SMALL_LOADS)} {
+        set master $small_drive_master
+      }
       set buffer [odb::dbInst_create $block $master ${name}_$link]
       $buffer setLocation {*}$place
       $buffer setPlacementStatus PLACED
