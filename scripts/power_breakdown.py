@@ -102,6 +102,23 @@ def add(total, role, master, power):
         total["leakage_uw"][name] += 1e6 * leakage
 
 
+# Parts of a free-running branch, by the names that the tree stage gives
+PARTS = (("clock_trunk", "trunk"), ("band_", "trunk"), ("offset_", "gate and lane-pin chains"),
+         ("balance_", "leaf balance chains"), ("clkbuf_", "tree builder's buffers"),
+         ("delaybuf_", "tree builder's buffers"))
+
+
+def part(name, role):
+    if role == "register":
+        return "registers"
+    if role == "gate":
+        return "gate cells"
+    for prefix, label in PARTS:
+        if name.startswith(prefix):
+            return label
+    return "other clock cells"
+
+
 def root_clock(branch, gate_parent):
     seen = set()
     while branch.startswith("gate "):
@@ -136,6 +153,7 @@ def main():
     gate_parent = {name: entries[0]["parent"] for name, entries in gates.items()}
     branches = defaultdict(new_sum)
     free_registers = defaultdict(lambda: [0, 0.0])
+    free_parts = defaultdict(lambda: [0, 0.0])
     totals = defaultdict(float)
     shut_buffers = [0, 0.0]
     open_share = {}
@@ -161,6 +179,10 @@ def main():
             add(branches["logic"], role, cell["master"], power[name])
             continue
         add(branches[branch], role, cell["master"], power[name])
+        if branch.startswith("free ") and role != "macro":
+            entry = free_parts[(branch[5:], part(name, role))]
+            entry[0] += 1
+            entry[1] += 1e3 * sum(power[name])
         if branch.startswith("free ") and role == "register":
             entry = free_registers[(branch[5:], hierarchy(name))]
             entry[0] += 1
@@ -190,6 +212,10 @@ def main():
     for clock in sorted(clocks):
         total = branches.get(f"free {clock}", new_sum())
         lines.append(row(clock, None, total["gates"], total))
+    lines += ["", "The free-running branches by part (mW, all groups):", "",
+              f"{'Clock':<12}{'Part':<32}{'Cells':>7}{'mW':>9}"]
+    for (clock, label), (count, milliwatts) in sorted(free_parts.items()):
+        lines.append(f"{clock:<12}{label:<32}{count:>7}{milliwatts:>9.3f}")
     lines += ["", "Each clock gate, its clones together, with the branch below it. Open % is the share of",
               "the port clock's edges that the gate passed in the window (from its output's activity).", "",
               header.replace("Cells", "Gates")]
