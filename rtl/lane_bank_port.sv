@@ -171,4 +171,36 @@ module lane_bank_port
     end
   end
 
+  // ---------------------------------------------------------------------------
+  // Assertions
+  // ---------------------------------------------------------------------------
+
+`ifndef SYNTHESIS
+  logic       gray_reset   = 1'b0;
+  logic       gray_stepped = 1'b0;
+  logic [3:0] gray_before;
+  logic [3:0] gray_change;
+
+  // Pointer history since its first reset
+  always_ff @(posedge gated_clk) begin
+    gray_reset   <= gray_reset | ~rst_n;
+    gray_stepped <= gray_reset & rst_n;
+    gray_before  <= read_gray;
+  end
+
+  assign gray_change = read_gray ^ gray_before;
+
+  // One bit a step, and only the codes of this depth
+  always_ff @(posedge gated_clk) begin
+    if (gray_stepped) begin
+      assert ((gray_change & (gray_change - 4'd1)) == 4'd0)
+        else $error("read pointer steps from %b to %b", gray_before, read_gray);
+    end
+    if (gray_reset) begin
+      assert (wq_position(DEPTH, read_gray) < 4'(POSITIONS))
+        else $error("read pointer code %b is not one of the %0d codes of depth %0d", read_gray, POSITIONS, DEPTH);
+    end
+  end
+`endif
+
 endmodule

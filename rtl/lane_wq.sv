@@ -120,4 +120,36 @@ module lane_wq
     assign entries[entry] = storage;
   end
 
+  // ---------------------------------------------------------------------------
+  // Assertions
+  // ---------------------------------------------------------------------------
+
+`ifndef SYNTHESIS
+  logic       gray_reset   = 1'b0;
+  logic       gray_stepped = 1'b0;
+  logic [3:0] gray_before;
+  logic [3:0] gray_change;
+
+  // Pointer history since its first reset
+  always_ff @(posedge clk) begin
+    gray_reset   <= gray_reset | ~rst_n;
+    gray_stepped <= gray_reset & rst_n;
+    gray_before  <= write_gray;
+  end
+
+  assign gray_change = write_gray ^ gray_before;
+
+  // One bit a step, and only the codes of this depth
+  always_ff @(posedge clk) begin
+    if (gray_stepped) begin
+      assert ((gray_change & (gray_change - 4'd1)) == 4'd0)
+        else $error("write pointer steps from %b to %b", gray_before, write_gray);
+    end
+    if (gray_reset) begin
+      assert (wq_position(DEPTH, write_gray) < 4'(POSITIONS))
+        else $error("write pointer code %b is not one of the %0d codes of depth %0d", write_gray, POSITIONS, DEPTH);
+    end
+  end
+`endif
+
 endmodule
