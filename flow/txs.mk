@@ -111,11 +111,13 @@ export CTS_LEAF_REACH         = 50
 # A delay chain to this many loads or fewer ends on the smaller buffer
 export CTS_DRIVE_SMALL_BUFFER = BUFx6f_ASAP7_75t_L
 export CTS_DRIVE_SMALL_LOADS  = 12
-CTS_LEVEL_SETTINGS := CTS_GATE_CHAIN_BUFFER CTS_DELAY_CELL CTS_DELAY_CELL_DELAY CTS_DRIVE_BUFFER_DELAY CTS_LEAF_REACH \
+CTS_LEVEL_SETTINGS := CTS_TRUNK_BUFFER CTS_GATE_CHAIN_BUFFER CTS_DELAY_CELL CTS_DELAY_CELL_DELAY CTS_DRIVE_BUFFER_DELAY CTS_LEAF_REACH \
   CTS_DRIVE_SMALL_BUFFER CTS_DRIVE_SMALL_LOADS
-# Trees and trunks are built of SLVT buffers, since insertion across the
-# die binds and they are a few hundred cells of the SLVT share.
-export CTS_ROOT_BUFFER      = BUFx16f_ASAP7_75t_SL
+# The trunks are built of SLVT buffers, since insertion across the die
+# binds. The builder's trees start on an LVT buffer: on R24 its top levels
+# were 27 SLVT BUFx16f on the free-running branch, toggling at idle.
+export CTS_TRUNK_BUFFER     = BUFx16f_ASAP7_75t_SL
+export CTS_ROOT_BUFFER      = BUFx12_ASAP7_75t_L
 # Leaf balance chains serve their loads in clusters of this reach (um).
 export CTS_BALANCE_REACH    = 30
 # Spacing (um) of the core clock spine's buffers from the root to the bank
