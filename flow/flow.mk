@@ -154,7 +154,7 @@ $(eval $(call stage_rule,4_cts.odb,flow/scripts/cts.tcl,$(OUT)/3_place.odb,\
 $(eval $(call stage_rule,5_1_grt.odb,flow/scripts/global_route.tcl,$(OUT)/4_cts.odb,\
   $(TIMING_FILES) flow/scripts/test_ports.tcl,\
   $(LAYER_SETTINGS) GRT_ADJUSTMENT GRT_ARGS GRT_REPAIR_HOLD GRT_SETUP_MARGIN_PS GRT_HOLD_MARGIN_PS GRT_SECOND_REPAIR REPAIR_MAX_FANOUT \
-  GRT_KEEP_HOLD_CELLS MAX_UTILIZATION))
+  GRT_KEEP_HOLD_CELLS MAX_UTILIZATION $(GRT_LEVEL_SETTINGS)))
 
 $(eval $(call stage_rule,5_2_route.odb,flow/scripts/detail_route.tcl,$(OUT)/5_1_grt.odb,\
   $(COMMON_TCL),\

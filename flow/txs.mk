@@ -104,20 +104,19 @@ export CTS_OFFSET_FANOUT     = 2
 # time is built below the gate from delay cells (SS delays in ps).
 export CTS_GATE_CHAIN_BUFFER  = BUFx6f_ASAP7_75t_L
 export CTS_DELAY_CELL         = HB4xp67_ASAP7_75t_L
-export CTS_DELAY_CELL_DELAY   = 58
+export CTS_DELAY_CELL_DELAY   = 62
 export CTS_DRIVE_BUFFER_DELAY = 32
 # A leaf buffer serves no load farther than this (um)
 export CTS_LEAF_REACH         = 50
 # A delay chain to this many loads or fewer ends on the smaller buffer
 export CTS_DRIVE_SMALL_BUFFER = BUFx6f_ASAP7_75t_L
 export CTS_DRIVE_SMALL_LOADS  = 12
-CTS_LEVEL_SETTINGS := CTS_TRUNK_BUFFER CTS_GATE_CHAIN_BUFFER CTS_DELAY_CELL CTS_DELAY_CELL_DELAY CTS_DRIVE_BUFFER_DELAY CTS_LEAF_REACH \
+CTS_LEVEL_SETTINGS := CTS_GATE_CHAIN_BUFFER CTS_DELAY_CELL CTS_DELAY_CELL_DELAY CTS_DRIVE_BUFFER_DELAY CTS_LEAF_REACH \
   CTS_DRIVE_SMALL_BUFFER CTS_DRIVE_SMALL_LOADS
-# The trunks are built of SLVT buffers, since insertion across the die
-# binds. The builder's trees start on an LVT buffer: on R24 its top levels
-# were 27 SLVT BUFx16f on the free-running branch, toggling at idle.
-export CTS_TRUNK_BUFFER     = BUFx16f_ASAP7_75t_SL
-export CTS_ROOT_BUFFER      = BUFx12_ASAP7_75t_L
+# The trunks and the builder's root buffers are SLVT, since insertion
+# across the die binds. The builder's other buffers are LVT, because its
+# free-running tree toggles at idle and its SLVT leakage counts there.
+export CTS_ROOT_BUFFER      = BUFx16f_ASAP7_75t_SL
 # Leaf balance chains serve their loads in clusters of this reach (um).
 export CTS_BALANCE_REACH    = 30
 # Spacing (um) of the core clock spine's buffers from the root to the bank
@@ -142,6 +141,11 @@ export GRT_ADJUSTMENT       = 0.25
 # before repair read -34.3 ps in place of -158.1 ps.
 export GRT_ARGS             = -resistance_aware -critical_nets_percentage 10
 export GRT_SECOND_REPAIR    = 1
+# R24's worst Liberty slew, 316.9 ps at SS against 320 ps, was a BUFx2
+# driving 119 um to the read mux (bank 3's read data bit 119) that the
+# second repair passed under its 20% margin. It repairs to a 30% margin.
+export GRT_SECOND_SLEW_MARGIN = 30
+GRT_LEVEL_SETTINGS := GRT_SECOND_SLEW_MARGIN
 # Setup read 40 ps worse after extraction than here on R11's read data
 # paths, so it is repaired with margin. Hold repair here made no progress in
 # 25 minutes on R11 (2,581 endpoints): hold is repaired at the tree stage

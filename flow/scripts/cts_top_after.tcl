@@ -481,8 +481,14 @@ proc build_chains {phase rounds {replan {}}} {
       if {$master eq $large_master && $phase eq "pin" && !$lane_pin} {
         set master $pin_large_master
       }
+      # A gate that drives scheduled pins keeps the SLVT links: LVT links
+      # shrink to about 0.52 of their SS delay at FF against 0.62, which
+      # would move the pins below it past their FF intents.
       if {$phase eq "gate"} {
-        set master $gate_master
+        set gate_net [[[[lindex $members 0] getInst] findITerm GCLK] getNet]
+        if {$gate_net eq "NULL" || ![dict exists $::lead [$gate_net getName]]} {
+          set master $gate_master
+        }
       }
 
       set input $source
@@ -554,6 +560,15 @@ foreach inst [$block getInsts] {
   puts "Gate clone of the builder held: [$inst getName]"
 }
 
+# Gates whose outputs drive scheduled pins, with the earliest intent
+set lead {}
+foreach held $::held_pins {
+  lassign $held inst pin net intent kind
+  if {$kind eq "pin"} {
+    dict set lead $net [expr {min($intent, [dict exists $lead $net] ? [dict get $lead $net] : 0)}]
+  }
+}
+
 # Gates first, so that the bands and leaves are measured with their
 # registers. Each gate first takes the earliest tap in reach; then, with
 # the delay of the gate and its own tree measured, the tap nearest the
@@ -581,13 +596,6 @@ dict for {clock means} $gate_means {
 # A gate that drives scheduled pins is tapped early enough for their
 # chains too: a buffer, the gate and some margin ahead of the earliest
 # intent.
-set lead {}
-foreach held $::held_pins {
-  lassign $held inst pin net intent kind
-  if {$kind eq "pin"} {
-    dict set lead $net [expr {min($intent, [dict exists $lead $net] ? [dict get $lead $net] : 0)}]
-  }
-}
 foreach index [array names offset_plan] {
   lassign $offset_plan($index) clock intent target center_x center_y candidates members
   set output [[[[lindex $members 0] getInst] findITerm GCLK] getNet]
@@ -611,10 +619,12 @@ build_chains gate 1 $retapped
 # Delay below the gates
 # ---------------------------------------------------------------------------
 
-# Masters of a delay chain of about the given delay at SS: delay cells for
-# the bulk, buffers for the rest, and a large buffer that drives the loads.
-# A delay cell gives about twice a buffer's delay for a third of its
-# internal power.
+# Masters of a delay chain of at most the given delay at SS: delay cells
+# for the bulk, buffers for the rest, and a large buffer that drives the
+# loads. A delay cell gives about twice a buffer's delay for a third of its
+# internal power. Each delay is taken at its upper end, so that a chain
+# comes out early rather than late: leaf balance later delays an early
+# group, but nothing brings a late one back.
 set delay_cell_master  [$db findMaster $::env(CTS_DELAY_CELL)]
 set delay_cell_delay   $::env(CTS_DELAY_CELL_DELAY)
 set fine_master        [$db findMaster $::env(CTS_OFFSET_BUFFER)]
@@ -624,13 +634,13 @@ set drive_delay        $::env(CTS_DRIVE_BUFFER_DELAY)
 
 proc chain_masters {delay} {
   global delay_cell_master delay_cell_delay fine_master fine_delay drive_master drive_delay
-  if {$delay < $drive_delay - $fine_delay / 2.0} {
+  if {$delay < $drive_delay - 5} {
     return {}
   }
   set rest [expr {$delay - $drive_delay}]
-  set cells [expr {max(0, int(floor(($rest + $fine_delay / 2.0) / $delay_cell_delay)))}]
+  set cells [expr {max(0, int(floor($rest / $delay_cell_delay)))}]
   set rest [expr {$rest - $cells * $delay_cell_delay}]
-  set fine [expr {max(0, int(round($rest / $fine_delay)))}]
+  set fine [expr {max(0, int(floor($rest / $fine_delay)))}]
   set masters {}
   for {set link 0} {$link < $cells} {incr link} {
     lappend masters $delay_cell_master

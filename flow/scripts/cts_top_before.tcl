@@ -297,7 +297,7 @@ puts "Held [llength $::held_pins] clock pins off the tree"
 # trunk up through the bank pair gap nearest the port to the bands above.
 # Each band's tree is then built on its own net.
 set db     [ord::get_db]
-set trunk_master [$db findMaster $::env(CTS_TRUNK_BUFFER)]
+set trunk_master [$db findMaster $::env(CTS_ROOT_BUFFER)]
 set row_bottom 1e9
 set row_top    -1e9
 set lane_top   -1e9

@@ -57,7 +57,7 @@ if {$::env(GRT_REPAIR_HOLD) && [catch {repair_timing -hold -hold_margin $::env(G
 # R12's layout).
 if {$::env(GRT_SECOND_REPAIR)} {
   estimate_parasitics -global_routing
-  repair_design -slew_margin 20 -cap_margin 20
+  repair_design -slew_margin $::env(GRT_SECOND_SLEW_MARGIN) -cap_margin 20
 }
 if {[llength $hold_cells]} {
   unset_dont_touch $hold_cells
