@@ -51,11 +51,14 @@ R3    serious   Configuration switched at the strobe, while a   Inactive copies 
                 one exponent block, a page switch mixed two     through a synchronized toggle, the sequencer    scheme)
                 symbols, and an unqualified gain could read     takes the rest at its next walk start, and
                 0x7FFF to 0x8000 as 0x0000.                     strobes are queued.
-R4    serious   A reflected Gray pointer over 2 x depth states  The pointers use the codes centred in the       Assertion of one changed bit per pointer
-                wraps with three bits changing at depths 3, 5   4-bit reflected Gray sequence, which change     step (planned), queue run at every depth
-                and 6 (1110 to 0000 at depth 6). A mid-change   one bit at every wrap.                          from 2 to 6 (planned); the bench runs at
-                sample reads pointer 4 and pops unwritten                                                       depth 6 only
-                words.
+R4    serious   A reflected Gray pointer over 2 x depth states  The pointers use the codes centred in the       Assertions in both pointer registers of one
+                wraps with three bits changing at depths 3, 5   4-bit reflected Gray sequence, which change     changed bit a step and of the depth's codes
+                and 6 (1110 to 0000 at depth 6). A mid-change   one bit at every wrap.                          only, in every testbench run on RTL (bad
+                sample reads pointer 4 and pops unwritten                                                       codes: ``make wq-gray-fails``); every
+                words.                                                                                          testbench run at each depth from 2 to 6
+                                                                                                                (``make wq-depths``): depths 3 to 6 pass,
+                                                                                                                depth 2 fails ``test=review`` (lane 7
+                                                                                                                stalls 7 cycles)
 R5    serious   At an MTU of 9,000 bytes a 270-PRB section      Frames are also split at 255 PRBs, and a whole  ``test=mtu`` (256, 270, 273 PRBs at 9,000
                 fits one frame, but numPrbu is 8 bits and       273-PRB carrier goes as numPrbu 0.              bytes), ``test=vectors`` (jumbo case)
                 carries 14.

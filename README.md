@@ -240,6 +240,8 @@ took 2 hours and 51 minutes here with nothing else running (R24,
 | `make pictures`, `make routed-pictures` | layout pictures in `runs/` |
 | `make check-floorplan` | the floorplan check on both placed levels |
 | `make scan-sim`, `make xreset-sim` | scan shift through every chain; four-state reset simulation |
+| `make wq-depths` | every testbench run at each write queue depth from 2 to 6, report in `build/wq/depths/` |
+| `make wq-gray-fails` | the Gray pointer assertions on two kept bad code sets (`tests/cases/wq_gray_bad/`), which must fail |
 | `make idle-power` | idle against full-load standard-cell power per level |
 | `make timing-checks` | flat timing, insertion and skew, offsets, clock slew, SLVT and hold-buffer shares, IR drop of both levels |
 | `make model` | reference-model self-tests, vector check and both Murphi models |
