@@ -980,16 +980,19 @@ configuration.
 9.7  Clock insertion
 --------------------
 
-Each clock runs from its port through a trunk and a tree of SLVT buffers to
-the nets on which the root gates are tapped. Of the nets that arrive no later
-than its target, a gate takes the one that needs the fewest links, one BUFx6f
-LVT link for every 50 um. The rest of the delay that brings the gate's
+Each clock runs from its port through a trunk of SLVT buffers and a tree of
+LVT buffers, below SLVT root buffers, to the nets on which the root gates are
+tapped. Of the nets that arrive no later than its target, a gate takes the one
+that needs the fewest links, one link for every 50 um. The links are BUFx6f
+LVT, and SLVT BUFx12 for a gate that drives scheduled pins, whose FF intents
+were set on that flavour. The rest of the delay that brings the gate's
 registers to the clock's tap time is built below the gate, between its output
 and its own tree, so that it toggles only while the gate is open. That chain
 is made of delay cells (HB4xp67 LVT, 60 to 66 ps each at SS) and BUFx4 LVT,
-and a BUFx12 LVT drives the tree. Below it come the gate's own tree and the
-leaf balance, whose chains of the same cells delay early register groups to
-the clock's 90% mean.
+and a BUFx12 LVT drives the tree. It is sized from the upper end of each
+cell's delay, so that it comes out early rather than late. Below it come the
+gate's own tree and the leaf balance, whose chains of the same cells delay
+early register groups to the clock's 90% mean.
 
 The insertion budget at SS is listed below, as late arrivals from the port.
 The trunk and leaf figures are those of R24's routed top. The tap, gate and
@@ -1013,9 +1016,9 @@ from the port. A gate beside the spine or the write band's tree needs no
 link, while the egress FIFO write gates need up to five at about 26 to 31 ps
 each. The gate itself adds about 21 ps into its delay chain. The lanes' core
 clock pins hang on trunk nets, and the in-lane figures (226 ps for core, about
-230 ps for the lane clock) are R24's. The totals add to R24's latest sinks up
-to 20 ps for the chains below the gates, which are built without being
-measured (Maas-Ymir TXS Design Review, row C4).
+230 ps for the lane clock) are R24's. The chains below the gates are
+not measured once built, so they are sized to come out early and leave the
+rest to the leaf balance (Maas-Ymir TXS Design Review, row C4).
 
 The farthest core sink is in lane 0 or lane 7, about 430 um from the entry
 between lanes 3 and 4. Placing the configuration core side and the ``sym_*``
@@ -1059,8 +1062,9 @@ stage's own timing view, or its flavours are spent. So that a chain can be
 moved either way, its buffers are built in the middle flavour (LVT): a
 chain of SLVT buffers that routing makes late cannot be brought earlier.
 The lanes' core clock pins, which the ECO stage does not trim, keep SLVT
-buffers. The gates' tap links are not trimmed either, and they are BUFx6f LVT
-because they toggle on every edge while the gates are shut.
+buffers. The gates' tap links are not trimmed either. They are BUFx6f LVT,
+because they toggle on every edge while the gates are shut, except above a
+gate that drives scheduled pins.
 
 9.8  Hold buffers
 -----------------
