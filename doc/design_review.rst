@@ -20,7 +20,8 @@ Rows C1 to C5 are cases worked through the clock structure with the gates
 tapped early and the delay built below them. Their figures come from the
 kit's Liberty tables and from R24's routed top with the early tap rule
 applied to its tree, and are estimates unless a row gives them as R24's.
-Their fixes are proposed and not yet made in the flow.
+The fixes of C1 and C4 were made in the flow, and section 3 gives what
+was run on the rows.
 
 Runs named ``test=`` are runs of the top-level testbench. The Murphi models
 run under ``make model``, and sign-off runs are those of the ``signoff``
@@ -222,3 +223,29 @@ C5    minor     The register windows of section 9.7 (core 450   The windows are 
                 ps and eth from 28.7 to about 49 ps
                 (estimate), against windows derived from 0.65.
 ====  ========  ==============================================  ==============================================  ============================================
+
+3  Clock structure runs
+=======================
+
+The rows C1 to C5 were checked on R28, the tree stage of the flow as taken
+forward (fb62a37) built on R24's placed top, with ``make stage-checks
+STAGE=4_cts`` and ``make idle-power POWER_STAGE=4_cts``. The results are
+listed below.
+
+====  ==================================================  ==========================================================
+ID    Change in the flow                                  Result
+====  ==================================================  ==========================================================
+C1    Gates that drive scheduled pins keep SLVT BUFx12    R28 at FF: FIFO write clocks -23.5 to -13.6 ps, every
+      tap links.                                          scheduled pin within 20 ps of its intent at SS and FF.
+                                                          The links cost 0.145 mW at idle against R26.
+C2    None. The tree stage's hold repair takes the        R28: 3,681 hold buffers (R24 3,934), flat timing passes,
+      endpoints.                                          worst FF hold 4.1 ps (func, inside a lane), 8.4 ps in
+                                                          ``shift``.
+C3    None.                                               R28: worst flat setup +0.5 ps at SS, on the register
+                                                          gate's enable from ``core_rst_n_sync``.
+C4    Chains below the gates and balance chains are       R28: core insertion 485.8 ps and skew 72.1 ps, eth
+      sized from the upper end of each cell's delay, so   333.8 ps and 30.5 ps at SS (R24's tree stage 488.3 and
+      that they come out early.                           74.7, 336.3 and 27.2 ps).
+C5    None. The windows stay as stated.                   (planned) window columns in the insertion and skew check.
+====  ==================================================  ==========================================================
+
