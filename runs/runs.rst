@@ -90,6 +90,10 @@ R24  8e453e8  txs       tree       +1.5      0         +8.2       n/m       n/m 
 R24  8e453e8  txs       global     +90.7     0         -74.8      0         n/m     n/m         r24_run.rst
 R24  8e453e8  txs       ECO        +6.8      0         +8.4       n/a       n/m     45,538      r24_run.rst
 R24  8e453e8  txs       sign-off   +6.8      0         +8.0       0         0       45,538      r24_run.rst
+R25  5204ec4  txs       tree       -1.9      -1.9      +7.7       n/m       n/m     n/m         r25_idle_attempts.rst
+R26  9aa8b50  txs       tree       +1.0      0         +6.5       n/m       n/m     n/m         r25_idle_attempts.rst
+R27  6050ac9  txs       tree       -6.8      -8.6      +4.9       n/m       n/m     n/m         r25_idle_attempts.rst
+R28  fb62a37  txs       tree       +0.5      0         +7.1       n/m       n/m     n/m         r25_idle_attempts.rst
 ===  =======  ========  =========  ========  ========  =========  ========  ======  ==========  ======================
 
 The slack column gives the worst clock of the level (core_clk at both
@@ -149,4 +153,7 @@ same at d35a4c2 (eth trunk on its port net, repairs with a fanout limit of
 estimate before the ECO stage, whose swaps took it to +8.6 ps. R24 is the
 same at 8e453e8 (LVT chains to the scheduled pins), without a restart, and
 the first whole run in which both levels give SIGNOFF PASS; its global-route
-row is the report session's estimate before the ECO stage.
+row is the report session's estimate before the ECO stage. R25 to R28 are the
+top's tree stage alone, rebuilt from R24's placed top with the clock scripts
+of each commit, for the idle power attempts on the downlink slot; their
+rows are the tree stage's own figures at its end.
