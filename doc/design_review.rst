@@ -25,7 +25,8 @@ was run on the rows.
 
 Runs named ``test=`` are runs of the top-level testbench. The Murphi models
 run under ``make model``, and sign-off runs are those of the ``signoff``
-command. An entry marked (planned) does not exist yet.
+command. An entry marked (planned) does not exist yet, and a failing run
+is named as such.
 
 2  Findings
 ===========
