@@ -94,6 +94,11 @@ R25  5204ec4  txs       tree       -1.9      -1.9      +7.7       n/m       n/m 
 R26  9aa8b50  txs       tree       +1.0      0         +6.5       n/m       n/m     n/m         r25_idle_attempts.rst
 R27  6050ac9  txs       tree       -6.8      -8.6      +4.9       n/m       n/m     n/m         r25_idle_attempts.rst
 R28  fb62a37  txs       tree       +0.5      0         +7.1       n/m       n/m     n/m         r25_idle_attempts.rst
+R29  fb62a37  txs_lane  sign-off   +250.7    0         +1.6       0         0       14,573      r29_run.rst
+R29  fb62a37  txs       tree       +0.5      0         +7.1       n/m       n/m     n/m         r29_run.rst
+R29  fb62a37  txs       global     +84.6     0         -26.6      0         n/m     n/m         r29_run.rst
+R29  fb62a37  txs       ECO        +5.3      0         +8.4       n/a       n/m     45,538      r29_run.rst
+R29  fb62a37  txs       sign-off   +5.3      0         +8.2       0         0       45,538      r29_run.rst
 ===  =======  ========  =========  ========  ========  =========  ========  ======  ==========  ======================
 
 The slack column gives the worst clock of the level (core_clk at both
@@ -156,4 +161,6 @@ the first whole run in which both levels give SIGNOFF PASS; its global-route
 row is the report session's estimate before the ECO stage. R25 to R28 are the
 top's tree stage alone, rebuilt from R24's placed top with the clock scripts
 of each commit, for the idle power attempts on the downlink slot; their
-rows are the tree stage's own figures at its end.
+rows are the tree stage's own figures at its end. R29 is the whole run at
+fb62a37 (R28's tree stage, gates tapped early), without a restart; its
+global-route row is the report session's estimate before the ECO stage.
