@@ -231,7 +231,10 @@ C5    minor     The register windows of section 9.7 (core 450   The windows are 
 The rows C1 to C5 were checked on R28, the tree stage of the flow as taken
 forward (fb62a37) built on R24's placed top, with ``make stage-checks
 STAGE=4_cts`` and ``make idle-power POWER_STAGE=4_cts``. The results are
-listed below.
+listed below. The whole run R29 of the same commit then passed sign-off
+at both levels, with every scheduled pin within 20 ps of its intent at SS
+and FF, flat timing at +5.3 ps of setup (SS) and +4.3 ps of hold (FF), core
+insertion 440.5 ps and skew 66.5 ps, and eth 318.3 ps and 45.5 ps at SS.
 
 ====  ==================================================  ==========================================================
 ID    Change in the flow                                  Result

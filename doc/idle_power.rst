@@ -2,7 +2,7 @@
 .. idle_power.rst: idle against full-load standard-cell power
 .. ---------------------------------------------------------------------------
 
-.. |run| replace:: R24
+.. |run| replace:: R29
 
 =================================
 Maas-Ymir TXS Idle Power
@@ -20,14 +20,16 @@ views are typical only.
 ==========
 
 The standard-cell power of each level at full load and at idle is listed
-below, at the typical corner (TT), in mW.
+below, at the typical corner (TT), in mW. The idle figure is the downlink
+slot run's, on which the limit is judged, and the strobe-pace stress case
+is given beside it without a verdict.
 
-=========  ================  =========  =====  =======  =====  ======
-Level      Scope             Full load  Idle   Ratio    Limit  Result
-=========  ================  =========  =====  =======  =====  ======
-txs        top, own cells    10.430     6.018  57.7%    15%    miss
-txs_lane   ``u_lane0``       2.990      0.326  10.9%    15%    met
-=========  ================  =========  =====  =======  =====  ======
+=========  ================  =========  =====  =======  =====  ======  ===========  ============
+Level      Scope             Full load  Idle   Ratio    Limit  Result  Stress case  Stress ratio
+=========  ================  =========  =====  =======  =====  ======  ===========  ============
+txs        top, own cells    8.530      2.361  27.7%    15%    miss    4.108        48.2%
+txs_lane   ``u_lane0``       2.990      0.326  10.9%    15%    met     0.326        10.9%
+=========  ================  =========  =====  =======  =====  ======  ===========  ============
 
 The top misses its limit and the lane meets it. The same power is listed
 below by group, full load against idle, in mW.
@@ -36,12 +38,12 @@ below by group, full load against idle, in mW.
 Level      Sequential  Sequential  Combinational  Combinational  Clock       Clock
            full load   idle        full load      idle           full load   idle
 =========  ==========  ==========  =============  =============  ==========  ==========
-txs        3.370       1.470       1.270          0.057          5.770       4.500
+txs        3.360       0.529       1.280          0.054          3.880       1.770
 txs_lane   1.050       0.132       1.490          0.004          0.452       0.190
 =========  ==========  ==========  =============  =============  ==========  ==========
 
 The SRAMs and the lane blocks are not part of the top's figure. The 25 SRAMs
-at the top draw 31.970 mW at full load and 3.242 mW at idle (estimate,
+at the top draw 31.970 mW at full load and 3.259 mW at idle (estimate,
 typical-only views).
 
 2  Activity
@@ -88,11 +90,8 @@ testbench's symbol pace, which is shorter than a walk of an empty symbol, so
 the sequencer's gate never closes. Its 4 us window is taken whole. The report
 lists its figures beside those of the slot run, without a verdict of its own.
 
-The figures of section 1 come from run |run|, which measured the idle run
-alone as the idle figure, before the slot run was added. The slot run has not
-yet been measured on the routed databases. In run |run| the workload and idle
-runs passed, with 304 frames checked at the MAC in the workload run and 96 in
-the idle run.
+In run |run| all three runs passed, with 304 frames checked at the MAC in
+the workload run and 96 in each idle run.
 
 Every clock runs at its SDC period through every window: ``core_clk``,
 ``eth_clk`` and the eight lane clocks. No clock is stopped at a port, so the
@@ -118,20 +117,48 @@ a transfer that arrives while idle opens its gate:
 * the ingest and configuration input registers,
 * the gate-enable logic.
 
-Because the strobes keep their pace in the idle run, the sequencer walks
-each announced symbol behind a gate of its own, for about ``OVERDUE`` core
-cycles a walk. The read path, the next-read loop and the frame builder stay
-behind the read gate, which opens only while a section is read, and the banks
-and the schedule SRAM behind gates of their own on the same enable.
+The sequencer walks each strobe behind a gate of its own, for about 4.3 us a
+walk at the reset value of ``OVERDUE``. The read path, the next-read loop
+and the frame builder stay behind the read gate, which opens only while a
+section is read, and the banks and the schedule SRAM behind gates of their
+own on the same enable.
 
-At the top, the clock group is 4.500 mW of the 6.018 mW at idle. The core
-and eth trees above the root gates, and the chains that tap each gate from
-them, toggle with every edge. Most clock buffers of run |run| are SLVT
-(62 of the 64 trunk buffers, 1,374 of the 1,621 tree buffers and 218 of
-the 290 offset chain links). A walk lasts about ``OVERDUE`` core cycles,
-which is longer than the bench's strobe period, so the sequencer's gate
-stays open through the idle window. In run R10, whose idle run had no
-strobes, the top read 19.5%.
+The report of ``make idle-power`` breaks each idle run down by clock
+branch. The free-running branch of each clock runs from its port to the
+clock pins of the gates and of the registers that stay on. Each gate, its
+clones together, has the branch below it, with the share of the window in
+which it was open. In the slot run of run |run| the sequencer's gate is
+open for 12.06% of the window and draws 0.250 mW with its branch, and every
+other gate is open for at most 0.09%. The 1,208 clock buffers below gates
+that stayed shut read leakage only, so the timer follows the gates'
+annotated outputs. The free-running branches are listed below by part, in
+mW at idle.
+
+==========================  =====  ========  =====  ========
+Part                        Core   Core mW   Eth    Eth mW
+==========================  =====  ========  =====  ========
+Gate and lane-pin chains    63     0.472     29     0.056
+Leaf balance chains         122    0.346     16     0.014
+Tree builder's buffers      42     0.461     5      0.020
+Trunk                       13     0.168     8      0.028
+Gate cells                  76     0.045     18     0.004
+Registers                   277    0.340     54     0.022
+==========================  =====  ========  =====  ========
+
+Each gate is tapped early, and the delay that brings its registers into
+the clock's window is built below it from delay cells, so that it toggles
+only while the gate is open (Maas-Ymir TXS Specification, section 9.7). In
+R24 that delay sat above the gates, and the gate chains alone drew 1.616
+mW in the slot run. The attempts that moved it and the figures of each are
+in the run records (``runs/r25_idle_attempts.rst``).
+
+The limit at the top is 1.280 mW. The trunk, the tree builder's buffers and
+the 277 free-running registers of the core branch take 0.969 mW of it,
+because those registers (the bank trackers, the write stages, the egress
+pointers and the ``sym_*`` registers) are spread over the die and the tree
+must reach them all. With the gate and balance chains, the sequencer's
+branch and the eth branch, the top stays above its limit, and the target is
+listed as missed in ``signoff/pending``.
 
 4  What was not measured
 ========================

@@ -2,7 +2,7 @@
 .. integration.rst: chip integration datasheet of the txs macro
 .. ---------------------------------------------------------------------------
 
-.. |run| replace:: R24
+.. |run| replace:: R29
 
 =================================
 Maas-Ymir TXS Integration
@@ -15,12 +15,12 @@ its own clock, reset, scan and stream ports, and at chip level the two share
 only the supply grid and whatever clock sources the chip gives them in
 common.
 
-The figures below come from run |run|, release 2.0, which built both levels
-from a clean checkout of 8e453e8. Each table names its run, and figures that
+The figures below come from run |run|, release 3.0, which built both levels
+from a clean checkout of fb62a37. Each table names its run, and figures that
 rest on the typical-only SRAM views are marked as estimates. Both levels
 pass sign-off in run |run|, and so does every check of the project's own
-but idle power, which reads 57.7% of full load against 15% (Maas-Ymir TXS
-Idle Power, section 1). The macro is therefore not signed off.
+but idle power, which reads 27.7% of full load on the downlink slot against
+15% (Maas-Ymir TXS Idle Power, section 1). The macro is therefore not signed off.
 
 1  Outline and pins
 ===================
@@ -84,9 +84,9 @@ as listed below, with the drops of run |run|.
 ===========  =====  ==========  ==========
 Level        Share  VDD drop    VSS drop
 ===========  =====  ==========  ==========
-Top          1.75%  0.836%      1.008%
+Top          1.75%  0.834%      1.008%
 Lane         0.75%  0.136%      0.119%
-Sum          2.5%   0.972%      1.126%
+Sum          2.5%   0.970%      1.126%
 ===========  =====  ==========  ==========
 
 Each level stays within its share on both rails. The top's worst drop is
@@ -100,12 +100,12 @@ is listed below at the typical corner (run |run|, estimate).
 ==================================  ==========  ========
 Part                                Full load   Idle
 ==================================  ==========  ========
-Top standard cells                  10.430 mW   6.018 mW
+Top standard cells                  8.530 mW    2.361 mW
 Lane standard cells (``u_lane0``)   2.990 mW    0.326 mW
-25 SRAMs (typical-only views)       31.970 mW   3.242 mW
+25 SRAMs (typical-only views)       31.970 mW   3.259 mW
 ==================================  ==========  ========
 
-With eight lanes, one instance draws about 66.3 mW at full load. The idle
+With eight lanes, one instance draws about 64.4 mW at full load. The idle
 figures and the clock state behind them are given in the Maas-Ymir TXS Idle
 Power, section 1.
 
@@ -121,17 +121,17 @@ minimum and maximum over the registers.
 =============  ==========  ===============  ===============  ===============  =======
 Port           Frequency   SS               TT               FF               Limit
 =============  ==========  ===============  ===============  ===============  =======
-``core_clk``   983.04 MHz  289 to 375       228 to 294       193 to 249       600
-``eth_clk``    322.27 MHz  231 to 277       184 to 219       157 to 190       350
+``core_clk``   983.04 MHz  280 to 382       224 to 312       190 to 276       600
+``eth_clk``    322.27 MHz  221 to 276       175 to 213       143 to 182       350
 ``laneN_clk``  491.52 MHz  147 to 208       110 to 155       90 to 127        600
 =============  ==========  ===============  ===============  ===============  =======
 
 The ``core_clk`` figures cover the registers of the top itself. The same
 clock reaches the lanes' core-side registers 157 to 189 ps (SS) after their
 pin, and the flat timing of both levels measured the latest ``core_clk``
-register at 432.5 ps (SS) and 276.3 ps (FF) from the port, with 56.6 ps and
-43.6 ps of skew. ``eth_clk`` reached its latest register at 319.6 ps (SS),
-with 36.3 ps of skew. Both meet their limits in run |run|. The ``laneN_clk``
+register at 440.5 ps (SS) and 303.6 ps (FF) from the port, with 66.5 ps and
+68.9 ps of skew. ``eth_clk`` reached its latest register at 318.3 ps (SS),
+with 45.5 ps of skew. Both meet their limits in run |run|. The ``laneN_clk``
 row is the lane's own model. A lane clock
 passes about 1 ps of wire at the top, so its insertion is the lane's own.
 
@@ -292,34 +292,34 @@ parasitics.
 compares it with flat timing of both netlists, in ``func`` mode at SS and FF.
 Both sessions read the top's netlist and parasitics from sign-off, so only
 the lane's side differs. The worst slacks of run |run|, read with the
-constraints of commit 8e453e8, are listed below in ps (estimate). Apart is
+constraints of commit fb62a37, are listed below in ps (estimate). Apart is
 the view less flat, so a positive figure means the view is the more
 optimistic.
 
 ======  =====  ======  ======  =====
 Corner  Check  View    Flat    Apart
 ======  =====  ======  ======  =====
-SS      setup  6.8     6.8     0.0
-SS      hold   19.1    19.1    0.0
-FF      setup  269.3   270.1   -0.9
-FF      hold   8.0     4.3     3.6
+SS      setup  5.3     5.3     0.0
+SS      hold   15.8    15.8    0.0
+FF      setup  277.1   276.9   0.2
+FF      hold   8.2     4.3     3.9
 ======  =====  ======  ======  =====
 
 The worst paths lie in the top, so the two agree except where flat timing
-finds a path inside a lane first, as with the FF hold path inside lane 6
+finds a path inside a lane first, as with the FF hold path inside a lane
 from ``section_q`` into its ingest skid buffer, which the view does not time. The worst path through each of eight lane
 pins differs much more. A few of them are listed below (SS, slack in ps).
 
 ========================  =====  ======  ======  ======
 Lane pin                  Check  View    Flat    Apart
 ========================  =====  ======  ======  ======
-``u_lane7/bw_data[255]``  setup  697.5   712.7   -15.2
-``u_lane7/bw_data[255]``  hold   134.0   143.1   -9.1
-``u_lane3/scan_in[3]``    hold   204.6   262.5   -57.9
+``u_lane7/bw_data[255]``  setup  698.4   712.0   -13.7
+``u_lane7/bw_data[255]``  hold   152.0   162.0   -10.1
+``u_lane3/scan_in[3]``    hold   254.6   339.3   -84.7
 ``u_lane0/iq_tdata[0]``   setup  863.0   619.9   243.1
 ``u_lane0/iq_tdata[0]``   hold   136.5   308.7   -172.2
-``u_lane7/iq_tready``     hold   441.8   172.9   268.8
-``u_lane0/bw_valid``      hold   205.5   189.7   15.7
+``u_lane7/iq_tready``     hold   441.7   172.8   268.8
+``u_lane0/bw_valid``      hold   208.2   194.2   14.0
 ========================  =====  ======  ======  ======
 
 Two causes account for the larger gaps:
@@ -369,11 +369,10 @@ The following was not checked:
   scan ports are timed at chip level from the written SDC alone.
 * Every corner rests on the typical-only SRAM views, derated by 10% either
   way, so all timing figures are estimates.
-* Both levels pass sign-off in run |run|, and two figures do so with
-  almost no margin: the clock pin of ``u_config.u_decoder.in_last`` reads
-  59.98 ps at TT against 60 ps, and the worst signal slew 316.9 ps at SS
-  against 320 ps. Idle power reads 57.7% against 15%. The views describe
-  that layout as it stands.
+* Both levels pass sign-off in run |run|. The worst register clock-pin slew
+  reads 41.7 ps at TT against 60 ps, and the worst signal slew 298.7 ps at
+  SS against 320 ps. Idle power reads 27.7% on the downlink slot against
+  15%. The views describe that layout as it stands.
 * Crosstalk, electromigration and the antenna rule at the macro's pins were
   not analysed for a chip-level context.
 * Flat timing joins each net that crosses a lane pin into one network
