@@ -144,8 +144,10 @@ Views, release runs and what was not run
 The hand-off views were written and checked against flat timing
 (``views-check``) in this run. ``signoff run --release`` was run afterwards
 on R29's build in the same clone and gave SIGNOFF PASS on the lane (28
-checks, at fb62a37). The top's release run read the pending rows of
-1fff943 (the idle power row on R29); its result is in the README. No
+checks, at fb62a37) and on the top (30 checks). The top's release run read
+the pending rows of 1fff943 (the idle power row on R29). Its mutant check
+left commit-check entry 104 unproved and counted it as a survivor (control
+17 of 20, 85%). No
 picture of the global-route congestion was taken. ``make wq-depths`` is
 not part of ``make signoff`` and was not run on this build.
 

@@ -9,21 +9,24 @@ and O-RAN U-plane headers, splits sections at the MTU and sends 512-bit words
 to the 100GbE MAC. Three clock families (core, lane, eth), two modes (`func`
 and `shift`) and 25 SRAMs. The specification is in `doc/`.
 
-![Routed top, run R24](runs/txs_routed_r24.png)
+![Routed top, run R29](runs/txs_routed_r29.png)
 
-![Routed lane, run R24](runs/txs_lane_routed_r24.png)
+![Routed lane, run R29](runs/txs_lane_routed_r29.png)
 
 ## Status
 
-One `make signoff THREADS=10` from a clean checkout of 8e453e8, R24
-(`runs/r24_run.rst`), built both levels from RTL to GDS with the top's ECO
+One `make signoff THREADS=10` from a clean checkout of fb62a37, R29
+(`runs/r29_run.rst`), built both levels from RTL to GDS with the top's ECO
 stage and the hand-off views, and `signoff` gave **SIGNOFF PASS** on
 `txs_lane` (28 checks, lock included) and on `txs` (30 checks, record and
-levels included). Every check of the project's own passes but idle power:
-the top draws 57.7% of its full-load standard-cell power at idle, against
-15%. Three designs have missed that target, so it stays listed in
-`signoff/pending` with its figure and cause, and the design is **not
-signed off**. Release 2.0 is built from R24 (below).
+levels included). Every check of the project's own that `make signoff`
+runs passes but idle power: on the downlink slot at the radio's timing the
+top draws 27.7% of its full-load standard-cell power, against 15% (48.2% on
+the strobe-pace stress case). Three attempts at its measured causes (R25
+to R27, the third dropped) brought it down from 39.0%, and it stays listed
+in `signoff/pending` with the branch that limits it, so the design is **not
+signed off**. The write-queue run at depth 2 also fails (open items). Release 3.0 is built
+from R29 (below).
 
 **RTL freeze: 975515f.** Changes since then, each with its reason in its
 commit: the walk rules and a clock gate of the sequencer's own (d8899c4,
@@ -33,99 +36,110 @@ variable that Icarus accepts (013f871, for the four-state reset run), and
 clock gates of their own for each bank pair, the schedule SRAM and each
 egress FIFO macro (36ab7b8, for the RTL comparison of R11, whose unpaired
 latches were the tree stage's copies of shared gates at SRAM clock pins).
+Simulation assertions on the write queue's Gray pointers (1a72b73) are
+left out by synthesis.
 
 ## Targets and results
 
-Every figure below comes from R24, one `make signoff THREADS=10` from a
-clean checkout of 8e453e8 (`runs/r24_run.rst`), unless another run is
+Every figure below comes from R29, one `make signoff THREADS=10` from a
+clean checkout of fb62a37 (`runs/r29_run.rst`), unless another run is
 named. Sign-off figures are extracted, at the slow corner (SS) for setup
 and the fast corner (FF) for hold, with 5% OCV and the SDC's uncertainty.
 The project's own checks are named as such.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Lane sign-off (`signoff run signoff/txs_lane.toml`) | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass, lock included | R24, 8e453e8 |
-| Lane setup WNS, func, SS | >= 0 | +250.7 ps | R24, 8e453e8 |
-| Lane hold WNS, func, FF | >= 0 | +1.6 ps | R24, 8e453e8 |
-| Lane register skew, lane_clk, SS | 80 ps | 51.7 ps | R24, 8e453e8 |
-| Lane clock latency, SS | 600 ps | 217.5 ps | R24, 8e453e8 |
-| Lane static IR drop | 0.75% (its share of 2.5%) | VDD 0.136%, VSS 0.119% | R24, 8e453e8 |
-| Lane workload power, TT | recorded | 2.11 mW | R24, 8e453e8 |
-| Lane DRC, router violations | 0 | 0, 0 | R24, 8e453e8 |
-| Lane mutants caught | 85% | 96.7% (control 95%) | R24, 8e453e8 |
-| Lane line and branch coverage | 90% | 100%, 100% | R24, 8e453e8 |
-| Lane cells (planned 14,500) | ceiling 29,000 | 14,573 logic cells at `WQ_DEPTH` 6 | R24, 8e453e8 |
-| Lane outline | 4,875 to 5,390 um2 | 5,131 um2 (50.544 x 101.520 um) | R24, 8e453e8 |
-| Lane utilization | 58% at placement | 61.8% with taps after routing | R24, 8e453e8 |
-| Top sign-off (`signoff run signoff/txs.toml`) | SIGNOFF PASS | SIGNOFF PASS, 30 checks pass, record and levels included | R24, 8e453e8 |
-| Top setup WNS, SS | >= 0 | +6.8 ps (func), the read mux's pair select into `read_data[146]`; +30.3 ps (shift) | R24, 8e453e8 |
-| Top hold WNS | >= 0 | +8.0 ps (FF), +19.1 ps (SS) | R24, 8e453e8 |
-| Top RTL comparison (`rtl`) | every register proved | 12,497 registers and 6,170 macro inputs proved | R24, 8e453e8 |
-| Top static IR drop | 1.75% (the top's share) | VDD 0.84%, VSS 1.01% | R24, 8e453e8 |
-| Top DRC beyond a stock block, LVS, routing | 0, clean | 0, clean, 0 violations | R24, 8e453e8 |
-| Top clock-pin slew, TT | 60 ps | 59.98 ps at `u_config.u_decoder.in_last/CLK`, none over | R24, 8e453e8 |
-| Top Liberty slew and capacitance | 320 ps, Liberty's | no pin over, worst slew 316.9 ps at SS | R24, 8e453e8 |
-| Top port skew, core_clk / eth_clk, SS | 50.9 / 155.2 ps | 37.6 / 21.3 ps | R24, 8e453e8 |
-| Top's own cells, buffers and ties aside | at most 51,000 (1.5 x the 34,000 planned) | 45,538 | R24, 8e453e8 |
-| Top mutants caught | 85% (control 70%) | 90.0%, 27 of 30 (control 85%, 17 of 20) | R24, 8e453e8 |
-| Top line and branch coverage | 90% | 98.0%, 96.3% | R24, 8e453e8 |
-| Testbench runs on RTL, synthesized and final netlists | all pass | 12 of 12 on each | R24, 8e453e8 |
-| Egress line rate, workload run | 100% | 100.00% | R24, 8e453e8 |
-| Ingest stall cycles, workload run | 0 | 0 | R24, 8e453e8 |
-| Flat timing, both netlists, func and shift, SS and FF (project check) | >= 0 | setup +6.8 ps (func SS); hold +4.3 ps (func FF, inside lane 6), +8.0 ps on core_clk | R24, 8e453e8 |
-| Insertion and skew across levels, SS (project check) | core 600 and 100 ps, eth 350 and 80 ps, lanes 600 and 80 ps | core 432.5 and 56.6 ps, eth 319.6 and 36.3 ps, lanes 249.5 to 251.6 and 51.7 ps | R24, 8e453e8 |
-| Insertion and skew across levels, FF (project check) | as at SS | core 276.3 and 43.6 ps, eth 211.4 and 28.7 ps | R24, 8e453e8 |
-| Scheduled offsets (project check, `doc/offsets.rst`) | within 20 ps of -40 ps (SS) and -22 ps (FF) | -46.1 to -30.4 ps (SS), -36.9 to -20.4 ps (FF) | R24, 8e453e8 |
-| Clock slew, every tree pin and register clock pins (project check) | Liberty's; 60 ps at TT | Liberty's met at SS, TT and FF; 60.0 ps at TT, none over | R24, 8e453e8 |
-| Static IR drop, levels added (project check) | 2.5% | VDD 0.97%, VSS 1.13% | R24, 8e453e8 |
-| Hold buffers, lane / top (project check) | under 10% of cell area | 5.02% / 8.03% | R24, 8e453e8 |
-| SLVT share, lane / top (project check) | <= 35% | 0.0% / 3.4% | R24, 8e453e8 |
-| Idle power, standard cells (project check, `doc/idle_power.rst`) | <= 15% of full load | top 57.7% (6.018 of 10.430 mW, miss), lane 10.9%, estimate | R24, 8e453e8 |
-| Hand-off views against flat timing (project check) | agree | views-check passes; worst slacks equal at SS, FF hold 8.0 ps on the views against 4.3 ps flat (inside a lane, which the views do not time) | R24, 8e453e8 |
-| Scan shift simulation, every chain (project check) | flushes | 36 of 36 top chains and 4 of 4 lane chains | R24, 8e453e8 |
-| Four-state reset simulation, Icarus (project check) | no control output unknown | pass, every reset alone and together | R24, 8e453e8 |
+| Lane sign-off (`signoff run signoff/txs_lane.toml`) | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass, lock included | R29, fb62a37 |
+| Lane setup WNS, func, SS | >= 0 | +250.7 ps | R29, fb62a37 |
+| Lane hold WNS, func, FF | >= 0 | +1.6 ps | R29, fb62a37 |
+| Lane register skew, lane_clk, SS | 80 ps | 51.7 ps | R29, fb62a37 |
+| Lane clock latency, SS | 600 ps | 217.5 ps | R29, fb62a37 |
+| Lane static IR drop | 0.75% (its share of 2.5%) | VDD 0.136%, VSS 0.119% | R29, fb62a37 |
+| Lane workload power, TT | recorded | 2.11 mW | R29, fb62a37 |
+| Lane DRC, router violations | 0 | 0, 0 | R29, fb62a37 |
+| Lane mutants caught | 85% | 96.7% (control 95%) | R29, fb62a37 |
+| Lane line and branch coverage | 90% | 100%, 100% | R29, fb62a37 |
+| Lane cells (planned 14,500) | ceiling 29,000 | 14,573 logic cells at `WQ_DEPTH` 6 | R29, fb62a37 |
+| Lane outline | 4,875 to 5,390 um2 | 5,131 um2 (50.544 x 101.520 um) | R29, fb62a37 |
+| Lane utilization | 58% at placement | 61.8% with taps after routing | R29, fb62a37 |
+| Top sign-off (`signoff run signoff/txs.toml`) | SIGNOFF PASS | SIGNOFF PASS, 30 checks pass, record and levels included | R29, fb62a37 |
+| Top setup WNS, SS | >= 0 | +5.3 ps (func), the read mux's pair select into `read_data[13]`; +48.4 ps (shift) | R29, fb62a37 |
+| Top hold WNS | >= 0 | +8.2 ps (FF), +15.8 ps (SS) | R29, fb62a37 |
+| Top RTL comparison (`rtl`) | every register proved | 12,497 registers and 6,170 macro inputs proved | R29, fb62a37 |
+| Top static IR drop | 1.75% (the top's share) | VDD 0.83%, VSS 1.01% | R29, fb62a37 |
+| Top DRC beyond a stock block, LVS, routing | 0, clean | 0, clean, 0 violations | R29, fb62a37 |
+| Top clock-pin slew, TT | 60 ps | 41.7 ps at `u_core.src_mac[46]/CLK`, none over | R29, fb62a37 |
+| Top Liberty slew and capacitance | 320 ps, Liberty's | no pin over, worst slew 298.7 ps at SS | R29, fb62a37 |
+| Top port skew, core_clk / eth_clk, SS | 50.9 / 155.2 ps | 37.1 / 26.5 ps | R29, fb62a37 |
+| Top's own cells, buffers and ties aside | at most 51,000 (1.5 x the 34,000 planned) | 45,538 | R29, fb62a37 |
+| Top mutants caught | 85% (control 70%) | 90.0%, 27 of 30 (control 90%, 18 of 20) | R29, fb62a37 |
+| Top line and branch coverage | 90% | 98.0%, 96.3% | R29, fb62a37 |
+| Testbench runs on RTL, synthesized and final netlists | all pass | 12 of 12 on each | R29, fb62a37 |
+| Egress line rate, workload run | 100% | 100.00% | R29, fb62a37 |
+| Ingest stall cycles, workload run | 0 | 0 | R29, fb62a37 |
+| Flat timing, both netlists, func and shift, SS and FF (project check) | >= 0 | setup +5.3 ps (func SS); hold +4.3 ps (func FF, inside a lane), +7.8 ps on core_clk | R29, fb62a37 |
+| Insertion and skew across levels, SS (project check) | core 600 and 100 ps, eth 350 and 80 ps, lanes 600 and 80 ps | core 440.5 and 66.5 ps, eth 318.3 and 45.5 ps, lanes 249.5 to 252.2 and 51.7 ps | R29, fb62a37 |
+| Insertion and skew across levels, FF (project check) | as at SS | core 303.6 and 68.9 ps, eth 202.9 and 34.1 ps | R29, fb62a37 |
+| Scheduled offsets (project check, `doc/offsets.rst`) | within 20 ps of -40 ps (SS) and -22 ps (FF) | -50.6 to -27.7 ps (SS), -30.9 to -20.8 ps (FF) | R29, fb62a37 |
+| Clock slew, every tree pin and register clock pins (project check) | Liberty's; 60 ps at TT | Liberty's met at SS, TT and FF; 41.7 ps at TT, none over | R29, fb62a37 |
+| Static IR drop, levels added (project check) | 2.5% | VDD 0.97%, VSS 1.13% | R29, fb62a37 |
+| Hold buffers, lane / top (project check) | under 10% of cell area | 5.02% / 7.78% | R29, fb62a37 |
+| SLVT share, lane / top (project check) | <= 35% | 0.0% / 1.7% | R29, fb62a37 |
+| Idle power, standard cells, downlink slot run (project check, `doc/idle_power.rst`) | <= 15% of full load | top 27.7% (2.361 of 8.530 mW, miss; strobe-pace stress case 48.2%), lane 10.9%, estimate | R29, fb62a37 |
+| Hand-off views against flat timing (project check) | agree | views-check passes; worst slacks equal at SS, FF hold 8.2 ps on the views against 4.3 ps flat (inside a lane, which the views do not time) | R29, fb62a37 |
+| Scan shift simulation, every chain (project check) | flushes | 36 of 36 top chains and 4 of 4 lane chains | R29, fb62a37 |
+| Four-state reset simulation, Icarus (project check) | no control output unknown | pass, every reset alone and together | R29, fb62a37 |
+| Write queue runs at each depth (`make wq-depths`) | every run passes at depths 2 to 6 | depths 3 to 6 pass; depth 2 fails `test=review` (lane 7 stalls 7 cycles, miss) | wq-depths, 15b79e2 |
+| Gray pointer assertions (`make wq-gray-fails`) | fire on a bad code set | both kept bad sets fail, every RTL run passes | wq-gray-fails, 15b79e2 |
 | Murphi models (`make model`) | no error, under 5 min | both pass | model, 8171ccb |
 
-## Release 2.0
+## Release 3.0
 
-Release 2.0 is commit 8e453e8 and its build R24 (`runs/r24_run.rst`): one
+Release 3.0 is commit fb62a37 and its build R29 (`runs/r29_run.rst`): one
 `make signoff THREADS=10`, not stopped or resumed, in a fresh clone with an
 empty `build/` and the locked limits beside it. It built the lane (at its
 pinned 5 threads) and the top to GDS, ran the top's ECO stage, wrote the
 views of both levels, ran `signoff run` on `txs_lane` and then `txs`, and
-ran the project's checks, in 2 hours and 51 minutes. `signoff run
---release` on R24's build then gave SIGNOFF PASS on `txs_lane` (28 checks)
-and SIGNOFF PASS on `txs` (30 checks). The top's release run read the
-pending rows of f83f569, whose only change from 8e453e8 removes the
-`clock_offsets` row that R24 cleared. The hand-off views and their
-datasheet are described in `doc/integration.rst`. Later commits change the
-`tlast` testbench run (for a surviving mutant, below), the pending rows,
-records and documents.
+ran the project's checks, in 2 hours and 50 minutes. `signoff run
+--release` on R29's build then gave SIGNOFF PASS on `txs_lane` (28 checks)
+and SIGNOFF PASS on `txs` (30 checks). The top's release run read the pending rows of
+1fff943. The commits after fb62a37 change no file that the build reads:
+they add the write-queue targets, the idle power row on R29, records and
+documents. The hand-off views and their datasheet are described in
+`doc/integration.rst`, and the figures of every document name R29.
 
 The release is **not signed off**, because idle power misses its target
-(57.7% against 15%) after three designs, as listed below.
+(27.7% on the downlink slot against 15%) after three attempts, as listed
+below. Release 2.0 was commit 8e453e8 with its build R24.
 
 ## Open items
 
-Each miss below stands in `signoff/pending` with its figure and cause.
+Each miss below is listed with its figure and cause.
 
-- Idle power misses: 57.7% of full load at the top in R24 (57.8% in R23,
-  56.0% in R22, 55.5% in R20, 58.8% in R19; 15% allowed), the clock group
-  taking 4.500 of the 6.018 mW at idle. Three designs have missed it: root
-  clock gates for each unit (R7 to R10; 19.5% in R10, whose idle run had
-  no strobes), trees designed with gates at the trunk's taps and balancing
-  only below the gates (R11 on), and a gate of the sequencer's own with the
-  walk rules of d8899c4 (R14 on). What limits it: a walk lasts about
-  `OVERDUE`, longer than the bench's strobe period, so the sequencer's gate
-  stays open through the idle window, and the core and eth trees, trunks
-  and gate tap chains above the gates toggle with every edge. The target
-  stays listed with that figure.
-- Two figures pass in R24 with almost no margin. The eth register clock pin
-  `u_config.u_decoder.in_last/CLK` reads 59.98 ps at TT against 60 ps: the
-  flop was placed 101 um east of the leaf buffer that drives it and seven
-  flops beside the buffer (R23 read 46.1 ps at worst). Liberty slew at SS
-  is 316.9 ps at worst against 320 ps. A layout that moves either pin
-  could miss.
+- Idle power misses: 27.7% of full load at the top in R29 on the downlink
+  slot run (R24 39.0% on the same run), 48.2% on the strobe-pace stress
+  case (R24 57.7%), against 15% (1.280 mW). It stands in
+  `signoff/pending`. Three attempts at the tree stage moved what the
+  breakdown showed (`runs/r25_idle_attempts.rst`): gates tapped early with
+  the delay built below them from delay cells (the gate chains fell from
+  1.616 to 0.472 mW at idle), LVT tree buffers and delay cells in the leaf
+  balance chains (0.768 to 0.346 mW), and LVT root buffers, which broke
+  eth insertion (373.2 ps against 350) and was dropped. What limits it is
+  the free-running core branch, 1.832 mW at idle: the trunk, the tree
+  builder's buffers and the 277 free-running registers spread over the die
+  take 0.969 mW of it, more than the allowance leaves once the sequencer's
+  gate (0.250 mW, open 12% of the slot) and the eth branch (0.144 mW) are
+  counted. Gating the bank trackers and write stages, and a sequencer that
+  clocks only its budget counter while a walk waits at an empty bank, were
+  not tried.
+- The write queue at depth 2 fails `test=review` (`make wq-depths`): with
+  lane 6 in reset at full load, a section of lane 7 waits 71 core cycles
+  for its bank and lane 7 stalls 7 cycles, which depths 3 to 6 absorb. The
+  plan accepts depths 2 to 6. The design ships at depth 6, and the miss is
+  stated in the specification (section 9.2) and the design review (R4).
+- The register windows of the specification's section 9.7 are not met by
+  the built tree and are not checked (design review, C5). The insertion
+  and skew check reads the 600 ps limit and the spread.
 
 ## Known limits of the design
 
@@ -146,22 +160,19 @@ Each miss below stands in `signoff/pending` with its figure and cause.
   repaired with buffers at the tree stage only.
 - The top's 37 synthesis-inferred clock gates stay unnamed in the RTL; the
   RTL comparison passes with them.
-- Mutants that survive in R24 (27 of 30 caught at the top, control 17 of
+- Mutants that survive in R29 (27 of 30 caught at the top, control 18 of
   20). Four are equivalent at the ports by reasoning: schedule bit 30,
   ADVANCE's `entry_valid`, the header fields, and the read gate of egress
   FIFO macro 0 held open by `ren` stuck at 1, which only clocks the macro
-  in idle cycles whose reads `ren_in` still stops. One is the strobe
+  in idle cycles whose reads `ren_in` still stops. The fifth is the strobe
   queue's OVERFLOW saturating at 0xFFFD, which needs 65,534 strobes into a
-  full queue. The sixth keeps a fifth section's later beats from being
-  dropped in lane 6 (`lane_section.sv`, `extra_section && !beat.last` stuck
-  at 0). The `tlast` run gave fifth sections to lanes 2 and 5 only, so
-  that mutant survived in lane 6. After R24 the run gives one to every
-  lane, and with that mutant and a fifth section on lane 6 alone it fails
-  (run by the bench alone on a mutated copy of the RTL). Sign-off's mutant
-  check draws its own set and replaces a mutant that it proves equivalent.
-  R23 and the landing check of a7883eb drew commit-check entry 104,
-  equivalent by reasoning but not proved there, in place of lane 6's drop,
-  so sign-off has not yet judged that mutant against the changed run.
+  full queue. Sign-off's mutant check draws its own set and replaces a
+  mutant that it proves equivalent. In R29 it drew lane 6's fifth-section
+  drop (`lane_section.sv`, `extra_section && !beat.last` stuck at 0),
+  which survived in R24, and the `tlast` run, which now gives every lane a
+  fifth section, caught it. The top's release run on the same build drew
+  the same set but left commit-check entry 104, equivalent by reasoning,
+  unproved and counted it as a sixth survivor (control 17 of 20).
 - TDD downlink slots (Design Review, S6). By reasoning, on the frozen RTL:
   when strobes keep coming while lanes are online but send nothing, every
   position waited `OVERDUE` core cycles, so a walk took about 32 x `OVERDUE`
@@ -181,7 +192,8 @@ Release 1.0 is commit d2b1279 and its build R14 (`runs/r14_release.rst`),
 one `make signoff` from a clean checkout. The lane passed sign-off; the
 top's verdict was SIGNOFF OPEN with 25 checks passing, and hold at FF,
 IR drop, clock-pin slew at TT, port skew and Liberty slew were open. The
-whole runs R15 to R23 closed them one class at a time. Each has a record
+whole runs R15 to R24 closed them one class at a time, and R29 the two
+thin margins of R24. Each has a record
 in `runs/` and rows in the table of runs (`runs/runs.rst`). The table below
 gives each miss of release 1.0 and of the runs after it, with the run that
 closed it.
@@ -199,6 +211,9 @@ closed it.
 | Eth insertion, 378.5 ps (R19) | the western eth trunk ended above the bank row, three links to the decoder's gate clone | the trunk runs to the farthest item, then hangs on the port's own net (R23) | R22 |
 | Core skew across levels, 126.2 ps (R20) | lane 7's `core_clk` pin hung on the east spine's last buffer | a lane pin within 40 um of a trunk net joins it | R22 |
 | Record (R14 to R23) | no top row in `runs/signoff.csv` | `signoff run --record` on R23's build | R24 |
+| Clock-pin slew at TT, 59.98 ps against 60 (R24) | a leaf buffer 101 um from `u_config.u_decoder.in_last` | a leaf buffer's loads beyond 50 um move to a copy of it | R29 |
+| Liberty slew, 316.9 ps against 320 (R24) | a BUFx2 driving bank 3's read data 119 um to the read mux | global route's second repair to a 30% slew margin, which left this net as it was; its routing changed and it reads 248.9 ps in R29, the worst pin 298.7 ps | R29 |
+| Idle power, 39.0% on the slot run (R24) | the delay to each gate's tap time above the gate, in SLVT BUFx12 links | gates tapped early, the delay below them in delay cells, LVT tree buffers (R25, R26) | open, 27.7% in R29 |
 
 ## Tools
 
@@ -229,8 +244,7 @@ views from the routed lane (one corner a session), builds the top to GDS
 with its ECO stage, runs `signoff run` on `txs_lane` and then `txs`, and
 then the project's own checks. The own checks run even when a sign-off run
 or another check fails, and the target fails if any part did. A full run
-took 2 hours and 51 minutes here with nothing else running (R24,
-`THREADS=10`).
+took 2 hours and 50 minutes here (R29, `THREADS=10`).
 
 | Target | Result |
 |---|---|
