@@ -135,8 +135,9 @@ Each miss below is listed with its figure and cause.
 - The write queue at depth 2 fails `test=review` (`make wq-depths`): with
   lane 6 in reset at full load, a section of lane 7 waits 71 core cycles
   for its bank and lane 7 stalls 7 cycles, which depths 3 to 6 absorb. The
-  plan accepts depths 2 to 6. The design ships at depth 6, and the miss is
-  stated in the specification (section 9.2) and the design review (R4).
+  plan accepts depths 2 to 6. The design ships at depth 6. The miss stands in
+  `signoff/pending` and is stated in the specification (section 9.2) and
+  the design review (R4).
 - The register windows of the specification's section 9.7 are not met by
   the built tree and are not checked (design review, C5). The insertion
   and skew check reads the 600 ps limit and the spread.
