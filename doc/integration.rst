@@ -208,16 +208,21 @@ Reset alone        Effect seen at the ports
 =================  ==========================================================================
 lane N             ``laneN_iq_tready`` is low in reset. Lane N goes offline, its gains return
                    to 1.0, and it discards input until its next start of symbol. Its sections
-                   are skipped and its banks released after the frame in progress.
+                   are skipped and its banks released. From a section being sent the
+                   sequencer finishes the frame in progress and at most one more frame of
+                   that section, whose reads are already queued, then releases the bank.
 core               Every lane goes offline and every configuration register returns to its
                    reset value. An open frame on ``egr_*`` is closed with one extra beat
                    (TLAST, TKEEP 0x1, zero data), and an open response on ``cfg_out`` is
-                   closed with TLAST. The core side stays in reset until the eth side has
-                   flushed, which waits for the MAC to take a pending beat.
+                   closed with TLAST. Only the core side of the egress FIFO stays in reset
+                   until the eth side has flushed, which waits for the MAC to take a pending
+                   beat, and frames built before then are discarded and counted in ABORTED.
+                   The lanes, the strobe queue, the sequencer and the configuration registers
+                   leave reset 3 core edges after ``core_rst_n`` rises.
 eth                ``egr_tvalid`` and ``cfg_in_tready`` are low in reset. A frame on
                    ``egr_*`` is cut without TLAST, and the MAC must discard it. A request in
-                   flight gets no response. Frames resume at the next frame boundary, and the
-                   configuration registers keep their values.
+                   flight gets no response. Frames resume at the first frame boundary after
+                   the release, and the configuration registers keep their values.
 =================  ==========================================================================
 
 6  Scan

@@ -139,9 +139,11 @@ TLAST early or late                      BAD      header, after the TLAST beat
 MTU outside 64 to 9000                   BAD      header
 =======================================  =======  ===============================
 
-A request that is answered with any status but OK changes nothing, except
-that a WRITE whose TLAST comes early or late keeps the words that arrived
-before the fault was seen. A READ answered BAD has no data beats.
+A request that is answered with any status but OK changes nothing, except a
+WRITE whose TLAST comes early or late. A TLAST on data beat j < count keeps
+words 1 to j - 1. A WRITE with no TLAST on data beat count keeps words 1 to
+count - 1 and discards its further beats up to TLAST. A READ answered BAD has
+no data beats.
 
 6  Lane partition ports
 =======================
@@ -232,9 +234,9 @@ Configuration write to the page in    Never happens, because addresses 0x0200 to
 use                                   always reach the inactive page.
 Configuration write while locked      Answered BUSY and not performed.
 Commit while the last is not taken    Answered BUSY and not performed.
-Commit during a walk                  Taken at the start of the next walk. The walk in
-                                      progress keeps its page, IDs, MTU, template and
-                                      OVERDUE.
+Commit during a walk                  Taken when the walk ends, by the next walk if a
+                                      strobe is queued. The walk in progress keeps its
+                                      page, IDs, MTU, template and OVERDUE.
 Commit while idle with an empty       Taken at once.
 strobe queue
 Commit and a walk start within the    Free. Either this walk or the next one takes the
@@ -248,8 +250,10 @@ Strobe into a full queue in the       Free. The strobe is either walked or count
 cycle a walk starts                   OVERFLOW, never both.
 READ of GAIN during a commit          Free until STATUS[0] clears, then the new gain.
 READ of a counter as it counts        Free, the value before or after the event.
-Lane goes offline during a frame of   The frame is finished, then every occupied bank of the
-its section                           lane is released and the walk moves on.
+Lane goes offline during a frame of   The sequencer finishes the frame in progress and at
+its section                           most one more frame of that section, whose reads are
+                                      already queued, then releases the bank and moves on.
+                                      The lane's other occupied bank is released as well.
 FIFO full and a read to issue         The read waits for credit. The FIFO never overflows.
 ====================================  ========================================================
 
@@ -270,31 +274,45 @@ Reset              Port or crossing           Outcome
                                               discards input until its next sos.
 ``laneN_rst_n``    lane N write queue         Both sides are cleared, and a word in transit is
                                               lost. The other lanes are not affected.
-``laneN_rst_n``    ``egr_*``                  A frame from lane N in progress is finished. Lane N
-                                              positions are skipped until the lane is online.
+``laneN_rst_n``    ``egr_*``                  The sequencer finishes a frame of lane N in
+                                              progress and at most one more frame of that section,
+                                              whose reads are already queued, then releases the
+                                              bank. Lane N positions are skipped until the lane is
+                                              online.
 ``core_rst_n``     every ``laneN_iq_*``       Every ``laneN_iq_tready`` falls at once. Every lane
                                               discards input after release until its next sos.
 ``core_rst_n``     ``egr_*``                  The beat on the port is finished, an open frame is
                                               closed with the closing beat of section 4, and
                                               ``egr_tvalid`` stays low until new frames come.
-``core_rst_n``     ``cfg_in``, ``cfg_out``    ``cfg_in_tready`` is low until the core side is out
-                                              of reset. A request in progress is dropped. Its
-                                              response, if started, is closed with TLAST, and
-                                              otherwise none is sent.
-``core_rst_n``     ``sym_*``                  Strobes are dropped until the core side is out of
-                                              reset.
-``eth_rst_n``      ``egr_*``                  ``egr_tvalid`` falls at once and an open frame is
-                                              cut without TLAST. The core side discards the rest
-                                              of that frame and counts it in ABORTED. The next
-                                              frame after release starts with whole headers.
+``core_rst_n``     ``cfg_in``, ``cfg_out``    ``cfg_in_tready`` rises once ``cfg_out`` has finished
+                                              its flush, no earlier than the third eth edge after
+                                              the release. A request in progress is dropped, with
+                                              its beats still to come up to its TLAST. ``cfg_out``
+                                              closes an open response with one extra beat that has
+                                              TLAST and zero data. A response whose header reaches
+                                              ``cfg_out`` in the first three eth cycles after
+                                              ``core_rst_n`` asserts counts as started, and a
+                                              request whose response has not started gets none.
+``core_rst_n``     ``sym_*``                  Strobes are dropped until the third core edge after
+                                              the release.
+``eth_rst_n``      ``egr_*``                  ``egr_tvalid`` falls at once and an open frame is cut
+                                              without TLAST. The frame builder discards the frame
+                                              it is writing when the reset reaches the core side
+                                              and every frame built until the release reaches it,
+                                              and counts them in ABORTED. Frames already written
+                                              into the FIFO, the one cut on ``egr_*`` among them,
+                                              are lost without a count. The next frame after
+                                              release starts with whole headers.
 ``eth_rst_n``      ``cfg_in``, ``cfg_out``    ``cfg_in_tready`` and ``cfg_out_tvalid`` fall at
                                               once. A request in progress may or may not have
                                               taken effect and gets no response.
 =================  =========================  =====================================================
 
-The core side leaves reset 3 core edges after ``core_rst_n`` rises, or after
-the egress flush has ended if that is later. With ``egr_tready`` high the
-flush ends while a core reset of minimum length is still asserted. A ready
-output rises no earlier than the third edge of its clock after the release of
-every reset that clears the logic behind it, so a transfer offered in the
-first cycle after a reset ends waits for that ready.
+Only the core side of the egress FIFO stays in reset until the eth side has
+flushed. The lanes, the strobe queue, the sequencer and the configuration
+registers leave reset 3 core edges after ``core_rst_n`` rises. Frames built
+before the flush ends are discarded and counted in ABORTED. With
+``egr_tready`` high the flush ends while a core reset of minimum length is
+still asserted. A ready output rises no earlier than the third edge of its
+clock after the release of every reset that clears the logic behind it, so a
+transfer offered in the first cycle after a reset ends waits for that ready.

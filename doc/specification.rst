@@ -261,9 +261,10 @@ closes, so a stream that the schedule leaves out never holds its bank. After
 position 31 the walk ends.
 
 If a lane goes offline while its section is being consumed, the sequencer
-finishes the frame in progress, releases the bank whether the section is closed
-or not, and moves on. Every other occupied bank of that lane is released after
-the frame in progress, so the lane can restart cleanly.
+finishes the frame in progress and at most one more frame of that section,
+whose reads are already queued, then releases the bank whether the section is
+closed or not, and moves on. Every other occupied bank of that lane is released
+as well, so the lane can restart cleanly.
 
 The banks to release are those that were occupied when the lane went
 offline. The sequencer marks them at that moment and clears each mark with its
@@ -304,7 +305,9 @@ case. numPrbu comes from the count that the lane reports, so a short or long
 section never stalls the walk.
 
 Each position keeps an 8-bit sequence counter (ecpriSeqid), which is 0 after a
-core reset and advances by one with every frame of that position.
+core reset and advances by one with every frame of that position. Frames
+that are discarded, at an eth reset or during the flush after a core reset,
+advance the counter as well.
 
 3.5  Frame format
 -----------------
@@ -417,8 +420,8 @@ Bits         Request          Response
 [31:0]       address          address
 ===========  ===============  =====================================
 
-The opcodes are listed below. Addresses count 64-bit words and increase by one
-for each data beat.
+The reserved byte of a request is ignored. The opcodes are listed below.
+Addresses count 64-bit words and increase by one for each data beat.
 
 ======  ========  ======================================================
 Code    Name      Action
@@ -428,10 +431,15 @@ Code    Name      Action
 0x03    COMMIT    arms every inactive copy
 ======  ========  ======================================================
 
+A READ or WRITE with count 0 is answered BAD. COMMIT ignores count and
+address.
+
 The status codes are listed below. A request answered with any status but OK
-changes nothing, with one exception: a WRITE whose TLAST comes early or late
-keeps the words that arrived before the fault was seen, because the decoder
-writes each word as it arrives and does not buffer a whole request.
+changes nothing. The one exception is a WRITE whose TLAST comes early or late,
+because the decoder writes each word as it arrives and does not buffer a whole
+request. A TLAST on data beat j < count keeps words 1 to j - 1. A WRITE with no
+TLAST on data beat count keeps words 1 to count - 1 and discards its further
+beats up to TLAST.
 
 ======  ========  ==============================================================
 Code    Name      Cause
@@ -469,7 +477,7 @@ Address          Name        Access  Fields                          Reset
 0x0301           SKIPPED     R       [15:0] count                    0
 0x0302           OVERDUES    R       [15:0] count                    0
 0x0303           STALE       R       [15:0] count                    0
-0x0304           ABORTED     R       [15:0] aborted frames           0
+0x0304           ABORTED     R       [15:0] discarded frames         0
 0x0305           OVERFLOW    R       [15:0] strobe overflows         0
 0x0306           REFUSALS    R       [15:0] refused commits          0
 ===============  ==========  ======  ==============================  ============
@@ -480,6 +488,12 @@ last commit. MTU, DST_MAC,
 SRC_MAC, VLAN_TCI and OVERDUE read back their inactive copy, which is the
 value last written. The counters saturate at 0xFFFF, are not cleared by a read,
 and are cleared by a core reset.
+
+ABORTED counts the frames that the frame builder discards: the frame it is
+writing when an eth reset reaches the core side, every frame built until the
+release reaches it, and the frames built while the egress waits for its flush
+after a core reset. Frames already written into the FIFO, the one cut on
+``egr_*`` among them, are lost without a count.
 
 4.3  Schedule
 -------------
@@ -518,10 +532,11 @@ written since that reset.
 COMMIT arms every inactive copy together: the gains, the schedule page with its
 eAxC IDs, MTU, the template (DST_MAC, SRC_MAC, VLAN_TCI) and OVERDUE. Each
 consumer switches at its own data boundary. A lane takes its gains at its next
-symbol boundary (section 2.6). The sequencer takes the rest at the start of its
-next walk, or at once if it is idle with an empty strobe queue. The response to
-a COMMIT is sent once the commit is armed, and STATUS[0] stays set until every
-consumer has taken it.
+symbol boundary (section 2.6). The sequencer takes the rest at the start of a
+walk, or at once if it is idle with an empty strobe queue. A commit that
+arrives during a walk is taken when the walk ends, by the next walk if a strobe
+is queued. The response to a COMMIT is sent once the commit is armed, and
+STATUS[0] stays set until every consumer has taken it.
 
 From a commit until every lane has dropped ``cfg_busy`` and the sequencer has
 taken the commit, the inactive copies are locked. A write to any of them, or a
@@ -667,10 +682,11 @@ Reset            Own clock       Far clocks cleared                    Minimum  
 ===============  ==============  ====================================  ===================  ==========
 
 The lengths are 16 x 2.0345 ns = 32.55 ns and 16 x 3.1030 ns = 49.65 ns,
-rounded up. After a core reset the core side also stays in reset until the eth
-side has finished its flush (section 6.3), and that flush waits for the MAC to
-accept a pending beat. While the MAC holds a beat, the core side therefore
-stays in reset after ``core_rst_n`` has risen.
+rounded up. After a core reset only the core side of the egress FIFO stays in
+reset until the eth side has flushed (section 6.3), and that flush waits for
+the MAC to accept a pending beat. The lanes, the strobe queue, the sequencer
+and the configuration registers leave reset 3 core edges after ``core_rst_n``
+rises.
 
 6.3  Reset of one domain
 ------------------------
@@ -683,31 +699,37 @@ Reset alone        Effect
 =================  ============================================================================
 lane N             The lane domain of lane N and both sides of its write queue are cleared.
                    ``iq_tready`` is low while the reset is asserted. The lane goes offline and
-                   its active gains return to 0x8000. The sequencer skips its positions,
-                   finishes a frame in progress from its banks, and then releases its occupied
-                   banks. The reset itself does not change the bank free flags. After the reset
-                   ends the lane discards input until its next sos. A commit not yet taken by
-                   the lane is dropped for that lane and its ``cfg_busy`` falls. The lane runs
-                   at gain 1.0 until a later commit reaches it, while GAIN still reads the
-                   gains it took before.
+                   its active gains return to 0x8000. The sequencer skips its positions and
+                   releases its occupied banks. From a section being sent it finishes the frame
+                   in progress and at most one more frame of that section, whose reads are
+                   already queued, then releases the bank. The reset itself does not change the
+                   bank free flags. After the reset ends the lane discards input until its next
+                   sos. A commit not yet taken by the lane is dropped for that lane and its
+                   ``cfg_busy`` falls. The lane runs at gain 1.0 until a later commit reaches
+                   it, while GAIN still reads the gains it took before.
 core               The top core domain is cleared: strobe queue, trackers, sequencer, sequence
                    counters, counters and the configuration registers, which return to their
                    reset values. Through the pairing every lane's queue and lane domain are
                    cleared as well, so every lane goes offline, its gains return to 0x8000 and
                    it discards input until its next sos. Both bank free flags of every lane are
-                   set. The eth side finishes the beat on ``egr_*`` (holds TVALID until TREADY),
-                   closes an open frame with one extra beat that has TLAST, TKEEP 0x1 and zero
-                   data, clears its pointers and acknowledges. ``cfg_out`` finishes its beat and
-                   closes an open response with TLAST in the same way. The core side stays in
-                   reset until the acknowledgement returns.
+                   set. The eth side finishes the beat on ``egr_*`` (holds TVALID until
+                   TREADY), closes an open frame with one extra beat that has TLAST, TKEEP 0x1
+                   and zero data, clears its pointers and acknowledges. ``cfg_out`` finishes
+                   its beat and closes an open response with one extra beat that has TLAST and
+                   zero data. A response whose header reaches ``cfg_out`` in the first three
+                   eth cycles after ``core_rst_n`` asserts counts as started. Only the core
+                   side of the egress FIFO stays in reset until the acknowledgement returns,
+                   and the frames built before then are discarded and counted in ABORTED.
 eth                The eth side of the egress FIFO, the egress port, the decoder and
                    ``cfg_out`` are cleared, and ``egr_tvalid`` and ``cfg_in_tready`` are low.
                    The reset is asserted into the core side of the FIFO, where the frame
-                   builder stops writing, discards the rest of the frame in progress and counts
-                   it as aborted. The sequencer keeps reading that section's words, so its bank
-                   is still released. Frames resume at the next frame boundary with whole
-                   headers. A request in flight may or may not have taken effect, and it gets
-                   no response. The configuration registers keep their values.
+                   builder discards the frame it is writing and every frame built until the
+                   release reaches it, and counts them in ABORTED. Frames already written into
+                   the FIFO, the one cut on ``egr_*`` among them, are lost without a count. The
+                   sequencer keeps reading the discarded frames' words, so their banks are
+                   still released. Frames resume after the release with whole headers. A
+                   request in flight may or may not have taken effect, and it gets no response.
+                   The configuration registers keep their values.
 =================  ============================================================================
 
 A frame in progress on ``egr_*`` when ``eth_rst_n`` asserts is cut without TLAST,
@@ -1108,6 +1130,11 @@ SLVT cells                          at most 35% of cells
 Offset accuracy                     within 20 ps of intent, SS and FF
 Static IR drop                      2.5% per rail, shared as in section 9.9
 Idle standard-cell power            at most 15% of full load
-Egress rate inside a frame          100% of cycles with ``egr_tready`` high
+Egress rate with a backlog          full 100GbE line rate, one 512-bit word
+                                    per eth cycle, for any mix of section
+                                    sizes
 Ingest stall cycles at full load    0
 ==================================  =========================================
+
+The line rate counts 24 bytes a frame of FCS, preamble and gap, as in section
+9.1.
