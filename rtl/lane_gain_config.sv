@@ -21,6 +21,7 @@ module lane_gain_config
   input  logic                    lane_rst_n,
   input  logic                    load,
   output logic                    pending,
+  output logic                    commit_toggle,
   output logic [STREAMS-1:0][15:0] next_gains,
   output logic [STREAMS-1:0][15:0] gains
 );
@@ -117,7 +118,8 @@ module lane_gain_config
     .q   (request_sync)
   );
 
-  assign pending = request_sync ^ acknowledge;
+  assign pending       = request_sync ^ acknowledge;
+  assign commit_toggle = request_sync;
 
   // The inactive copy is held still from the commit until the acknowledge
   // returns, so it is stable whenever load is asserted.

@@ -14,9 +14,12 @@ module lane_ingest
   input  logic        iq_tlast,
   output logic        iq_tready,
 
+  input  logic        commit_toggle,
+
   input  logic        advance,
   output logic        beat_valid,
-  output beat_t       beat
+  output beat_t       beat,
+  output logic        sos_held
 );
 
   beat_t incoming;
@@ -36,6 +39,10 @@ module lane_ingest
   assign incoming.stream = user[3:2];
   assign incoming.tag    = user[7:4];
   assign incoming.last   = iq_tlast;
+
+  // Each beat keeps the commit toggle seen when it was taken at the port, so
+  // the gain boundary follows the port order through the buffer.
+  assign incoming.commit = commit_toggle;
 
   assign iq_tready = ~skid_valid & rst_n;
   assign take      = iq_tvalid & iq_tready;
@@ -66,5 +73,7 @@ module lane_ingest
       skid <= incoming;
     end
   end
+
+  assign sos_held = (beat_valid & beat.sos) | (skid_valid & skid.sos);
 
 endmodule

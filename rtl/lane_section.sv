@@ -11,8 +11,10 @@ module lane_section
   input  logic                     advance,
   input  logic                     beat_valid,
   input  beat_t                    beat,
+  input  logic                     sos_held,
 
   input  logic                     gain_pending,
+  input  logic                     commit_toggle,
   input  logic [STREAMS-1:0][15:0] next_gains,
   input  logic [STREAMS-1:0][15:0] gains,
   output logic                     gain_load,
@@ -145,9 +147,12 @@ module lane_section
   // Gain select
   // ---------------------------------------------------------------------------
 
-  // New gains are taken between symbols, or at the start-of-symbol beat,
-  // which is then scaled with them already.
-  assign gain_load = gain_pending & (~in_symbol | (advance & open_symbol));
+  // New gains are taken between symbols, or at the first start-of-symbol
+  // beat taken at the port after the commit, which is then scaled with them
+  // already. A sos beat still in the ingest buffer holds off the load between
+  // symbols, and takes the gains only if it was taken after the commit.
+  assign gain_load = gain_pending
+                   & ((~in_symbol & ~sos_held) | (advance & open_symbol & (beat.commit == commit_toggle)));
 
   // ---------------------------------------------------------------------------
   // Output register

@@ -32,6 +32,7 @@ module top_config (
   output logic [15:0]       cfg_gain,
   output logic [7:0]        cfg_commit,
   input  logic [7:0]        cfg_busy,
+  input  logic [7:0]        sec_online,
 
   // Sequencer settings
   output logic              commit_pending,
@@ -178,6 +179,7 @@ module top_config (
     .cfg_gain            (cfg_gain),
     .cfg_commit          (cfg_commit),
     .cfg_busy            (cfg_busy),
+    .sec_online          (sec_online),
     .commit_pending      (commit_pending),
     .next_mtu            (next_mtu),
     .next_dst_mac        (next_dst_mac),

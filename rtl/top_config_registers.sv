@@ -24,6 +24,7 @@ module top_config_registers (
   output logic [15:0]      cfg_gain,
   output logic [7:0]       cfg_commit,
   input  logic [7:0]       cfg_busy,
+  input  logic [7:0]       sec_online,
 
   // Sequencer settings
   output logic             commit_pending,
@@ -245,7 +246,11 @@ module top_config_registers (
   logic [31:0][15:0] gain_active;
   logic [7:0]        lane_pending;
   logic [7:0]        lane_taken;
+  logic [7:0]        lane_loaded;
   logic [7:0]        busy_q;
+  logic [7:0]        busy_previous;
+  logic [7:0]        online_q;
+  logic [7:0]        online_previous;
   logic [2:0]        window;
 
   always_ff @(posedge clk) begin
@@ -281,8 +286,18 @@ module top_config_registers (
     busy_q <= cfg_busy;
   end
 
-  assign lane_taken = (window == 3'd0) ? (lane_pending & ~busy_q) : 8'd0;
-  assign locked     = commit_pending || (|lane_pending);
+  // A lane reset clears cfg_busy and sec_online on the same edge. A busy flag
+  // that falls together with the online flag therefore marks a commit that
+  // the reset dropped, and a lane held in reset never raises busy at all.
+  always_ff @(posedge clk) begin
+    busy_previous   <= busy_q;
+    online_q        <= sec_online;
+    online_previous <= online_q;
+  end
+
+  assign lane_loaded = lane_pending & busy_previous & ~busy_q & ~(online_previous & ~online_q);
+  assign lane_taken  = (window == 3'd0) ? (lane_pending & ~busy_q) : 8'd0;
+  assign locked      = commit_pending || (|lane_pending);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -310,7 +325,7 @@ module top_config_registers (
         for (int k = 0; k < 4; k++) begin
           gain_active[4*lane + k] <= GAIN_DEFAULT;
         end
-      end else if (lane_taken[lane]) begin
+      end else if (lane_loaded[lane]) begin
         for (int k = 0; k < 4; k++) begin
           gain_active[4*lane + k] <= gain_inactive[4*lane + k];
         end

@@ -653,6 +653,7 @@ module txs (
     .cfg_gain            (cfg_gain),
     .cfg_commit          (cfg_commit),
     .cfg_busy            (cfg_busy),
+    .sec_online          (sec_online),
     .commit_pending      (commit_pending),
     .next_mtu            (next_mtu),
     .next_dst_mac        (next_dst_mac),

@@ -94,6 +94,8 @@ module txs_lane
 
   logic       beat_valid;
   beat_t      beat;
+  logic       sos_held;
+  logic       commit_toggle;
   logic       section_valid;
   logic [2:0] gain_busy;
   logic       bfp_ready;
@@ -129,16 +131,18 @@ module txs_lane
   // ---------------------------------------------------------------------------
 
   lane_ingest u_ingest (
-    .clk        (lane_clk),
-    .rst_n      (lane_side_rst_n),
-    .iq_tdata   (iq_tdata),
-    .iq_tuser   (iq_tuser),
-    .iq_tvalid  (iq_tvalid),
-    .iq_tlast   (iq_tlast),
-    .iq_tready  (iq_tready),
-    .advance    (advance),
-    .beat_valid (beat_valid),
-    .beat       (beat)
+    .clk           (lane_clk),
+    .rst_n         (lane_side_rst_n),
+    .iq_tdata      (iq_tdata),
+    .iq_tuser      (iq_tuser),
+    .iq_tvalid     (iq_tvalid),
+    .iq_tlast      (iq_tlast),
+    .iq_tready     (iq_tready),
+    .commit_toggle (commit_toggle),
+    .advance       (advance),
+    .beat_valid    (beat_valid),
+    .beat          (beat),
+    .sos_held      (sos_held)
   );
 
   // ---------------------------------------------------------------------------
@@ -164,6 +168,7 @@ module txs_lane
     .lane_rst_n      (lane_side_rst_n),
     .load            (gain_load),
     .pending         (gain_pending),
+    .commit_toggle   (commit_toggle),
     .next_gains      (next_gains),
     .gains           (gains)
   );
@@ -179,21 +184,23 @@ module txs_lane
   logic [15:0] section_gain;
 
   lane_section u_section (
-    .clk          (pipe_clk),
-    .rst_n        (lane_side_rst_n),
-    .advance      (advance),
-    .beat_valid   (beat_valid),
-    .beat         (beat),
-    .gain_pending (gain_pending),
-    .next_gains   (next_gains),
-    .gains        (gains),
-    .gain_load    (gain_load),
-    .online       (lane_online),
-    .out_valid    (section_valid),
-    .out_tag      (section_tag),
-    .out_i        (section_i),
-    .out_q        (section_q),
-    .out_gain     (section_gain)
+    .clk           (pipe_clk),
+    .rst_n         (lane_side_rst_n),
+    .advance       (advance),
+    .beat_valid    (beat_valid),
+    .beat          (beat),
+    .sos_held      (sos_held),
+    .gain_pending  (gain_pending),
+    .commit_toggle (commit_toggle),
+    .next_gains    (next_gains),
+    .gains         (gains),
+    .gain_load     (gain_load),
+    .online        (lane_online),
+    .out_valid     (section_valid),
+    .out_tag       (section_tag),
+    .out_i         (section_i),
+    .out_q         (section_q),
+    .out_gain      (section_gain)
   );
 
   // ---------------------------------------------------------------------------

@@ -26,6 +26,7 @@ package txs_pkg;
     logic [1:0]  stream;
     logic [3:0]  tag;
     logic        last;
+    logic        commit;
   } beat_t;
 
   typedef struct packed {
