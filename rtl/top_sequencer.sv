@@ -83,6 +83,8 @@ module top_sequencer (
 
   state_t      state;
   logic        walking;
+  logic        walked;
+  logic [31:0] left;
   logic        commit_taken;
   logic        schedule_ready;
   logic [13:0] mtu;
@@ -165,20 +167,27 @@ module top_sequencer (
   assign section_expected = (tag_difference == 4'd0) && (view_stream == stream_expected);
   assign section_older    = tag_difference[3] || ((tag_difference == 4'd0) && (view_stream < stream_expected));
 
-  // Older sections away from the position. A lane whose next section waits
-  // for a bank that the walk reaches only later would otherwise hold the
-  // walk at its other bank, so every closed section older than the walk is
-  // released at once, except at the position, where the walk releases it.
+  // A section is passed when its tag is older than the last walk's, or is
+  // that tag at a position the walk has left. No walk returns to it, so it
+  // is released once closed, except at the walk's own position.
+  logic [15:0] passed;
   logic [15:0] stale_bank;
+  logic        closed_section;
 
   always_comb begin
     logic [3:0] stale_age;
     for (int b = 0; b < 16; b++) begin
       stale_age     = tag[b] - walk_number[3:0];
-      stale_bank[b] = walking && online[b/2] && !lost[b] && occupied[b] && closed[b] && stale_age[3]
-                      && !release_bank[b] && (bank != 4'(b));
+      passed[b]     = walked && (stale_age[3] || ((stale_age == 4'd0) && left[{stream[b], 3'(b/2)}]));
+      stale_bank[b] = passed[b] && online[b/2] && !lost[b] && occupied[b] && closed[b] && !release_bank[b]
+                      && !(walking && (bank == 4'(b)));
     end
   end
+
+  // Any closed section holds the clock open, so that a release outside a
+  // walk is made. The age is left out to keep the tag compare off the
+  // gate's enable.
+  assign closed_section = |(occupied & closed);
 
   // ---------------------------------------------------------------------------
   // Schedule entry
@@ -240,6 +249,8 @@ module top_sequencer (
     if (!rst_n) begin
       state         <= IDLE;
       walking       <= 1'b0;
+      walked        <= 1'b0;
+      left          <= 32'd0;
       commit_taken  <= 1'b0;
       schedule_ready <= 1'b0;
       page          <= 1'b0;
@@ -297,6 +308,8 @@ module top_sequencer (
           end
           if (strobe_valid) begin
             walking     <= 1'b1;
+            walked      <= 1'b1;
+            left        <= 32'd0;
             walk_number <= strobe_number;
             position    <= 5'd0;
             entry_index <= 6'd0;
@@ -382,7 +395,8 @@ module top_sequencer (
           end
         end
 
-        // Older section left in the bank
+        // Older section left in the bank. The wait spends no budget, because
+        // the section's lane is still writing it.
         STALE: begin
           if (settle == 2'd0) begin
             if (!view_online) begin
@@ -392,11 +406,6 @@ module top_sequencer (
               count_stale       <= 1'b1;
               settle            <= 2'd2;
               state             <= POSITION;
-            end else if (wait_over) begin
-              count_overdue <= 1'b1;
-              state         <= ADVANCE;
-            end else begin
-              wait_count <= wait_count + 16'd1;
             end
           end
         end
@@ -478,6 +487,7 @@ module top_sequencer (
         end
 
         ADVANCE: begin
+          left[position] <= 1'b1;
           if (scheduled) begin
             entry_index <= entry_index + 6'd1;
             entry_valid <= 1'b0;
@@ -597,6 +607,6 @@ module top_sequencer (
   end
 
   assign busy = (state != IDLE) || strobe_valid || (commit_pending && !commit_taken) || desc_valid || (|rel_valid) || (|own_release)
-                || (|sweep) || (online != online_previous);
+                || (|sweep) || closed_section || (online != online_previous);
 
 endmodule
