@@ -131,10 +131,10 @@ S5    serious   A lane held in reset makes each of its four     An offline lane'
                 lanes stall on their releases.
 S6    serious   Strobes keep their pace through a downlink      ``OVERDUE`` is a waiting budget for each walk,  ``test=downlink`` (six strobes at the
                 slot. With every lane online and silent, each   so an empty walk lasts about ``OVERDUE``. A     bench's pace, lanes online and silent, then
-                walk waits ``OVERDUE`` at all 32 positions      closed section older than the walk is           four full-load symbols): failed on the frozen
-                (133 us), the strobe queue fills and the first  released at once from any bank, so no lane      RTL, passes since the change
-                uplink strobe is dropped. That symbol is        waits on its other bank.
-                released unread, the next walk waits
+                walk waits ``OVERDUE`` at all 32 positions      closed section that its walk has passed is      four full-load symbols): failed on the frozen
+                (133 us), the strobe queue fills and the first  released as it closes, from any bank and        RTL, passes since the change
+                uplink strobe is dropped. That symbol is        whether a walk is in progress or not, so no
+                released unread, the next walk waits            lane waits on its other bank.
                 ``OVERDUE`` at every stream 0 position and
                 loses stream 0, and every lane stalls.
 S7    serious   S5 at full load: lane 6 held in reset for       As S5.                                          ``test=review`` (lane 6 in reset for three

@@ -210,7 +210,9 @@ lane N             ``laneN_iq_tready`` is low in reset. Lane N goes offline, its
                    to 1.0, and it discards input until its next start of symbol. Its sections
                    are skipped and its banks released. From a section being sent the
                    sequencer finishes the frame in progress and at most one more frame of
-                   that section, whose reads are already queued, then releases the bank.
+                   that section, whose reads are already queued, then releases the bank. A
+                   commit that lane N has not taken is dropped for it, and GAIN keeps reading
+                   the gains it took before.
 core               Every lane goes offline and every configuration register returns to its
                    reset value. An open frame on ``egr_*`` is closed with one extra beat
                    (TLAST, TKEEP 0x1, zero data), and an open response on ``cfg_out`` is

@@ -203,6 +203,10 @@ which may feed logic directly. The rules at these ports are:
 * ``cfg_busy`` rises in the cycle after ``cfg_commit`` and stays high until
   the lane has loaded the new gains or has been reset. The top never writes ``cfg_wr`` or
   pulses ``cfg_commit`` while ``cfg_busy`` is high.
+* A lane reset clears ``cfg_busy`` and ``sec_online`` on the same ``core_clk``
+  edge. The top records a lane's gains as taken only when ``cfg_busy`` has
+  risen for the commit and then falls without ``sec_online`` falling on that
+  edge.
 
 7  Requests on one resource
 ===========================
@@ -241,14 +245,25 @@ Commit while idle with an empty       Taken at once.
 strobe queue
 Commit and a walk start within the    Free. Either this walk or the next one takes the
 crossing delay                        commit, and STATUS[0] clears when it is taken.
-Commit and a lane inside a symbol     The lane takes the gains at its next sos beat, which
-                                      is scaled with the new gains.
-Commit and a lane between symbols     The lane takes the gains at once.
+Commit and a lane inside a symbol     The lane takes the gains at the first sos beat taken
+                                      at its port after it has seen the commit, and that
+                                      beat is scaled with the new gains. A sos beat taken
+                                      before, even one still held in the input buffer, is
+                                      scaled with the old gains.
+Commit and a lane between symbols     The next symbol is scaled with the new gains. The lane
+                                      takes them at once, or once the beats of the previous
+                                      symbol and any sos beat have left its input buffer.
+Commit and a sos beat at the port     Free. That symbol is scaled with either the old or the
+within the crossing delay             new gains, and every later symbol with the new gains.
 Strobe during a walk                  Queued, 4 deep. A strobe into a full queue is dropped
                                       and counted in OVERFLOW.
 Strobe into a full queue in the       Free. The strobe is either walked or counted in
 cycle a walk starts                   OVERFLOW, never both.
-READ of GAIN during a commit          Free until STATUS[0] clears, then the new gain.
+READ of GAIN during a commit          Free until STATUS[0] clears, then the gains each lane
+                                      has taken. A lane whose commit a lane reset dropped
+                                      reads the gains it took before.
+Lane reset within 20 ns of a lane     Free. GAIN reads the gains of either commit for that
+taking a commit                       lane, and the lane runs at 1.0.
 READ of a counter as it counts        Free, the value before or after the event.
 Lane goes offline during a frame of   The sequencer finishes the frame in progress and at
 its section                           most one more frame of that section, whose reads are

@@ -173,11 +173,17 @@ changes one bit at every depth from 2 to 6. Each pointer crosses through a
 
 Gain writes go into an inactive copy of the four gains in the lane core
 domain. A commit (``cfg_commit``) raises ``cfg_busy`` and flips a toggle that is
-synchronized into ``lane_clk``. When the lane sees the toggle change, it loads
-the inactive copy into its active gains at once if it is between symbols, and
-otherwise at the next sos beat, which is then scaled with the new gains. The
-lane is between symbols from the fourth TLAST of a symbol until the next sos,
-and in its reset and discard states. After the load the lane returns an
+synchronized into ``lane_clk``. Each beat keeps the value of that toggle at
+which it was taken at the port. The new gains apply from the first sos beat
+taken at the port after the lane has seen the toggle change, and that beat is
+scaled with them. Every beat taken before it is scaled with the old gains,
+including a sos beat still held in the input buffer by a full write queue.
+The lane is between symbols from the fourth TLAST of a symbol until the next
+sos, in the order of beats at the port, and in its reset and discard states.
+A lane that is between symbols when it sees the toggle change loads the gains
+at once, unless its two-beat input buffer still holds a beat of the previous
+symbol or a sos beat. The load then waits for those beats to leave, or comes
+with the sos beat that takes the gains. After the load the lane returns an
 acknowledge toggle, which clears ``cfg_busy``. The inactive copy does not
 change while ``cfg_busy`` is high, so the lane samples a stable value
 (qualified crossing).
@@ -233,7 +239,8 @@ Bank tracker at the position                Action
 lane offline                                skip at once, count skipped
 occupied, d = 0 and same stream             consume the section
 occupied, d in 8..15, or d = 0 and lower    older section: wait for it to close, release
-stream                                      it unread, count stale, keep waiting
+stream                                      it unread, count stale, keep waiting (no
+                                            budget is spent)
 occupied, d in 1..7, or d = 0 and higher    expected section missing: skip, count skipped,
 stream                                      keep the section for its own walk
 not occupied                                wait while the walk's budget lasts, then skip
@@ -241,17 +248,23 @@ not occupied                                wait while the walk's budget lasts, 
 ==========================================  ==============================================
 
 Each walk has a budget of ``OVERDUE`` core cycles for waiting, set at the
-walk's start. It is spent in every cycle in which the walk waits at an empty
-bank or for an older section to close. Once it is spent, each further empty
-bank of the walk is skipped at once and an older section that has not closed
-is left for a later walk, and both are counted overdue.
+walk's start. It is spent only in cycles in which the walk waits at an empty
+bank. Once it is spent, each further empty bank of the walk is skipped at once
+and counted overdue. The wait for an older section at the walk's position
+spends no budget, and it ends when that section closes and is released or when
+its lane goes offline.
 
-During a walk, a closed section whose tag is older than the walk's (d in
-8..15) is released at once from any bank other than the one at the walk's
-position, and counted stale. Its lane could otherwise be waiting for that
-bank while the walk waits at the lane's other bank. A lane's release port
-carries one bank a cycle, and the walk's own release goes first, then the
-release of an offline lane's banks, then that of an older section.
+A section is passed when its tag is older than that of the walk in progress or
+of the last walk (d in 8..15), or when it has that walk's tag at a position the
+walk has left. Once a walk has ended, it has left every position. No section is
+passed before the first walk after a core reset. A passed section is released
+unread as soon as it is closed, whether a walk is in progress or not, and
+counted stale. At the walk's position the walk releases it itself. A section
+that a lane writes for a position already skipped, because the lane was
+offline or the budget was spent, is therefore released when it closes, and no
+lane waits for a later walk. A lane's release port carries one bank a cycle,
+and the walk's own release goes first, then the release of an offline lane's
+banks, then that of a passed section.
 
 A position is scheduled when the active schedule page holds an enabled entry
 for its lane and stream. The sequencer consumes a scheduled section by sending
@@ -274,12 +287,15 @@ ones. The online flag reaches the sequencer one cycle after the lane's last
 write beat has reached the bank tracker, because that beat can be word 0 of a
 section that has already claimed its bank.
 
-Note that the budget applies only to an empty bank and to an older section
-that has not closed. A section of the walk's symbol that has started and stops
-growing without TLAST holds the walk until its lane goes offline. ``OVERDUE``
-must be longer than the latest start of a lane's section after the start of
-its walk. A walk of a symbol without data lasts about ``OVERDUE`` core cycles,
-so walks keep pace with the strobes when ``OVERDUE`` is shorter than a symbol.
+Note that the budget applies only to an empty bank. A section that has
+started and stops growing without TLAST holds the walk at its position until
+its lane goes offline, whether it belongs to the walk's symbol or is older.
+``OVERDUE`` must be longer than the time a walk waits at empty banks. That time
+is at most the latest start of a section of the walk's symbol after the walk
+starts. At full load it is the latest start of a lane's first section after
+its strobe, plus about 0.1 us for word 0 to reach the bank tracker. A walk of a
+symbol without data lasts about ``OVERDUE`` core cycles, so walks keep pace
+with the strobes when ``OVERDUE`` is shorter than a symbol.
 
 3.4  Frames
 -----------
@@ -483,11 +499,14 @@ Address          Name        Access  Fields                          Reset
 ===============  ==========  ======  ==============================  ============
 
 GAIN at address 4l + s is the gain of stream s of lane l. A write sets the
-inactive copy, and a read returns the gain that the lane has taken from the
-last commit. MTU, DST_MAC,
-SRC_MAC, VLAN_TCI and OVERDUE read back their inactive copy, which is the
+inactive copy, and a read returns the gain that the lane has taken. A commit
+that a lane reset drops for that lane leaves its read value unchanged (section
+6.3). MTU, DST_MAC, SRC_MAC, VLAN_TCI and OVERDUE read back their inactive copy, which is the
 value last written. The counters saturate at 0xFFFF, are not cleared by a read,
-and are cleared by a core reset.
+and are cleared by a core reset. SKIPPED counts positions skipped because the
+lane is offline or the bank holds a later section. OVERDUES counts empty banks
+skipped once the budget is spent. STALE counts sections released unread
+because their walk has passed them.
 
 ABORTED counts the frames that the frame builder discards: the frame it is
 writing when an eth reset reaches the core side, every frame built until the
@@ -700,7 +719,9 @@ Reset alone        Effect
 lane N             The lane domain of lane N and both sides of its write queue are cleared.
                    ``iq_tready`` is low while the reset is asserted. The lane goes offline and
                    its active gains return to 0x8000. The sequencer skips its positions and
-                   releases its occupied banks. From a section being sent it finishes the frame
+                   releases its occupied banks. A section that the lane writes after it
+                   returns, for a position that a walk has already left, is released when it
+                   closes. From a section being sent it finishes the frame
                    in progress and at most one more frame of that section, whose reads are
                    already queued, then releases the bank. The reset itself does not change the
                    bank free flags. After the reset ends the lane discards input until its next
@@ -753,7 +774,8 @@ section of the next symbol, which is a later section, and the first uplink
 symbol is walked in full.
 
 The sequencer has a root gate of its own, which is open while a walk is in
-progress, a strobe is queued or a release is pending. The read path's root
+progress, a strobe is queued, a release is pending or a bank holds a closed
+section. The read path's root
 gate clocks the next-read loop, the read mux and the frame builder. It opens
 only for a frame descriptor, a schedule read or write, a bank write, a frame
 in flight or an egress abort, so a walk that waits at an empty bank clocks the
