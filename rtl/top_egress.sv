@@ -239,4 +239,33 @@ module top_egress (
     .egr_tready     (egr_tready)
   );
 
+
+  // ---------------------------------------------------------------------------
+  // Assertions
+  // ---------------------------------------------------------------------------
+
+`ifndef SYNTHESIS
+  logic       gray_reset   = 1'b0;
+  logic       gray_stepped = 1'b0;
+  logic [6:0] gray_before;
+  logic [6:0] gray_change;
+
+  // Pointer history since its first reset
+  always_ff @(posedge core_clk) begin
+    gray_reset   <= gray_reset | ~egress_rst_n;
+    gray_stepped <= gray_reset & egress_rst_n;
+    gray_before  <= write_gray;
+  end
+
+  assign gray_change = write_gray ^ gray_before;
+
+  // One bit a step
+  always_ff @(posedge core_clk) begin
+    if (gray_stepped) begin
+      assert ((gray_change & (gray_change - 7'd1)) == 7'd0)
+        else $error("FIFO write pointer steps from %b to %b", gray_before, write_gray);
+    end
+  end
+`endif
+
 endmodule

@@ -211,4 +211,34 @@ module top_egress_reader (
                      || skid_valid
                      || out_valid;
 
+
+  // ---------------------------------------------------------------------------
+  // Assertions
+  // ---------------------------------------------------------------------------
+
+`ifndef SYNTHESIS
+  logic       gray_reset   = 1'b0;
+  logic       gray_stepped = 1'b0;
+  logic [6:0] gray_before;
+  logic [6:0] gray_change;
+
+  // The flush returns the pointer to zero while the core side is held in
+  // reset, so that edge is not a step.
+  always_ff @(posedge clk) begin
+    gray_reset   <= gray_reset | ~rst_n;
+    gray_stepped <= gray_reset & rst_n & ~clear;
+    gray_before  <= read_gray;
+  end
+
+  assign gray_change = read_gray ^ gray_before;
+
+  // One bit a step
+  always_ff @(posedge clk) begin
+    if (gray_stepped) begin
+      assert ((gray_change & (gray_change - 7'd1)) == 7'd0)
+        else $error("FIFO read pointer steps from %b to %b", gray_before, read_gray);
+    end
+  end
+`endif
+
 endmodule
