@@ -80,12 +80,41 @@ module top_frame_builder (
     end
   end
 
+  // Length push
+  //
+  // The length goes to the eth side with the frame's eighth word, or with
+  // the last beat of a shorter frame. The eth side starts a frame only then,
+  // which gives it a lead over bank reads that lose a cycle to each write
+  // into the bank being read.
+  localparam int START_WORDS = 8;
+  localparam int WORD_BITS   = $clog2(START_WORDS);
+
+  logic [WORD_BITS-1:0] frame_words;
+  logic                 frame_pushed;
+  logic                 access_push;
+
+  assign access_push = !access_header && !frame_pushed
+                    && (access_last || (access_start[5] && frame_words == WORD_BITS'(START_WORDS - 1)));
+
+  always_ff @(posedge clk) begin
+    if (access_valid) begin
+      if (access_header) begin
+        frame_words  <= '0;
+        frame_pushed <= 1'b0;
+      end else begin
+        frame_words  <= frame_words + WORD_BITS'(access_start[5]);
+        frame_pushed <= frame_pushed || access_push;
+      end
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // Read data stage
   // ---------------------------------------------------------------------------
 
   logic        data_valid;
   logic        data_header;
+  logic        data_push;
   logic        data_discard;
   logic [4:0]  data_skip;
   logic [5:0]  data_high;
@@ -109,6 +138,7 @@ module top_frame_builder (
   // below its end.
   always_ff @(posedge clk) begin
     data_header  <= access_header;
+    data_push    <= access_push;
     data_discard <= access_discard;
     data_skip    <= access_skip;
     data_start   <= access_start[11:2];
@@ -190,7 +220,7 @@ module top_frame_builder (
   assign placed   = data_start[5] ? {place_16[31:0], place_16[63:32]} : place_16;
 
   logic         stage1_valid;
-  logic         stage1_header;
+  logic         stage1_push;
   logic         stage1_discard;
   logic [255:0] stage1_low;
   logic [31:0]  stage1_high;
@@ -209,7 +239,7 @@ module top_frame_builder (
   end
 
   always_ff @(posedge clk) begin
-    stage1_header  <= data_header;
+    stage1_push    <= data_push;
     stage1_discard <= data_discard;
     stage1_word    <= data_start[11:6];
     stage1_split   <= data_start[5:3];
@@ -231,7 +261,7 @@ module top_frame_builder (
   // ---------------------------------------------------------------------------
 
   logic         stage2_valid;
-  logic         stage2_header;
+  logic         stage2_push;
   logic         stage2_write;
   logic [255:0] stage2_low;
   logic [31:0]  stage2_high;
@@ -254,7 +284,7 @@ module top_frame_builder (
 
   // Macros below the split hold bytes that wrapped into the next word.
   always_ff @(posedge clk) begin
-    stage2_header <= stage1_header;
+    stage2_push   <= stage1_push;
     stage2_write  <= stage1_valid && !stage1_discard;
     stage2_low    <= stage1_low;
     stage2_high   <= stage1_high;
@@ -272,7 +302,12 @@ module top_frame_builder (
   // ---------------------------------------------------------------------------
 
   logic         write_commit;
+  logic         write_push;
   logic [6:0]   commit_word;
+  logic [6:0]   commit_target;
+  logic [6:0]   target_next;
+  logic         commit_behind;
+  logic [13:0]  write_length;
   logic [255:0] write_low;
   logic [31:0]  write_high;
   logic [63:0]  write_mask;
@@ -283,12 +318,12 @@ module top_frame_builder (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fifo_wen     <= 8'd0;
-      frame_push   <= 1'b0;
       write_commit <= 1'b0;
+      write_push   <= 1'b0;
     end else begin
       fifo_wen     <= stage2_enable & {8{stage2_keep}};
-      frame_push   <= stage2_keep && stage2_header;
       write_commit <= stage2_keep;
+      write_push   <= stage2_keep && stage2_push;
     end
   end
 
@@ -303,11 +338,11 @@ module top_frame_builder (
   end
 
   always_ff @(posedge clk) begin
-    write_low   <= stage2_low;
-    write_high  <= stage2_high;
-    write_mask  <= stage2_mask;
-    commit_word <= stage2_commit;
-    frame_len   <= stage2_length;
+    write_low    <= stage2_low;
+    write_high   <= stage2_high;
+    write_mask   <= stage2_mask;
+    commit_word  <= stage2_commit;
+    write_length <= stage2_length;
   end
 
   // The upper half repeats the rotated word, except for header bytes 32 to 35.
@@ -320,15 +355,38 @@ module top_frame_builder (
   end
 
   // Committed word count moves one cycle after the write register, so it
-  // never runs ahead of the bytes it covers.
+  // never runs ahead of the bytes it covers. It steps one word a cycle for
+  // its Gray copy, and a last beat that closes two words takes the second
+  // a cycle later, in the header or idle cycle that follows every last beat.
+  assign target_next = write_commit ? commit_word : commit_target;
+
   always_ff @(posedge clk) begin
     if (!rst_n || egress_abort) begin
-      fifo_wr_ptr <= 7'd0;
-    end else if (write_commit) begin
-      fifo_wr_ptr <= commit_word;
+      commit_target <= 7'd0;
+      commit_behind <= 1'b0;
+      fifo_wr_ptr   <= 7'd0;
+    end else begin
+      commit_target <= target_next;
+      commit_behind <= (target_next - fifo_wr_ptr) > 7'd1;
+      fifo_wr_ptr   <= fifo_wr_ptr + 7'(target_next != fifo_wr_ptr);
     end
   end
 
-  assign busy = access_valid || data_valid || stage1_valid || stage2_valid || write_commit || frame_push || (|fifo_wen);
+  // The length follows the words it needs by a cycle, so the eth side never
+  // sees it before them.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      frame_push <= 1'b0;
+    end else begin
+      frame_push <= write_push && !egress_abort;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    frame_len <= write_length;
+  end
+
+  assign busy = access_valid || data_valid || stage1_valid || stage2_valid || write_commit || write_push || frame_push
+              || (|fifo_wen) || commit_behind;
 
 endmodule
