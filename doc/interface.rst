@@ -103,7 +103,9 @@ Each frame (Specification section 3.5) starts on byte 0 of a beat and ends
 with ``egr_tlast``. ``egr_tkeep`` is all ones on every beat but the last, where
 the low (length mod 64) bits are set, or all 64 if that is 0. Between frames
 ``egr_tvalid`` may be low. Within a frame ``egr_tvalid`` is high in every
-cycle in which ``egr_tready`` is high. The core side fills the FIFO faster
+cycle in which ``egr_tready`` is high. A frame of up to 512 bytes reaches the
+port only once it is whole in the egress FIFO, and a longer frame once its
+first 512 bytes are. The core side fills the FIFO faster
 than the port drains it, so ``egr_tready`` may be held low for any time
 without loss. Backpressure that lasts longer than the release margin of
 Specification section 9.2 reaches the lane inputs as ``laneN_iq_tready`` low.

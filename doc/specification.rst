@@ -388,14 +388,19 @@ loaded at the end of cycle n + 1.
 The egress FIFO is 8 fakeregfile_64x64 macros side by side. Macro m holds bytes
 8m to 8m + 7 of each 512-bit word and has its own write address, so a 32-byte
 piece that straddles two FIFO words is written in one cycle. The frame builder
-writes bytes under ``wmask_in`` in the cycle they arrive, and the write pointer
-advances when a word is complete or the frame ends. Every frame starts on a
-word boundary.
+writes bytes under ``wmask_in`` in the cycle they arrive. The write pointer
+counts the words that are complete and, after a frame's last beat, the frame's
+partial last word. It moves by at most one word a cycle, so its Gray copy
+changes one bit a step. When a frame's last beat completes two words, the
+second is counted in the next cycle. Every frame starts on a word boundary.
 
-A frame-length queue of at least 4 entries, built of flops, carries each
-frame's length in bytes (14 bits) to the eth side. The length is pushed no
-later than the frame's first word, so the eth side can start a frame before
-the frame is complete.
+A frame-length queue of 64 entries, built of flops, carries each frame's
+length in bytes (14 bits) to the eth side. The length is pushed one cycle after
+the frame's eighth word is counted, or after its last word if the frame has
+fewer than eight, so the eth side never sees a length before those words. A
+frame of up to eight words (512 bytes, 17 PRBs) is therefore whole in the FIFO
+when the eth side starts it, and a longer frame starts eight words ahead of the
+bank reads (section 9.3).
 
 The sequencer issues a read only while the FIFO words that the issued reads
 will fill, counting the partial word and the header, stay within 64 less the
@@ -407,8 +412,8 @@ conservative.
 ----------------
 
 The eth side reads the FIFO into a 2-entry skid buffer that drives ``egr_*``.
-It starts a frame as soon as the frame's first word is committed and its
-length entry is present. TKEEP is all ones except on the last beat of a frame,
+It starts a frame once the frame's length entry is present and its first
+word is committed. TKEEP is all ones except on the last beat of a frame,
 where it has the low (length mod 64) bits set, or all ones if that is 0.
 Within a frame ``egr_tvalid`` stays high in every cycle in which ``egr_tready``
 is high.
@@ -947,15 +952,42 @@ stream s + 2 follows stream s at once and the lane stalls until the release.
 ---------------------------------
 
 The egress FIFO is 64 words (4,096 B) because that is the depth of the macro.
-The largest frame is 7,680 B (120 beats), so the eth side starts each frame
-from its first committed word and never waits for the whole frame.
+The largest frame is 7,680 B (120 words), so a frame cannot always be held
+whole before it is sent. The eth side starts a frame once eight of its words
+are committed, or all of them if it has fewer (section 3.7), and it must then
+find every further word committed when it needs it.
 
-Inside a frame the core side writes up to 32 B a core cycle and the eth side
-takes 64 B an eth cycle, which is 21.0 B a core cycle. The core side is 1.53
-times faster, so it stays ahead once a frame has started, because every PRB of
-a frame is written before the frame starts. It can lose up to a third of its
-cycles to stalls. Busy-check stalls come from the one lane that writes the
-bank being read, at most one in 27.4 core cycles, which is 3.6%.
+Inside a frame the core side issues one 32-byte read a core cycle and commits a
+word every 2 core cycles, while the eth side takes a word every 3.05 core
+cycles. A read loses one cycle to each write into the bank being read (section
+3.6). While a frame is read, only its own lane writes that bank, with later
+words of the same section, because every PRB of the frame was written before
+the frame started. The lane's write queue delivers at most ``WQ_DEPTH`` of these
+words back to back, as it drains after word 0 of the section has waited for the
+bank, and the lane pipeline then passes on at most four words that it held
+during the stall. Otherwise the lane adds at most one word a PRB (24 core
+cycles), except that a short last PRB and the padded last word of a section can
+each follow one lane cycle after the word before. A bank therefore takes at
+most 12 + n / 24 writes in any n core cycles.
+
+The length's Gray code changes one core cycle after that of the eighth word, so
+the eth side sees the length no earlier than those words. Allowing two eth
+cycles for the sampling of the two synchronizers, the eth side needs word k
+(counted from 0, k of 8 or more) no earlier than 3.05(k - 2) + 1 core cycles
+after word 7 is committed. The core side commits it 2(k - 7) + s core cycles
+after word 7, where s is the number of writes into the bank in between, so it
+stays ahead while s is at most 1.05k + 8.9. That is 17.3 at k = 8 and grows by
+1.05 a word, while the write bound allows s = 12.6 at k = 8, growing by less
+than 0.1 a word. The margin is at least 4.7 writes in every frame at every MTU,
+and a frame of up to eight words does not depend on the core side once it has
+started.
+
+The credit does not hold the core side back inside a started frame. It is
+short only while at least 55 words are committed and not yet read, which the
+eth side cannot read before the credit returns. A frame's length waits for
+eight of its words, which the credit always admits, because every frame ahead
+of it has been pushed and written whole, so the eth side frees its words, and
+eight words fit in the 63 that the credit allows.
 
 The credit loop runs from an eth read through the pointer synchronizer to a
 read issue, and from that read through the 7-cycle pipeline and the write
