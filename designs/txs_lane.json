@@ -4,6 +4,7 @@
     "rtl/txs_pkg.sv",
     "rtl/lib_sync.sv",
     "rtl/lib_reset_sync.sv",
+    "rtl/lib_port_reset.sv",
     "rtl/lib_clock_gate.sv",
     "rtl/lane_ingest.sv",
     "rtl/lane_gain_config.sv",

@@ -13,9 +13,12 @@ RESET_DATA := python3 scripts/reset_data.py $(addprefix --lib ,$(RESET_DATA_LIBS
 
 # No raw reset, nor a register that a reset clears at once, may reach an
 # input of a register that the reset leaves alone, other than a
-# synchronizer's first stage. Scan is held off, as in functional mode.
+# synchronizer's first stage. Scan is held off, as in functional mode. The
+# request port closes as a core reset asserts, and the decoder behind it is
+# not cleared, so the port's taken flag is the one register that decides on
+# that edge.
 reset-data:
-	$(RESET_DATA) --hold scan_en=0 --hold scan_mode=0 \
+	$(RESET_DATA) --hold scan_en=0 --hold scan_mode=0 --decision u_config.u_decoder.in_valid \
 	  --work $(RESET_DATA_WORK)/txs --report build/reports/reset_data.txt
 
 # The kept counter must fail on both of its unreset registers and not on its

@@ -7,6 +7,7 @@ module lane_ingest
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_rst_n,
 
   input  logic [31:0] iq_tdata,
   input  logic [15:0] iq_tuser,
@@ -22,6 +23,7 @@ module lane_ingest
   beat_t incoming;
   beat_t skid;
   logic  skid_valid;
+  logic  ready;
   logic  take;
   logic  refill;
 
@@ -37,8 +39,11 @@ module lane_ingest
   assign incoming.tag    = user[7:4];
   assign incoming.last   = iq_tlast;
 
-  assign iq_tready = ~skid_valid & rst_n;
-  assign take      = iq_tvalid & iq_tready;
+  // The port closes as the reset asserts, and the skid buffer follows the
+  // retimed reset alone. A beat taken between the two is cleared with it.
+  assign ready     = ~skid_valid & rst_n;
+  assign iq_tready = ready & port_rst_n;
+  assign take      = iq_tvalid & ready;
   assign refill    = advance | ~beat_valid;
 
   // Valid flags

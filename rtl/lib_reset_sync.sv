@@ -1,5 +1,5 @@
 // ---------------------------------------------------------------------------
-// lib_reset_sync.sv: asynchronous assert, synchronous release reset
+// lib_reset_sync.sv: reset synchronizer, both edges retimed
 // ---------------------------------------------------------------------------
 
 module lib_reset_sync (
@@ -8,17 +8,24 @@ module lib_reset_sync (
   output logic rst_n
 );
 
-  logic [2:0] reset_stage;
+  logic       clear_stage;
+  logic [1:0] reset_stage;
 
-  // These are the only flops with an asynchronous clear in the design.
+  // The raw reset clears the first stage alone. The two plain stages retime
+  // its assertion as well as its release, so every register that the reset
+  // clears changes on a clock edge and its other loads stay timed.
   always_ff @(posedge clk or negedge arst_n) begin
     if (!arst_n) begin
-      reset_stage <= 3'b000;
+      clear_stage <= 1'b0;
     end else begin
-      reset_stage <= {reset_stage[1:0], 1'b1};
+      clear_stage <= 1'b1;
     end
   end
 
-  assign rst_n = reset_stage[2];
+  always_ff @(posedge clk) begin
+    reset_stage <= {reset_stage[0], clear_stage};
+  end
+
+  assign rst_n = reset_stage[1];
 
 endmodule

@@ -9,6 +9,7 @@ module top_config (
   input  logic              core_rst_n_sync,
   input  logic              eth_clk,
   input  logic              eth_rst_n,
+  input  logic              eth_port_rst_n,
   input  logic              eth_rst_n_sync,
   input  logic              core_rst_n_eth,
 
@@ -134,6 +135,7 @@ module top_config (
     .clk                (eth_clk),
     .gated_clk          (decoder_clk),
     .rst_n              (eth_rst_n_sync),
+    .port_rst_n         (eth_port_rst_n),
     .flush_request      (flush_request),
     .core_ready         (core_rst_n_eth),
     .flush_busy         (flush_busy),

@@ -6,6 +6,7 @@ module top_config_decoder (
   input  logic        clk,
   input  logic        gated_clk,
   input  logic        rst_n,
+  input  logic        port_rst_n,
   input  logic        flush_request,
   input  logic        core_ready,
   output logic        flush_busy,
@@ -86,20 +87,27 @@ module top_config_decoder (
   logic        in_take;
   logic        in_open;
   logic        port_accept;
+  logic        in_free;
+  logic        in_ready;
   logic        flushing;
 
+  // The port closes as the eth reset asserts, and the input register follows
+  // the retimed eth reset alone. A core reset does not clear the decoder, so
+  // the port and in_valid close together on core_ready, which asserts at
+  // once. in_valid is the one register that takes that edge, and the framing
+  // and beat registers follow in_valid.
   assign flushing      = flush_request || flushing_state(state);
-  assign cfg_in_tready = rst_n && core_ready && !in_valid && !flushing;
-  assign port_accept   = cfg_in_tvalid && cfg_in_tready;
+  assign in_free       = rst_n && !in_valid && !flushing;
+  assign in_ready      = in_free && core_ready;
+  assign cfg_in_tready = in_ready && port_rst_n;
+  assign port_accept   = cfg_in_tvalid && in_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_valid <= 1'b0;
-      in_open  <= 1'b0;
     end else begin
       if (port_accept) begin
         in_valid <= 1'b1;
-        in_open  <= !cfg_in_tlast;
       end else if (in_take || flushing) begin
         in_valid <= 1'b0;
       end
@@ -107,7 +115,15 @@ module top_config_decoder (
   end
 
   always_ff @(posedge clk) begin
-    if (port_accept) begin
+    if (!rst_n) begin
+      in_open <= 1'b0;
+    end else if (in_valid) begin
+      in_open <= !in_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cfg_in_tvalid && in_free) begin
       in_data <= cfg_in_tdata;
       in_last <= cfg_in_tlast;
     end
@@ -126,9 +142,9 @@ module top_config_decoder (
   logic        out_open;
   logic        out_open_after_pop;
 
-  assign cfg_out_tvalid     = out_valid && rst_n;
+  assign cfg_out_tvalid     = out_valid && rst_n && port_rst_n;
   assign cfg_out_tkeep      = 8'hFF;
-  assign out_pop            = cfg_out_tvalid && cfg_out_tready;
+  assign out_pop            = out_valid && rst_n && cfg_out_tready;
   assign out_free           = !out_valid || out_pop;
   assign out_open_after_pop = out_pop ? !cfg_out_tlast : out_open;
 

@@ -8,6 +8,7 @@ module top_egress (
   input  logic              core_rst_n,
   input  logic              eth_clk,
   input  logic              eth_rst_n,
+  input  logic              eth_port_rst_n,
   input  logic              eth_rst_n_sync,
   input  logic              core_rst_n_eth,
 
@@ -222,6 +223,7 @@ module top_egress (
   top_egress_port u_port (
     .clk            (reader_clk),
     .rst_n          (eth_rst_n_sync),
+    .port_rst_n     (eth_port_rst_n),
     .in_valid       (out_valid),
     .in_data        (rdata),
     .in_last        (out_last),

@@ -5,6 +5,7 @@
 module top_egress_port (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         port_rst_n,
 
   // From the FIFO read
   input  logic         in_valid,
@@ -45,8 +46,10 @@ module top_egress_port (
   // Moves
   // ---------------------------------------------------------------------------
 
-  assign egr_tvalid = head_valid && rst_n;
-  assign pop        = egr_tvalid && egr_tready;
+  // TVALID falls as the reset asserts, and the pop follows the retimed
+  // reset alone. A beat popped between the two is cleared with it.
+  assign egr_tvalid = head_valid && rst_n && port_rst_n;
+  assign pop        = head_valid && rst_n && egr_tready;
   assign accept     = in_valid && !drain;
   assign head_free  = !head_valid || pop;
 

@@ -116,6 +116,7 @@ module txs (
   // ---------------------------------------------------------------------------
 
   logic core_rst_n_sync;
+  logic eth_port_rst_n;
   logic eth_rst_n_sync;
   logic core_rst_n_eth;
 
@@ -125,14 +126,23 @@ module txs (
     .rst_n  (core_rst_n_sync)
   );
 
-  lib_reset_sync u_eth_reset_sync (
+  // Eth ports close as eth_rst_n asserts. The eth side's own reset is
+  // retimed from this copy, so the raw reset reaches one chain in eth_clk.
+  lib_port_reset u_eth_port_reset (
     .clk    (eth_clk),
     .arst_n (eth_rst_n),
+    .rst_n  (eth_port_rst_n)
+  );
+
+  lib_reset_sync u_eth_reset_sync (
+    .clk    (eth_clk),
+    .arst_n (eth_port_rst_n),
     .rst_n  (eth_rst_n_sync)
   );
 
-  // Core reset seen on eth, for the egress and configuration flush
-  lib_reset_sync u_core_reset_eth_sync (
+  // Core reset seen on eth, asserted at once, for the request port and the
+  // egress and configuration flush
+  lib_port_reset u_core_reset_eth_sync (
     .clk    (eth_clk),
     .arst_n (core_rst_n),
     .rst_n  (core_rst_n_eth)
@@ -606,6 +616,7 @@ module txs (
     .core_rst_n      (core_rst_n),
     .eth_clk         (eth_clk),
     .eth_rst_n       (eth_rst_n),
+    .eth_port_rst_n  (eth_port_rst_n),
     .eth_rst_n_sync  (eth_rst_n_sync),
     .core_rst_n_eth  (core_rst_n_eth),
     .fifo_wen        (fifo_wen),
@@ -636,6 +647,7 @@ module txs (
     .core_rst_n_sync     (core_rst_n_sync),
     .eth_clk             (eth_clk),
     .eth_rst_n           (eth_rst_n),
+    .eth_port_rst_n      (eth_port_rst_n),
     .eth_rst_n_sync      (eth_rst_n_sync),
     .core_rst_n_eth      (core_rst_n_eth),
     .cfg_in_tdata        (cfg_in_tdata),

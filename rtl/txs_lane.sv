@@ -59,9 +59,19 @@ module txs_lane
 
   assign pair_arst_n = lane_rst_n & core_rst_n;
 
-  lib_reset_sync u_lane_reset (
+  // iq_tready falls as either raw reset asserts. The lane side's own reset
+  // is retimed from this copy, so the raw resets reach one chain in lane_clk.
+  logic lane_port_rst_n;
+
+  lib_port_reset u_lane_port_reset (
     .clk    (lane_clk),
     .arst_n (pair_arst_n),
+    .rst_n  (lane_port_rst_n)
+  );
+
+  lib_reset_sync u_lane_reset (
+    .clk    (lane_clk),
+    .arst_n (lane_port_rst_n),
     .rst_n  (lane_side_rst_n)
   );
 
@@ -131,6 +141,7 @@ module txs_lane
   lane_ingest u_ingest (
     .clk        (lane_clk),
     .rst_n      (lane_side_rst_n),
+    .port_rst_n (lane_port_rst_n),
     .iq_tdata   (iq_tdata),
     .iq_tuser   (iq_tuser),
     .iq_tvalid  (iq_tvalid),
