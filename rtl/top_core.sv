@@ -447,14 +447,18 @@ module top_core (
 `ifndef SYNTHESIS
   int unsigned cycle;
   int unsigned issue_cycle [$];
+  logic        checked = 1'b0;
 
+  // The synchronizer asserts on a clock edge, so registers hold their
+  // power-up values until the first reset has been seen.
   always_ff @(posedge core_clk) begin
-    cycle <= cycle + 1;
+    cycle   <= cycle + 1;
+    checked <= checked | ~core_rst_n_sync;
   end
 
   // One port per bank
   always_ff @(posedge core_clk) begin
-    if (core_rst_n_sync) begin
+    if (checked && core_rst_n_sync) begin
       assert ((bank_write & read_select) == 16'd0)
         else $error("bank %h sees a read and a write on one edge", bank_write & read_select);
     end
@@ -462,7 +466,7 @@ module top_core (
 
   // Reads only of written words of the section
   always_ff @(posedge core_clk) begin
-    if (core_rst_n_sync && read_issue) begin
+    if (checked && core_rst_n_sync && read_issue) begin
       assert (occupied[read_bank] && (32 * int'(read_address) < 28 * int'(prbs[read_bank])))
         else $error("read of bank %0d word %0d beyond %0d written PRBs", read_bank, read_address, prbs[read_bank]);
     end
@@ -470,7 +474,7 @@ module top_core (
 
   // Every kept beat reaches the FIFO write register within 7 cycles
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n_sync || egress_abort) begin
+    if (!checked || !core_rst_n_sync || egress_abort) begin
       issue_cycle.delete();
     end else begin
       if (beat_valid && !beat_discard) begin
