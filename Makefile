@@ -120,8 +120,9 @@ signoff:
 	test $$levels -eq 0 && test $$scripts -eq 0
 
 signoff-levels: lane-gds lane-reports lane-views top-gds top-reports
-	signoff run -j $(THREADS) signoff/txs_lane.toml
-	signoff run -j $(THREADS) signoff/txs.toml
+	signoff run -j $(THREADS) signoff/txs_lane.toml; lane=$$?; \
+	signoff run -j $(THREADS) signoff/txs.toml; top=$$?; \
+	test $$lane -eq 0 && test $$top -eq 0
 
 signoff-scripts: $(OWN_CHECKS)
 
