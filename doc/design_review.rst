@@ -77,7 +77,7 @@ R8    serious   A section that ends early, late or not at all   The lane closes 
                 leaves the walk waiting for word 239, a TLAST   from those counts, empty banks time out after   ``test=review`` (missing section, missing
                 past 256 words wraps over unread words, and a   ``OVERDUE``, older sections are released        symbol), ``test=vectors_gaps``
                 lane reset mid-frame let the lane overwrite a   unread, and a lane reset releases its banks
-                frame being read.                               after the frame in progress.
+                frame being read.                               after the frames already queued or prepared.
 R9    serious   Gating the core side of a queue in a downlink   Synchronizers, ``sym_*`` registers, input       ``test=idle`` (ends with a transfer waiting
                 slot also stops its pointer synchronizer, so    registers and gate enables run on the free      at every input), four-state reset simulation
                 the first uplink word never opens the gate.     clocks, and gates are open in reset.            (``make xreset-sim``)
@@ -100,10 +100,12 @@ R13   minor     FF delays are about 0.55 of SS, so one offset   Each offset has 
 R14   minor     A built tree carries offsets into shift, where  Shift is timed with the offsets, and the loop   Sign-off timing in ``shift`` mode
                 a late loop flop after a nominal neighbour      flops sit together in chain 35.
                 needs hold buffers.
-R15   minor     Registered ready and valid with synchronous     Ready and valid are gated by the synchronized   ``test=reset_phases`` (lane reset on each
-                reset are still high at the first edge after    reset, which asserts asynchronously.            beat of a word crossing into core)
-                assertion and take a transfer.                                                                  ``test=resets`` (request
-                                                                                                                offered during an eth reset)
+R15   minor     Registered ready and valid with synchronous     Ready and valid are gated by a 2-stage copy of  ``test=reset_phases`` (lane reset on each
+                reset are still high at the first edge after    the reset that the raw reset clears at once.    beat of a word crossing into core)
+                assertion and take a transfer.                  The logic behind them resets from a             ``test=resets`` (request
+                                                                synchronizer that retimes both edges, so other  offered during an eth reset),
+                                                                registers see a reset only on a clock edge or   ``make reset-data``
+                                                                through one registered decision.
 S1    serious   A core reset asserted into the eth side drops   The eth side finishes the beat, closes an open  ``test=resets`` (core reset under traffic),
                 ``egr_tvalid`` mid-beat and mid-frame. The MAC  frame with one beat of TLAST and TKEEP 0x1,     ``test=reset_phases`` (core reset on several
                 sees a frame with no TLAST, runs it into the    clears its pointers and acknowledges, and the   cycles of a frame, MAC checker expects the
@@ -127,7 +129,7 @@ S4    serious   When a section is missing, the walk takes the   Each section car
                 number of the walk before.                      released unread.
 S5    serious   A lane held in reset makes each of its four     An offline lane's positions are skipped at      ``test=review`` (one lane held in reset for
                 positions wait ``OVERDUE`` (16.7 us a walk),    once, and its banks are released after the      three symbols), the same at full load (S7)
-                so walks fall behind the strobes and the other  frame in progress.
+                so walks fall behind the strobes and the other  frames already queued or prepared.
                 lanes stall on their releases.
 S6    serious   Strobes keep their pace through a downlink      ``OVERDUE`` is a waiting budget for each walk,  ``test=downlink`` (six strobes at the
                 slot. With every lane online and silent, each   so an empty walk lasts about ``OVERDUE``. A     bench's pace, lanes online and silent, then

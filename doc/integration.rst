@@ -184,9 +184,13 @@ synchronized and bounded, so the chip needs no exception for them.
 5  Resets
 =========
 
-Each clock domain has its own active-low reset. A reset asserts
-asynchronously and is released through a 3-stage synchronizer in each domain
-that it clears. The minimum lengths are listed below.
+Each clock domain has its own active-low reset. Each raw reset clears the
+first stage of a 3-stage synchronizer in each domain that it resets, so the
+domain's logic is reset from the second clock edge after it and released on the
+third edge after it rises, or on the fifth in the lane and eth domains. Ready
+and valid outputs are gated with a 2-stage copy of the reset that the raw
+reset clears at once, so no transfer is taken on the edge at which a reset
+asserts. The minimum lengths are listed below.
 
 ===============  ==============  ====================================  ===================  ==========
 Reset            Own clock       Far clocks cleared                    Minimum              Length
@@ -197,7 +201,8 @@ Reset            Own clock       Far clocks cleared                    Minimum  
 ===============  ==============  ====================================  ===================  ==========
 
 Every clock must run while a reset is asserted, because the registers reset
-synchronously and the root clock gates are open in reset. No port accepts a
+synchronously, from the second edge after the reset asserts, and the root clock
+gates are open in reset. No port accepts a
 transfer while the logic behind it is in reset, and each ready output rises
 no earlier than the third edge of its clock after the release. What a reset
 of one domain does is summarized below. The full behaviour is in the
@@ -209,8 +214,9 @@ Reset alone        Effect seen at the ports
 lane N             ``laneN_iq_tready`` is low in reset. Lane N goes offline, its gains return
                    to 1.0, and it discards input until its next start of symbol. Its sections
                    are skipped and its banks released. From a section being sent the
-                   sequencer finishes the frame in progress and at most one more frame of
-                   that section, whose reads are already queued, then releases the bank. A
+                   sequencer finishes the frame in progress and at most two more frames of
+                   that section, which it has already queued or prepared, then releases the
+                   bank. A
                    commit that lane N has not taken is dropped for it, and GAIN keeps reading
                    the gains it took before.
 core               Every lane goes offline and every configuration register returns to its

@@ -268,9 +268,10 @@ Lane reset within 20 ns of a lane     Free. GAIN reads the gains of either commi
 taking a commit                       lane, and the lane runs at 1.0.
 READ of a counter as it counts        Free, the value before or after the event.
 Lane goes offline during a frame of   The sequencer finishes the frame in progress and at
-its section                           most one more frame of that section, whose reads are
-                                      already queued, then releases the bank and moves on.
-                                      The lane's other occupied bank is released as well.
+its section                           most two more frames of that section, which it has
+                                      already queued or prepared, then releases the bank and
+                                      moves on. The lane's other occupied bank is released
+                                      as well.
 FIFO full and a read to issue         The read waits for credit. The FIFO never overflows.
 ====================================  ========================================================
 
@@ -292,10 +293,10 @@ Reset              Port or crossing           Outcome
 ``laneN_rst_n``    lane N write queue         Both sides are cleared, and a word in transit is
                                               lost. The other lanes are not affected.
 ``laneN_rst_n``    ``egr_*``                  The sequencer finishes a frame of lane N in
-                                              progress and at most one more frame of that section,
-                                              whose reads are already queued, then releases the
-                                              bank. Lane N positions are skipped until the lane is
-                                              online.
+                                              progress and at most two more frames of that
+                                              section, which it has already queued or prepared,
+                                              then releases the bank. Lane N positions are skipped
+                                              until the lane is online.
 ``core_rst_n``     every ``laneN_iq_*``       Every ``laneN_iq_tready`` falls at once. Every lane
                                               discards input after release until its next sos.
 ``core_rst_n``     ``egr_*``                  The beat on the port is finished, an open frame is
@@ -327,7 +328,8 @@ Reset              Port or crossing           Outcome
 
 Only the core side of the egress FIFO stays in reset until the eth side has
 flushed. The lanes, the strobe queue, the sequencer and the configuration
-registers leave reset 3 core edges after ``core_rst_n`` rises. Frames built
+registers leave reset 3 core edges after ``core_rst_n`` rises. The lane side and
+the eth side leave reset 5 edges of their clocks after their resets rise. Frames built
 before the flush ends are discarded and counted in ABORTED. With
 ``egr_tready`` high the flush ends while a core reset of minimum length is
 still asserted. A ready output rises no earlier than the third edge of its

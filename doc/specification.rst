@@ -274,9 +274,9 @@ closes, so a stream that the schedule leaves out never holds its bank. After
 position 31 the walk ends.
 
 If a lane goes offline while its section is being consumed, the sequencer
-finishes the frame in progress and at most one more frame of that section,
-whose reads are already queued, then releases the bank whether the section is
-closed or not, and moves on. Every other occupied bank of that lane is released
+finishes the frame in progress and at most two more frames of that section,
+which it has already queued or prepared, then releases the bank whether the
+section is closed or not, and moves on. Every other occupied bank of that lane is released
 as well, so the lane can restart cleanly.
 
 The banks to release are those that were occupied when the lane went
@@ -653,15 +653,21 @@ build are kept in the offset table (Scheduled clock offsets, section 1).
 
 Each domain has its own active-low reset: ``core_rst_n``, ``eth_rst_n`` and
 ``lane0_rst_n`` to ``lane7_rst_n`` at the top, and ``lane_rst_n`` and
-``core_rst_n`` at the lane. Each reset is asserted asynchronously and released
-through a 3-stage reset synchronizer in each domain of each level. The flops of
-the reset synchronizers are the only flops with an asynchronous reset, because
-the ASAP7 scan flops have none. Every other register resets synchronously from
-the synchronized reset. Ready and valid outputs are gated with the synchronized
-reset, which asserts asynchronously, so no transfer is taken on the edge at
-which a reset asserts. No port accepts a transfer while the logic behind it is
-in reset, and a ready output rises no earlier than the third edge of its clock
-after the release.
+``core_rst_n`` at the lane. Each raw reset clears the first stage of a 3-stage
+reset synchronizer in each domain that it resets, so the domain's logic is reset
+from the second clock edge after it and released on the third edge after it
+rises. Ready and valid outputs are gated with a 2-stage copy of the reset that
+the raw reset clears at once, so no transfer is taken on the edge at which a
+reset asserts. In the lane and eth domains the synchronizer is fed from that
+copy and releases on the fifth edge. These are the only flops with an
+asynchronous reset, because the ASAP7 scan flops have none. Every other
+register resets synchronously from the synchronized reset. A raw reset reaches
+the data input of one register outside its own reset, the input valid flag of
+the configuration decoder, which closes with ``cfg_in_tready`` as the core
+reset asserts. The rest of the decoder follows that flag, so the race is
+resolved in one registered decision. No port accepts a
+transfer while the logic behind it is in reset, and a ready output rises no
+earlier than the third edge of its clock after the release.
 
 Each dual-clock crossing resets as a pair, as listed below.
 
@@ -675,8 +681,8 @@ Egress FIFO        core, eth    an eth reset is asserted into the core side, and
 Configuration      eth, core    paired like the egress FIFO
 =================  ===========  ==================================================================
 
-At the write queue and at the core side of the egress FIFO, a raw reset is
-asserted asynchronously into the far side's reset synchronizer. At every
+At the write queue and at the core side of the egress FIFO, a raw reset also
+clears the first stage of the far side's reset synchronizer. At every
 crossing each side holds its ready and valid low until the far side has left
 reset.
 
@@ -687,12 +693,13 @@ A reset must stay asserted until every register it clears has seen a clock
 edge in reset and every synchronizer that carries state across its crossings
 has flushed. Counted in cycles of the slowest clock involved, the need is:
 
+* 3 cycles for the reset synchronizer to assert,
 * 1 cycle for the root clock gate to open, since gates are open in reset,
 * 1 cycle for the synchronous reset of the near side's pointers and flags,
 * 2 cycles for the far side's 2-stage data synchronizers to flush,
 * 1 cycle for the far side's registers to take the flushed value.
 
-This is 5 cycles. The specified minimum is 16 cycles of the slowest clock
+This is 8 cycles. The specified minimum is 16 cycles of the slowest clock
 among the reset's own and the far clocks of every crossing it clears, which
 leaves room for any phase between the pulse and the far clock. The resulting
 minimum lengths are listed below.
@@ -726,9 +733,9 @@ lane N             The lane domain of lane N and both sides of its write queue a
                    its active gains return to 0x8000. The sequencer skips its positions and
                    releases its occupied banks. A section that the lane writes after it
                    returns, for a position that a walk has already left, is released when it
-                   closes. From a section being sent it finishes the frame
-                   in progress and at most one more frame of that section, whose reads are
-                   already queued, then releases the bank. The reset itself does not change the
+                   closes. From a section being sent it finishes the frame in progress and
+                   at most two more frames of that section, which it has already queued or
+                   prepared, then releases the bank. The reset itself does not change the
                    bank free flags. After the reset ends the lane discards input until its next
                    sos. A commit not yet taken by the lane is dropped for that lane and its
                    ``cfg_busy`` falls. The lane runs at gain 1.0 until a later commit reaches
