@@ -276,8 +276,8 @@ position 31 the walk ends.
 If a lane goes offline while its section is being consumed, the sequencer
 finishes the frame in progress and at most two more frames of that section,
 which it has already queued or prepared, then releases the bank whether the
-section is closed or not, and moves on. Every other occupied bank of that lane is released
-as well, so the lane can restart cleanly.
+section is closed or not, and moves on. Every other occupied bank of that lane
+is released as well, so the lane can restart cleanly.
 
 The banks to release are those that were occupied when the lane went
 offline. The sequencer marks them at that moment and clears each mark with its
