@@ -1612,6 +1612,107 @@ module txs_tb;
   endtask
 
   // ===========================================================================
+  // Run: section_rate
+  // ===========================================================================
+
+  localparam real ETH_MHZ        = 322.27;
+  localparam int  WIRE_OVERHEAD  = 24;
+  localparam real LINE_RATE_GBPS = 100.0;
+
+  // egress beats seen while the rate is watched
+  bit     rate_watch = 0;
+  longint rate_cycle = 0;
+  longint rate_first = -1;
+  longint rate_last  = 0;
+  longint rate_beats = 0;
+  longint rate_bytes = 0;
+  int     rate_frames = 0;
+  int     rate_frame_min = 0;
+  int     rate_frame_max = 0;
+  int     rate_frame_size = 0;
+
+  always @(posedge eth_clk) begin
+    rate_cycle++;
+    if (rate_watch && egr_tvalid && egr_tready) begin
+      if (rate_first < 0) rate_first = rate_cycle;
+      rate_last = rate_cycle;
+      rate_beats++;
+      rate_frame_size += $countones(egr_tkeep);
+      if (egr_tlast) begin
+        if (rate_frames == 0 || rate_frame_size < rate_frame_min) rate_frame_min = rate_frame_size;
+        if (rate_frame_size > rate_frame_max) rate_frame_max = rate_frame_size;
+        rate_bytes += rate_frame_size;
+        rate_frames++;
+        rate_frame_size = 0;
+      end
+    end
+  end
+
+  // Streams 0 and 1 of every lane are written and closed before their
+  // strobe, so the walk finds 16 sections waiting and the port's busy share
+  // from the first beat to the end of the last frame is the rate with a
+  // backlog. The lanes' pipelines are not visible at the ports, so the
+  // strobe waits 1 us after the last lane beat is taken.
+  task automatic run_section_rate();
+    config_t     cfg;
+    walk_t       walk;
+    int          samples [8][4];
+    int          prbs;
+    int          mtu;
+    int          symbol;
+    int          expected;
+    logic [23:0] number;
+    longint      cycles;
+    real         wire_gbps;
+
+    prbs = 1;
+    mtu  = 9000;
+    void'($value$plusargs("rate_prbs=%d", prbs));
+    void'($value$plusargs("rate_mtu=%d", mtu));
+    $display("section_rate: %0d PRBs a section, MTU %0d", prbs, mtu);
+    if (prbs < 1 || prbs > CARRIER || mtu < 64 || mtu > 9000) begin
+      fail($sformatf("section_rate: %0d PRBs at MTU %0d is outside 1 to 273 PRBs and MTU 64 to 9000", prbs, mtu));
+      return;
+    end
+
+    deadline_ns = 200000.0;
+    cfg = make_config(mtu, 0, '1);
+    power_on(cfg);
+
+    // sections written, then the strobe
+    foreach (samples[lane, stream]) samples[lane][stream] = (stream < 2) ? 12 * prbs : 0;
+    number = next_sym_num;
+    queue_symbol(samples, 0, 0.0, 0, 8'h00, symbol);
+    while (!lanes_empty()) #50;
+    #1000;
+    rate_watch = 1;
+    strobes.push_back('{symbol, number, 0.0, $realtime});
+    drain(1000);
+    rate_watch = 0;
+
+    walk.symbol = symbol;
+    expected    = walk_frames(walk, configs.size() - 1).size();
+    if (rate_frames != expected) begin
+      fail($sformatf("section_rate: %0d frames sent, the 16 sections make %0d", rate_frames, expected));
+    end
+    if (rate_first < 0) begin
+      fail("section_rate: no beat on egr_*");
+      return;
+    end
+
+    // 100GbE line rate
+    cycles    = rate_last - rate_first + 1;
+    wire_gbps = 8.0 * real'(rate_bytes + WIRE_OVERHEAD * rate_frames) * ETH_MHZ / 1000.0 / real'(cycles);
+    $display("FIGURE section_busy_pct %0.2f", 100.0 * real'(rate_beats) / real'(cycles));
+    $display("FIGURE section_frames %0d", rate_frames);
+    $display("FIGURE section_bytes %0d", rate_bytes);
+    $display("FIGURE section_frame_min_bytes %0d", rate_frame_min);
+    $display("FIGURE section_frame_max_bytes %0d", rate_frame_max);
+    $display("FIGURE section_eth_cycles %0d", cycles);
+    $display("FIGURE section_line_rate_pct %0.2f", 100.0 * wire_gbps / LINE_RATE_GBPS);
+  endtask
+
+  // ===========================================================================
   // Run: vectors
   // ===========================================================================
 
@@ -1853,6 +1954,14 @@ module txs_tb;
 
   initial begin
     wait (test_started);
+    if (test_name == "section_rate") begin
+      run_section_rate();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
     if (test_name == "vectors") begin
       run_vectors();
       test_finished = 1'b1;
@@ -1880,7 +1989,7 @@ module txs_tb;
     $display("txs_tb: test %s seed %0d core period %0.5f ns", test_name, seed, core_period);
 
     if (!(test_name inside {"workload", "idle", "slot", "resets", "reset_phases", "config", "mtu", "tlast",
-                            "backpressure", "review", "downlink", "vectors", "vectors_gaps"})) begin
+                            "backpressure", "review", "downlink", "section_rate", "vectors", "vectors_gaps"})) begin
       fail($sformatf("unknown test %s", test_name));
     end
     test_started = 1'b1;
