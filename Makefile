@@ -72,9 +72,11 @@ SIGNOFF_CI := signoff run -j $(CI_THREADS)
 SIGNOFF_OUT := build/signoff_ci
 
 # Function checks of the top's bench, the lane placed to global placement with
-# its flow checks, early sign-off of both levels, the floorplan check and the
-# reset-data rule with its kept bad cases.
-ci: ci-place ci-function ci-early check-floorplan-lane check-floorplan-fails reset-data reset-data-fails
+# its flow checks, early sign-off of both levels, the floorplan check, the
+# reset-data rule with its kept bad cases and the egress rate rule on its
+# kept bad logs.
+ci: ci-place ci-function ci-early check-floorplan-lane check-floorplan-fails reset-data reset-data-fails \
+    egress-rate-fails
 
 ci-function:
 	$(SIGNOFF_CI) signoff/txs.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/txs
@@ -110,7 +112,7 @@ check-floorplan-fails: lane-place
 # Every level from a clean checkout to GDS, the sign-off command on the lane
 # and then the top, and the project's own checks. Every check runs even when
 # an earlier one fails, and the target fails if any did.
-OWN_CHECKS := scan-sim xreset-sim reset-data idle-power timing-checks views views-check
+OWN_CHECKS := scan-sim xreset-sim reset-data egress-rate idle-power timing-checks views views-check
 
 # The project's checks run after a failing sign-off run too; the target
 # fails afterwards if either did.

@@ -10,7 +10,7 @@ EGRESS_RATE := python3 scripts/egress_rate.py --threads $(EGRESS_THREADS)
 
 .PHONY: egress-rate egress-rate-fails
 
-# Sections of 1 and 2 PRBs fall short of the target, because each section
+# Sections under 5 PRBs fall short of the target, because each section
 # costs a walk position, so this target fails and is listed as a miss.
 egress-rate:
 	$(EGRESS_RATE) --work $(EGRESS_WORK)/runs --report build/reports/egress_rate.txt

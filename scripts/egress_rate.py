@@ -14,7 +14,7 @@ from pathlib import Path
 
 from wq_depths import ERROR_LINE, PACKAGE, ROOT, DepthError, build, run
 
-CASES = [(1, 9000), (2, 9000), (273, 64), (273, 1500), (273, 9000)]
+CASES = [(1, 9000), (2, 9000), (3, 9000), (4, 9000), (5, 9000), (273, 64), (273, 1500), (273, 9000)]
 TARGET_PCT = 100.0
 FIGURES = ["section_busy_pct", "section_line_rate_pct", "section_frames", "section_bytes", "section_eth_cycles",
            "section_frame_min_bytes", "section_frame_max_bytes"]
