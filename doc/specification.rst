@@ -927,6 +927,14 @@ preamble and gap, a symbol of 32 full sections is 256,128 B on the wire,
 which is 57.4 Gb/s and 57% of the port. The FIFO sends these frames as 127 beats
 a section, 4,064 beats a symbol, 35% of the eth cycles.
 
+Each section also costs the sequencer a walk position. It waits for the header,
+the reads and one idle cycle before the release, and builds the next
+descriptor only after it, so a 1-PRB section takes about 12 core cycles and a
+2-PRB section about 13. Sections of fewer than 5 PRBs therefore fall short of
+the line rate of section 9.10. In ``make egress-rate`` at 7d8bc60, sections of
+1 to 4 PRBs reach 60.5%, 72.5%, 83.7% and 92.1% of it, sections of 5 PRBs
+100.6%, and 273-PRB sections 162% to 172% at MTUs of 64 to 9,000 bytes.
+
 9.2  Write queue depth
 ----------------------
 
@@ -1198,4 +1206,6 @@ Ingest stall cycles at full load    0
 ==================================  =========================================
 
 The line rate counts 24 bytes a frame of FCS, preamble and gap, as in section
-9.1.
+9.1, against 100 Gb/s. It is measured from the first beat to the last frame of
+a backlog of 16 closed sections of one size, with ``egr_tready`` high
+(``make egress-rate``).
