@@ -1612,6 +1612,299 @@ module txs_tb;
   endtask
 
   // ===========================================================================
+  // Run: startup
+  // ===========================================================================
+
+  // Queues a symbol at the radio's timing. The strobe goes at strobe_ns
+  // whatever the data does, and each lane offers its first beat at a time
+  // of its own, 0.1 to 1.5 us after the strobe.
+  task automatic radio_symbol(input int samples, input real strobe_ns, output int symbol);
+    beat_t       beat;
+    logic [23:0] number;
+    logic [3:0]  tag;
+    real         start_ns;
+
+    symbol       = symbol_count++;
+    number       = next_sym_num;
+    next_sym_num = advance(next_sym_num);
+    tag          = number[3:0];
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      start_ns = strobe_ns + 100.0 + real'(random_below(1401));
+      for (int stream = 0; stream < STREAMS; stream++) begin
+        add_section(symbol, lane, stream, samples, symbol % 2);
+        for (int i = 0; i < samples; i++) begin
+          beat.data       = sample_word(symbol, lane, stream, i, symbol % 2);
+          beat.first      = (stream == 0 && i == 0);
+          beat.user       = {8'h00, tag, 2'(stream), 1'b0, 1'(beat.first)};
+          beat.last       = (i == samples - 1);
+          beat.symbol     = symbol;
+          beat.not_before = beat.first ? start_ns : 0.0;
+          lane_beats[lane].push_back(beat);
+        end
+      end
+    end
+    strobes.push_back('{symbol, number, 0.0, strobe_ns});
+  endtask
+
+  // Waits for the queued beats, strobes and frames, up to limit_ns. A lane
+  // kept a symbol behind never empties, so the run ends on the limit and
+  // reports what is left.
+  task automatic settle(input string run, input real limit_ns);
+    while (!(lanes_empty() && strobes.size() == 0) && $realtime < limit_ns) #100;
+    while (($realtime - last_beat_ns < 800.0 || egr_tvalid) && $realtime < limit_ns) #100;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane_beats[lane].size() > 0) begin
+        fail($sformatf("%s: lane %0d still holds %0d beats at %0.1f us", run, lane, lane_beats[lane].size(),
+                       $realtime / 1000.0));
+      end
+    end
+  endtask
+
+  task automatic expect_whole_walk(input string run, input int symbol);
+    walk_t walk;
+    int    expected;
+    int    received;
+    walk.symbol = symbol;
+    expected    = walk_frames(walk, configs.size() - 1).size();
+    received    = frames_of_walk.exists(symbol) ? frames_of_walk[symbol] : 0;
+    $display("%s: symbol %0d sent %0d of its %0d frames", run, symbol, received, expected);
+    if (received != expected) fail($sformatf("%s: symbol %0d sent %0d of its %0d frames", run, symbol, received, expected));
+  endtask
+
+  task automatic expect_walk_counters(input string run, input int skipped, input int overdues, input int stale);
+    int counts [3];
+    for (int i = 0; i < 3; i++) read_counter(A_COUNTERS + i, counts[i]);
+    $display("%s: SKIPPED %0d OVERDUES %0d STALE %0d", run, counts[0], counts[1], counts[2]);
+    if (counts[0] != skipped || counts[1] != overdues || counts[2] != stale) begin
+      fail($sformatf("%s: SKIPPED %0d OVERDUES %0d STALE %0d, expected %0d %0d %0d", run, counts[0], counts[1], counts[2],
+                     skipped, overdues, stale));
+    end
+  endtask
+
+  task automatic expect_no_stalls(input string run, input int baseline [8]);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane_stalls[lane] != baseline[lane]) begin
+        fail($sformatf("%s: lane %0d held iq_tready low under a beat for %0d cycles", run, lane,
+                       lane_stalls[lane] - baseline[lane]));
+      end
+    end
+  endtask
+
+  // Full load from a cold start: the first strobe finds every lane offline,
+  // so symbol 0 may be lost, and every later symbol must go out whole with
+  // no ingest stall.
+  task automatic run_startup();
+    config_t cfg;
+    int      symbols [6];
+    int      stalls [8];
+    real     strobe_ns;
+
+    deadline_ns = 260000.0;
+    cfg = make_config(1500, 0, '1);
+    power_on(cfg);
+
+    strobe_ns = $realtime + 500.0;
+    for (int k = 0; k < 6; k++) radio_symbol(12 * CARRIER, strobe_ns + k * RADIO_SYMBOL, symbols[k]);
+    for (int lane = 0; lane < LANES; lane++) lane_disturbed(lane, symbols[0], symbols[0]);
+
+    count_stalls = 1'b1;
+    #(strobe_ns + RADIO_SYMBOL - $realtime);
+    foreach (stalls[lane]) stalls[lane] = lane_stalls[lane];
+    $display("startup: %0d stall cycles on all lanes in symbol 0", stalls.sum());
+    settle("startup", strobe_ns + 6.0 * RADIO_SYMBOL);
+    count_stalls = 1'b0;
+
+    expect_no_stalls("startup after symbol 0", stalls);
+    for (int k = 1; k < 6; k++) expect_whole_walk("startup", symbols[k]);
+    expect_walk_counters("startup", POSITIONS, 0, POSITIONS);
+  endtask
+
+  // ===========================================================================
+  // Run: startup_reset
+  // ===========================================================================
+
+  // A core reset in the middle of a full-load symbol leaves every lane
+  // offline at the next strobe, as at start-up. The lanes are online before
+  // the first timed strobe, so the symbols ahead of the reset are walked in
+  // full.
+  task automatic run_startup_reset();
+    config_t cfg;
+    int      prbs [4];
+    int      symbol;
+    int      symbols [7];
+    int      early [8];
+    int      stalls [8];
+    real     strobe_ns;
+
+    deadline_ns = 300000.0;
+    cfg = make_config(1500, 0, '1);
+    power_on(cfg);
+    prbs = '{8, 6, 10, 7};
+    next_start = $realtime;
+    paced_symbol(prbs, 0.0, 0, 8'h00, symbol);
+    drain(400);
+
+    strobe_ns = $realtime + 500.0;
+    for (int k = 0; k < 7; k++) radio_symbol(12 * CARRIER, strobe_ns + k * RADIO_SYMBOL, symbols[k]);
+    for (int lane = 0; lane < LANES; lane++) lane_disturbed(lane, symbols[2], symbols[2]);
+
+    // reset 10 us into symbol 1
+    foreach (early[lane]) early[lane] = lane_stalls[lane];
+    count_stalls = 1'b1;
+    #(strobe_ns + RADIO_SYMBOL + 10000.0 - $realtime);
+    count_stalls = 1'b0;
+    expect_no_stalls("startup_reset before the core reset", early);
+    expect_whole_walk("startup_reset", symbols[0]);
+
+    begin_core_reset();
+    #(CORE_RESET);
+    core_rst_n = 1'b1;
+    apply_config(cfg);
+    fork
+      close_cut_window();
+    join_none
+
+    #(strobe_ns + 3.0 * RADIO_SYMBOL - $realtime);
+    foreach (stalls[lane]) stalls[lane] = lane_stalls[lane];
+    count_stalls = 1'b1;
+    settle("startup_reset", strobe_ns + 7.0 * RADIO_SYMBOL);
+    count_stalls = 1'b0;
+
+    expect_no_stalls("startup_reset after the first symbol", stalls);
+    for (int k = 3; k < 7; k++) expect_whole_walk("startup_reset", symbols[k]);
+    expect_walk_counters("startup_reset", POSITIONS, 0, POSITIONS);
+  endtask
+
+  // ===========================================================================
+  // Run: gain_readback
+  // ===========================================================================
+
+  task automatic expect_gain_reads(input string what, input logic [15:0] expected [32]);
+    logic [63:0] words [$];
+    int          wrong;
+    cfg_read(A_GAIN, 32, words);
+    wrong = 0;
+    foreach (words[i]) begin
+      if (words[i] != 64'(expected[i])) begin
+        if (wrong < 4) fail($sformatf("%s: GAIN %0d reads %04h, expected %04h", what, i, words[i][15:0], expected[i]));
+        wrong++;
+      end
+    end
+    if (words.size() == 32) begin
+      $display("gain_readback: %s: GAIN 12 to 15 read %04h %04h %04h %04h, %0d of 32 wrong", what, words[12][15:0],
+               words[13][15:0], words[14][15:0], words[15][15:0], wrong);
+    end
+  endtask
+
+  // Every lane's frames from now on are judged against the newest gains
+  // alone.
+  function automatic void gains_settled();
+    foreach (lane_epoch_floor[lane]) lane_epoch_floor[lane] = configs.size() - 1;
+  endfunction
+
+  function automatic config_t with_gains(config_t cfg, logic [15:0] base);
+    foreach (cfg.gain[i]) cfg.gain[i] = base + 16'(i);
+    return cfg;
+  endfunction
+
+  // A commit that lane 3 drops through its reset, first with the reset held
+  // across the commit, then with the reset inside a symbol while the commit
+  // waits for the lane's next sos. GAIN keeps the gains that lane 3 took,
+  // and the lane runs at 1.0 until a later commit reaches it.
+  task automatic run_gain_readback();
+    config_t     first;
+    config_t     dropped;
+    config_t     later;
+    config_t     pending;
+    config_t     running;
+    logic [15:0] expected [32];
+    logic [63:0] words [$];
+    logic [7:0]  status;
+    int          prbs [4];
+    int          long_prbs [4];
+    int          symbol;
+
+    prbs      = '{6, 5, 7, 4};
+    long_prbs = '{40, 40, 40, 40};
+    first     = with_gains(make_config(1500, 0, '1), 16'h1000);
+    dropped   = with_gains(first, 16'h7000);
+    later     = with_gains(first, 16'h2000);
+    pending   = with_gains(first, 16'h6000);
+
+    power_on(first);
+    wait_unlocked();
+    gains_settled();
+    expect_gain_reads("every lane took 0x1000 + i", first.gain);
+    next_start = $realtime;
+    paced_symbol(prbs, 0.0, 0, 8'h00, symbol);
+    drain(400);
+    expect_whole_walk("gain_readback", symbol);
+
+    // lane 3 held in reset across the commit
+    lane_rst_n[3] = 1'b0;
+    #(LANE_RESET);
+    write_config(dropped);
+    cfg_commit(status);
+    if (status != ST_OK) fail($sformatf("commit with lane 3 in reset answered status %02h", status));
+    running = dropped;
+    for (int stream = 0; stream < STREAMS; stream++) running.gain[12 + stream] = 16'h8000;
+    push_config(running);
+    wait_unlocked();
+    expected = dropped.gain;
+    for (int stream = 0; stream < STREAMS; stream++) expected[12 + stream] = first.gain[12 + stream];
+    expect_gain_reads("commit dropped by a held lane 3 reset", expected);
+
+    lane_rst_n[3] = 1'b1;
+    #100;
+    gains_settled();
+    paced_symbol(prbs, 0.0, 1, 8'h00, symbol);
+    drain(400);
+    expect_whole_walk("gain_readback", symbol);
+    expect_gain_reads("lane 3 back at 1.0", expected);
+
+    // a later commit reaches lane 3 again
+    apply_config(later);
+    wait_unlocked();
+    gains_settled();
+    expect_gain_reads("every lane took 0x2000 + i", later.gain);
+    paced_symbol(prbs, 0.0, 0, 8'h00, symbol);
+    drain(400);
+    expect_whole_walk("gain_readback", symbol);
+
+    // lane 3 reset inside a symbol while the commit waits for its next sos
+    write_config(pending);
+    paced_symbol(long_prbs, 0.0, 0, 8'h00, symbol);
+    wait_offered(symbol);
+    #300;
+    cfg_commit(status);
+    if (status != ST_OK) fail($sformatf("commit inside a symbol answered status %02h", status));
+    running = pending;
+    for (int stream = 0; stream < STREAMS; stream++) running.gain[12 + stream] = 16'h8000;
+    push_config(running);
+    cfg_read(A_STATUS, 1, words);
+    if (words.size() != 1 || !words[0][0] || lane_beats[3].size() < 12 * 40) begin
+      fail("lane 3 left its symbol or took the commit before its reset, so the case was not reached");
+    end
+    lane_rst_n[3] = 1'b0;
+    lane_flush[3] = 1;
+    lane_disturbed(3, lane_front(3) - 2, lane_front(3));
+    #(LANE_RESET);
+    lane_rst_n[3] = 1'b1;
+    drain(400);
+    wait_unlocked();
+    expected = pending.gain;
+    for (int stream = 0; stream < STREAMS; stream++) expected[12 + stream] = later.gain[12 + stream];
+    expect_gain_reads("commit dropped by a lane 3 reset inside a symbol", expected);
+
+    gains_settled();
+    paced_symbol(prbs, 0.0, 1, 8'h00, symbol);
+    drain(400);
+    expect_whole_walk("gain_readback", symbol);
+    expect_gain_reads("lane 3 back at 1.0 after the second reset", expected);
+  endtask
+
+  // ===========================================================================
   // Run: vectors
   // ===========================================================================
 
@@ -1868,6 +2161,30 @@ module txs_tb;
   end
 
   initial begin
+    wait (test_started);
+    if (test_name == "startup") begin
+      run_startup();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "startup_reset") begin
+      run_startup_reset();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "gain_readback") begin
+      run_gain_readback();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     foreach (lane_flush[lane]) lane_flush[lane] = 0;
@@ -1880,7 +2197,8 @@ module txs_tb;
     $display("txs_tb: test %s seed %0d core period %0.5f ns", test_name, seed, core_period);
 
     if (!(test_name inside {"workload", "idle", "slot", "resets", "reset_phases", "config", "mtu", "tlast",
-                            "backpressure", "review", "downlink", "vectors", "vectors_gaps"})) begin
+                            "backpressure", "review", "downlink", "vectors", "vectors_gaps", "startup",
+                            "startup_reset", "gain_readback"})) begin
       fail($sformatf("unknown test %s", test_name));
     end
     test_started = 1'b1;
