@@ -169,7 +169,10 @@
       "+test=review",
       "+test=downlink",
       "+test=vectors",
-      "+test=vectors_gaps"
+      "+test=vectors_gaps",
+      "+test=startup",
+      "+test=startup_reset",
+      "+test=gain_readback"
     ],
     "timescale": "1ns/1ps"
   },
