@@ -99,6 +99,11 @@ R29  fb62a37  txs       tree       +0.5      0         +7.1       n/m       n/m 
 R29  fb62a37  txs       global     +84.6     0         -26.6      0         n/m     n/m         r29_run.rst
 R29  fb62a37  txs       ECO        +5.3      0         +8.4       n/a       n/m     45,538      r29_run.rst
 R29  fb62a37  txs       sign-off   +5.3      0         +8.2       0         0       45,538      r29_run.rst
+R30  151c116  txs       tree       -1.3      -2.3      +8.1       n/m       n/m     n/m         r31_run.rst
+R30  151c116  txs       global     +66.9     0         -29.9      0         n/m     n/m         r31_run.rst
+R30  151c116  txs       ECO        +5.3      0         +9.7       n/a       n/m     45,804      r31_run.rst
+R31  5516700  txs_lane  sign-off   +295.4    0         +1.9       0         0       14,560      r31_run.rst
+R31  5516700  txs       sign-off   +5.3      0         +7.5       0         0       45,804      r31_run.rst
 ===  =======  ========  =========  ========  ========  =========  ========  ======  ==========  ======================
 
 The slack column gives the worst clock of the level (core_clk at both
@@ -164,3 +169,6 @@ of each commit, for the idle power attempts on the downlink slot; their
 rows are the tree stage's own figures at its end. R29 is the whole run at
 fb62a37 (R28's tree stage, gates tapped early), without a restart; its
 global-route row is the report session's estimate before the ECO stage.
+R30 is the one layout of the mended RTL, a whole run at 151c116 that stopped
+after the lane's sign-off; R31 is the sign-off of 5516700 on R30's databases,
+whose stages were all up to date.
