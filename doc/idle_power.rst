@@ -2,7 +2,7 @@
 .. idle_power.rst: idle against full-load standard-cell power
 .. ---------------------------------------------------------------------------
 
-.. |run| replace:: R29
+.. |run| replace:: R31
 
 =================================
 Maas-Ymir TXS Idle Power
@@ -27,8 +27,8 @@ is given beside it without a verdict.
 =========  ================  =========  =====  =======  =====  ======  ===========  ============
 Level      Scope             Full load  Idle   Ratio    Limit  Result  Stress case  Stress ratio
 =========  ================  =========  =====  =======  =====  ======  ===========  ============
-txs        top, own cells    8.530      2.361  27.7%    15%    miss    4.108        48.2%
-txs_lane   ``u_lane0``       2.990      0.326  10.9%    15%    met     0.326        10.9%
+txs        top, own cells    8.960      2.431  27.1%    15%    miss    4.468        49.9%
+txs_lane   ``u_lane0``       2.990      0.335  11.2%    15%    met     0.335        11.2%
 =========  ================  =========  =====  =======  =====  ======  ===========  ============
 
 The top misses its limit and the lane meets it. The same power is listed
@@ -38,12 +38,12 @@ below by group, full load against idle, in mW.
 Level      Sequential  Sequential  Combinational  Combinational  Clock       Clock
            full load   idle        full load      idle           full load   idle
 =========  ==========  ==========  =============  =============  ==========  ==========
-txs        3.360       0.529       1.280          0.054          3.880       1.770
-txs_lane   1.050       0.132       1.490          0.004          0.452       0.190
+txs        3.440       0.535       1.290          0.063          4.270       1.830
+txs_lane   1.050       0.134       1.490          0.004          0.459       0.197
 =========  ==========  ==========  =============  =============  ==========  ==========
 
 The SRAMs and the lane blocks are not part of the top's figure. The 25 SRAMs
-at the top draw 31.970 mW at full load and 3.259 mW at idle (estimate,
+at the top draw 32.140 mW at full load and 3.259 mW at idle (estimate,
 typical-only views).
 
 2  Activity
@@ -128,32 +128,30 @@ branch. The free-running branch of each clock runs from its port to the
 clock pins of the gates and of the registers that stay on. Each gate, its
 clones together, has the branch below it, with the share of the window in
 which it was open. In the slot run of run |run| the sequencer's gate is
-open for 12.06% of the window and draws 0.250 mW with its branch, and every
-other gate is open for at most 0.09%. The 1,208 clock buffers below gates
-that stayed shut read leakage only, so the timer follows the gates'
-annotated outputs. The free-running branches are listed below by part, in
-mW at idle.
+open for 12.06% of the window and draws 0.293 mW with its branch (0.154 mW
+of clock cells, 0.139 mW of registers), and every other gate is open for at
+most 0.09%. The 1,127 clock buffers below gates that stayed shut read
+leakage only, so the timer follows the gates' annotated outputs. The
+free-running branches are listed below by part, in mW at idle.
 
 ==========================  =====  ========  =====  ========
 Part                        Core   Core mW   Eth    Eth mW
 ==========================  =====  ========  =====  ========
-Gate and lane-pin chains    63     0.472     29     0.056
-Leaf balance chains         122    0.346     16     0.014
-Tree builder's buffers      42     0.461     5      0.020
-Trunk                       13     0.168     8      0.028
-Gate cells                  76     0.045     18     0.004
-Registers                   277    0.340     54     0.022
+Gate and lane-pin chains    64     0.474     31     0.064
+Leaf balance chains         114    0.337     28     0.023
+Tree builder's buffers      41     0.447     6      0.017
+Trunk                       14     0.183     8      0.029
+Other clock cells           1      0.014     0      0.000
+Gate cells                  77     0.045     16     0.003
+Registers                   277    0.340     55     0.023
 ==========================  =====  ========  =====  ========
 
 Each gate is tapped early, and the delay that brings its registers into
 the clock's window is built below it from delay cells, so that it toggles
-only while the gate is open (Maas-Ymir TXS Specification, section 9.7). In
-R24 that delay sat above the gates, and the gate chains alone drew 1.616
-mW in the slot run. The attempts that moved it and the figures of each are
-in the run records (``runs/r25_idle_attempts.rst``).
+only while the gate is open (Maas-Ymir TXS Specification, section 9.7).
 
-The limit at the top is 1.280 mW. The trunk, the tree builder's buffers and
-the 277 free-running registers of the core branch take 0.969 mW of it,
+The limit at the top is 1.344 mW. The trunk, the tree builder's buffers and
+the 277 free-running registers of the core branch take 0.970 mW of it,
 because those registers (the bank trackers, the write stages, the egress
 pointers and the ``sym_*`` registers) are spread over the die and the tree
 must reach them all. With the gate and balance chains, the sequencer's

@@ -2,7 +2,7 @@
 .. integration.rst: chip integration datasheet of the txs macro
 .. ---------------------------------------------------------------------------
 
-.. |run| replace:: R29
+.. |run| replace:: R31
 
 =================================
 Maas-Ymir TXS Integration
@@ -15,12 +15,19 @@ its own clock, reset, scan and stream ports, and at chip level the two share
 only the supply grid and whatever clock sources the chip gives them in
 common.
 
-The figures below come from run |run|, release 3.0, which built both levels
-from a clean checkout of fb62a37. Each table names its run, and figures that
-rest on the typical-only SRAM views are marked as estimates. Both levels
-pass sign-off in run |run|, and so does every check of the project's own
-but idle power, which reads 27.7% of full load on the downlink slot against
-15% (Maas-Ymir TXS Idle Power, section 1). The macro is therefore not signed off.
+The figures below come from run |run|, the sign-off of commit 5516700 on the
+layout of both levels that run R30 built from a clean checkout of 151c116.
+That layout has had no release run. Each table names its run, and figures
+that rest on the typical-only SRAM views are marked as estimates. In run
+|run| both levels pass every sign-off check but the record, because the
+excepted endpoints of both levels and the lane's setup slack lie outside
+the tolerance of their recorded figures, and the top fails the check of its
+lane's verdict with it. The record has been renewed from the same build,
+and sign-off has not been run again on it. Two of the project's own checks
+miss. Five registers of the next-read loop miss their clock offsets
+(section 3), and idle power reads 27.1% of full load on the downlink slot
+against 15% (Maas-Ymir TXS Idle Power, section 1). The macro is therefore
+not signed off.
 
 1  Outline and pins
 ===================
@@ -84,9 +91,9 @@ as listed below, with the drops of run |run|.
 ===========  =====  ==========  ==========
 Level        Share  VDD drop    VSS drop
 ===========  =====  ==========  ==========
-Top          1.75%  0.834%      1.008%
-Lane         0.75%  0.136%      0.119%
-Sum          2.5%   0.970%      1.126%
+Top          1.75%  0.830%      1.009%
+Lane         0.75%  0.104%      0.114%
+Sum          2.5%   0.934%      1.123%
 ===========  =====  ==========  ==========
 
 Each level stays within its share on both rails. The top's worst drop is
@@ -100,12 +107,12 @@ is listed below at the typical corner (run |run|, estimate).
 ==================================  ==========  ========
 Part                                Full load   Idle
 ==================================  ==========  ========
-Top standard cells                  8.530 mW    2.361 mW
-Lane standard cells (``u_lane0``)   2.990 mW    0.326 mW
-25 SRAMs (typical-only views)       31.970 mW   3.259 mW
+Top standard cells                  8.960 mW    2.431 mW
+Lane standard cells (``u_lane0``)   2.990 mW    0.335 mW
+25 SRAMs (typical-only views)       32.140 mW   3.259 mW
 ==================================  ==========  ========
 
-With eight lanes, one instance draws about 64.4 mW at full load. The idle
+With eight lanes, one instance draws about 65.0 mW at full load. The idle
 figures and the clock state behind them are given in the Maas-Ymir TXS Idle
 Power, section 1.
 
@@ -121,24 +128,32 @@ minimum and maximum over the registers.
 =============  ==========  ===============  ===============  ===============  =======
 Port           Frequency   SS               TT               FF               Limit
 =============  ==========  ===============  ===============  ===============  =======
-``core_clk``   983.04 MHz  280 to 382       224 to 312       190 to 276       600
-``eth_clk``    322.27 MHz  221 to 276       175 to 213       143 to 182       350
-``laneN_clk``  491.52 MHz  147 to 208       110 to 155       90 to 127        600
+``core_clk``   983.04 MHz  299 to 435       235 to 336       197 to 282       600
+``eth_clk``    322.27 MHz  220 to 280       168 to 221       138 to 188       350
+``laneN_clk``  491.52 MHz  148 to 209       112 to 158       90 to 130        600
 =============  ==========  ===============  ===============  ===============  =======
 
 The ``core_clk`` figures cover the registers of the top itself. The same
-clock reaches the lanes' core-side registers 157 to 189 ps (SS) after their
+clock reaches the lanes' core-side registers 166 to 191 ps (SS) after their
 pin, and the flat timing of both levels measured the latest ``core_clk``
-register at 440.5 ps (SS) and 303.6 ps (FF) from the port, with 66.5 ps and
-68.9 ps of skew. ``eth_clk`` reached its latest register at 318.3 ps (SS),
-with 45.5 ps of skew. Both meet their limits in run |run|. The ``laneN_clk``
-row is the lane's own model. A lane clock
-passes about 1 ps of wire at the top, so its insertion is the lane's own.
+register at 494.9 ps (SS) and 309.6 ps (FF) from the port, with 63.3 ps and
+59.4 ps of skew. That register is ``u_core.u_read_loop.busy_bank[3]``, one
+of the five loop registers that miss their offsets. ``eth_clk`` reached its
+latest register at 323.4 ps (SS), with 52.7 ps of skew. Both meet their
+limits in run |run|. The ``laneN_clk`` row is the lane's own model. A lane
+clock passes about 1 ps of wire at the top, so its insertion is the lane's
+own.
 
 The SRAM clock pins and the next-read loop flops are built early on purpose.
 Their pins, intents and achieved offsets are kept in the Maas-Ymir TXS Clock
-Offsets, section 1. The offsets are part of the built tree, so they hold in
-every mode, and the Liberty models carry them in their arcs.
+Offsets, section 1. Every SRAM clock pin and 48 of the 53 loop flops lie
+within 20 ps of their intent in run |run|. The other five, ``busy_bank[1]``
+to ``busy_bank[5]``, are placed west of the rest of the loop, beside the
+write stages that feed them, and are clocked +44.0 to +73.9 ps from nominal
+at SS against an intent of -40 ps (+17.9 to +40.2 ps at FF against -22 ps).
+This miss is listed in ``signoff/pending``, and sign-off timing passes with
+these clocks. The offsets are part of the built tree, so they hold in every
+mode, and the Liberty models carry them in their arcs.
 
 4  Port budgets
 ===============
@@ -243,16 +258,16 @@ below.
 ============  ======  =============  =============  ======
 Chains        Level   Clock          Flops each     Count
 ============  ======  =============  =============  ======
-4N, 4N+1      lane N  ``laneN_clk``  1,664          16
-4N+2, 4N+3    lane N  ``core_clk``   200            16
-32, 33        top     ``core_clk``   5,406, 5,405   2
-34            top     ``eth_clk``    1,592          1
+4N, 4N+1      lane N  ``laneN_clk``  1,666          16
+4N+2, 4N+3    lane N  ``core_clk``   202            16
+32, 33        top     ``core_clk``   5,451          2
+34            top     ``eth_clk``    1,594          1
 35            top     ``core_clk``   54             1
 ============  ======  =============  =============  ======
 
 In ``shift`` mode ``scan_en`` and ``scan_mode`` are held high, which opens
 every clock gate, and every clock runs at 100 MHz. In ``func`` mode both are
-held low. The longest chain takes 5,406 shift cycles, 54.1 us at 100 MHz.
+held low. The longest chain takes 5,451 shift cycles, 54.5 us at 100 MHz.
 The kit's scan flop has only an inverting output, so a chain can invert its
 data. Each chain's polarity follows from the netlist. The shift simulation
 flushed all 36 chains of the top and the 4 of the lane on the routed
@@ -305,7 +320,7 @@ parasitics.
 compares it with flat timing of both netlists, in ``func`` mode at SS and FF.
 Both sessions read the top's netlist and parasitics from sign-off, so only
 the lane's side differs. The worst slacks of run |run|, read with the
-constraints of commit fb62a37, are listed below in ps (estimate). Apart is
+constraints of commit 5516700, are listed below in ps (estimate). Apart is
 the view less flat, so a positive figure means the view is the more
 optimistic.
 
@@ -313,55 +328,57 @@ optimistic.
 Corner  Check  View    Flat    Apart
 ======  =====  ======  ======  =====
 SS      setup  5.3     5.3     0.0
-SS      hold   15.8    15.8    0.0
-FF      setup  277.1   276.9   0.2
-FF      hold   8.2     4.3     3.9
+SS      hold   12.9    12.9    0.0
+FF      setup  290.7   291.3   -0.6
+FF      hold   7.5     3.5     4.0
 ======  =====  ======  ======  =====
 
 The worst paths lie in the top, so the two agree except where flat timing
-finds a path inside a lane first, as with the FF hold path inside a lane
-from ``section_q`` into its ingest skid buffer, which the view does not time. The worst path through each of eight lane
-pins differs much more. A few of them are listed below (SS, slack in ps).
+finds a path inside a lane first, as with the FF hold path inside each lane
+from its gain multiplier's ``carry_row[15]`` into ``beat[37]``, which the
+view does not time. At FF setup the view reads 0.6 ps less than flat timing
+on ``core_clk``, a gap that was not traced. The worst path through each of
+eight lane pins differs much more. A few of them are listed below (SS,
+slack in ps).
 
 ========================  =====  ======  ======  ======
 Lane pin                  Check  View    Flat    Apart
 ========================  =====  ======  ======  ======
-``u_lane7/bw_data[255]``  setup  698.4   712.0   -13.7
-``u_lane7/bw_data[255]``  hold   152.0   162.0   -10.1
-``u_lane3/scan_in[3]``    hold   254.6   339.3   -84.7
-``u_lane0/iq_tdata[0]``   setup  863.0   619.9   243.1
-``u_lane0/iq_tdata[0]``   hold   136.5   308.7   -172.2
-``u_lane7/iq_tready``     hold   441.7   172.8   268.8
-``u_lane0/bw_valid``      hold   208.2   194.2   14.0
+``u_lane7/bw_data[255]``  setup  677.3   688.7   -11.4
+``u_lane7/bw_data[255]``  hold   168.4   182.3   -13.9
+``u_lane3/scan_in[3]``    hold   188.8   239.8   -51.0
+``u_lane0/iq_tdata[0]``   setup  854.4   611.3   243.1
+``u_lane0/iq_tdata[0]``   hold   155.1   325.6   -170.5
+``u_lane7/iq_tready``     hold   412.3   208.1   204.3
+``u_lane0/bw_valid``      hold   251.0   235.3   15.7
 ========================  =====  ======  ======  ======
 
 Two causes account for the larger gaps:
 
 * The lane clocks reach no register of the top, so the IQ budgets are taken
   from the clock edge at the port with the lane as a view, and in flat
-  timing from a lane register near the lane clock's mean arrival, 217.5 ps
+  timing from a lane register near the lane clock's mean arrival, 217.1 ps
   after the port (SS). The IQ paths move by about that much, in opposite
   directions for setup and hold.
 * A Liberty arc holds one delay for each corner. Hold through a lane output
   is therefore taken with the lane's late clock-to-output, which leaves the
   view optimistic where the lane's early and late paths differ, as at
   ``bw_valid``. ``write_timing_model`` builds each arc from the lane's late
-  arrivals whatever derates the session holds. From 8dcf6a9 the top's
-  constraints derate the lane instances' early cell delays to 0.85 in place
-  of 0.95. With the flow's FF model of the lane, which the top's sign-off
-  reads, that brought the top's FF hold on R14's layout to within 1.5 ps of
+  arrivals whatever derates the session holds, so the top's constraints
+  derate the lane instances' early cell delays to 0.85 in place of 0.95.
+  With the flow's FF model of the lane, which the top's sign-off reads,
+  that derate brought the top's FF hold on R14's layout to within 1.5 ps of
   flat timing on the lanes' bank write data (1,019 misses against 1,011).
-  The hand-off FF view, written from sign-off's parasitics, has arcs about
-  12 ps later still, and on R15 it read -0.2 ps of FF hold where flat
-  timing read -19.5 ps. A chip that times the lanes through these views
-  needs an early derate on them that its own flat timing confirms.
+  The hand-off FF view, written from sign-off's parasitics, has later
+  clock-to-output arcs still (section 9), and on R15 it read -0.2 ps of FF
+  hold where flat timing read -19.5 ps. A chip that times the lanes
+  through these views needs an early derate on them that its own flat
+  timing confirms.
 
-The gap at ``u_lane3/scan_in[3]`` (58 ps at SS hold, with equal arrivals)
-lies in the lane's hold arc at that pin and was not traced further. Up to
-commit 099b006, flat timing read the SPEF of each level on its own, so the
-wire delay beyond a lane pin was lost on every net that crosses one (2,791
-drivers in R14). Both flat sessions now join each such net into one
-network first.
+The gap at ``u_lane3/scan_in[3]`` (51.0 ps at SS hold, with arrivals
+0.9 ps apart) lies in the lane's hold arc at that pin and was not traced
+further. Both flat sessions join each net that crosses a lane pin into one
+network, so the wire delay beyond the pin is kept.
 
 The view is the closer of the two on nets across a lane edge, and flat
 timing on the lane clocks' budgets and on hold at the lane outputs.
@@ -382,20 +399,17 @@ The following was not checked:
   scan ports are timed at chip level from the written SDC alone.
 * Every corner rests on the typical-only SRAM views, derated by 10% either
   way, so all timing figures are estimates.
-* Both levels pass sign-off in run |run|. The worst register clock-pin slew
-  reads 41.7 ps at TT against 60 ps, and the worst signal slew 298.7 ps at
-  SS against 320 ps. Idle power reads 27.7% on the downlink slot against
-  15%. The views describe that layout as it stands.
+* The views describe the layout of run |run| as it stands, and that layout
+  is not signed off. Its worst register clock-pin slew reads 38.9 ps at TT
+  against 60 ps, and its worst signal slew 293.0 ps at SS against 320 ps.
 * Crosstalk, electromigration and the antenna rule at the macro's pins were
   not analysed for a chip-level context.
-* Flat timing joins each net that crosses a lane pin into one network
-  (section 8) and grounds its coupling capacitance, as the separate reads
-  of each level do.
-* The lane's models that the top of run |run| was built and signed off with
-  were written from the flow's own extraction, and the hand-off views from
-  sign-off's. The two give the same clock insertion and the same setup and
+* The nets that flat timing joins across a lane pin (section 8) have their
+  coupling capacitance grounded, as in the separate reads of each level.
+* The lane's models that the top was built with in R30 and signed off with
+  in run |run| were written from the flow's own extraction, and the
+  hand-off views from sign-off's. The two give the same clock insertion and the same setup and
   hold constraints, but the build models give a clock-to-output 22 to 28 ps
-  shorter at SS (12 to 14 ps at FF), as measured on R14's lane, whose
-  layout figures run |run| repeats. The top's sign-off is therefore
+  shorter at SS (12 to 14 ps at FF). The top's sign-off is therefore
   optimistic for setup and pessimistic for hold at the lane outputs by as
   much.
