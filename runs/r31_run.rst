@@ -86,7 +86,7 @@ Scheduled offsets, pins                 48 of 53 loop pins and every macro    mi
                                         pin within 20 ps
 Clock tree, core_clk SS                 insertion 494.9, skew 63.3            pass
 Clock tree, eth_clk SS                  insertion 323.4, skew 52.7            pass
-Flat timing                             setup +5.3 (SS), hold +3.6 (FF)       pass
+Flat timing                             setup +5.3 (SS), hold +3.5 (FF)       pass
 Cell share, top                         SLVT 1.9%, hold buffers 8.63%         pass
 IR sum, VDD / VSS                       0.93% / 1.12%                         pass
 Idle power, top, slot run               27.1% (2.431 of 8.960 mW)             miss
