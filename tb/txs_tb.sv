@@ -2006,6 +2006,119 @@ module txs_tb;
   endtask
 
   // ===========================================================================
+  // Run: reset_release
+  // ===========================================================================
+
+  // The lane and eth sides leave reset on the fifth edge of their clock after
+  // the raw reset rises, so a beat offered through the release must find
+  // ready low on edges 1 to 5. Ready and valid are sampled at the falling
+  // edge before each rising edge, where they are settled.
+  localparam int RELEASE_EDGES = 5;
+  localparam int RELEASE_LIMIT = 40;
+
+  task automatic expect_lane_release(input int lane);
+    int taken;
+    taken = 0;
+    for (int count = 1; count <= RELEASE_LIMIT && taken == 0; count++) begin
+      @(negedge lane_clk[lane]);
+      if (count <= RELEASE_EDGES && !iq_tvalid[lane]) begin
+        fail($sformatf("reset_release: no beat offered on lane %0d at edge %0d after lane%0d_rst_n rose", lane, count, lane));
+        return;
+      end
+      if (iq_tvalid[lane] && iq_tready[lane]) taken = count;
+      @(posedge lane_clk[lane]);
+    end
+    if (taken == 0) begin
+      fail($sformatf("reset_release: lane %0d took no beat in %0d edges after lane%0d_rst_n rose", lane, RELEASE_LIMIT, lane));
+    end else if (taken <= RELEASE_EDGES) begin
+      fail($sformatf("reset_release: lane %0d took a beat on edge %0d after lane%0d_rst_n rose, while its lane side is in reset up to edge %0d",
+                     lane, taken, lane, RELEASE_EDGES));
+    end else begin
+      $display("reset_release: lane %0d took its first beat on edge %0d after lane%0d_rst_n rose", lane, taken, lane);
+    end
+  endtask
+
+  task automatic expect_eth_release();
+    int taken;
+    taken = 0;
+    for (int count = 1; count <= RELEASE_LIMIT && taken == 0; count++) begin
+      @(negedge eth_clk);
+      if (count <= RELEASE_EDGES && !cfg_in_tvalid) begin
+        fail($sformatf("reset_release: no request beat offered on cfg_in at edge %0d after eth_rst_n rose", count));
+        return;
+      end
+      if (cfg_in_tvalid && cfg_in_tready) taken = count;
+      @(posedge eth_clk);
+    end
+    if (taken == 0) begin
+      fail($sformatf("reset_release: cfg_in took no beat in %0d edges after eth_rst_n rose", RELEASE_LIMIT));
+    end else if (taken <= RELEASE_EDGES) begin
+      fail($sformatf("reset_release: cfg_in took a beat on edge %0d after eth_rst_n rose, while the eth side is in reset up to edge %0d",
+                     taken, RELEASE_EDGES));
+    end else begin
+      $display("reset_release: cfg_in took its first beat on edge %0d after eth_rst_n rose", taken);
+    end
+  endtask
+
+  // Each lane reset lands in mid-traffic with the next symbol queued early
+  // on that lane, so its start beat waits on the port through the release.
+  // The release falls at a different phase of each lane clock.
+  task automatic run_reset_release();
+    config_t     cfg;
+    int          prbs [4];
+    int          symbol;
+    logic [63:0] words [$];
+
+    cfg = make_config(1500, 1, '1);
+    power_on(cfg);
+    prbs = '{3, 2, 3, 2};
+    next_start = $realtime;
+    paced_symbol(prbs, SMALL_PERIOD, 0, 8'h00, symbol);
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      paced_symbol(prbs, SMALL_PERIOD, 0, 8'h00, symbol);
+      wait_offered(symbol);
+      #(30 + random_below(150));
+
+      lane_rst_n[lane] = 1'b0;
+      lane_flush[lane] = 1;
+      lane_gains_reset(lane);
+      lane_disturbed(lane, lane_front(lane) - 2, lane_front(lane));
+      paced_symbol(prbs, SMALL_PERIOD, 0, 8'(1 << lane), symbol);
+      #(LANE_RESET);
+      @(posedge lane_clk[lane]);
+      #(0.2 + 0.1 * lane);
+      lane_rst_n[lane] = 1'b1;
+      expect_lane_release(lane);
+    end
+
+    // eth side, with a request waiting on cfg_in
+    paced_symbol(prbs, SMALL_PERIOD, 0, 8'h00, symbol);
+    drain(400);
+    @(posedge eth_clk);
+    #0.4;
+    begin_eth_reset();
+    fork
+      begin
+        #5;
+        cfg_read(A_MTU, 1, words);
+        if (words.size() != 1 || words[0] != 64'd1500) fail("reset_release: MTU read offered across an eth reset is wrong");
+      end
+      begin
+        #(ETH_RESET);
+        @(posedge eth_clk);
+        #0.4;
+        eth_rst_n = 1'b1;
+        loosen_walks(1);
+        expect_eth_release();
+      end
+    join
+
+    for (int k = 0; k < 2; k++) paced_symbol(prbs, SMALL_PERIOD, 0, 8'h00, symbol);
+    drain(800);
+  endtask
+
+  // ===========================================================================
   // Run: vectors
   // ===========================================================================
 
@@ -2294,6 +2407,14 @@ module txs_tb;
   end
 
   initial begin
+    wait (test_started);
+    if (test_name == "reset_release") begin
+      run_reset_release();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     foreach (lane_flush[lane]) lane_flush[lane] = 0;
@@ -2307,7 +2428,7 @@ module txs_tb;
 
     if (!(test_name inside {"workload", "idle", "slot", "resets", "reset_phases", "config", "mtu", "tlast",
                             "backpressure", "review", "downlink", "section_rate", "vectors", "vectors_gaps", "startup",
-                            "startup_reset", "gain_readback"})) begin
+                            "startup_reset", "gain_readback", "reset_release"})) begin
       fail($sformatf("unknown test %s", test_name));
     end
     test_started = 1'b1;
