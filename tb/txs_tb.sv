@@ -1612,6 +1612,216 @@ module txs_tb;
   endtask
 
   // ===========================================================================
+  // Run: gain_stall
+  // ===========================================================================
+
+  // Lane 0 port, sampled half a cycle ahead of each transfer. A stall is
+  // iq_tready low for eight cycles with a beat waiting.
+  int  port_taken     = 0;
+  int  port_sos_taken = 0;
+  int  port_low       = 0;
+  int  port_stall_at  = -1;
+  int  port_stall_sos = -1;
+  real port_stall_ns  = 0.0;
+
+  always @(negedge lane_clk[0]) begin
+    if (iq_tvalid[0] && iq_tready[0]) begin
+      port_taken++;
+      if (iq_tuser[0][0]) port_sos_taken++;
+      port_low = 0;
+    end else if (iq_tvalid[0]) begin
+      port_low++;
+      if (port_low == 1) port_stall_ns = $realtime;
+      if (port_low == 8 && port_stall_at < 0) begin
+        port_stall_at  = port_taken;
+        port_stall_sos = port_sos_taken;
+      end
+    end else begin
+      port_low = 0;
+    end
+  end
+
+  // Frames at the MAC, kept whole for checks of one test
+  bit           watch_egress = 0;
+  bytes_t       watched_frames [$];
+  byte unsigned watched_bytes [$];
+
+  always @(posedge eth_clk) begin
+    if (watch_egress && eth_rst_n && egr_tvalid && egr_tready) begin
+      for (int b = 0; b < 64; b++) if (egr_tkeep[b]) watched_bytes.push_back(egr_tdata[8 * b +: 8]);
+      if (egr_tlast) begin
+        watched_frames.push_back(watched_bytes);
+        watched_bytes.delete();
+      end
+    end
+  end
+
+  function automatic void scaled_prb(input int symbol, input int lane, input int stream, input int samples,
+                                     input int prb, input logic [15:0] gain, output byte unsigned out [28]);
+    logic signed [15:0] values [24];
+    logic [31:0]        word;
+    int                 index;
+
+    for (int s = 0; s < 12; s++) begin
+      index = 12 * prb + s;
+      word  = (index < samples) ? sample_word(symbol, lane, stream, index, 0) : 32'h0;
+      values[2 * s]     = apply_gain($signed(word[15:0]), gain);
+      values[2 * s + 1] = apply_gain($signed(word[31:16]), gain);
+    end
+    prb_bytes(values, out);
+  endfunction
+
+  // Every frame of lane 0 for sym_num must carry its PRBs at the given
+  // gains. The first PRB that does not is named with both exponents.
+  task automatic check_lane0_gains(input int symbol, input logic [23:0] number, input int samples,
+                                   input logic [15:0] expected, input logic [15:0] other, input string what);
+    byte unsigned want [28];
+    byte unsigned alternative [28];
+    bytes_t       frame;
+    int           position;
+    int           found;
+    bit           differs;
+    bit           as_other;
+
+    found = 0;
+    foreach (watched_frames[f]) begin
+      frame = watched_frames[f];
+      if (frame.size() < HEADER || {frame[27], frame[28], frame[29]} != number) continue;
+      position = frame[23];
+      if (position % 8 != 0) continue;
+      found++;
+      for (int prb = 0; HEADER + PRB_BYTES * (prb + 1) <= frame.size(); prb++) begin
+        scaled_prb(symbol, 0, position / 8, samples, prb, expected, want);
+        differs = 0;
+        for (int b = 0; b < PRB_BYTES; b++) if (frame[HEADER + PRB_BYTES * prb + b] != want[b]) differs = 1;
+        if (differs) begin
+          scaled_prb(symbol, 0, position / 8, samples, prb, other, alternative);
+          as_other = 1;
+          for (int b = 0; b < PRB_BYTES; b++) if (frame[HEADER + PRB_BYTES * prb + b] != alternative[b]) as_other = 0;
+          fail($sformatf("%s: stream %0d PRB %0d carries exponent %0d, gains %04h give %0d and %04h give %0d%s",
+                         what, position / 8, prb, frame[HEADER + PRB_BYTES * prb], expected, want[0], other,
+                         alternative[0], as_other ? ", and the PRB matches the second" : ""));
+          break;
+        end
+      end
+    end
+    if (found != STREAMS) fail($sformatf("%s: %0d frames of lane 0 at the MAC, %0d expected", what, found, STREAMS));
+  endtask
+
+  // Symbol A leaves stream 3 out, so the lane stays inside it, and its
+  // stream 2 waits for bank 0 because no strobe has come. Symbol B follows
+  // at once, and the commit lands 1.5 us into the stall. The offset returned
+  // is the number of beats taken after B's sos beat before iq_tready fell,
+  // negative when the sos beat was still to come.
+  localparam int STALL_PRB_SAMPLES = 24;
+
+  task automatic gain_stall_trial(input int length, input config_t next, output int offset);
+    int          samples [8][4];
+    int          symbol_a;
+    int          symbol_b;
+    logic [23:0] number_a;
+    logic [23:0] number_b;
+    logic [63:0] none [$];
+    int          taken_before;
+    int          sos_before;
+    int          old_epoch;
+    int          new_epoch;
+    bit          held;
+    real         started;
+
+    // A then B on lane 0
+    write_config(next);
+    foreach (samples[lane, stream]) samples[lane][stream] = 0;
+    samples[0] = '{STALL_PRB_SAMPLES, STALL_PRB_SAMPLES, length, 0};
+    taken_before  = port_taken;
+    sos_before    = port_sos_taken;
+    port_stall_at = -1;
+    number_a      = next_sym_num;
+    queue_symbol(samples, 0, 0.0, 0, 8'h00, symbol_a);
+    samples[0] = '{STALL_PRB_SAMPLES, STALL_PRB_SAMPLES, STALL_PRB_SAMPLES, STALL_PRB_SAMPLES};
+    number_b   = next_sym_num;
+    queue_symbol(samples, 0, 0.0, 0, 8'h00, symbol_b);
+
+    started = $realtime;
+    while (port_stall_at < 0 && $realtime < started + 5000.0) #20;
+    if (port_stall_at < 0) begin
+      fail($sformatf("gain_stall: lane 0 never stalled with stream 2 of %0d beats waiting for bank 0", length));
+      offset = 1 << 20;
+      return;
+    end
+    offset = port_stall_at - taken_before - (2 * STALL_PRB_SAMPLES + length + 1);
+    held   = port_stall_sos - sos_before == 2;
+
+    // commit 1.5 us into the stall
+    #(port_stall_ns + 1500.0 - $realtime);
+    old_epoch = configs.size() - 1;
+    expect_status(OP_COMMIT, 32'h0, 0, none, -1, ST_OK, "gain_stall: commit during the lane 0 stall");
+    push_config(next);
+    new_epoch = configs.size() - 1;
+    section_epoch[symbol_a * LANES] = old_epoch;
+    section_epoch[symbol_b * LANES] = held ? old_epoch : new_epoch;
+
+    // strobes of A and B
+    strobes.push_back('{symbol_a, number_a, 0.0, $realtime + 300.0});
+    strobes.push_back('{symbol_b, number_b, 0.0, $realtime + 400.0});
+    watched_frames.delete();
+    drain(400);
+
+    $display("gain_stall: stream 2 of %0d beats, %0d beats taken after B's sos beat when iq_tready fell, B at gains %04h",
+             length, offset, configs[held ? old_epoch : new_epoch].gain[0]);
+    check_lane0_gains(symbol_b, number_b, STALL_PRB_SAMPLES, configs[held ? old_epoch : new_epoch].gain[0],
+                      configs[held ? new_epoch : old_epoch].gain[0],
+                      $sformatf("gain_stall: symbol B (sym_num %06h, sos beat taken %s the commit)", number_b,
+                                held ? "before" : "after"));
+  endtask
+
+  // Stalls just after B's sos beat (offsets 0 and 1, the sos beat in the
+  // input buffer) and just before it (offset -1). Each trial moves stream 2
+  // by the distance from the stall it wants, since the stall point depends
+  // on the write queue depth.
+  task automatic run_gain_stall();
+    config_t cfg;
+    config_t next;
+    int      samples [8][4];
+    int      wanted [3];
+    bit      reached [3];
+    int      length;
+    int      offset;
+    int      symbol;
+
+    cfg = make_config(1500, 1, '1);
+    foreach (cfg.gain[i]) cfg.gain[i] = 16'h4000;
+    power_on(cfg);
+    wait_unlocked();
+    watch_egress = 1;
+
+    wanted  = '{0, 1, -1};
+    reached = '{0, 0, 0};
+    length  = 103;
+    offset  = wanted[0];
+    next    = cfg;
+    foreach (wanted[target]) begin
+      for (int attempt = 0; attempt < 4 && !reached[target]; attempt++) begin
+        length += offset - wanted[target];
+        if (length < 1 || length > 400) break;
+        foreach (next.gain[i]) next.gain[i] = (next.gain[i] == 16'h4000) ? 16'h8000 : 16'h4000;
+        gain_stall_trial(length, next, offset);
+        foreach (wanted[k]) if (offset == wanted[k]) reached[k] = 1;
+      end
+      if (!reached[target]) begin
+        fail($sformatf("gain_stall: no stall with %0d beats taken after B's sos beat", wanted[target]));
+      end
+    end
+
+    // C takes the gains of the last commit from its own sos beat
+    foreach (samples[lane, stream]) samples[lane][stream] = 0;
+    samples[0] = '{STALL_PRB_SAMPLES, STALL_PRB_SAMPLES, STALL_PRB_SAMPLES, STALL_PRB_SAMPLES};
+    queue_symbol(samples, 0, $realtime, 1, 8'h00, symbol);
+    section_epoch[symbol * LANES] = configs.size() - 1;
+    drain(400);
+  endtask
+
+  // ===========================================================================
   // Run: vectors
   // ===========================================================================
 
@@ -1868,6 +2078,14 @@ module txs_tb;
   end
 
   initial begin
+    wait (test_started);
+    if (test_name == "gain_stall") begin
+      run_gain_stall();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     foreach (lane_flush[lane]) lane_flush[lane] = 0;
@@ -1880,7 +2098,8 @@ module txs_tb;
     $display("txs_tb: test %s seed %0d core period %0.5f ns", test_name, seed, core_period);
 
     if (!(test_name inside {"workload", "idle", "slot", "resets", "reset_phases", "config", "mtu", "tlast",
-                            "backpressure", "review", "downlink", "vectors", "vectors_gaps"})) begin
+                            "backpressure", "review", "downlink", "vectors", "vectors_gaps",
+                            "gain_stall"})) begin
       fail($sformatf("unknown test %s", test_name));
     end
     test_started = 1'b1;

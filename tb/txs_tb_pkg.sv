@@ -626,6 +626,7 @@ package txs_tb_pkg;
     byte unsigned head_bytes [36];
     frame_ref_t   item;
     int           cursor;
+    int           epoch;
 
     if (names_discarded()) return;
 
@@ -647,6 +648,17 @@ package txs_tb_pkg;
     for (int i = 0; i < HEADER; i++) begin
       if (i != 24 && frame_bytes[i] != head_bytes[i]) begin
         fail($sformatf("expected %s, header byte %0d is %02h, not %02h", describe(item), i, frame_bytes[i], head_bytes[i]));
+        return;
+      end
+    end
+
+    // A section whose gain epoch is fixed is judged against that epoch alone
+    epoch = section_epoch.exists(item.symbol * LANES + item.position % 8) ?
+            section_epoch[item.symbol * LANES + item.position % 8] : -1;
+    for (int b = HEADER; epoch >= 0 && b < frame_bytes.size(); b++) begin
+      if (!payload_matches(item, epoch, b + 1)) begin
+        fail($sformatf("expected %s, byte %0d (PRB %0d) is %02h, not the value of gain epoch %0d, which the section carries",
+                       describe(item), b, (b - HEADER) / PRB_BYTES, frame_bytes[b], epoch));
         return;
       end
     end
