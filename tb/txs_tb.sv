@@ -197,6 +197,7 @@ module txs_tb;
   int     mac_frames;
   int     mac_cut;
   int     mac_reset_drops;
+  int     mac_gaps;
   longint span_beats;
   longint span_cycles;
   real    last_beat_ns;
@@ -216,6 +217,7 @@ module txs_tb;
     .frames          (mac_frames),
     .frames_cut_seen (mac_cut),
     .frames_reset    (mac_reset_drops),
+    .frame_gaps      (mac_gaps),
     .span_beats      (span_beats),
     .span_cycles     (span_cycles),
     .last_beat_ns    (last_beat_ns)
@@ -1822,6 +1824,146 @@ module txs_tb;
   endtask
 
   // ===========================================================================
+  // Run: egress_gap
+  // ===========================================================================
+
+  real gap_cursor [8];
+  real eth_edge_ns = 0.0;
+
+  always @(posedge eth_clk) eth_edge_ns = $realtime;
+
+  // Returns at a lane 1 edge that follows an eth edge by phase (a fraction
+  // of the eth period, within 1/32).
+  task automatic wait_eth_phase(input real phase);
+    real offset;
+    forever begin
+      @(posedge lane_clk[1]);
+      offset = ($realtime - eth_edge_ns) / ETH_PERIOD;
+      if (offset - phase < 1.0 / 32.0 && phase - offset < 1.0 / 32.0) break;
+    end
+  endtask
+
+  // Beat times are fixed when the symbol is queued, with 0 to 2 idle lane
+  // cycles before each beat, so a lane that has stalled catches up back to
+  // back. The strobe follows the symbol's first beat by delay.
+  task automatic gap_symbol(input int samples [8][4], input real delay, output int symbol);
+    beat_t       beat;
+    logic [23:0] number;
+    bit          first;
+
+    symbol       = symbol_count++;
+    number       = next_sym_num;
+    next_sym_num = advance(next_sym_num);
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (gap_cursor[lane] < $realtime) gap_cursor[lane] = $realtime;
+      first = 1;
+      for (int stream = 0; stream < STREAMS; stream++) begin
+        if (samples[lane][stream] == 0) continue;
+        add_section(symbol, lane, stream, samples[lane][stream], 0);
+        for (int i = 0; i < samples[lane][stream]; i++) begin
+          gap_cursor[lane] += (1 + random_below(3)) * LANE_PERIOD;
+          beat.data       = sample_word(symbol, lane, stream, i, 0);
+          beat.user       = {8'h00, number[3:0], 2'(stream), 1'b0, 1'(first)};
+          beat.last       = (i == samples[lane][stream] - 1);
+          beat.symbol     = symbol;
+          beat.first      = first;
+          beat.not_before = gap_cursor[lane];
+          lane_beats[lane].push_back(beat);
+          first = 0;
+        end
+      end
+    end
+
+    if (delay >= 0.0) strobes.push_back('{symbol, number, delay, -1.0});
+  endtask
+
+  // Lane 1 sends a 15-PRB section on stream 1 whose last PRB holds one
+  // sample, so its last three words reach bank 3 within a few core cycles.
+  // Lane 0 closes a one-PRB section on stream 1 lead lane cycles earlier,
+  // and the walk, held at that position until the close, comes to lane 1
+  // when its first frame can be read.
+  task automatic race_symbol(input int lead, output int symbol);
+    int          samples [8][4];
+    real         start;
+    beat_t       beat;
+    logic [23:0] number;
+    int          count;
+
+    foreach (samples[lane, stream]) samples[lane][stream] = (lane < 2) ? 12 : 0;
+    samples[1][1] = 12 * 14 + 1;
+
+    symbol       = symbol_count++;
+    number       = next_sym_num;
+    next_sym_num = advance(next_sym_num);
+    start        = $realtime + LANE_PERIOD / 2.0;
+
+    for (int lane = 0; lane < 2; lane++) begin
+      count = 0;
+      for (int stream = 0; stream < STREAMS; stream++) begin
+        add_section(symbol, lane, stream, samples[lane][stream], 0);
+        if (lane == 0 && stream == 1) count = samples[1][0] + samples[1][1] - samples[0][1] - lead;
+        for (int i = 0; i < samples[lane][stream]; i++) begin
+          beat.data       = sample_word(symbol, lane, stream, i, 0);
+          beat.user       = {8'h00, number[3:0], 2'(stream), 1'b0, 1'(stream == 0 && i == 0)};
+          beat.last       = (i == samples[lane][stream] - 1);
+          beat.symbol     = symbol;
+          beat.first      = stream == 0 && i == 0;
+          beat.not_before = start + count * LANE_PERIOD;
+          lane_beats[lane].push_back(beat);
+          count++;
+        end
+      end
+    end
+    strobes.push_back('{symbol, number, 0.0, -1.0});
+  endtask
+
+  // Frames of up to eight words at MTU 283 (9 PRBs, 288 bytes) and at
+  // random MTUs up to 463 (15 PRBs), with the MAC always ready. The MAC
+  // sink fails every idle cycle inside a frame.
+  task automatic run_egress_gap();
+    config_t cfg;
+    int      samples [8][4];
+    int      symbol;
+    int      gaps_before;
+
+    deadline_ns = 300000.0;
+    cfg = make_config(283, 0, '1);
+    cfg.overdue = 16'd12000;
+    power_on(cfg);
+
+    // The core side falls behind only when the close lands on the first
+    // reads of the frame, so the lead and the eth phase are swept.
+    for (int lead = 10; lead < 14; lead++) begin
+      gaps_before = mac_gaps;
+      for (int k = 0; k < 16; k++) begin
+        wait_eth_phase((k + 0.5) / 16.0);
+        race_symbol(lead, symbol);
+        drain(150);
+      end
+      $display("egress_gap: %0.1f ns, lane 0 closes %0d lane cycles ahead, %0d idle cycles inside frames", $realtime,
+               lead, mac_gaps - gaps_before);
+    end
+
+    // every lane, random sections
+    for (int m = 0; m < 4; m++) begin
+      cfg = make_config((m < 2) ? 283 : 74 + random_below(463 - 74 + 1), 0, '1);
+      cfg.overdue = 16'd12000;
+      apply_config(cfg);
+      gaps_before = mac_gaps;
+      for (int k = 0; k < 6; k++) begin
+        while (lane_beats[0].size() > 600) #50;
+        foreach (samples[lane, stream]) samples[lane][stream] = 1 + random_below(12 * 25);
+        gap_symbol(samples, real'(random_below(600)), symbol);
+      end
+      drain(400);
+      $display("egress_gap: %0.1f ns, every lane, MTU %0d, %0d idle cycles inside frames", $realtime, cfg.mtu,
+               mac_gaps - gaps_before);
+    end
+    $display("egress_gap: %0d frames, %0d idle cycles inside frames", mac_frames, mac_gaps);
+  endtask
+
+  // ===========================================================================
   // Run: vectors
   // ===========================================================================
 
@@ -2086,6 +2228,14 @@ module txs_tb;
   end
 
   initial begin
+    wait (test_started);
+    if (test_name == "egress_gap") begin
+      run_egress_gap();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     foreach (lane_flush[lane]) lane_flush[lane] = 0;
@@ -2099,7 +2249,7 @@ module txs_tb;
 
     if (!(test_name inside {"workload", "idle", "slot", "resets", "reset_phases", "config", "mtu", "tlast",
                             "backpressure", "review", "downlink", "vectors", "vectors_gaps",
-                            "gain_stall"})) begin
+                            "gain_stall", "egress_gap"})) begin
       fail($sformatf("unknown test %s", test_name));
     end
     test_started = 1'b1;

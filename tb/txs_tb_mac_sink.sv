@@ -19,6 +19,7 @@ module txs_tb_mac_sink
   output int           frames,
   output int           frames_cut_seen,
   output int           frames_reset,
+  output int           frame_gaps,
   output longint       span_beats,
   output longint       span_cycles,
   output real          last_beat_ns
@@ -44,6 +45,7 @@ module txs_tb_mac_sink
     frames          = 0;
     frames_cut_seen = 0;
     frames_reset    = 0;
+    frame_gaps      = 0;
     span_beats      = 0;
     span_cycles     = 0;
     last_beat_ns    = 0.0;
@@ -66,6 +68,12 @@ module txs_tb_mac_sink
       stalled_data = tdata;
       stalled_keep = tkeep;
       stalled_last = tlast;
+
+      // no idle cycle inside a frame
+      if (open && tready && !tvalid) begin
+        frame_gaps++;
+        fail($sformatf("egr_tvalid low with egr_tready high after %0d bytes of a frame", frame.size()));
+      end
 
       // line rate inside frames
       if (measure && (open || (tvalid && tready))) begin
