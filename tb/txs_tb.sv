@@ -1964,6 +1964,41 @@ module txs_tb;
   endtask
 
   // ===========================================================================
+  // Run: frame_steps
+  // ===========================================================================
+
+  // Frames whose last beat starts in the upper half of a FIFO word and ends
+  // past the next word boundary, such as 8 PRBs from PRB 0 (260 bytes),
+  // at MTUs from 242 (8 PRBs) to 9000. Only the design's own pointer
+  // assertion sees the step, since the port shows the same frames either
+  // way. MTU 1500 at full load follows.
+  task automatic run_frame_steps();
+    config_t cfg;
+    int      mtus [5];
+    int      samples [8][4];
+    int      prbs [4];
+    int      symbol;
+
+    mtus = '{242, 283, 463, 1500, 9000};
+    foreach (mtus[m]) begin
+      cfg = make_config(mtus[m], 0, '1);
+      if (m == 0) power_on(cfg);
+      else apply_config(cfg);
+
+      foreach (samples[lane, stream]) samples[lane][stream] = 12 * 8;
+      queue_symbol(samples, 0, $realtime, 1, 8'h00, symbol);
+      foreach (samples[lane, stream]) samples[lane][stream] = 12 * (8 + random_below(40)) + random_below(12);
+      queue_symbol(samples, 0, 0.0, 1, 8'h00, symbol);
+      drain(400);
+    end
+
+    prbs       = '{30, 36, 44, 40};
+    next_start = $realtime;
+    for (int k = 0; k < 3; k++) paced_symbol(prbs, SYMBOL_PACE, k % 2, 8'h00, symbol);
+    drain(600);
+  endtask
+
+  // ===========================================================================
   // Run: vectors
   // ===========================================================================
 
@@ -2236,6 +2271,14 @@ module txs_tb;
   end
 
   initial begin
+    wait (test_started);
+    if (test_name == "frame_steps") begin
+      run_frame_steps();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     foreach (lane_flush[lane]) lane_flush[lane] = 0;
@@ -2249,7 +2292,7 @@ module txs_tb;
 
     if (!(test_name inside {"workload", "idle", "slot", "resets", "reset_phases", "config", "mtu", "tlast",
                             "backpressure", "review", "downlink", "vectors", "vectors_gaps",
-                            "gain_stall", "egress_gap"})) begin
+                            "gain_stall", "egress_gap", "frame_steps"})) begin
       fail($sformatf("unknown test %s", test_name));
     end
     test_started = 1'b1;
