@@ -73,10 +73,10 @@ SIGNOFF_OUT := build/signoff_ci
 
 # Function checks of the top's bench, the lane placed to global placement with
 # its flow checks, early sign-off of both levels, the floorplan check, the
-# reset-data rule with its kept bad cases and the egress rate rule on its
-# kept bad logs.
+# reset-data rule with its kept bad cases, the egress rate rule on its kept
+# bad logs and the start-up runs of the testbench.
 ci: ci-place ci-function ci-early check-floorplan-lane check-floorplan-fails reset-data reset-data-fails \
-    egress-rate-fails
+    egress-rate-fails bench-startup
 
 ci-function:
 	$(SIGNOFF_CI) signoff/txs.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/txs
@@ -112,7 +112,7 @@ check-floorplan-fails: lane-place
 # Every level from a clean checkout to GDS, the sign-off command on the lane
 # and then the top, and the project's own checks. Every check runs even when
 # an earlier one fails, and the target fails if any did.
-OWN_CHECKS := scan-sim xreset-sim reset-data egress-rate idle-power timing-checks views views-check
+OWN_CHECKS := scan-sim xreset-sim reset-data bench-startup egress-rate idle-power timing-checks views views-check
 
 # The project's checks run after a failing sign-off run too; the target
 # fails afterwards if either did.

@@ -169,10 +169,7 @@
       "+test=review",
       "+test=downlink",
       "+test=vectors",
-      "+test=vectors_gaps",
-      "+test=startup",
-      "+test=startup_reset",
-      "+test=gain_readback"
+      "+test=vectors_gaps"
     ],
     "timescale": "1ns/1ps"
   },

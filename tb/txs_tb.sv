@@ -197,6 +197,7 @@ module txs_tb;
   int     mac_frames;
   int     mac_cut;
   int     mac_reset_drops;
+  int     mac_gaps;
   longint span_beats;
   longint span_cycles;
   real    last_beat_ns;
@@ -216,6 +217,7 @@ module txs_tb;
     .frames          (mac_frames),
     .frames_cut_seen (mac_cut),
     .frames_reset    (mac_reset_drops),
+    .frame_gaps      (mac_gaps),
     .span_beats      (span_beats),
     .span_cycles     (span_cycles),
     .last_beat_ns    (last_beat_ns)
@@ -683,6 +685,7 @@ module txs_tb;
     push_config(defaults);
     walk_floor = configs.size() - 1;
     foreach (lane_epoch_floor[lane]) lane_epoch_floor[lane] = configs.size() - 1;
+    walk_seq_reset = 1;
     core_rst_n = 1'b0;
     eth_rst_n  = 1'b0;
     lane_rst_n = '0;
@@ -1612,6 +1615,391 @@ module txs_tb;
   endtask
 
   // ===========================================================================
+  // Run: gain_stall
+  // ===========================================================================
+
+  // Lane 0 port, sampled half a cycle ahead of each transfer. A stall is
+  // iq_tready low for eight cycles with a beat waiting.
+  int  port_taken     = 0;
+  int  port_sos_taken = 0;
+  int  port_low       = 0;
+  int  port_stall_at  = -1;
+  int  port_stall_sos = -1;
+  real port_stall_ns  = 0.0;
+
+  always @(negedge lane_clk[0]) begin
+    if (iq_tvalid[0] && iq_tready[0]) begin
+      port_taken++;
+      if (iq_tuser[0][0]) port_sos_taken++;
+      port_low = 0;
+    end else if (iq_tvalid[0]) begin
+      port_low++;
+      if (port_low == 1) port_stall_ns = $realtime;
+      if (port_low == 8 && port_stall_at < 0) begin
+        port_stall_at  = port_taken;
+        port_stall_sos = port_sos_taken;
+      end
+    end else begin
+      port_low = 0;
+    end
+  end
+
+  // Frames at the MAC, kept whole for checks of one test
+  bit           watch_egress = 0;
+  bytes_t       watched_frames [$];
+  byte unsigned watched_bytes [$];
+
+  always @(posedge eth_clk) begin
+    if (watch_egress && eth_rst_n && egr_tvalid && egr_tready) begin
+      for (int b = 0; b < 64; b++) if (egr_tkeep[b]) watched_bytes.push_back(egr_tdata[8 * b +: 8]);
+      if (egr_tlast) begin
+        watched_frames.push_back(watched_bytes);
+        watched_bytes.delete();
+      end
+    end
+  end
+
+  function automatic void scaled_prb(input int symbol, input int lane, input int stream, input int samples,
+                                     input int prb, input logic [15:0] gain, output byte unsigned out [28]);
+    logic signed [15:0] values [24];
+    logic [31:0]        word;
+    int                 index;
+
+    for (int s = 0; s < 12; s++) begin
+      index = 12 * prb + s;
+      word  = (index < samples) ? sample_word(symbol, lane, stream, index, 0) : 32'h0;
+      values[2 * s]     = apply_gain($signed(word[15:0]), gain);
+      values[2 * s + 1] = apply_gain($signed(word[31:16]), gain);
+    end
+    prb_bytes(values, out);
+  endfunction
+
+  // Every frame of lane 0 for sym_num must carry its PRBs at the given
+  // gains. The first PRB that does not is named with both exponents.
+  task automatic check_lane0_gains(input int symbol, input logic [23:0] number, input int samples,
+                                   input logic [15:0] expected, input logic [15:0] other, input string what);
+    byte unsigned want [28];
+    byte unsigned alternative [28];
+    bytes_t       frame;
+    int           position;
+    int           found;
+    bit           differs;
+    bit           as_other;
+
+    found = 0;
+    foreach (watched_frames[f]) begin
+      frame = watched_frames[f];
+      if (frame.size() < HEADER || {frame[27], frame[28], frame[29]} != number) continue;
+      position = frame[23];
+      if (position % 8 != 0) continue;
+      found++;
+      for (int prb = 0; HEADER + PRB_BYTES * (prb + 1) <= frame.size(); prb++) begin
+        scaled_prb(symbol, 0, position / 8, samples, prb, expected, want);
+        differs = 0;
+        for (int b = 0; b < PRB_BYTES; b++) if (frame[HEADER + PRB_BYTES * prb + b] != want[b]) differs = 1;
+        if (differs) begin
+          scaled_prb(symbol, 0, position / 8, samples, prb, other, alternative);
+          as_other = 1;
+          for (int b = 0; b < PRB_BYTES; b++) if (frame[HEADER + PRB_BYTES * prb + b] != alternative[b]) as_other = 0;
+          fail($sformatf("%s: stream %0d PRB %0d carries exponent %0d, gains %04h give %0d and %04h give %0d%s",
+                         what, position / 8, prb, frame[HEADER + PRB_BYTES * prb], expected, want[0], other,
+                         alternative[0], as_other ? ", and the PRB matches the second" : ""));
+          break;
+        end
+      end
+    end
+    if (found != STREAMS) fail($sformatf("%s: %0d frames of lane 0 at the MAC, %0d expected", what, found, STREAMS));
+  endtask
+
+  // Symbol A leaves stream 3 out, so the lane stays inside it, and its
+  // stream 2 waits for bank 0 because no strobe has come. Symbol B follows
+  // at once, and the commit lands 1.5 us into the stall. The offset returned
+  // is the number of beats taken after B's sos beat before iq_tready fell,
+  // negative when the sos beat was still to come.
+  localparam int STALL_PRB_SAMPLES = 24;
+
+  task automatic gain_stall_trial(input int length, input config_t next, output int offset);
+    int          samples [8][4];
+    int          symbol_a;
+    int          symbol_b;
+    logic [23:0] number_a;
+    logic [23:0] number_b;
+    logic [63:0] none [$];
+    int          taken_before;
+    int          sos_before;
+    int          old_epoch;
+    int          new_epoch;
+    bit          held;
+    real         started;
+
+    // A then B on lane 0
+    write_config(next);
+    foreach (samples[lane, stream]) samples[lane][stream] = 0;
+    samples[0] = '{STALL_PRB_SAMPLES, STALL_PRB_SAMPLES, length, 0};
+    taken_before  = port_taken;
+    sos_before    = port_sos_taken;
+    port_stall_at = -1;
+    number_a      = next_sym_num;
+    queue_symbol(samples, 0, 0.0, 0, 8'h00, symbol_a);
+    samples[0] = '{STALL_PRB_SAMPLES, STALL_PRB_SAMPLES, STALL_PRB_SAMPLES, STALL_PRB_SAMPLES};
+    number_b   = next_sym_num;
+    queue_symbol(samples, 0, 0.0, 0, 8'h00, symbol_b);
+
+    started = $realtime;
+    while (port_stall_at < 0 && $realtime < started + 5000.0) #20;
+    if (port_stall_at < 0) begin
+      fail($sformatf("gain_stall: lane 0 never stalled with stream 2 of %0d beats waiting for bank 0", length));
+      offset = 1 << 20;
+      return;
+    end
+    offset = port_stall_at - taken_before - (2 * STALL_PRB_SAMPLES + length + 1);
+    held   = port_stall_sos - sos_before == 2;
+
+    // commit 1.5 us into the stall
+    #(port_stall_ns + 1500.0 - $realtime);
+    old_epoch = configs.size() - 1;
+    expect_status(OP_COMMIT, 32'h0, 0, none, -1, ST_OK, "gain_stall: commit during the lane 0 stall");
+    push_config(next);
+    new_epoch = configs.size() - 1;
+    section_epoch[symbol_a * LANES] = old_epoch;
+    section_epoch[symbol_b * LANES] = held ? old_epoch : new_epoch;
+
+    // strobes of A and B
+    strobes.push_back('{symbol_a, number_a, 0.0, $realtime + 300.0});
+    strobes.push_back('{symbol_b, number_b, 0.0, $realtime + 400.0});
+    watched_frames.delete();
+    drain(400);
+
+    $display("gain_stall: stream 2 of %0d beats, %0d beats taken after B's sos beat when iq_tready fell, B at gains %04h",
+             length, offset, configs[held ? old_epoch : new_epoch].gain[0]);
+    check_lane0_gains(symbol_b, number_b, STALL_PRB_SAMPLES, configs[held ? old_epoch : new_epoch].gain[0],
+                      configs[held ? new_epoch : old_epoch].gain[0],
+                      $sformatf("gain_stall: symbol B (sym_num %06h, sos beat taken %s the commit)", number_b,
+                                held ? "before" : "after"));
+  endtask
+
+  // Stalls just after B's sos beat (offsets 0 and 1, the sos beat in the
+  // input buffer) and just before it (offset -1). Each trial moves stream 2
+  // by the distance from the stall it wants, since the stall point depends
+  // on the write queue depth.
+  task automatic run_gain_stall();
+    config_t cfg;
+    config_t next;
+    int      samples [8][4];
+    int      wanted [3];
+    bit      reached [3];
+    int      length;
+    int      offset;
+    int      symbol;
+
+    cfg = make_config(1500, 1, '1);
+    foreach (cfg.gain[i]) cfg.gain[i] = 16'h4000;
+    power_on(cfg);
+    wait_unlocked();
+    watch_egress = 1;
+
+    wanted  = '{0, 1, -1};
+    reached = '{0, 0, 0};
+    length  = 103;
+    offset  = wanted[0];
+    next    = cfg;
+    foreach (wanted[target]) begin
+      for (int attempt = 0; attempt < 4 && !reached[target]; attempt++) begin
+        length += offset - wanted[target];
+        if (length < 1 || length > 400) break;
+        foreach (next.gain[i]) next.gain[i] = (next.gain[i] == 16'h4000) ? 16'h8000 : 16'h4000;
+        gain_stall_trial(length, next, offset);
+        foreach (wanted[k]) if (offset == wanted[k]) reached[k] = 1;
+      end
+      if (!reached[target]) begin
+        fail($sformatf("gain_stall: no stall with %0d beats taken after B's sos beat", wanted[target]));
+      end
+    end
+
+    // C takes the gains of the last commit from its own sos beat
+    foreach (samples[lane, stream]) samples[lane][stream] = 0;
+    samples[0] = '{STALL_PRB_SAMPLES, STALL_PRB_SAMPLES, STALL_PRB_SAMPLES, STALL_PRB_SAMPLES};
+    queue_symbol(samples, 0, $realtime, 1, 8'h00, symbol);
+    section_epoch[symbol * LANES] = configs.size() - 1;
+    drain(400);
+  endtask
+
+  // ===========================================================================
+  // Run: egress_gap
+  // ===========================================================================
+
+  real gap_cursor [8];
+  real eth_edge_ns = 0.0;
+
+  always @(posedge eth_clk) eth_edge_ns = $realtime;
+
+  // Returns at a lane 1 edge that follows an eth edge by phase (a fraction
+  // of the eth period, within 1/32).
+  task automatic wait_eth_phase(input real phase);
+    real offset;
+    forever begin
+      @(posedge lane_clk[1]);
+      offset = ($realtime - eth_edge_ns) / ETH_PERIOD;
+      if (offset - phase < 1.0 / 32.0 && phase - offset < 1.0 / 32.0) break;
+    end
+  endtask
+
+  // Beat times are fixed when the symbol is queued, with 0 to 2 idle lane
+  // cycles before each beat, so a lane that has stalled catches up back to
+  // back. The strobe follows the symbol's first beat by delay.
+  task automatic gap_symbol(input int samples [8][4], input real delay, output int symbol);
+    beat_t       beat;
+    logic [23:0] number;
+    bit          first;
+
+    symbol       = symbol_count++;
+    number       = next_sym_num;
+    next_sym_num = advance(next_sym_num);
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (gap_cursor[lane] < $realtime) gap_cursor[lane] = $realtime;
+      first = 1;
+      for (int stream = 0; stream < STREAMS; stream++) begin
+        if (samples[lane][stream] == 0) continue;
+        add_section(symbol, lane, stream, samples[lane][stream], 0);
+        for (int i = 0; i < samples[lane][stream]; i++) begin
+          gap_cursor[lane] += (1 + random_below(3)) * LANE_PERIOD;
+          beat.data       = sample_word(symbol, lane, stream, i, 0);
+          beat.user       = {8'h00, number[3:0], 2'(stream), 1'b0, 1'(first)};
+          beat.last       = (i == samples[lane][stream] - 1);
+          beat.symbol     = symbol;
+          beat.first      = first;
+          beat.not_before = gap_cursor[lane];
+          lane_beats[lane].push_back(beat);
+          first = 0;
+        end
+      end
+    end
+
+    if (delay >= 0.0) strobes.push_back('{symbol, number, delay, -1.0});
+  endtask
+
+  // Lane 1 sends a 15-PRB section on stream 1 whose last PRB holds one
+  // sample, so its last three words reach bank 3 within a few core cycles.
+  // Lane 0 closes a one-PRB section on stream 1 lead lane cycles earlier,
+  // and the walk, held at that position until the close, comes to lane 1
+  // when its first frame can be read.
+  task automatic race_symbol(input int lead, output int symbol);
+    int          samples [8][4];
+    real         start;
+    beat_t       beat;
+    logic [23:0] number;
+    int          count;
+
+    foreach (samples[lane, stream]) samples[lane][stream] = (lane < 2) ? 12 : 0;
+    samples[1][1] = 12 * 14 + 1;
+
+    symbol       = symbol_count++;
+    number       = next_sym_num;
+    next_sym_num = advance(next_sym_num);
+    start        = $realtime + LANE_PERIOD / 2.0;
+
+    for (int lane = 0; lane < 2; lane++) begin
+      count = 0;
+      for (int stream = 0; stream < STREAMS; stream++) begin
+        add_section(symbol, lane, stream, samples[lane][stream], 0);
+        if (lane == 0 && stream == 1) count = samples[1][0] + samples[1][1] - samples[0][1] - lead;
+        for (int i = 0; i < samples[lane][stream]; i++) begin
+          beat.data       = sample_word(symbol, lane, stream, i, 0);
+          beat.user       = {8'h00, number[3:0], 2'(stream), 1'b0, 1'(stream == 0 && i == 0)};
+          beat.last       = (i == samples[lane][stream] - 1);
+          beat.symbol     = symbol;
+          beat.first      = stream == 0 && i == 0;
+          beat.not_before = start + count * LANE_PERIOD;
+          lane_beats[lane].push_back(beat);
+          count++;
+        end
+      end
+    end
+    strobes.push_back('{symbol, number, 0.0, -1.0});
+  endtask
+
+  // Frames of up to eight words at MTU 283 (9 PRBs, 288 bytes) and at
+  // random MTUs up to 463 (15 PRBs), with the MAC always ready. The MAC
+  // sink fails every idle cycle inside a frame.
+  task automatic run_egress_gap();
+    config_t cfg;
+    int      samples [8][4];
+    int      symbol;
+    int      gaps_before;
+
+    deadline_ns = 300000.0;
+    cfg = make_config(283, 0, '1);
+    cfg.overdue = 16'd12000;
+    power_on(cfg);
+
+    // The core side falls behind only when the close lands on the first
+    // reads of the frame, so the lead and the eth phase are swept.
+    for (int lead = 10; lead < 14; lead++) begin
+      gaps_before = mac_gaps;
+      for (int k = 0; k < 16; k++) begin
+        wait_eth_phase((k + 0.5) / 16.0);
+        race_symbol(lead, symbol);
+        drain(150);
+      end
+      $display("egress_gap: %0.1f ns, lane 0 closes %0d lane cycles ahead, %0d idle cycles inside frames", $realtime,
+               lead, mac_gaps - gaps_before);
+    end
+
+    // every lane, random sections
+    for (int m = 0; m < 4; m++) begin
+      cfg = make_config((m < 2) ? 283 : 74 + random_below(463 - 74 + 1), 0, '1);
+      cfg.overdue = 16'd12000;
+      apply_config(cfg);
+      gaps_before = mac_gaps;
+      for (int k = 0; k < 6; k++) begin
+        while (lane_beats[0].size() > 600) #50;
+        foreach (samples[lane, stream]) samples[lane][stream] = 1 + random_below(12 * 25);
+        gap_symbol(samples, real'(random_below(600)), symbol);
+      end
+      drain(400);
+      $display("egress_gap: %0.1f ns, every lane, MTU %0d, %0d idle cycles inside frames", $realtime, cfg.mtu,
+               mac_gaps - gaps_before);
+    end
+    $display("egress_gap: %0d frames, %0d idle cycles inside frames", mac_frames, mac_gaps);
+  endtask
+
+  // ===========================================================================
+  // Run: frame_steps
+  // ===========================================================================
+
+  // Frames whose last beat starts in the upper half of a FIFO word and ends
+  // past the next word boundary, such as 8 PRBs from PRB 0 (260 bytes),
+  // at MTUs from 242 (8 PRBs) to 9000. Only the design's own pointer
+  // assertion sees the step, since the port shows the same frames either
+  // way. MTU 1500 at full load follows.
+  task automatic run_frame_steps();
+    config_t cfg;
+    int      mtus [5];
+    int      samples [8][4];
+    int      prbs [4];
+    int      symbol;
+
+    mtus = '{242, 283, 463, 1500, 9000};
+    foreach (mtus[m]) begin
+      cfg = make_config(mtus[m], 0, '1);
+      if (m == 0) power_on(cfg);
+      else apply_config(cfg);
+
+      foreach (samples[lane, stream]) samples[lane][stream] = 12 * 8;
+      queue_symbol(samples, 0, $realtime, 1, 8'h00, symbol);
+      foreach (samples[lane, stream]) samples[lane][stream] = 12 * (8 + random_below(40)) + random_below(12);
+      queue_symbol(samples, 0, 0.0, 1, 8'h00, symbol);
+      drain(400);
+    end
+
+    prbs       = '{30, 36, 44, 40};
+    next_start = $realtime;
+    for (int k = 0; k < 3; k++) paced_symbol(prbs, SYMBOL_PACE, k % 2, 8'h00, symbol);
+    drain(600);
+  endtask
+
+  // ===========================================================================
   // Run: section_rate
   // ===========================================================================
 
@@ -2294,10 +2682,13 @@ module txs_tb;
     end
   end
 
+  // The bench holds twelve runs at most, so the cases of the later RTL mends
+  // follow an older run of the same kind.
   initial begin
     wait (test_started);
     if (test_name == "resets") begin
       run_resets();
+      run_reset_release();
       test_finished = 1'b1;
     end
   end
@@ -2314,6 +2705,8 @@ module txs_tb;
     wait (test_started);
     if (test_name == "config") begin
       run_config();
+      run_gain_readback();
+      run_gain_stall();
       test_finished = 1'b1;
     end
   end
@@ -2322,6 +2715,8 @@ module txs_tb;
     wait (test_started);
     if (test_name == "mtu") begin
       run_mtu();
+      run_frame_steps();
+      run_egress_gap();
       test_finished = 1'b1;
     end
   end
@@ -2415,6 +2810,30 @@ module txs_tb;
   end
 
   initial begin
+    wait (test_started);
+    if (test_name == "gain_stall") begin
+      run_gain_stall();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "egress_gap") begin
+      run_egress_gap();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "frame_steps") begin
+      run_frame_steps();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     foreach (lane_flush[lane]) lane_flush[lane] = 0;
@@ -2428,7 +2847,8 @@ module txs_tb;
 
     if (!(test_name inside {"workload", "idle", "slot", "resets", "reset_phases", "config", "mtu", "tlast",
                             "backpressure", "review", "downlink", "section_rate", "vectors", "vectors_gaps", "startup",
-                            "startup_reset", "gain_readback", "reset_release"})) begin
+                            "startup_reset", "gain_readback", "reset_release", "gain_stall", "egress_gap",
+                            "frame_steps"})) begin
       fail($sformatf("unknown test %s", test_name));
     end
     test_started = 1'b1;
