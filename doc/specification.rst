@@ -943,13 +943,14 @@ register and its 2-stage synchronizer, and its slot is free again after the
 read pointer register and a 2-stage synchronizer back. The round trip is about
 4 lane and 4 core cycles, 6 lane cycles in all. That is under half of the
 13.7-cycle peak word interval, so a depth of 2 never stalls the lane in steady
-flow. Every testbench run passes at depths 3 to 6 (``make wq-depths``). At
-depth 2 ``test=review`` fails: with lane 6 in reset at full load, a section
-of lane 7 waits 71 core cycles for its bank, the two words fill, and lane 7
+flow. Every testbench run passes at depths 3 to 6 (``make wq-depths`` at
+c97d83d). At depth 2 ``test=review`` fails: with lane 6 in reset at full
+load, a section of lane 7 waits for its bank, the two words fill, and lane 7
 stalls for 7 cycles, which depths 3 to 6 absorb. Depth 2 therefore does not
-hold, against the range of 2 to 6 that the plan accepts. The depth is 6 because trial synthesis gave
-the lane 12,235 logic cells at depth 2 and 14,453 at depth 6, and 6 comes
-nearest the planned 26,000 (run R1 of the run records). The planned lane size
+hold, against the range of 2 to 6 that the plan accepts. The depth is 6
+because trial synthesis gave the lane 12,235 logic cells at depth 2 and 14,453
+at depth 6, and 6 comes nearest the planned 26,000 (run R1 of the run
+records). The planned lane size
 is corrected to about 14,500 cells.
 
 A bank wait is not absorbed by the queue, because 6 words last only about
