@@ -9,135 +9,159 @@ and O-RAN U-plane headers, splits sections at the MTU and sends 512-bit words
 to the 100GbE MAC. Three clock families (core, lane, eth), two modes (`func`
 and `shift`) and 25 SRAMs. The specification is in `doc/`.
 
-![Routed top, run R29](runs/txs_routed_r29.png)
+![Routed top, run R31](runs/txs_routed_r31.png)
 
-![Routed lane, run R29](runs/txs_lane_routed_r29.png)
+![Routed lane, run R31](runs/txs_lane_routed_r31.png)
 
 ## Status
 
-One `make signoff THREADS=10` from a clean checkout of fb62a37, R29
-(`runs/r29_run.rst`), built both levels from RTL to GDS with the top's ECO
-stage and the hand-off views, and `signoff` gave **SIGNOFF PASS** on
-`txs_lane` (28 checks, lock included) and on `txs` (30 checks, record and
-levels included). Every check of the project's own that `make signoff`
-runs passes but idle power: on the downlink slot at the radio's timing the
-top draws 27.7% of its full-load standard-cell power, against 15% (48.2% on
-the strobe-pace stress case). Three attempts at its measured causes (R25
-to R27, the third dropped) brought it down from 39.0%, and it stays listed
-in `signoff/pending` with the branch that limits it, so the design is **not
-signed off**. The write-queue run at depth 2 also fails (open items). Release 3.0 is built
-from R29 (below).
+The RTL was changed after release 3.0 to mend seven defects (listed
+below) and laid out once more in R30, a whole `make signoff THREADS=10`
+from a clean checkout of 151c116 (`runs/r31_run.rst`). R32, `make signoff
+THREADS=10` at c97d83d on R30's databases, whose stages were all up to
+date (`runs/r32_run.rst`), gave **SIGNOFF PASS** on `txs_lane` (28 checks,
+lock and record included) and on `txs` (30 checks, record and levels
+included). Three targets of the project's own checks miss and stand in
+`signoff/pending` (open items): idle power (27.1% of full load on the
+downlink slot against 15%), the scheduled offsets of five next-read loop
+registers, and the egress rate with a backlog of sections under 5 PRBs.
+The write-queue run at depth 2 also fails. The design is therefore **not
+signed off**.
 
 **RTL freeze: 975515f.** Changes since then, each with its reason in its
 commit: the walk rules and a clock gate of the sequencer's own (d8899c4,
 for the failing `test=downlink` run and the idle power check), the stale
 count taken a cycle late (6083336, -612 ps at placement), a local
-variable that Icarus accepts (013f871, for the four-state reset run), and
+variable that Icarus accepts (013f871, for the four-state reset run),
 clock gates of their own for each bank pair, the schedule SRAM and each
-egress FIFO macro (36ab7b8, for the RTL comparison of R11, whose unpaired
-latches were the tree stage's copies of shared gates at SRAM clock pins).
-Simulation assertions on the write queue's Gray pointers (1a72b73) are
-left out by synthesis.
+egress FIFO macro (36ab7b8, for the RTL comparison of R11), and the mends
+after release 3.0, laid out once in R30:
+
+- the sequencer releases every section that its walk has passed as soon as
+  it closes, and spends the walk budget only at empty banks (ff38f1f), so
+  lanes that start at full load are never kept a symbol behind
+  (`test=startup` and `test=startup_reset`, which `make bench-startup`
+  runs, since they are too long for the sign-off bench);
+- the gain boundary follows the order of beats at the port, and GAIN reads
+  back only gains that a lane took (9f0039f; the gain cases of the `config` run);
+- the frame length reaches the eth side one cycle after the frame's eighth
+  word or its last, and the FIFO write pointer steps one word a cycle
+  (e0aafc4; the egress cases of the `mtu` run, and a MAC check of
+  TVALID inside every frame of every run);
+- resets assert on a clock edge inside each domain, and ready and valid
+  outputs close on an asynchronous 2-stage copy of the reset (71a3aff;
+  `make reset-data`, and the release cases of the `resets` run).
+
+Simulation assertions on the write queue's and the egress FIFO's Gray
+pointers (1a72b73, 0d16d0b) are left out by synthesis, and those of the core
+start at the first reset seen (a997fca). The mends were laid out as a new
+run, so no ECO script or patch belongs to them.
 
 ## Targets and results
 
-Every figure below comes from R29, one `make signoff THREADS=10` from a
-clean checkout of fb62a37 (`runs/r29_run.rst`), unless another run is
-named. Sign-off figures are extracted, at the slow corner (SS) for setup
+Every figure below comes from R31, the sign-off of 5516700 on R30's
+layout of 151c116 (`runs/r31_run.rst`), or from R32, the sign-off of the
+final testbench on the same layout (`runs/r32_run.rst`), as the last column
+gives. Sign-off figures are extracted, at the slow corner (SS) for setup
 and the fast corner (FF) for hold, with 5% OCV and the SDC's uncertainty.
 The project's own checks are named as such.
 
-| Target | Limit | Measured | Run, commit |
+| Target | Limit | Measured | Run |
 |---|---|---|---|
-| Lane sign-off (`signoff run signoff/txs_lane.toml`) | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass, lock included | R29, fb62a37 |
-| Lane setup WNS, func, SS | >= 0 | +250.7 ps | R29, fb62a37 |
-| Lane hold WNS, func, FF | >= 0 | +1.6 ps | R29, fb62a37 |
-| Lane register skew, lane_clk, SS | 80 ps | 51.7 ps | R29, fb62a37 |
-| Lane clock latency, SS | 600 ps | 217.5 ps | R29, fb62a37 |
-| Lane static IR drop | 0.75% (its share of 2.5%) | VDD 0.136%, VSS 0.119% | R29, fb62a37 |
-| Lane workload power, TT | recorded | 2.11 mW | R29, fb62a37 |
-| Lane DRC, router violations | 0 | 0, 0 | R29, fb62a37 |
-| Lane mutants caught | 85% | 96.7% (control 95%) | R29, fb62a37 |
-| Lane line and branch coverage | 90% | 100%, 100% | R29, fb62a37 |
-| Lane cells (planned 14,500) | ceiling 29,000 | 14,573 logic cells at `WQ_DEPTH` 6 | R29, fb62a37 |
-| Lane outline | 4,875 to 5,390 um2 | 5,131 um2 (50.544 x 101.520 um) | R29, fb62a37 |
-| Lane utilization | 58% at placement | 61.8% with taps after routing | R29, fb62a37 |
-| Top sign-off (`signoff run signoff/txs.toml`) | SIGNOFF PASS | SIGNOFF PASS, 30 checks pass, record and levels included | R29, fb62a37 |
-| Top setup WNS, SS | >= 0 | +5.3 ps (func), the read mux's pair select into `read_data[13]`; +48.4 ps (shift) | R29, fb62a37 |
-| Top hold WNS | >= 0 | +8.2 ps (FF), +15.8 ps (SS) | R29, fb62a37 |
-| Top RTL comparison (`rtl`) | every register proved | 12,497 registers and 6,170 macro inputs proved | R29, fb62a37 |
-| Top static IR drop | 1.75% (the top's share) | VDD 0.83%, VSS 1.01% | R29, fb62a37 |
-| Top DRC beyond a stock block, LVS, routing | 0, clean | 0, clean, 0 violations | R29, fb62a37 |
-| Top clock-pin slew, TT | 60 ps | 41.7 ps at `u_core.src_mac[46]/CLK`, none over | R29, fb62a37 |
-| Top Liberty slew and capacitance | 320 ps, Liberty's | no pin over, worst slew 298.7 ps at SS | R29, fb62a37 |
-| Top port skew, core_clk / eth_clk, SS | 50.9 / 155.2 ps | 37.1 / 26.5 ps | R29, fb62a37 |
-| Top's own cells, buffers and ties aside | at most 51,000 (1.5 x the 34,000 planned) | 45,538 | R29, fb62a37 |
-| Top mutants caught | 85% (control 70%) | 90.0%, 27 of 30 (control 90%, 18 of 20) | R29, fb62a37 |
-| Top line and branch coverage | 90% | 98.0%, 96.3% | R29, fb62a37 |
-| Testbench runs on RTL, synthesized and final netlists | all pass | 12 of 12 on each | R29, fb62a37 |
-| Egress line rate, workload run | 100% | 100.00% | R29, fb62a37 |
-| Ingest stall cycles, workload run | 0 | 0 | R29, fb62a37 |
-| Flat timing, both netlists, func and shift, SS and FF (project check) | >= 0 | setup +5.3 ps (func SS); hold +4.3 ps (func FF, inside a lane), +7.8 ps on core_clk | R29, fb62a37 |
-| Insertion and skew across levels, SS (project check) | core 600 and 100 ps, eth 350 and 80 ps, lanes 600 and 80 ps | core 440.5 and 66.5 ps, eth 318.3 and 45.5 ps, lanes 249.5 to 252.2 and 51.7 ps | R29, fb62a37 |
-| Insertion and skew across levels, FF (project check) | as at SS | core 303.6 and 68.9 ps, eth 202.9 and 34.1 ps | R29, fb62a37 |
-| Scheduled offsets (project check, `doc/offsets.rst`) | within 20 ps of -40 ps (SS) and -22 ps (FF) | -50.6 to -27.7 ps (SS), -30.9 to -20.8 ps (FF) | R29, fb62a37 |
-| Clock slew, every tree pin and register clock pins (project check) | Liberty's; 60 ps at TT | Liberty's met at SS, TT and FF; 41.7 ps at TT, none over | R29, fb62a37 |
-| Static IR drop, levels added (project check) | 2.5% | VDD 0.97%, VSS 1.13% | R29, fb62a37 |
-| Hold buffers, lane / top (project check) | under 10% of cell area | 5.02% / 7.78% | R29, fb62a37 |
-| SLVT share, lane / top (project check) | <= 35% | 0.0% / 1.7% | R29, fb62a37 |
-| Idle power, standard cells, downlink slot run (project check, `doc/idle_power.rst`) | <= 15% of full load | top 27.7% (2.361 of 8.530 mW, miss; strobe-pace stress case 48.2%), lane 10.9%, estimate | R29, fb62a37 |
-| Hand-off views against flat timing (project check) | agree | views-check passes; worst slacks equal at SS, FF hold 8.2 ps on the views against 4.3 ps flat (inside a lane, which the views do not time) | R29, fb62a37 |
-| Scan shift simulation, every chain (project check) | flushes | 36 of 36 top chains and 4 of 4 lane chains | R29, fb62a37 |
-| Four-state reset simulation, Icarus (project check) | no control output unknown | pass, every reset alone and together | R29, fb62a37 |
-| Write queue runs at each depth (`make wq-depths`) | every run passes at depths 2 to 6 | depths 3 to 6 pass; depth 2 fails `test=review` (lane 7 stalls 7 cycles, miss) | wq-depths, 15b79e2 |
+| Lane sign-off (`signoff run signoff/txs_lane.toml`) | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass, lock and record included | R32 |
+| Lane setup WNS, func, SS | >= 0 | +295.4 ps | R31 |
+| Lane hold WNS, func, FF | >= 0 | +1.9 ps | R31 |
+| Lane register skew, lane_clk, SS | 80 ps | 53.0 ps | R31 |
+| Lane clock latency, SS | 600 ps | 217.1 ps | R31 |
+| Lane static IR drop | 0.75% (its share of 2.5%) | VDD 0.104%, VSS 0.114% | R31 |
+| Lane workload power, TT | recorded | 2.12 mW | R31 |
+| Lane DRC, router violations | 0 | 0, 0 | R31 |
+| Lane mutants caught | 85% | 96.7% (control 95%) | R32 |
+| Lane line and branch coverage | 90% | 100%, 100% | R32 |
+| Lane cells (planned 14,500) | ceiling 29,000 | 14,560 logic cells at `WQ_DEPTH` 6 | R31 |
+| Lane outline | 4,875 to 5,390 um2 | 5,131 um2 (50.544 x 101.520 um) | R31 |
+| Lane utilization | 58% at placement | 61.8% with taps after routing | R31 |
+| Top sign-off (`signoff run signoff/txs.toml`) | SIGNOFF PASS | SIGNOFF PASS, 30 checks pass, record and levels included | R32 |
+| Top setup WNS, SS | >= 0 | +5.3 ps (func), +26.9 ps (shift) | R31 |
+| Top hold WNS | >= 0 | +7.5 ps (FF), +12.9 ps (SS) | R31 |
+| Top RTL comparison (`rtl`) | every register proved | 12,583 registers and 6,170 macro inputs proved | R31 |
+| Top static IR drop | 1.75% (the top's share) | VDD 0.83%, VSS 1.01% | R31 |
+| Top DRC beyond a stock block, LVS, routing | 0, clean | 0, clean, 0 violations | R31 |
+| Top clock-pin slew, TT | 60 ps | 38.9 ps at `u_core.g_write[3].u_write_stage.stage2_bank/CLK`, none over | R31 |
+| Top Liberty slew and capacitance | 320 ps, Liberty's | no pin over, worst slew 293.0 ps at SS | R31 |
+| Top port skew, core_clk / eth_clk, SS | 50.9 / 155.2 ps | 47.4 / 29.8 ps | R31 |
+| Top's own cells, buffers and ties aside | at most 51,000 (1.5 x the 34,000 planned) | 45,804 | R31 |
+| Top mutants caught | 85% (control 70%) | 93.3%, 28 of 30 (control 85%, 17 of 20) | R32 |
+| Top line and branch coverage | 90% | 98.3%, 96.6% | R32 |
+| Testbench runs on RTL, synthesized and final netlists | all pass | 12 of 12 on RTL and on each netlist at the top (32.0 s of RTL simulation), 11 of 11 at the lane; `bench-startup` 2 of 2 | R32 |
+| Egress line rate, workload run | 100% | 100.00% | R32 |
+| Egress rate with a backlog, any mix of section sizes (`make egress-rate`, project check) | 100GbE line rate | sections of 1 to 4 PRBs 60.50% to 92.14% (miss), 5 PRBs 100.61%, 273 PRBs 162.48% to 171.78% | egress-rate, 7d8bc60 |
+| Ingest stall cycles, workload run and start-up at full load | 0 | 0 | R32 |
+| Reset assertion at register inputs (`make reset-data`, project check) | no register sees an asynchronous reset edge outside its reset | none, and one allowed registered decision | R31 |
+| Flat timing, both netlists, func and shift, SS and FF (project check) | >= 0 | setup +5.3 ps (func SS); hold +3.5 ps (func FF, inside a lane), +7.5 ps on core_clk | R31 |
+| Insertion and skew across levels, SS (project check) | core 600 and 100 ps, eth 350 and 80 ps, lanes 600 and 80 ps | core 494.9 and 63.3 ps, eth 323.4 and 52.7 ps, lanes 252.1 to 254.6 and 53.0 ps | R31 |
+| Insertion and skew across levels, FF (project check) | as at SS | core 309.6 and 59.4 ps, eth 210.1 and 45.1 ps | R31 |
+| Scheduled offsets (project check, `doc/offsets.rst`) | within 20 ps of -40 ps (SS) and -22 ps (FF) | 48 of 53 loop pins and every SRAM pin within it; `busy_bank[1]` to `[5]` at +44.0 to +73.9 ps (SS), +17.9 to +40.2 ps (FF), miss | R31 |
+| Clock slew, every tree pin and register clock pins (project check) | Liberty's; 60 ps at TT | Liberty's met at SS, TT and FF; none over 60 ps at TT | R31 |
+| Static IR drop, levels added (project check) | 2.5% | VDD 0.93%, VSS 1.12% | R31 |
+| Hold buffers, lane / top (project check) | under 10% of cell area | 5.08% / 8.63% | R31 |
+| SLVT share, lane / top (project check) | <= 35% | 0.0% / 1.9% | R31 |
+| Idle power, standard cells, downlink slot run (project check, `doc/idle_power.rst`) | <= 15% of full load | top 27.1% (2.431 of 8.960 mW, miss; strobe-pace stress case 49.9%), lane 11.2%, estimate | R31 |
+| Hand-off views against flat timing (project check) | agree | views-check passes; worst slacks equal at SS, FF hold 7.5 ps on the views against 3.5 ps flat (inside a lane, which the views do not time) | R31 |
+| Scan shift simulation, every chain (project check) | flushes | 36 of 36 top chains and 4 of 4 lane chains | R31 |
+| Four-state reset simulation, Icarus (project check) | no control output unknown | pass, every reset alone and together | R31 |
+| Write queue runs at each depth (`make wq-depths`) | every run passes at depths 2 to 6 | depths 3 to 6 pass every run; depth 2 fails `test=review` (lane 7 stalls 7 cycles, miss) | wq-depths, c97d83d |
 | Gray pointer assertions (`make wq-gray-fails`) | fire on a bad code set | both kept bad sets fail, every RTL run passes | wq-gray-fails, 15b79e2 |
 | Murphi models (`make model`) | no error, under 5 min | both pass | model, 8171ccb |
 
-## Release 3.0
+## Releases
 
-Release 3.0 is commit fb62a37 and its build R29 (`runs/r29_run.rst`): one
-`make signoff THREADS=10`, not stopped or resumed, in a fresh clone with an
-empty `build/` and the locked limits beside it. It built the lane (at its
-pinned 5 threads) and the top to GDS, ran the top's ECO stage, wrote the
-views of both levels, ran `signoff run` on `txs_lane` and then `txs`, and
-ran the project's checks, in 2 hours and 50 minutes. `signoff run
---release` on R29's build then gave SIGNOFF PASS on `txs_lane` (28 checks)
-and SIGNOFF PASS on `txs` (30 checks). The top's release run read the pending rows of
-1fff943. The commits after fb62a37 change no file that the build reads:
-they add the write-queue targets, the idle power row on R29, records and
-documents. The hand-off views and their datasheet are described in
-`doc/integration.rst`, and the figures of every document name R29.
-
-The release is **not signed off**, because idle power misses its target
-(27.7% on the downlink slot against 15%) after three attempts, as listed
-below. Release 2.0 was commit 8e453e8 with its build R24.
+Release 3.0 is commit fb62a37 and its build R29 (`runs/r29_run.rst`), one
+`make signoff THREADS=10` in a fresh clone with an empty `build/`, on which
+`signoff run --release` gave SIGNOFF PASS on both levels; it was not signed
+off, because idle power missed its target. The RTL mends above supersede
+it, and their layout (R30) has had no release run. Release 2.0 was commit
+8e453e8 with its build R24.
 
 ## Open items
 
-Each miss below is listed with its figure and cause.
+Each miss below is listed with its figure and cause, and stands in
+`signoff/pending` under the key given.
 
-- Idle power misses: 27.7% of full load at the top in R29 on the downlink
-  slot run (R24 39.0% on the same run), 48.2% on the strobe-pace stress
-  case (R24 57.7%), against 15% (1.280 mW). It stands in
-  `signoff/pending`. Three attempts at the tree stage moved what the
-  breakdown showed (`runs/r25_idle_attempts.rst`): gates tapped early with
-  the delay built below them from delay cells (the gate chains fell from
-  1.616 to 0.472 mW at idle), LVT tree buffers and delay cells in the leaf
-  balance chains (0.768 to 0.346 mW), and LVT root buffers, which broke
-  eth insertion (373.2 ps against 350) and was dropped. What limits it is
-  the free-running core branch, 1.832 mW at idle: the trunk, the tree
-  builder's buffers and the 277 free-running registers spread over the die
-  take 0.969 mW of it, more than the allowance leaves once the sequencer's
-  gate (0.250 mW, open 12% of the slot) and the eth branch (0.144 mW) are
-  counted. Gating the bank trackers and write stages, and a sequencer that
-  clocks only its budget counter while a walk waits at an empty bank, were
-  not tried.
-- The write queue at depth 2 fails `test=review` (`make wq-depths`): with
-  lane 6 in reset at full load, a section of lane 7 waits 71 core cycles
-  for its bank and lane 7 stalls 7 cycles, which depths 3 to 6 absorb. The
-  plan accepts depths 2 to 6. The design ships at depth 6. The miss stands in
-  `signoff/pending` and is stated in the specification (section 9.2) and
-  the design review (R4).
+- Idle power (`idle_power`) misses: 27.1% of full load at the top in R31
+  on the downlink slot run (2.431 of 8.960 mW), 49.9% on the strobe-pace
+  stress case, against 15%. Three attempts at the tree stage on R24's
+  layout (`runs/r25_idle_attempts.rst`) moved the gate chains below the
+  gates into delay cells and made the tree buffers LVT. What limits it is
+  the free-running core branch: the trunk, the tree builder's buffers and
+  the free-running registers spread over the die take more than the
+  allowance leaves once the sequencer's gate and the eth branch are
+  counted (`doc/idle_power.rst`). Gating the bank trackers and write
+  stages, and a sequencer that clocks only its budget counter while a walk
+  waits at an empty bank, were not tried.
+- Egress rate with a backlog (`egress_rate`) misses for small sections:
+  `make egress-rate` at 7d8bc60 gives 60.50% of 100GbE line rate for
+  1-PRB sections (16 frames in 60 eth cycles), 72.50% for 2 PRBs, 83.66%
+  for 3 and 92.14% for 4; sections of 5 PRBs reach 100.61% and 273-PRB
+  sections 162.48% to 171.78% at MTUs of 64 to 9,000 bytes. Each section
+  costs a walk position of about 12 core cycles (1 PRB) or 13 (2 PRBs),
+  because the sequencer waits for the header, the reads and one idle cycle
+  before the release and builds the next descriptor only after it
+  (specification, section 9.1). Mixes of section sizes are not measured,
+  only 16 sections of one size a run.
+- Scheduled offsets (`clock_offsets`) miss at five registers of the
+  next-read loop in R31: `busy_bank[1]` to `[5]` at +44.0 to +73.9 ps at SS
+  against -40 ps. Placement put them 40 to 130 um west of the loop, beside
+  the write stages of lanes 0 to 2 that feed them, where no tree net early
+  enough lies within reach of the tree stage's chains. Sign-off and flat
+  timing pass with these clocks. Keeping the loop's scheduled registers
+  together at placement, or a chain from an earlier net, was not tried.
+- The write queue at depth 2 (`wq_depth_2`) fails `test=review` (`make
+  wq-depths` at c97d83d): with lane 6 in reset at full load, a section of
+  lane 7 waits for its bank and lane 7 stalls 7 cycles, which depths 3 to 6
+  absorb. The plan accepts depths 2 to 6, and the design ships at depth 6.
+  The miss is stated in the specification (section 9.2) and the design
+  review (R4).
 - The register windows of the specification's section 9.7 are not met by
   the built tree and are not checked (design review, C5). The insertion
   and skew check reads the 600 ps limit and the spread.
@@ -161,31 +185,37 @@ Each miss below is listed with its figure and cause.
   repaired with buffers at the tree stage only.
 - The top's 37 synthesis-inferred clock gates stay unnamed in the RTL; the
   RTL comparison passes with them.
-- Mutants that survive in R29 (27 of 30 caught at the top, control 18 of
-  20). Four are equivalent at the ports by reasoning: schedule bit 30,
-  ADVANCE's `entry_valid`, the header fields, and the read gate of egress
-  FIFO macro 0 held open by `ren` stuck at 1, which only clocks the macro
-  in idle cycles whose reads `ren_in` still stops. The fifth is the strobe
-  queue's OVERFLOW saturating at 0xFFFD, which needs 65,534 strobes into a
-  full queue. Sign-off's mutant check draws its own set and replaces a
-  mutant that it proves equivalent. In R29 it drew lane 6's fifth-section
-  drop (`lane_section.sv`, `extra_section && !beat.last` stuck at 0),
-  which survived in R24, and the `tlast` run, which now gives every lane a
-  fifth section, caught it. The top's release run on the same build drew
-  the same set but left commit-check entry 104, equivalent by reasoning,
-  unproved and counted it as a sixth survivor (control 17 of 20).
-- TDD downlink slots (Design Review, S6). By reasoning, on the frozen RTL:
-  when strobes keep coming while lanes are online but send nothing, every
-  position waited `OVERDUE` core cycles, so a walk took about 32 x `OVERDUE`
-  cycles and the strobe queue overflowed. The bench run `test=downlink` (six
-  strobes at the bench's pace of 3.69 us with every lane online and silent,
-  then four full-load symbols) showed it: OVERFLOW 2, the first uplink symbol
-  sent none of its 32 frames, stream 0 of the next was lost and every lane
-  stalled. The walk rules were changed after freeze for this run: `OVERDUE`
-  is now a waiting budget for each walk, and a closed section older than the
-  walk is released from any bank. The run now passes. Walks keep pace with
-  the strobes only while `OVERDUE` is shorter than a symbol, which holds at
-  the radio's symbol length but not for a long slot at the bench's pace.
+- Mutants that survive in R32: at the top 28 of 30 are caught (control 17
+  of 20), at the lane 29 of 30 (control 19 of 20). Six survivors are
+  equivalent at the ports by reasoning: ADVANCE's `entry_valid`,
+  commit-check entry 104, the read gate of egress FIFO macro 0 held open
+  by `ren` stuck at 1 (it only clocks the macro in idle cycles whose reads
+  `ren_in` still stops), the frame builder's header fields loaded every
+  cycle (the read loop's fields change only when a descriptor is taken,
+  which cannot happen in a header cycle), the lane's `sec_first` stuck at
+  1 (it reaches only the trackers' first-word write, and every later word
+  goes to a bank that already holds its open section) and the lane
+  packer's tag never loaded (it feeds only the padded last word, whose tag
+  nothing reads). The seventh is the strobe queue's OVERFLOW saturating at
+  0xFFFD, which needs 65,534 strobes into a full queue. Sign-off's mutant
+  check draws its own set and replaces a mutant that it proves equivalent.
+- Downlink slots (Design Review, S6). `OVERDUE` is a waiting budget for
+  each walk, spent only at empty banks, so a walk of a symbol without data
+  lasts about `OVERDUE` core cycles. Walks keep pace with the strobes only
+  while `OVERDUE` is shorter than a symbol, which holds at the radio's
+  symbol length but not for a long slot at the bench's pace.
+- A core reset closes `cfg_in` at once, but does not clear the
+  configuration decoder. Its input valid flag takes the eth copy of the
+  core reset at its data input and is the one registered decision that
+  `make reset-data` allows; the rest of the decoder follows it.
+- A lane reset within about 20 ns of that lane taking a commit leaves GAIN
+  reading the gains of either commit for that lane, while the lane runs at
+  1.0 (interface datasheet, section 7).
+- The testbench's start-up cases cover one core reset, 10 us into a
+  symbol at full load, and one draw of the lanes' start offsets; the GAIN
+  read-back case of a reset during a pending commit relies on the OK
+  response, STATUS[0] and the lane's data for where the commit stands,
+  since the ports do not show when the lane takes it.
 
 ## History
 
@@ -194,7 +224,7 @@ one `make signoff` from a clean checkout. The lane passed sign-off; the
 top's verdict was SIGNOFF OPEN with 25 checks passing, and hold at FF,
 IR drop, clock-pin slew at TT, port skew and Liberty slew were open. The
 whole runs R15 to R24 closed them one class at a time, and R29 the two
-thin margins of R24. Each has a record
+thin margins of R24. R30 laid out the RTL mends after release 3.0. Each has a record
 in `runs/` and rows in the table of runs (`runs/runs.rst`). The table below
 gives each miss of release 1.0 and of the runs after it, with the run that
 closed it.
@@ -214,7 +244,9 @@ closed it.
 | Record (R14 to R23) | no top row in `runs/signoff.csv` | `signoff run --record` on R23's build | R24 |
 | Clock-pin slew at TT, 59.98 ps against 60 (R24) | a leaf buffer 101 um from `u_config.u_decoder.in_last` | a leaf buffer's loads beyond 50 um move to a copy of it | R29 |
 | Liberty slew, 316.9 ps against 320 (R24) | a BUFx2 driving bank 3's read data 119 um to the read mux | global route's second repair to a 30% slew margin, which left this net as it was; its routing changed and it reads 248.9 ps in R29, the worst pin 298.7 ps | R29 |
-| Idle power, 39.0% on the slot run (R24) | the delay to each gate's tap time above the gate, in SLVT BUFx12 links | gates tapped early, the delay below them in delay cells, LVT tree buffers (R25, R26) | open, 27.7% in R29 |
+| Idle power, 39.0% on the slot run (R24) | the delay to each gate's tap time above the gate, in SLVT BUFx12 links | gates tapped early, the delay below them in delay cells, LVT tree buffers (R25, R26) | open, 27.1% in R31 |
+| Netlist runs of the lane, every test from random and all-ones starts (R30) | the core's assertions were enabled by the synchronized reset, which now asserts on the second edge | assertions start at the first reset seen | R31 |
+| Record, excepted endpoints and lane setup (R31) | the reset change moved them | `signoff run --record` on R31's build | R32 |
 
 ## Tools
 
@@ -238,7 +270,13 @@ It runs, on at most eight threads:
   synthesized netlist;
 - `scripts/check_floorplan.py`, which holds the placed lane and the flow's
   settings to the floorplan and scan targets, and its kept bad case
-  (`tests/cases/floorplan_bad_lane/`), which must fail.
+  (`tests/cases/floorplan_bad_lane/`), which must fail;
+- `make reset-data` and `make reset-data-fails` (the rule over the
+  synthesized top and its kept bad cases in `tests/cases/reset_data_bad/`);
+- `make egress-rate-fails`, the egress rate rule on its kept bad logs
+  (`tests/cases/egress_rate_bad/`), which must fail;
+- `make bench-startup`, the testbench's two start-up runs at full load,
+  which are too long for the sign-off bench's budget of 40 s.
 
 `make signoff` runs outside CI. It builds the lane to GDS, writes the lane's
 views from the routed lane (one corner a session), builds the top to GDS
@@ -256,6 +294,9 @@ took 2 hours and 50 minutes here (R29, `THREADS=10`).
 | `make check-floorplan` | the floorplan check on both placed levels |
 | `make scan-sim`, `make xreset-sim` | scan shift through every chain; four-state reset simulation |
 | `make wq-depths` | every testbench run at each write queue depth from 2 to 6, report in `build/wq/depths/` |
+| `make bench-startup` | `test=startup` and `test=startup_reset` at `WQ_DEPTH` 6, report in `build/reports/bench_startup.txt` |
+| `make egress-rate` | the egress line rate with a backlog of 16 closed sections, for sections of 1 to 5 and 273 PRBs, report in `build/reports/egress_rate.txt` |
+| `make reset-data` | every register whose data input sees an asynchronous reset edge outside its own reset, on the synthesized top |
 | `make wq-gray-fails` | the Gray pointer assertions on two kept bad code sets (`tests/cases/wq_gray_bad/`), which must fail |
 | `make idle-power` | idle against full-load standard-cell power per level |
 | `make timing-checks` | flat timing, insertion and skew, offsets, clock slew, SLVT and hold-buffer shares, IR drop of both levels |
