@@ -104,6 +104,8 @@ R30  151c116  txs       global     +66.9     0         -29.9      0         n/m 
 R30  151c116  txs       ECO        +5.3      0         +9.7       n/a       n/m     45,804      r31_run.rst
 R31  5516700  txs_lane  sign-off   +295.4    0         +1.9       0         0       14,560      r31_run.rst
 R31  5516700  txs       sign-off   +5.3      0         +7.5       0         0       45,804      r31_run.rst
+R32  c97d83d  txs_lane  sign-off   +295.4    0         +1.9       0         0       14,560      r32_run.rst
+R32  c97d83d  txs       sign-off   +5.3      0         +7.5       0         0       45,804      r32_run.rst
 ===  =======  ========  =========  ========  ========  =========  ========  ======  ==========  ======================
 
 The slack column gives the worst clock of the level (core_clk at both
@@ -171,4 +173,5 @@ fb62a37 (R28's tree stage, gates tapped early), without a restart; its
 global-route row is the report session's estimate before the ECO stage.
 R30 is the one layout of the mended RTL, a whole run at 151c116 that stopped
 after the lane's sign-off; R31 is the sign-off of 5516700 on R30's databases,
-whose stages were all up to date.
+whose stages were all up to date. R32 is the sign-off of c97d83d, with the
+final testbench, on the same databases.
