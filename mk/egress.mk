@@ -19,7 +19,7 @@ egress-rate:
 # run without its line rate figure, a run cut off by the timeout, a case with
 # no log and a run below the target.
 egress-rate-fails:
-	! $(EGRESS_RATE) --logs $(EGRESS_BAD)/*.log --report $(EGRESS_WORK)/bad.txt
+	! $(EGRESS_RATE) --logs $(EGRESS_BAD)/*.txt --report $(EGRESS_WORK)/bad.txt
 	grep -q "^  273 PRBs, MTU 64: BENCH FAIL" $(EGRESS_WORK)/bad.txt
 	grep -q "^  273 PRBs, MTU 1500: no FIGURE section_line_rate_pct" $(EGRESS_WORK)/bad.txt
 	grep -q "^  273 PRBs, MTU 9000: timeout after" $(EGRESS_WORK)/bad.txt
