@@ -66,50 +66,50 @@ gives. Sign-off figures are extracted, at the slow corner (SS) for setup
 and the fast corner (FF) for hold, with 5% OCV and the SDC's uncertainty.
 The project's own checks are named as such.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Lane sign-off (`signoff run signoff/txs_lane.toml`) | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass, lock and record included | R32 |
-| Lane setup WNS, func, SS | >= 0 | +295.4 ps | R31 |
-| Lane hold WNS, func, FF | >= 0 | +1.9 ps | R31 |
-| Lane register skew, lane_clk, SS | 80 ps | 53.0 ps | R31 |
-| Lane clock latency, SS | 600 ps | 217.1 ps | R31 |
-| Lane static IR drop | 0.75% (its share of 2.5%) | VDD 0.104%, VSS 0.114% | R31 |
-| Lane workload power, TT | recorded | 2.12 mW | R31 |
-| Lane DRC, router violations | 0 | 0, 0 | R31 |
-| Lane mutants caught | 85% | 96.7% (control 95%) | R32 |
-| Lane line and branch coverage | 90% | 100%, 100% | R32 |
-| Lane cells (planned 14,500) | ceiling 29,000 | 14,560 logic cells at `WQ_DEPTH` 6 | R31 |
-| Lane outline | 4,875 to 5,390 um2 | 5,131 um2 (50.544 x 101.520 um) | R31 |
-| Lane utilization | 58% at placement | 61.8% with taps after routing | R31 |
-| Top sign-off (`signoff run signoff/txs.toml`) | SIGNOFF PASS | SIGNOFF PASS, 30 checks pass, record and levels included | R32 |
-| Top setup WNS, SS | >= 0 | +5.3 ps (func), +26.9 ps (shift) | R31 |
-| Top hold WNS | >= 0 | +7.5 ps (FF), +12.9 ps (SS) | R31 |
-| Top RTL comparison (`rtl`) | every register proved | 12,583 registers and 6,170 macro inputs proved | R31 |
-| Top static IR drop | 1.75% (the top's share) | VDD 0.83%, VSS 1.01% | R31 |
-| Top DRC beyond a stock block, LVS, routing | 0, clean | 0, clean, 0 violations | R31 |
-| Top clock-pin slew, TT | 60 ps | 38.9 ps at `u_core.g_write[3].u_write_stage.stage2_bank/CLK`, none over | R31 |
-| Top Liberty slew and capacitance | 320 ps, Liberty's | no pin over, worst slew 293.0 ps at SS | R31 |
-| Top port skew, core_clk / eth_clk, SS | 50.9 / 155.2 ps | 47.4 / 29.8 ps | R31 |
-| Top's own cells, buffers and ties aside | at most 51,000 (1.5 x the 34,000 planned) | 45,804 | R31 |
-| Top mutants caught | 85% (control 70%) | 93.3%, 28 of 30 (control 85%, 17 of 20) | R32 |
-| Top line and branch coverage | 90% | 98.3%, 96.6% | R32 |
-| Testbench runs on RTL, synthesized and final netlists | all pass | 12 of 12 on RTL and on each netlist at the top (32.0 s of RTL simulation), 11 of 11 at the lane; `bench-startup` 2 of 2 | R32 |
-| Egress line rate, workload run | 100% | 100.00% | R32 |
+| Lane sign-off (`signoff run signoff/txs_lane.toml`) | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass, lock and record included | R32, c97d83d |
+| Lane setup WNS, func, SS | >= 0 | +295.4 ps | R31, 5516700 |
+| Lane hold WNS, func, FF | >= 0 | +1.9 ps | R31, 5516700 |
+| Lane register skew, lane_clk, SS | 80 ps | 53.0 ps | R31, 5516700 |
+| Lane clock latency, SS | 600 ps | 217.1 ps | R31, 5516700 |
+| Lane static IR drop | 0.75% (its share of 2.5%) | VDD 0.104%, VSS 0.114% | R31, 5516700 |
+| Lane workload power, TT | recorded | 2.12 mW | R31, 5516700 |
+| Lane DRC, router violations | 0 | 0, 0 | R31, 5516700 |
+| Lane mutants caught | 85% | 96.7% (control 95%) | R32, c97d83d |
+| Lane line and branch coverage | 90% | 100%, 100% | R32, c97d83d |
+| Lane cells (planned 14,500) | ceiling 29,000 | 14,560 logic cells at `WQ_DEPTH` 6 | R31, 5516700 |
+| Lane outline | 4,875 to 5,390 um2 | 5,131 um2 (50.544 x 101.520 um) | R31, 5516700 |
+| Lane utilization | 58% at placement | 61.8% with taps after routing | R31, 5516700 |
+| Top sign-off (`signoff run signoff/txs.toml`) | SIGNOFF PASS | SIGNOFF PASS, 30 checks pass, record and levels included | R32, c97d83d |
+| Top setup WNS, SS | >= 0 | +5.3 ps (func), +26.9 ps (shift) | R31, 5516700 |
+| Top hold WNS | >= 0 | +7.5 ps (FF), +12.9 ps (SS) | R31, 5516700 |
+| Top RTL comparison (`rtl`) | every register proved | 12,583 registers and 6,170 macro inputs proved | R31, 5516700 |
+| Top static IR drop | 1.75% (the top's share) | VDD 0.83%, VSS 1.01% | R31, 5516700 |
+| Top DRC beyond a stock block, LVS, routing | 0, clean | 0, clean, 0 violations | R31, 5516700 |
+| Top clock-pin slew, TT | 60 ps | 38.9 ps at `u_core.g_write[3].u_write_stage.stage2_bank/CLK`, none over | R31, 5516700 |
+| Top Liberty slew and capacitance | 320 ps, Liberty's | no pin over, worst slew 293.0 ps at SS | R31, 5516700 |
+| Top port skew, core_clk / eth_clk, SS | 50.9 / 155.2 ps | 47.4 / 29.8 ps | R31, 5516700 |
+| Top's own cells, buffers and ties aside | at most 51,000 (1.5 x the 34,000 planned) | 45,804 | R31, 5516700 |
+| Top mutants caught | 85% (control 70%) | 93.3%, 28 of 30 (control 85%, 17 of 20) | R32, c97d83d |
+| Top line and branch coverage | 90% | 98.3%, 96.6% | R32, c97d83d |
+| Testbench runs on RTL, synthesized and final netlists | all pass | 12 of 12 on RTL and on each netlist at the top (32.0 s of RTL simulation), 11 of 11 at the lane; `bench-startup` 2 of 2 | R32, c97d83d |
+| Egress line rate, workload run | 100% | 100.00% | R32, c97d83d |
 | Egress rate with a backlog, any mix of section sizes (`make egress-rate`, project check) | 100GbE line rate | sections of 1 to 4 PRBs 60.50% to 92.14% (miss), 5 PRBs 100.61%, 273 PRBs 162.48% to 171.78% | egress-rate, 7d8bc60 |
-| Ingest stall cycles, workload run and start-up at full load | 0 | 0 | R32 |
-| Reset assertion at register inputs (`make reset-data`, project check) | no register sees an asynchronous reset edge outside its reset | none, and one allowed registered decision | R31 |
-| Flat timing, both netlists, func and shift, SS and FF (project check) | >= 0 | setup +5.3 ps (func SS); hold +3.5 ps (func FF, inside a lane), +7.5 ps on core_clk | R31 |
-| Insertion and skew across levels, SS (project check) | core 600 and 100 ps, eth 350 and 80 ps, lanes 600 and 80 ps | core 494.9 and 63.3 ps, eth 323.4 and 52.7 ps, lanes 252.1 to 254.6 and 53.0 ps | R31 |
-| Insertion and skew across levels, FF (project check) | as at SS | core 309.6 and 59.4 ps, eth 210.1 and 45.1 ps | R31 |
-| Scheduled offsets (project check, `doc/offsets.rst`) | within 20 ps of -40 ps (SS) and -22 ps (FF) | 48 of 53 loop pins and every SRAM pin within it; `busy_bank[1]` to `[5]` at +44.0 to +73.9 ps (SS), +17.9 to +40.2 ps (FF), miss | R31 |
-| Clock slew, every tree pin and register clock pins (project check) | Liberty's; 60 ps at TT | Liberty's met at SS, TT and FF; none over 60 ps at TT | R31 |
-| Static IR drop, levels added (project check) | 2.5% | VDD 0.93%, VSS 1.12% | R31 |
-| Hold buffers, lane / top (project check) | under 10% of cell area | 5.08% / 8.63% | R31 |
-| SLVT share, lane / top (project check) | <= 35% | 0.0% / 1.9% | R31 |
-| Idle power, standard cells, downlink slot run (project check, `doc/idle_power.rst`) | <= 15% of full load | top 27.1% (2.431 of 8.960 mW, miss; strobe-pace stress case 49.9%), lane 11.2%, estimate | R31 |
-| Hand-off views against flat timing (project check) | agree | views-check passes; worst slacks equal at SS, FF hold 7.5 ps on the views against 3.5 ps flat (inside a lane, which the views do not time) | R31 |
-| Scan shift simulation, every chain (project check) | flushes | 36 of 36 top chains and 4 of 4 lane chains | R31 |
-| Four-state reset simulation, Icarus (project check) | no control output unknown | pass, every reset alone and together | R31 |
+| Ingest stall cycles, workload run and start-up at full load | 0 | 0 | R32, c97d83d |
+| Reset assertion at register inputs (`make reset-data`, project check) | no register sees an asynchronous reset edge outside its reset | none, and one allowed registered decision | R31, 5516700 |
+| Flat timing, both netlists, func and shift, SS and FF (project check) | >= 0 | setup +5.3 ps (func SS); hold +3.5 ps (func FF, inside a lane), +7.5 ps on core_clk | R31, 5516700 |
+| Insertion and skew across levels, SS (project check) | core 600 and 100 ps, eth 350 and 80 ps, lanes 600 and 80 ps | core 494.9 and 63.3 ps, eth 323.4 and 52.7 ps, lanes 252.1 to 254.6 and 53.0 ps | R31, 5516700 |
+| Insertion and skew across levels, FF (project check) | as at SS | core 309.6 and 59.4 ps, eth 210.1 and 45.1 ps | R31, 5516700 |
+| Scheduled offsets (project check, `doc/offsets.rst`) | within 20 ps of -40 ps (SS) and -22 ps (FF) | 48 of 53 loop pins and every SRAM pin within it; `busy_bank[1]` to `[5]` at +44.0 to +73.9 ps (SS), +17.9 to +40.2 ps (FF), miss | R31, 5516700 |
+| Clock slew, every tree pin and register clock pins (project check) | Liberty's; 60 ps at TT | Liberty's met at SS, TT and FF; none over 60 ps at TT | R31, 5516700 |
+| Static IR drop, levels added (project check) | 2.5% | VDD 0.93%, VSS 1.12% | R31, 5516700 |
+| Hold buffers, lane / top (project check) | under 10% of cell area | 5.08% / 8.63% | R31, 5516700 |
+| SLVT share, lane / top (project check) | <= 35% | 0.0% / 1.9% | R31, 5516700 |
+| Idle power, standard cells, downlink slot run (project check, `doc/idle_power.rst`) | <= 15% of full load | top 27.1% (2.431 of 8.960 mW, miss; strobe-pace stress case 49.9%), lane 11.2%, estimate | R31, 5516700 |
+| Hand-off views against flat timing (project check) | agree | views-check passes; worst slacks equal at SS, FF hold 7.5 ps on the views against 3.5 ps flat (inside a lane, which the views do not time) | R31, 5516700 |
+| Scan shift simulation, every chain (project check) | flushes | 36 of 36 top chains and 4 of 4 lane chains | R31, 5516700 |
+| Four-state reset simulation, Icarus (project check) | no control output unknown | pass, every reset alone and together | R31, 5516700 |
 | Write queue runs at each depth (`make wq-depths`) | every run passes at depths 2 to 6 | depths 3 to 6 pass every run; depth 2 fails `test=review` (lane 7 stalls 7 cycles, miss) | wq-depths, c97d83d |
 | Gray pointer assertions (`make wq-gray-fails`) | fire on a bad code set | both kept bad sets fail, every RTL run passes | wq-gray-fails, 15b79e2 |
 | Murphi models (`make model`) | no error, under 5 min | both pass | model, 8171ccb |
