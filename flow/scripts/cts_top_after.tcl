@@ -420,16 +420,23 @@ proc build_chains {phase rounds {replan {}}} {
       # net under the limit cannot reach its target looks past the limit as
       # well, since a far pin (lane 7's core clock) or gate (the decoder's
       # clones) otherwise hangs on a late net once the early ones are taken.
+      # A pin's own net, the output of the gate that it sits behind, is
+      # taken only where no net below it reaches the target: below a gate
+      # that drives its registers directly, the only net is the leaf
+      # balance chain, which brings them to nominal and is too late for an
+      # early pin (R30: busy_bank[1] to [5] of the read loop, 84 to 114 ps
+      # past their intent behind the balance chain of their gate).
       set fanout [expr {$phase eq "gate" ? 2 * $::env(CTS_OFFSET_FANOUT) : $::env(CTS_OFFSET_FANOUT)}]
       set lane_pin [expr {[[[[lindex $members 0] getInst] getMaster] getName] eq "txs_lane"}]
+      set lead_gate [expr {$phase eq "gate" && [[[lindex $members 0] getInst] getName] in $::lead_gates}]
       set best ""
-      foreach limit [list $fanout 1000] {
+      foreach {limit own} [list $fanout 0 1000 0 1000 1] {
         if {$best ne "" && ($target <= 0 || [lindex $best 6] <= $::env(CTS_OFFSET_TOLERANCE_PS))} {
           break
         }
         foreach candidate $candidates {
           lassign $candidate net x y arrival
-          if {[llength $candidates] > 1 && [$net getName] eq $net_name} {
+          if {!$own && [llength $candidates] > 1 && [$net getName] eq $net_name} {
             continue
           }
           if {[info exists offset_load($net)] && $offset_load($net) >= $limit} {
@@ -452,11 +459,21 @@ proc build_chains {phase rounds {replan {}}} {
           set error  [expr {$timing + 0.05 * $distance}]
           # A gate with a target takes the tap with the fewest links that
           # is not later than its target, and the latest of those, since
-          # the rest of the delay is built below the gate.
+          # the rest of the delay is built below the gate. A gate with
+          # scheduled pins below it takes such a tap only within three
+          # links' delay of its target, and else the latest tap that is not
+          # late: the chains to its pins and the leaf balance of its other
+          # registers make up the rest, and the leaf balance adds at most
+          # eight links (on R30's placement, the read gate tapped again
+          # after the band delay took the trunk beside it, 131 ps early,
+          # rather than a link from a nearer net).
           if {$phase eq "gate" && $target > 0} {
             set early [expr {$target - ($base + $count * $buffer_delay)}]
             if {$early >= -$::env(CTS_OFFSET_TOLERANCE_PS)} {
               set error [expr {100.0 * $count + max(0.0, $early) / 10.0}]
+              if {$lead_gate && $early > 3 * $buffer_delay} {
+                set error [expr {5000.0 + $early}]
+              }
             } else {
               set error [expr {10000.0 - $early}]
             }
@@ -521,7 +538,12 @@ proc build_chains {phase rounds {replan {}}} {
       set pin [get_pins [[$first getInst] getName]/[[$first getMTerm] getName]]
       set offset_achieved($index) [get_property $pin arrival_max_rise]
       set miss [expr {$offset_achieved($index) - $target}]
-      if {$phase eq "gate" || abs($miss) <= $::env(CTS_OFFSET_TOLERANCE_PS)} {
+      # A gate with scheduled pins below it is rebuilt until it is no later
+      # than its target, since its pins cannot be brought back from a late
+      # gate; other gates take one round.
+      set lead_gate [expr {$phase eq "gate" && $target > 0 && [[$first getInst] getName] in $::lead_gates}]
+      if {($phase eq "gate" && (!$lead_gate || $miss <= $::env(CTS_OFFSET_TOLERANCE_PS))) \
+          || ($phase ne "gate" && abs($miss) <= $::env(CTS_OFFSET_TOLERANCE_PS))} {
         set offset_done($index) 1
       } else {
         set offset_correction($index) [expr {$offset_correction($index) + $miss}]
@@ -568,6 +590,19 @@ foreach held $::held_pins {
     dict set lead $net [expr {min($intent, [dict exists $lead $net] ? [dict get $lead $net] : 0)}]
   }
 }
+# Gates that drive scheduled pins, by name, since a delay below a gate
+# later gives its output a net of another name
+set lead_gates {}
+foreach held $::held_pins {
+  lassign $held inst pin net intent kind
+  if {$kind eq "gate"} {
+    set output [[[$block findInst $inst] findITerm GCLK] getNet]
+    if {$output ne "NULL" && [dict exists $lead [$output getName]]} {
+      lappend lead_gates $inst
+    }
+  }
+}
+puts "Gates with scheduled pins below them: [llength $lead_gates]"
 
 # Gates first, so that the bands and leaves are measured with their
 # registers. Each gate first takes the earliest tap in reach; then, with
@@ -613,7 +648,7 @@ foreach index [array names offset_plan] {
     lappend retapped $index
   }
 }
-build_chains gate 1 $retapped
+build_chains gate 4 $retapped
 
 # ---------------------------------------------------------------------------
 # Delay below the gates
@@ -740,6 +775,36 @@ $input_pin connect $input
 puts "Band balance: $band_links buffers ahead of $early_band"
 detailed_placement
 estimate_parasitics -placement
+
+# The band delay also makes every gate tapped in the early band later. A
+# gate with scheduled pins below it is tapped again from the nets as they
+# now are, to the time that it had before, since its pins need that time
+# (R30: the read gate came out 28 ps later here, and its loop registers
+# missed their intent). The leaf balance below then brings its other
+# registers to nominal.
+set late_leads {}
+foreach index $retapped {
+  lassign $offset_plan($index) clock intent target center_x center_y candidates members net_name
+  set gate [[lindex $members 0] getInst]
+  if {[$gate getName] ni $lead_gates} {
+    continue
+  }
+  set before $offset_achieved($index)
+  set now [get_property [get_pins [$gate getName]/CLK] arrival_max_rise]
+  if {![string is double -strict $now] || $now - $before <= $::env(CTS_OFFSET_TOLERANCE_PS)} {
+    continue
+  }
+  puts [format "Band delay moved gate %s from %.1f to %.1f ps" [$gate getName] $before $now]
+  lset offset_plan($index) 2 [expr {min($target, $before)}]
+  lset offset_plan($index) 5 [tree_nets [$block findNet $net_name]]
+  set offset_correction($index) 0.0
+  set offset_done($index) 0
+  lappend late_leads $index
+}
+if {[llength $late_leads]} {
+  build_chains gate 4 $late_leads
+}
+puts "Gates with scheduled pins tapped again after the band delay: [llength $late_leads]"
 
 # ---------------------------------------------------------------------------
 # Leaf balance
