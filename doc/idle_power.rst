@@ -2,7 +2,7 @@
 .. idle_power.rst: idle against full-load standard-cell power
 .. ---------------------------------------------------------------------------
 
-.. |run| replace:: R31
+.. |run| replace:: R34
 
 =================================
 Maas-Ymir TXS Idle Power
@@ -27,7 +27,7 @@ is given beside it without a verdict.
 =========  ================  =========  =====  =======  =====  ======  ===========  ============
 Level      Scope             Full load  Idle   Ratio    Limit  Result  Stress case  Stress ratio
 =========  ================  =========  =====  =======  =====  ======  ===========  ============
-txs        top, own cells    8.960      2.431  27.1%    15%    miss    4.468        49.9%
+txs        top, own cells    9.060      2.491  27.5%    15%    miss    4.558        50.3%
 txs_lane   ``u_lane0``       2.990      0.335  11.2%    15%    met     0.335        11.2%
 =========  ================  =========  =====  =======  =====  ======  ===========  ============
 
@@ -38,7 +38,7 @@ below by group, full load against idle, in mW.
 Level      Sequential  Sequential  Combinational  Combinational  Clock       Clock
            full load   idle        full load      idle           full load   idle
 =========  ==========  ==========  =============  =============  ==========  ==========
-txs        3.440       0.535       1.290          0.063          4.270       1.830
+txs        3.440       0.534       1.290          0.073          4.370       1.880
 txs_lane   1.050       0.134       1.490          0.004          0.459       0.197
 =========  ==========  ==========  =============  =============  ==========  ==========
 
@@ -128,19 +128,19 @@ branch. The free-running branch of each clock runs from its port to the
 clock pins of the gates and of the registers that stay on. Each gate, its
 clones together, has the branch below it, with the share of the window in
 which it was open. In the slot run of run |run| the sequencer's gate is
-open for 12.06% of the window and draws 0.293 mW with its branch (0.154 mW
+open for 12.06% of the window and draws 0.297 mW with its branch (0.158 mW
 of clock cells, 0.139 mW of registers), and every other gate is open for at
-most 0.09%. The 1,127 clock buffers below gates that stayed shut read
+most 0.09%. The 1,155 clock buffers below gates that stayed shut read
 leakage only, so the timer follows the gates' annotated outputs. The
 free-running branches are listed below by part, in mW at idle.
 
 ==========================  =====  ========  =====  ========
 Part                        Core   Core mW   Eth    Eth mW
 ==========================  =====  ========  =====  ========
-Gate and lane-pin chains    64     0.474     31     0.064
+Gate and lane-pin chains    69     0.514     33     0.074
 Leaf balance chains         114    0.337     28     0.023
-Tree builder's buffers      41     0.447     6      0.017
-Trunk                       14     0.183     8      0.029
+Tree builder's buffers      41     0.442     6      0.017
+Trunk                       14     0.185     8      0.029
 Other clock cells           1      0.014     0      0.000
 Gate cells                  77     0.045     16     0.003
 Registers                   277    0.340     55     0.023
@@ -150,8 +150,8 @@ Each gate is tapped early, and the delay that brings its registers into
 the clock's window is built below it from delay cells, so that it toggles
 only while the gate is open (Maas-Ymir TXS Specification, section 9.7).
 
-The limit at the top is 1.344 mW. The trunk, the tree builder's buffers and
-the 277 free-running registers of the core branch take 0.970 mW of it,
+The limit at the top is 1.359 mW. The trunk, the tree builder's buffers and
+the 277 free-running registers of the core branch take 0.967 mW of it,
 because those registers (the bank trackers, the write stages, the egress
 pointers and the ``sym_*`` registers) are spread over the die and the tree
 must reach them all. With the gate and balance chains, the sequencer's

@@ -2,7 +2,7 @@
 .. integration.rst: chip integration datasheet of the txs macro
 .. ---------------------------------------------------------------------------
 
-.. |run| replace:: R31
+.. |run| replace:: R34
 
 =================================
 Maas-Ymir TXS Integration
@@ -15,19 +15,15 @@ its own clock, reset, scan and stream ports, and at chip level the two share
 only the supply grid and whatever clock sources the chip gives them in
 common.
 
-The figures below come from run |run|, the sign-off of commit 5516700 on the
-layout of both levels that run R30 built from a clean checkout of 151c116.
-That layout has had no release run. Each table names its run, and figures
-that rest on the typical-only SRAM views are marked as estimates. In run
-|run| both levels pass every sign-off check but the record, because the
-excepted endpoints of both levels and the lane's setup slack lie outside
-the tolerance of their recorded figures, and the top fails the check of its
-lane's verdict with it. The record has been renewed from the same build,
-and sign-off has not been run again on it. Two of the project's own checks
-miss. Five registers of the next-read loop miss their clock offsets
-(section 3), and idle power reads 27.1% of full load on the downlink slot
-against 15% (Maas-Ymir TXS Idle Power, section 1). The macro is therefore
-not signed off.
+The figures below come from run |run|, the sign-off of commit 99fac08 on the
+top's layout that run R33 built from its tree stage onwards and on the
+lane's layout of run R30, a clean checkout of 151c116. That layout has had
+no release run. Each table names its run, and figures that rest on the
+typical-only SRAM views are marked as estimates. In run |run| both levels
+pass every sign-off check. One of the project's own checks on the layout
+misses: idle power reads 27.5% of full load on the downlink slot against
+15% (Maas-Ymir TXS Idle Power, section 1). The macro is therefore not
+signed off.
 
 1  Outline and pins
 ===================
@@ -93,7 +89,7 @@ Level        Share  VDD drop    VSS drop
 ===========  =====  ==========  ==========
 Top          1.75%  0.830%      1.009%
 Lane         0.75%  0.104%      0.114%
-Sum          2.5%   0.934%      1.123%
+Sum          2.5%   0.933%      1.123%
 ===========  =====  ==========  ==========
 
 Each level stays within its share on both rails. The top's worst drop is
@@ -107,12 +103,12 @@ is listed below at the typical corner (run |run|, estimate).
 ==================================  ==========  ========
 Part                                Full load   Idle
 ==================================  ==========  ========
-Top standard cells                  8.960 mW    2.431 mW
+Top standard cells                  9.060 mW    2.491 mW
 Lane standard cells (``u_lane0``)   2.990 mW    0.335 mW
 25 SRAMs (typical-only views)       32.140 mW   3.259 mW
 ==================================  ==========  ========
 
-With eight lanes, one instance draws about 65.0 mW at full load. The idle
+With eight lanes, one instance draws about 65.1 mW at full load. The idle
 figures and the clock state behind them are given in the Maas-Ymir TXS Idle
 Power, section 1.
 
@@ -128,31 +124,34 @@ minimum and maximum over the registers.
 =============  ==========  ===============  ===============  ===============  =======
 Port           Frequency   SS               TT               FF               Limit
 =============  ==========  ===============  ===============  ===============  =======
-``core_clk``   983.04 MHz  299 to 435       235 to 336       197 to 282       600
-``eth_clk``    322.27 MHz  220 to 280       168 to 221       138 to 188       350
+``core_clk``   983.04 MHz  304 to 196       237 to 309       199 to 267       600
+``eth_clk``    322.27 MHz  218 to 284       164 to 222       134 to 188       350
 ``laneN_clk``  491.52 MHz  148 to 209       112 to 158       90 to 130        600
 =============  ==========  ===============  ===============  ===============  =======
 
-The ``core_clk`` figures cover the registers of the top itself. The same
-clock reaches the lanes' core-side registers 166 to 191 ps (SS) after their
-pin, and the flat timing of both levels measured the latest ``core_clk``
-register at 494.9 ps (SS) and 309.6 ps (FF) from the port, with 63.3 ps and
-59.4 ps of skew. That register is ``u_core.u_read_loop.busy_bank[3]``, one
-of the five loop registers that miss their offsets. ``eth_clk`` reached its
-latest register at 323.4 ps (SS), with 52.7 ps of skew. Both meet their
-limits in run |run|. The ``laneN_clk`` row is the lane's own model. A lane
+The ``core_clk`` figures cover the registers of the top itself. The SS
+model's latest arc for the rising edge reads 195.7 ps, below its earliest
+(304.2 ps), while the model of run R31 read 434.6 ps there. A timing
+session of the same layout with the SS libraries and the view's own
+parasitics puts the top's latest ``core_clk`` register at 406.1 ps
+(``u_core.g_write[0].u_write_stage.stage2_bank``), so the SS arc is wrong
+by about 210 ps. Its cause inside ``write_timing_model`` was not traced,
+and a chip that reads the SS model's clock latency should take 406 ps. The
+same clock reaches the lanes' core-side registers 166 to 191 ps (SS) after
+their pin, and the flat timing of both levels measured the latest
+``core_clk`` register at 456.9 ps (SS) and 298.0 ps (FF) from the port, in
+a lane, with 60.3 ps and 55.4 ps of skew. ``eth_clk`` reached its latest
+register at 327.1 ps (SS), with 56.2 ps of skew. Both meet their limits in
+run |run|. The ``laneN_clk`` row is the lane's own model. A lane
 clock passes about 1 ps of wire at the top, so its insertion is the lane's
 own.
 
 The SRAM clock pins and the next-read loop flops are built early on purpose.
 Their pins, intents and achieved offsets are kept in the Maas-Ymir TXS Clock
-Offsets, section 1. Every SRAM clock pin and 48 of the 53 loop flops lie
-within 20 ps of their intent in run |run|. The other five, ``busy_bank[1]``
-to ``busy_bank[5]``, are placed west of the rest of the loop, beside the
-write stages that feed them, and are clocked +44.0 to +73.9 ps from nominal
-at SS against an intent of -40 ps (+17.9 to +40.2 ps at FF against -22 ps).
-This miss is listed in ``signoff/pending``, and sign-off timing passes with
-these clocks. The offsets are part of the built tree, so they hold in every
+Offsets, section 1. Every SRAM clock pin and all 53 loop flops lie within
+20 ps of their intent in run |run|: the loop flops at -45.3 to -28.5 ps
+from nominal at SS against -40 ps, and at -36.6 to -23.6 ps at FF against
+-22 ps. The offsets are part of the built tree, so they hold in every
 mode, and the Liberty models carry them in their arcs.
 
 4  Port budgets
@@ -320,37 +319,37 @@ parasitics.
 compares it with flat timing of both netlists, in ``func`` mode at SS and FF.
 Both sessions read the top's netlist and parasitics from sign-off, so only
 the lane's side differs. The worst slacks of run |run|, read with the
-constraints of commit 5516700, are listed below in ps (estimate). Apart is
+constraints of commit 99fac08, are listed below in ps (estimate). Apart is
 the view less flat, so a positive figure means the view is the more
 optimistic.
 
 ======  =====  ======  ======  =====
 Corner  Check  View    Flat    Apart
 ======  =====  ======  ======  =====
-SS      setup  5.3     5.3     0.0
-SS      hold   12.9    12.9    0.0
-FF      setup  290.7   291.3   -0.6
-FF      hold   7.5     3.5     4.0
+SS      setup  1.0     1.0     0.0
+SS      hold   12.4    11.9    0.5
+FF      setup  276.9   276.5   0.4
+FF      hold   6.4     3.5     2.9
 ======  =====  ======  ======  =====
 
 The worst paths lie in the top, so the two agree except where flat timing
 finds a path inside a lane first, as with the FF hold path inside each lane
 from its gain multiplier's ``carry_row[15]`` into ``beat[37]``, which the
-view does not time. At FF setup the view reads 0.6 ps less than flat timing
-on ``core_clk``, a gap that was not traced. The worst path through each of
+view does not time. On ``core_clk`` the view reads 0.5 ps more SS hold
+and 0.4 ps more FF setup than flat timing, gaps that were not traced. The worst path through each of
 eight lane pins differs much more. A few of them are listed below (SS,
 slack in ps).
 
 ========================  =====  ======  ======  ======
 Lane pin                  Check  View    Flat    Apart
 ========================  =====  ======  ======  ======
-``u_lane7/bw_data[255]``  setup  677.3   688.7   -11.4
-``u_lane7/bw_data[255]``  hold   168.4   182.3   -13.9
-``u_lane3/scan_in[3]``    hold   188.8   239.8   -51.0
+``u_lane7/bw_data[255]``  setup  657.7   668.3   -10.6
+``u_lane7/bw_data[255]``  hold   190.0   204.6   -14.6
+``u_lane3/scan_in[3]``    hold   207.0   264.6   -57.6
 ``u_lane0/iq_tdata[0]``   setup  854.4   611.3   243.1
 ``u_lane0/iq_tdata[0]``   hold   155.1   325.6   -170.5
 ``u_lane7/iq_tready``     hold   412.3   208.1   204.3
-``u_lane0/bw_valid``      hold   251.0   235.3   15.7
+``u_lane0/bw_valid``      hold   260.4   245.8   14.5
 ========================  =====  ======  ======  ======
 
 Two causes account for the larger gaps:
@@ -375,8 +374,8 @@ Two causes account for the larger gaps:
   through these views needs an early derate on them that its own flat
   timing confirms.
 
-The gap at ``u_lane3/scan_in[3]`` (51.0 ps at SS hold, with arrivals
-0.9 ps apart) lies in the lane's hold arc at that pin and was not traced
+The gap at ``u_lane3/scan_in[3]`` (57.6 ps at SS hold, with arrivals
+3.2 ps apart) lies in the lane's hold arc at that pin and was not traced
 further. Both flat sessions join each net that crosses a lane pin into one
 network, so the wire delay beyond the pin is kept.
 
@@ -400,13 +399,16 @@ The following was not checked:
 * Every corner rests on the typical-only SRAM views, derated by 10% either
   way, so all timing figures are estimates.
 * The views describe the layout of run |run| as it stands, and that layout
-  is not signed off. Its worst register clock-pin slew reads 38.9 ps at TT
-  against 60 ps, and its worst signal slew 293.0 ps at SS against 320 ps.
+  is not signed off. Its worst register clock-pin slew reads 32.2 ps at TT
+  against 60 ps, and its worst signal slew 308.2 ps at SS against 320 ps.
+* The SS model's latest ``core_clk`` tree arc for the rising edge reads
+  195.7 ps, below its earliest, where the top's latest register lies at
+  406.1 ps (section 3). Its cause was not traced.
 * Crosstalk, electromigration and the antenna rule at the macro's pins were
   not analysed for a chip-level context.
 * The nets that flat timing joins across a lane pin (section 8) have their
   coupling capacitance grounded, as in the separate reads of each level.
-* The lane's models that the top was built with in R30 and signed off with
+* The lane's models that the top was built with in R30 and R33 and signed off with
   in run |run| were written from the flow's own extraction, and the
   hand-off views from sign-off's. The two give the same clock insertion and the same setup and
   hold constraints, but the build models give a clock-to-output 22 to 28 ps

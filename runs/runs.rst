@@ -106,6 +106,11 @@ R31  5516700  txs_lane  sign-off   +295.4    0         +1.9       0         0   
 R31  5516700  txs       sign-off   +5.3      0         +7.5       0         0       45,804      r31_run.rst
 R32  c97d83d  txs_lane  sign-off   +295.4    0         +1.9       0         0       14,560      r32_run.rst
 R32  c97d83d  txs       sign-off   +5.3      0         +7.5       0         0       45,804      r32_run.rst
+R33  99fac08  txs       tree       +3.1      0         +7.1       n/m       n/m     n/m         r33_run.rst
+R33  99fac08  txs       global     +70.0     0         -31.7      0         n/m     n/m         r33_run.rst
+R33  99fac08  txs       ECO        +1.0      0         +9.7       n/a       n/m     45,804      r33_run.rst
+R34  99fac08  txs_lane  sign-off   +295.4    0         +1.9       0         0       14,560      r33_run.rst
+R34  99fac08  txs       sign-off   +1.0      0         +6.4       0         0       45,804      r33_run.rst
 ===  =======  ========  =========  ========  ========  =========  ========  ======  ==========  ======================
 
 The slack column gives the worst clock of the level (core_clk at both
@@ -174,4 +179,9 @@ global-route row is the report session's estimate before the ECO stage.
 R30 is the one layout of the mended RTL, a whole run at 151c116 that stopped
 after the lane's sign-off; R31 is the sign-off of 5516700 on R30's databases,
 whose stages were all up to date. R32 is the sign-off of c97d83d, with the
-final testbench, on the same databases.
+final testbench, on the same databases. R33 is ``make signoff`` at 99fac08 (gates with
+scheduled pins tapped again after the band delay) on a copy of R30's
+build, so the top reran from its tree stage and the lane's layout is R30's;
+its tree and global-route rows are the report sessions', and its ECO row
+the stage's own figures after its swaps. R34 is the sign-off of 99fac08 on
+R33's databases, whose stages were all up to date.

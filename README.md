@@ -9,24 +9,26 @@ and O-RAN U-plane headers, splits sections at the MTU and sends 512-bit words
 to the 100GbE MAC. Three clock families (core, lane, eth), two modes (`func`
 and `shift`) and 25 SRAMs. The specification is in `doc/`.
 
-![Routed top, run R31](runs/txs_routed_r31.png)
+![Routed top, run R33](runs/txs_routed_r33.png)
 
-![Routed lane, run R31](runs/txs_lane_routed_r31.png)
+![Routed lane, run R30's layout](runs/txs_lane_routed_r31.png)
 
 ## Status
 
 The RTL was changed after release 3.0 to mend seven defects (listed
 below) and laid out once more in R30, a whole `make signoff THREADS=10`
-from a clean checkout of 151c116 (`runs/r31_run.rst`). R32, `make signoff
-THREADS=10` at c97d83d on R30's databases, whose stages were all up to
-date (`runs/r32_run.rst`), gave **SIGNOFF PASS** on `txs_lane` (28 checks,
-lock and record included) and on `txs` (30 checks, record and levels
-included). Three targets of the project's own checks miss and stand in
-`signoff/pending` (open items): idle power (27.1% of full load on the
-downlink slot against 15%), the scheduled offsets of five next-read loop
-registers, and the egress rate with a backlog of sections under 5 PRBs.
-The write-queue run at depth 2 also fails. The design is therefore **not
-signed off**.
+from a clean checkout of 151c116 (`runs/r31_run.rst`). The top was laid out
+again from its tree stage in R33, at 99fac08, whose tree stage keeps every
+scheduled pin behind a clock gate within reach of an early enough net; the
+lane's layout is R30's. R34, `make signoff THREADS=10` at 99fac08 on R33's
+databases, whose stages were all up to date (`runs/r33_run.rst`), gave
+**SIGNOFF PASS** on `txs_lane` (28 checks, lock and record included) and
+on `txs` (30 checks, record and levels included), and every scheduled
+clock pin lies within 20 ps of its intent. Two targets of the project's
+own checks miss and stand in `signoff/pending` (open items): idle power
+(27.5% of full load on the downlink slot against 15%) and the egress rate
+with a backlog of sections under 5 PRBs. The write-queue run at depth 2
+also fails. The design is therefore **not signed off**.
 
 **RTL freeze: 975515f.** Changes since then, each with its reason in its
 commit: the walk rules and a clock gate of the sequencer's own (d8899c4,
@@ -55,61 +57,64 @@ after release 3.0, laid out once in R30:
 Simulation assertions on the write queue's and the egress FIFO's Gray
 pointers (1a72b73, 0d16d0b) are left out by synthesis, and those of the core
 start at the first reset seen (a997fca). The mends were laid out as a new
-run, so no ECO script or patch belongs to them.
+run, so no ECO script or patch belongs to them. The scheduled offsets that
+R30's layout missed were mended in the tree stage (99fac08) and the top
+was laid out again from that stage in R33, so no ECO script or patch on
+R30's layout exists either.
 
 ## Targets and results
 
-Every figure below comes from R31, the sign-off of 5516700 on R30's
-layout of 151c116 (`runs/r31_run.rst`), or from R32, the sign-off of the
-final testbench on the same layout (`runs/r32_run.rst`), as the last column
-gives. Sign-off figures are extracted, at the slow corner (SS) for setup
+Every figure of a layout below comes from R34, the sign-off of 99fac08
+on the top's layout of R33 and the lane's of R30 (`runs/r33_run.rst`); the
+other rows name their own run, as the last column gives. Sign-off figures
+are extracted, at the slow corner (SS) for setup
 and the fast corner (FF) for hold, with 5% OCV and the SDC's uncertainty.
 The project's own checks are named as such.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Lane sign-off (`signoff run signoff/txs_lane.toml`) | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass, lock and record included | R32, c97d83d |
-| Lane setup WNS, func, SS | >= 0 | +295.4 ps | R31, 5516700 |
-| Lane hold WNS, func, FF | >= 0 | +1.9 ps | R31, 5516700 |
-| Lane register skew, lane_clk, SS | 80 ps | 53.0 ps | R31, 5516700 |
-| Lane clock latency, SS | 600 ps | 217.1 ps | R31, 5516700 |
-| Lane static IR drop | 0.75% (its share of 2.5%) | VDD 0.104%, VSS 0.114% | R31, 5516700 |
-| Lane workload power, TT | recorded | 2.12 mW | R31, 5516700 |
-| Lane DRC, router violations | 0 | 0, 0 | R31, 5516700 |
-| Lane mutants caught | 85% | 96.7% (control 95%) | R32, c97d83d |
-| Lane line and branch coverage | 90% | 100%, 100% | R32, c97d83d |
-| Lane cells (planned 14,500) | ceiling 29,000 | 14,560 logic cells at `WQ_DEPTH` 6 | R31, 5516700 |
-| Lane outline | 4,875 to 5,390 um2 | 5,131 um2 (50.544 x 101.520 um) | R31, 5516700 |
-| Lane utilization | 58% at placement | 61.8% with taps after routing | R31, 5516700 |
-| Top sign-off (`signoff run signoff/txs.toml`) | SIGNOFF PASS | SIGNOFF PASS, 30 checks pass, record and levels included | R32, c97d83d |
-| Top setup WNS, SS | >= 0 | +5.3 ps (func), +26.9 ps (shift) | R31, 5516700 |
-| Top hold WNS | >= 0 | +7.5 ps (FF), +12.9 ps (SS) | R31, 5516700 |
-| Top RTL comparison (`rtl`) | every register proved | 12,583 registers and 6,170 macro inputs proved | R31, 5516700 |
-| Top static IR drop | 1.75% (the top's share) | VDD 0.83%, VSS 1.01% | R31, 5516700 |
-| Top DRC beyond a stock block, LVS, routing | 0, clean | 0, clean, 0 violations | R31, 5516700 |
-| Top clock-pin slew, TT | 60 ps | 38.9 ps at `u_core.g_write[3].u_write_stage.stage2_bank/CLK`, none over | R31, 5516700 |
-| Top Liberty slew and capacitance | 320 ps, Liberty's | no pin over, worst slew 293.0 ps at SS | R31, 5516700 |
-| Top port skew, core_clk / eth_clk, SS | 50.9 / 155.2 ps | 47.4 / 29.8 ps | R31, 5516700 |
-| Top's own cells, buffers and ties aside | at most 51,000 (1.5 x the 34,000 planned) | 45,804 | R31, 5516700 |
-| Top mutants caught | 85% (control 70%) | 93.3%, 28 of 30 (control 85%, 17 of 20) | R32, c97d83d |
-| Top line and branch coverage | 90% | 98.3%, 96.6% | R32, c97d83d |
-| Testbench runs on RTL, synthesized and final netlists | all pass | 12 of 12 on RTL and on each netlist at the top (32.0 s of RTL simulation), 11 of 11 at the lane; `bench-startup` 2 of 2 | R32, c97d83d |
-| Egress line rate, workload run | 100% | 100.00% | R32, c97d83d |
+| Lane sign-off (`signoff run signoff/txs_lane.toml`) | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass, lock and record included | R34, 99fac08 |
+| Lane setup WNS, func, SS | >= 0 | +295.4 ps | R34, 99fac08 |
+| Lane hold WNS, func, FF | >= 0 | +1.9 ps | R34, 99fac08 |
+| Lane register skew, lane_clk, SS | 80 ps | 53.0 ps | R34, 99fac08 |
+| Lane clock latency, SS | 600 ps | 217.1 ps | R34, 99fac08 |
+| Lane static IR drop | 0.75% (its share of 2.5%) | VDD 0.104%, VSS 0.114% | R34, 99fac08 |
+| Lane workload power, TT | recorded | 2.12 mW | R34, 99fac08 |
+| Lane DRC, router violations | 0 | 0, 0 | R34, 99fac08 |
+| Lane mutants caught | 85% | 96.7% (control 95%) | R34, 99fac08 |
+| Lane line and branch coverage | 90% | 100%, 100% | R34, 99fac08 |
+| Lane cells (planned 14,500) | ceiling 29,000 | 14,560 logic cells at `WQ_DEPTH` 6 | R34, 99fac08 |
+| Lane outline | 4,875 to 5,390 um2 | 5,131 um2 (50.544 x 101.520 um) | R34, 99fac08 |
+| Lane utilization | 58% at placement | 61.8% with taps after routing | R34, 99fac08 |
+| Top sign-off (`signoff run signoff/txs.toml`) | SIGNOFF PASS | SIGNOFF PASS, 30 checks pass, record and levels included | R34, 99fac08 |
+| Top setup WNS, SS | >= 0 | +1.0 ps (func), +30.3 ps (shift) | R34, 99fac08 |
+| Top hold WNS | >= 0 | +6.4 ps (FF), +12.4 ps (SS) | R34, 99fac08 |
+| Top RTL comparison (`rtl`) | every register proved | 12,583 registers and 6,170 macro inputs proved | R34, 99fac08 |
+| Top static IR drop | 1.75% (the top's share) | VDD 0.83%, VSS 1.01% | R34, 99fac08 |
+| Top DRC beyond a stock block, LVS, routing | 0, clean | 0, clean, 0 violations | R34, 99fac08 |
+| Top clock-pin slew, TT | 60 ps | 32.2 ps at `u_core.g_write[3].u_write_stage.stage2_bank/CLK`, none over | R34, 99fac08 |
+| Top Liberty slew and capacitance | 320 ps, Liberty's | no pin over, worst slew 308.2 ps at SS | R34, 99fac08 |
+| Top port skew, core_clk / eth_clk, SS | 50.9 / 155.2 ps | 39.3 / 33.0 ps | R34, 99fac08 |
+| Top's own cells, buffers and ties aside | at most 51,000 (1.5 x the 34,000 planned) | 45,804 | R34, 99fac08 |
+| Top mutants caught | 85% (control 70%) | 93.3%, 28 of 30 (control 85%, 17 of 20) | R34, 99fac08 |
+| Top line and branch coverage | 90% | 98.3%, 96.6% | R34, 99fac08 |
+| Testbench runs on RTL, synthesized and final netlists | all pass | 12 of 12 on RTL and on each netlist at the top (32.1 s of RTL simulation), 11 of 11 at the lane; `bench-startup` 2 of 2 | R34, 99fac08 |
+| Egress line rate, workload run | 100% | 100.00% | R34, 99fac08 |
 | Egress rate with a backlog, any mix of section sizes (`make egress-rate`, project check) | 100GbE line rate | sections of 1 to 4 PRBs 60.50% to 92.14% (miss), 5 PRBs 100.61%, 273 PRBs 162.48% to 171.78% | egress-rate, 7d8bc60 |
-| Ingest stall cycles, workload run and start-up at full load | 0 | 0 | R32, c97d83d |
-| Reset assertion at register inputs (`make reset-data`, project check) | no register sees an asynchronous reset edge outside its reset | none, and one allowed registered decision | R31, 5516700 |
-| Flat timing, both netlists, func and shift, SS and FF (project check) | >= 0 | setup +5.3 ps (func SS); hold +3.5 ps (func FF, inside a lane), +7.5 ps on core_clk | R31, 5516700 |
-| Insertion and skew across levels, SS (project check) | core 600 and 100 ps, eth 350 and 80 ps, lanes 600 and 80 ps | core 494.9 and 63.3 ps, eth 323.4 and 52.7 ps, lanes 252.1 to 254.6 and 53.0 ps | R31, 5516700 |
-| Insertion and skew across levels, FF (project check) | as at SS | core 309.6 and 59.4 ps, eth 210.1 and 45.1 ps | R31, 5516700 |
-| Scheduled offsets (project check, `doc/offsets.rst`) | within 20 ps of -40 ps (SS) and -22 ps (FF) | 48 of 53 loop pins and every SRAM pin within it; `busy_bank[1]` to `[5]` at +44.0 to +73.9 ps (SS), +17.9 to +40.2 ps (FF), miss | R31, 5516700 |
-| Clock slew, every tree pin and register clock pins (project check) | Liberty's; 60 ps at TT | Liberty's met at SS, TT and FF; none over 60 ps at TT | R31, 5516700 |
-| Static IR drop, levels added (project check) | 2.5% | VDD 0.93%, VSS 1.12% | R31, 5516700 |
-| Hold buffers, lane / top (project check) | under 10% of cell area | 5.08% / 8.63% | R31, 5516700 |
-| SLVT share, lane / top (project check) | <= 35% | 0.0% / 1.9% | R31, 5516700 |
-| Idle power, standard cells, downlink slot run (project check, `doc/idle_power.rst`) | <= 15% of full load | top 27.1% (2.431 of 8.960 mW, miss; strobe-pace stress case 49.9%), lane 11.2%, estimate | R31, 5516700 |
-| Hand-off views against flat timing (project check) | agree | views-check passes; worst slacks equal at SS, FF hold 7.5 ps on the views against 3.5 ps flat (inside a lane, which the views do not time) | R31, 5516700 |
-| Scan shift simulation, every chain (project check) | flushes | 36 of 36 top chains and 4 of 4 lane chains | R31, 5516700 |
-| Four-state reset simulation, Icarus (project check) | no control output unknown | pass, every reset alone and together | R31, 5516700 |
+| Ingest stall cycles, workload run and start-up at full load | 0 | 0 | R34, 99fac08 |
+| Reset assertion at register inputs (`make reset-data`, project check) | no register sees an asynchronous reset edge outside its reset | none, and one allowed registered decision | R34, 99fac08 |
+| Flat timing, both netlists, func and shift, SS and FF (project check) | >= 0 | setup +1.0 ps (func SS); hold +3.5 ps (func FF, inside a lane), +6.4 ps on core_clk | R34, 99fac08 |
+| Insertion and skew across levels, SS (project check) | core 600 and 100 ps, eth 350 and 80 ps, lanes 600 and 80 ps | core 456.9 and 60.3 ps, eth 327.1 and 56.2 ps, lanes 252.1 to 254.6 and 53.0 ps | R34, 99fac08 |
+| Insertion and skew across levels, FF (project check) | as at SS | core 298.0 and 55.4 ps, eth 210.1 and 49.5 ps | R34, 99fac08 |
+| Scheduled offsets (project check, `doc/offsets.rst`) | within 20 ps of -40 ps (SS) and -22 ps (FF) | every pin within it: loop -45.3 to -28.5 ps (SS), -36.6 to -23.6 ps (FF); banks, schedule SRAM and FIFO write clocks -51.4 to -28.0 ps (SS), -35.6 to -17.9 ps (FF) | R34, 99fac08 |
+| Clock slew, every tree pin and register clock pins (project check) | Liberty's; 60 ps at TT | Liberty's met at SS, TT and FF; none over 60 ps at TT | R34, 99fac08 |
+| Static IR drop, levels added (project check) | 2.5% | VDD 0.93%, VSS 1.12% | R34, 99fac08 |
+| Hold buffers, lane / top (project check) | under 10% of cell area | 5.08% / 8.87% | R34, 99fac08 |
+| SLVT share, lane / top (project check) | <= 35% | 0.0% / 2.4% | R34, 99fac08 |
+| Idle power, standard cells, downlink slot run (project check, `doc/idle_power.rst`) | <= 15% of full load | top 27.5% (2.491 of 9.060 mW, miss; strobe-pace stress case 50.3%), lane 11.2%, estimate | R34, 99fac08 |
+| Hand-off views against flat timing (project check) | agree | views-check passes; worst setup equal at SS, hold 12.4 ps on the views against 11.9 ps flat at SS, FF hold 6.4 ps against 3.5 ps flat (inside a lane, which the views do not time) | R34, 99fac08 |
+| Scan shift simulation, every chain (project check) | flushes | 36 of 36 top chains and 4 of 4 lane chains | R34, 99fac08 |
+| Four-state reset simulation, Icarus (project check) | no control output unknown | pass, every reset alone and together | R34, 99fac08 |
 | Write queue runs at each depth (`make wq-depths`) | every run passes at depths 2 to 6 | depths 3 to 6 pass every run; depth 2 fails `test=review` (lane 7 stalls 7 cycles, miss) | wq-depths, c97d83d |
 | Gray pointer assertions (`make wq-gray-fails`) | fire on a bad code set | both kept bad sets fail, every RTL run passes | wq-gray-fails, 15b79e2 |
 | Murphi models (`make model`) | no error, under 5 min | both pass | model, 8171ccb |
@@ -120,7 +125,7 @@ Release 3.0 is commit fb62a37 and its build R29 (`runs/r29_run.rst`), one
 `make signoff THREADS=10` in a fresh clone with an empty `build/`, on which
 `signoff run --release` gave SIGNOFF PASS on both levels; it was not signed
 off, because idle power missed its target. The RTL mends above supersede
-it, and their layout (R30) has had no release run. Release 2.0 was commit
+it, and their layout (R33's top, R30's lane) has had no release run. Release 2.0 was commit
 8e453e8 with its build R24.
 
 ## Open items
@@ -128,8 +133,8 @@ it, and their layout (R30) has had no release run. Release 2.0 was commit
 Each miss below is listed with its figure and cause, and stands in
 `signoff/pending` under the key given.
 
-- Idle power (`idle_power`) misses: 27.1% of full load at the top in R31
-  on the downlink slot run (2.431 of 8.960 mW), 49.9% on the strobe-pace
+- Idle power (`idle_power`) misses: 27.5% of full load at the top in R34
+  on the downlink slot run (2.491 of 9.060 mW), 50.3% on the strobe-pace
   stress case, against 15%. Three attempts at the tree stage on R24's
   layout (`runs/r25_idle_attempts.rst`) moved the gate chains below the
   gates into delay cells and made the tree buffers LVT. What limits it is
@@ -149,13 +154,6 @@ Each miss below is listed with its figure and cause, and stands in
   before the release and builds the next descriptor only after it
   (specification, section 9.1). Mixes of section sizes are not measured,
   only 16 sections of one size a run.
-- Scheduled offsets (`clock_offsets`) miss at five registers of the
-  next-read loop in R31: `busy_bank[1]` to `[5]` at +44.0 to +73.9 ps at SS
-  against -40 ps. Placement put them 40 to 130 um west of the loop, beside
-  the write stages of lanes 0 to 2 that feed them, where no tree net early
-  enough lies within reach of the tree stage's chains. Sign-off and flat
-  timing pass with these clocks. Keeping the loop's scheduled registers
-  together at placement, or a chain from an earlier net, was not tried.
 - The write queue at depth 2 (`wq_depth_2`) fails `test=review` (`make
   wq-depths` at c97d83d): with lane 6 in reset at full load, a section of
   lane 7 waits for its bank and lane 7 stalls 7 cycles, which depths 3 to 6
@@ -175,6 +173,12 @@ Each miss below is listed with its figure and cause, and stands in
   instances' early cell delays to 0.85. Flat timing joins the wire of each
   net that crosses a lane pin into one network (`scripts/flat_spef.py`).
   `doc/integration.rst` gives what the views leave out.
+- The top's SS Liberty model (R34) gives its latest `core_clk` tree arc
+  for the rising edge as 195.7 ps, below its earliest (304.2 ps), where a
+  timing session of the same layout and parasitics puts the latest
+  register at 406.1 ps. The cause inside `write_timing_model` was not
+  traced; the integration datasheet (sections 3 and 9) gives the figure to
+  use.
 - The ECO stage (`flow/scripts/eco.tcl`) moves cells on failing paths
   between the kit's threshold-voltage flavours, which share one layout, and
   turns a buffer on a hold path into the delay cell of its width where
@@ -185,7 +189,7 @@ Each miss below is listed with its figure and cause, and stands in
   repaired with buffers at the tree stage only.
 - The top's 37 synthesis-inferred clock gates stay unnamed in the RTL; the
   RTL comparison passes with them.
-- Mutants that survive in R32: at the top 28 of 30 are caught (control 17
+- Mutants that survive in R34: at the top 28 of 30 are caught (control 17
   of 20), at the lane 29 of 30 (control 19 of 20). Six survivors are
   equivalent at the ports by reasoning: ADVANCE's `entry_valid`,
   commit-check entry 104, the read gate of egress FIFO macro 0 held open
@@ -224,7 +228,8 @@ one `make signoff` from a clean checkout. The lane passed sign-off; the
 top's verdict was SIGNOFF OPEN with 25 checks passing, and hold at FF,
 IR drop, clock-pin slew at TT, port skew and Liberty slew were open. The
 whole runs R15 to R24 closed them one class at a time, and R29 the two
-thin margins of R24. R30 laid out the RTL mends after release 3.0. Each has a record
+thin margins of R24. R30 laid out the RTL mends after release 3.0, and
+R33 the top again from its tree stage. Each has a record
 in `runs/` and rows in the table of runs (`runs/runs.rst`). The table below
 gives each miss of release 1.0 and of the runs after it, with the run that
 closed it.
@@ -247,6 +252,7 @@ closed it.
 | Idle power, 39.0% on the slot run (R24) | the delay to each gate's tap time above the gate, in SLVT BUFx12 links | gates tapped early, the delay below them in delay cells, LVT tree buffers (R25, R26) | open, 27.1% in R31 |
 | Netlist runs of the lane, every test from random and all-ones starts (R30) | the core's assertions were enabled by the synchronized reset, which now asserts on the second edge | assertions start at the first reset seen | R31 |
 | Record, excepted endpoints and lane setup (R31) | the reset change moved them | `signoff run --record` on R31's build | R32 |
+| Offsets, `busy_bank[1]` to `[5]` of the next-read loop at +44.0 to +73.9 ps against -40 ps (R31) | the clock gate that they sit behind was tapped 23 ps late, the band delay moved it 28 ps later, and the only net below it was the leaf balance chain of its other registers | a gate with scheduled pins below it is rebuilt until it is not late, tapped again after the band delay, and its pins may take its own net | R34 |
 
 ## Tools
 
