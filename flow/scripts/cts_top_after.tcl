@@ -161,9 +161,8 @@ estimate_parasitics -placement
 # Far leaf loads
 # ---------------------------------------------------------------------------
 
-# The centre of a leaf's loads can lie far from one of them: on R24 a leaf
-# buffer beside seven decoder flops also drove u_config.u_decoder.in_last,
-# 101 um away, at 59.98 ps of slew at TT (60 allowed). Loads beyond
+# The centre of a leaf's loads can lie far from one of them, and a load
+# 100 um from its leaf buffer reaches the clock slew limit at TT. Loads beyond
 # CTS_LEAF_REACH of their leaf buffer move to a copy of the buffer, on the
 # same input net, at their own centre.
 set leaf_copies 0
@@ -219,9 +218,9 @@ puts "Leaf buffers copied to far loads: $leaf_copies"
 # Tree wiring rule
 # ---------------------------------------------------------------------------
 
-# The builder gives its root nets double spacing, and on R10 the router
-# took 364 um of wire for one such net of an 80 um span, 182 ps at FF. The
-# trees are short enough to route at the default rule.
+# The builder gives its root nets double spacing, which the router can meet
+# only by detours several times the net's span. The trees are short enough to
+# route at the default rule.
 set ndr_nets 0
 foreach net [$block getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {
@@ -309,15 +308,14 @@ set small_master [$db findMaster $::env(CTS_OFFSET_BUFFER)]
 set large_master [$db findMaster $::env(CTS_OFFSET_BUFFER_LARGE)]
 # The ECO stage trims each scheduled chain after routing by moving its
 # buffers between threshold-voltage flavours, so a chain to a scheduled
-# pin is built in the middle flavour and can be moved either way. R23's
-# chain to busy_bank[2] was three SLVT links, 10 ps later after routing
-# than at this stage and 20.2 ps past its intent, with no faster flavour
-# left to trim it with. Gate chains and lane pins keep the fast flavour,
-# since the trim does not move them.
+# pin is built in the middle flavour and can be moved either way: routing
+# can make a chain later than this stage estimates, and a chain of the
+# fastest flavour leaves the trim nothing to speed it up with. Gate chains
+# and lane pins keep the fast flavour, since the trim does not move them.
 set pin_large_master [$db findMaster $::env(CTS_OFFSET_PIN_BUFFER_LARGE)]
 # A gate chain drives one clock pin and toggles on every edge, idle or
-# not. R24's gate chains were 226 SLVT BUFx12 links and drew 1.6 mW at
-# idle, so their links are the smaller LVT buffer.
+# not, so its links are the smaller LVT buffer, which draws less at idle
+# than a large SLVT one.
 set gate_master [$db findMaster $::env(CTS_GATE_CHAIN_BUFFER)]
 set next_index 0
 
@@ -424,8 +422,7 @@ proc build_chains {phase rounds {replan {}}} {
       # taken only where no net below it reaches the target: below a gate
       # that drives its registers directly, the only net is the leaf
       # balance chain, which brings them to nominal and is too late for an
-      # early pin (R30: busy_bank[1] to [5] of the read loop, 84 to 114 ps
-      # past their intent behind the balance chain of their gate).
+      # early pin.
       set fanout [expr {$phase eq "gate" ? 2 * $::env(CTS_OFFSET_FANOUT) : $::env(CTS_OFFSET_FANOUT)}]
       set lane_pin [expr {[[[[lindex $members 0] getInst] getMaster] getName] eq "txs_lane"}]
       set lead_gate [expr {$phase eq "gate" && [[[lindex $members 0] getInst] getName] in $::lead_gates}]
@@ -464,9 +461,8 @@ proc build_chains {phase rounds {replan {}}} {
           # links' delay of its target, and else the latest tap that is not
           # late: the chains to its pins and the leaf balance of its other
           # registers make up the rest, and the leaf balance adds at most
-          # eight links (on R30's placement, the read gate tapped again
-          # after the band delay took the trunk beside it, 131 ps early,
-          # rather than a link from a nearer net).
+          # eight links, so a tap far earlier than its target is better
+          # taken than a late one.
           if {$phase eq "gate" && $target > 0} {
             set early [expr {$target - ($base + $count * $buffer_delay)}]
             if {$early >= -$::env(CTS_OFFSET_TOLERANCE_PS)} {
@@ -778,10 +774,8 @@ estimate_parasitics -placement
 
 # The band delay also makes every gate tapped in the early band later. A
 # gate with scheduled pins below it is tapped again from the nets as they
-# now are, to the time that it had before, since its pins need that time
-# (R30: the read gate came out 28 ps later here, and its loop registers
-# missed their intent). The leaf balance below then brings its other
-# registers to nominal.
+# now are, to the time that it had before, since its pins need that time.
+# The leaf balance below then brings its other registers to nominal.
 set late_leads {}
 foreach index $retapped {
   lassign $offset_plan($index) clock intent target center_x center_y candidates members net_name
@@ -812,13 +806,12 @@ puts "Gates with scheduled pins tapped again after the band delay: [llength $lat
 
 # A chain between a tree buffer and its register loads, so that whatever
 # else the buffer drives keeps its time. The link that drives the loads is
-# a large buffer: on R14 a BUFx4 there drove eight write stage flops at
-# 53 ps and reached 73 ps at the far pins at TT.
+# a large buffer, since a small one driving eight flops exceeds the clock
+# slew limit at the far pins at TT.
 # The builder hangs a few registers straight on its upper nets, and such a
-# group can be spread wide: on R19 one chain's last link drove eight flops
-# over 124 um, and the flop 100 um from the rest read 66 ps of slew at TT
-# (60 allowed); a faster flavour or a larger buffer there still read 64 and
-# 62 ps. The loads are therefore split into clusters, each within
+# group can be spread wide, and a flop 100 um from the rest exceeds the clock
+# slew limit at TT whatever the flavour or size of the link that drives it.
+# The loads are therefore split into clusters, each within
 # CTS_BALANCE_REACH um of its first load, and each cluster gets a chain of
 # its own at its centre.
 # A cluster of a few loads is driven by a smaller buffer
