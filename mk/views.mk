@@ -150,13 +150,46 @@ $(foreach corner,$(VIEWS_CHECK_CORNERS),\
 VIEWS_CHECK_RUNS := $(foreach corner,$(VIEWS_CHECK_CORNERS),\
   $(corner)=$(VIEWS_CHECK_DIR)/view_$(corner),$(VIEWS_CHECK_DIR)/flat_$(corner),$(TIMING_BUILD)/flat/func_$(corner))
 
+# ---------------------------------------------------------------------------
+# Each model's clock tree arcs against its registers' latencies
+# ---------------------------------------------------------------------------
+
+# A session of the level as its model is written (same netlist, parasitics,
+# libraries and SDC), the top linked flat with the lane's netlist, gives the
+# earliest and latest register latency under each clock port.
+# views_latency_session: level, corner
+define views_latency_session
+$(VIEWS_CHECK_DIR)/latency_$(1)_$(2)/done: scripts/views_latency.tcl scripts/flat_spef.py flow/scripts/libs.tcl \
+    $(call views_sdc_files,$(1)) $(LANE_NETLIST) $(call spef_of,$(LANE_PARASITICS),$(2)) \
+    $(if $(filter txs,$(1)),$(TOP_NETLIST) $(call spef_of,$(TOP_PARASITICS),$(2)))
+	@mkdir -p $$(dir $$@)
+	@echo "== views check: clock latencies of $(1) at $(2)"
+	@rm -f $$@
+	@$(VIEWS_ENV) LATENCY_LEVEL=$(1) LATENCY_CORNER=$(2) LATENCY_OUT=$$(dir $$@) LATENCY_SDC=flow/sdc/$(1)_func.sdc \
+	  TOP_NETLIST=$(TOP_NETLIST) LANE_NETLIST=$(LANE_NETLIST) \
+	  TOP_SPEF=$(call spef_of,$(TOP_PARASITICS),$(2)) LANE_SPEF=$(call spef_of,$(LANE_PARASITICS),$(2)) \
+	  sta -no_splash -threads $(VIEWS_THREADS) -exit scripts/views_latency.tcl > $$(dir $$@)sta.log 2>&1 \
+	  || { tail -n 30 $$(dir $$@)sta.log; exit 1; }
+	@touch $$@
+endef
+
+$(foreach level,$(VIEWS_LEVELS),$(foreach corner,$(VIEWS_CORNERS),\
+  $(eval $(call views_latency_session,$(level),$(call views_upper,$(corner))))))
+
+VIEWS_ARC_RUNS := $(foreach level,$(VIEWS_LEVELS),$(foreach corner,$(VIEWS_CORNERS),\
+  --arcs $(level):$(call views_upper,$(corner))=$(VIEWS_DIR)/$(level)/$(level)_$(corner).lib,$(VIEWS_CHECK_DIR)/latency_$(level)_$(call views_upper,$(corner))))
+VIEWS_ARC_FILES := $(foreach level,$(VIEWS_LEVELS),$(foreach corner,$(VIEWS_CORNERS),\
+  $(VIEWS_DIR)/$(level)/$(level)_$(corner).lib $(VIEWS_CHECK_DIR)/latency_$(level)_$(call views_upper,$(corner))/done))
+
 views-check: $(foreach corner,$(VIEWS_CHECK_CORNERS),$(VIEWS_CHECK_DIR)/view_$(corner)/done \
-               $(VIEWS_CHECK_DIR)/flat_$(corner)/done $(TIMING_BUILD)/flat/func_$(corner)/done)
+               $(VIEWS_CHECK_DIR)/flat_$(corner)/done $(TIMING_BUILD)/flat/func_$(corner)/done) $(VIEWS_ARC_FILES)
 	python3 scripts/views_check.py --report $(VIEWS_REPORT) --top-run "$(VIEWS_TOP_RUN)" --lane-run "$(VIEWS_LANE_RUN)" \
-	  $(VIEWS_CHECK_RUNS)
+	  $(VIEWS_ARC_RUNS) $(VIEWS_CHECK_RUNS)
 
 # The kept sessions lack the view's worst hold and one pin's figures, and
-# hold a slack that is no number.
+# hold a slack that is no number. The kept model's core_clk max arc lies
+# below its min arc and far short of the session's latest register, and
+# lane0_clk lacks its falling min arc.
 VIEWS_BAD := tests/cases/views_check_bad
 
 views-check-fails:
@@ -167,3 +200,10 @@ views-check-fails:
 	grep -q "no worst slack in the view session" $(VIEWS_CHECK_DIR)/views_check_bad.txt
 	grep -q "missing in the flat session" $(VIEWS_CHECK_DIR)/views_check_bad.txt
 	grep -q "'n/a' is not a figure" $(VIEWS_CHECK_DIR)/views_check_bad.txt
+	rm -f $(VIEWS_CHECK_DIR)/views_arcs_bad.txt
+	! python3 scripts/views_check.py --report $(VIEWS_CHECK_DIR)/views_arcs_bad.txt \
+	  --arcs txs:SS=$(VIEWS_BAD)/arcs/txs_ss.lib,$(VIEWS_BAD)/arcs/latency_txs_SS
+	grep -q "core_clk rise: max_clock_tree_path 195.7 ps lies below min_clock_tree_path 304.2 ps" \
+	  $(VIEWS_CHECK_DIR)/views_arcs_bad.txt
+	grep -q "core_clk max_clock_tree_path rise: 195.7 ps in the model against" $(VIEWS_CHECK_DIR)/views_arcs_bad.txt
+	grep -q "lane0_clk min_clock_tree_path fall: no arc in the model" $(VIEWS_CHECK_DIR)/views_arcs_bad.txt

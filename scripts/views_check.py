@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # ---------------------------------------------------------------------------
-# views_check.py: the top on the lane's view against flat timing
+# views_check.py: the top on the lane's view against flat timing, and each
+# timing model's clock tree arcs against its registers' latencies
 # ---------------------------------------------------------------------------
 
 import argparse
@@ -14,12 +15,22 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--report", required=True)
 parser.add_argument("--lane-run", default="", help="run that gave the lane's views, named in the report")
 parser.add_argument("--top-run", default="", help="run that gave the top, named in the report")
-parser.add_argument("runs", nargs="+", help="CORNER=VIEW_FOLDER,FLAT_FOLDER,TIMING_FOLDER")
+parser.add_argument("--arcs", action="append", default=[],
+                    help="LEVEL:CORNER=MODEL_LIB,LATENCY_FOLDER, a model against a views_latency.tcl session")
+parser.add_argument("runs", nargs="*", help="CORNER=VIEW_FOLDER,FLAT_FOLDER,TIMING_FOLDER")
 arguments = parser.parse_args()
+if not arguments.runs and not arguments.arcs:
+    parser.error("nothing to check: give runs, --arcs or both")
 
 # Own flat figures must equal the flat timing run's to the rounding of its
 # table, or the two sessions did not read the same design.
 FLAT_AGREEMENT_PS = 0.05
+# A model's clock tree arc against the earliest or latest register latency
+# of a session of the same layout. Below a block view, the model adds the
+# block's own insertion, characterized at its pin's slew in the block's
+# session, to the top's arrival at the pin, where the flat session times the
+# block's tree at the slew that the top's tree gives it; a few ps apart.
+ARC_TOLERANCE_PS = 10.0
 CLOCKS = ["all", "core_clk", "eth_clk"]
 
 failures = []
@@ -71,6 +82,64 @@ def read_flat_run(folder):
     return worst
 
 
+# {(pin, side, edge): ps} of every min or max_clock_tree_path arc of a model
+def read_clock_tree_arcs(path):
+    arcs = {}
+    if not os.path.isfile(path):
+        failures.append(f"{path} does not exist")
+        return arcs
+    pin = None
+    pin_depth = None
+    kind = None
+    edge = None
+    depth = 0
+    timing_depth = 0
+    with open(path) as text:
+        for number, line in enumerate(text, 1):
+            match = re.match(r'\s*pin\s*\(\s*"?([^")]+)"?\s*\)\s*\{', line)
+            if match:
+                pin, pin_depth = match.group(1), depth
+            elif re.match(r"\s*timing\s*\(\s*\)\s*\{", line):
+                kind, timing_depth = None, depth
+            elif re.match(r"\s*timing_type\s*:", line):
+                kind = re.match(r"\s*timing_type\s*:\s*([\w]+)", line).group(1)
+            elif re.match(r"\s*cell_(rise|fall)\s*\(", line):
+                edge = re.match(r"\s*cell_(rise|fall)", line).group(1)
+            elif re.match(r"\s*values\s*\(", line) and kind in ("min_clock_tree_path", "max_clock_tree_path"):
+                match = re.match(r'\s*values\s*\(\s*"([^"]*)"\s*\)\s*;', line)
+                where = f"{path}:{number}: {kind} {edge} of {pin}"
+                if not match or pin is None or edge is None:
+                    failures.append(f"{where}: '{line.strip()}' is not read")
+                    continue
+                key = (pin, kind[:3], edge)
+                if key in arcs:
+                    failures.append(f"{where}: a second such arc")
+                arcs[key] = value(match.group(1), where)
+                edge = None
+            depth += line.count("{") - line.count("}")
+            if kind is not None and depth <= timing_depth:
+                kind = None
+            if pin is not None and depth <= pin_depth:
+                pin = None
+    if not arcs:
+        failures.append(f"{path}: no clock tree arc")
+    return arcs
+
+
+# {(port, side, edge): (ps, pin, registers, clock)} of a views_latency.tcl session
+def read_latencies(folder):
+    path = os.path.join(folder, "latencies.tsv")
+    latencies = {}
+    for row in read_table(path):
+        key = (row.get("port"), row.get("side"), row.get("edge"))
+        where = f"{path}: {' '.join(str(part) for part in key)}"
+        if key[1] not in ("min", "max") or key[2] not in ("rise", "fall"):
+            failures.append(f"{where}: not a side and edge")
+            continue
+        latencies[key] = (value(row.get("latency"), where), row.get("pin"), row.get("registers"), row.get("clock"))
+    return latencies
+
+
 def cell(number, width=9):
     return "-".rjust(width) if number is None else f"{number:>{width}.1f}"
 
@@ -79,8 +148,10 @@ def apart(first, second):
     return None if first is None or second is None else first - second
 
 
-lines = ["The top timed on the lane's Liberty view against flat timing, func mode (ps).",
-         "Apart is view less flat; a positive figure means the view is the more optimistic."]
+lines = []
+if arguments.runs:
+    lines += ["The top timed on the lane's Liberty view against flat timing, func mode (ps).",
+              "Apart is view less flat; a positive figure means the view is the more optimistic."]
 if arguments.top_run or arguments.lane_run:
     lines.append(f"Top from {arguments.top_run or 'an unnamed run'}, lane from {arguments.lane_run or 'an unnamed run'}.")
 lines.append("SRAM views are typical only, so every figure is an estimate.")
@@ -150,9 +221,52 @@ for argument in arguments.runs:
                             f"{cell(apart(view_arrival, flat_arrival))}")
             paths.append(f"{corner} {check} {pin}: view {start} -> {end}; flat {flat_start} -> {flat_end}")
 
-lines += [""] + worst_rows + ["", "Worst path through each lane pin. The view's arrival is at the pin, the flat",
-                              "one at the lane's cell next to it.", ""] + pin_rows
-lines += ["", "Paths:"] + paths + [""] + failures
+if arguments.runs:
+    lines += [""] + worst_rows + ["", "Worst path through each lane pin. The view's arrival is at the pin, the flat",
+                                  "one at the lane's cell next to it.", ""] + pin_rows
+    lines += ["", "Paths:"] + paths
+
+# Clock tree arcs of each model against the registers' latencies
+arc_header = (f"{'level':<9} {'corner':<6} {'port':<10} {'edge':<5} {'side':<4} {'model':>9} {'session':>9} "
+              f"{'apart':>9}  register")
+arc_rows = [arc_header, "-" * len(arc_header)]
+for argument in arguments.arcs:
+    match = re.fullmatch(r"(\w+):(SS|TT|FF)=([^,]+),([^,]+)", argument)
+    if not match:
+        raise SystemExit(f"FAIL: '{argument}' is not LEVEL:CORNER=MODEL_LIB,LATENCY_FOLDER")
+    level, corner, model_path, latency_folder = match.groups()
+    arcs = read_clock_tree_arcs(model_path)
+    latencies = read_latencies(latency_folder)
+    lines.append(f"{level} {corner} model: {model_path}; latencies: {latency_folder}")
+    ports = sorted({key[0] for key in latencies} | {key[0] for key in arcs})
+    if not latencies:
+        failures.append(f"{level} {corner}: the session gave no latency")
+    for port in ports:
+        for edge in ("rise", "fall"):
+            for side in ("min", "max"):
+                key = (port, side, edge)
+                where = f"{level} {corner} {port} {side}_clock_tree_path {edge}"
+                arc = arcs.get(key)
+                latency, pin, registers, clock = latencies.get(key, (None, "none", "-", "-"))
+                if key not in arcs:
+                    failures.append(f"{where}: no arc in the model")
+                if key not in latencies:
+                    failures.append(f"{where}: no register latency in the session")
+                gap = apart(arc, latency)
+                if gap is not None and abs(gap) > ARC_TOLERANCE_PS:
+                    failures.append(f"{where}: {arc:.1f} ps in the model against {latency:.1f} ps at {pin}, "
+                                    f"{gap:+.1f} ps apart (tolerance {ARC_TOLERANCE_PS:.0f} ps)")
+                arc_rows.append(f"{level:<9} {corner:<6} {port:<10} {edge:<5} {side:<4} {cell(arc)} {cell(latency)} "
+                                f"{cell(gap)}  {pin} ({registers} registers)")
+            low, high = arcs.get((port, "min", edge)), arcs.get((port, "max", edge))
+            if low is not None and high is not None and high < low:
+                failures.append(f"{level} {corner} {port} {edge}: max_clock_tree_path {high:.1f} ps lies below "
+                                f"min_clock_tree_path {low:.1f} ps")
+if arguments.arcs:
+    lines += ["", "Clock tree arcs of each model against the earliest and latest register latency of a",
+              "session of the same layout, libraries, parasitics and SDC (the top linked flat with the",
+              f"lane's netlist). Apart is model less session; tolerance {ARC_TOLERANCE_PS:.0f} ps.", ""] + arc_rows
+lines += [""] + failures
 lines.append("views-check: " + ("FAIL" if failures else "PASS"))
 write_report(arguments.report, lines)
 raise SystemExit(1 if failures else 0)

@@ -215,6 +215,147 @@ if {$::env(VIEWS_SPEF_SOURCE) ne ""} {
 # Timing model
 # ---------------------------------------------------------------------------
 
+# A clock port's clock tree arcs give the earliest and latest arrival at the
+# registers that the port clocks, below block views included. write_timing_model
+# picks those registers by their latency with a block view's own clock tree
+# arc (its min or max_clock_tree_path) added, but writes only the network
+# delay up to the block's pin: where a block's register is the latest, the
+# max arc falls short by the block's whole insertion, and a port that clocks
+# only blocks gets the wire to their pins. Both arcs of every clock port, for
+# each edge, are therefore written from the session's own clock latencies
+# with the blocks' internal latency included. Where no block view lies below
+# a port, the figures are the ones write_timing_model wrote.
+
+# {port {rise|fall {min|max {latency pin}}}} of every clock whose source is a
+# port, from report_clock_latency -include_internal_latency. The source
+# latency is outside the block and is taken off.
+proc clock_tree_latencies {} {
+  set ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      if {[get_property $source is_port]} {
+        dict lappend ports [get_name $clock] [get_full_name $source]
+      }
+    }
+  }
+  sta::redirect_string_begin
+  report_clock_latency -include_internal_latency -digits 4
+  set text [sta::redirect_string_end]
+
+  set figures {}
+  set clock ""
+  set edge ""
+  set number {-?[0-9]+(?:\.[0-9]+)?}
+  foreach line [split $text "\n"] {
+    if {[string trim $line] eq "" || [regexp {^\s*min\s+max\s*$} $line] || [regexp {^-+$} $line]} {
+      continue
+    }
+    if {[regexp {^Clock (\S+)$} $line -> clock]} {
+      set edge ""
+    } elseif {[regexp {^(rise|fall) -> (rise|fall)$} $line -> from to]} {
+      if {$from ne $to} {
+        error "clock $clock inverts between its port and a register ($from -> $to), which the clock tree arcs do not cover"
+      }
+      set edge $from
+    } elseif {$clock eq "" || $edge eq ""} {
+      error "clock latency report: '$line' lies outside a clock and edge"
+    } elseif {[regexp "^\\s*($number)\\s+($number) (source latency|internal clock latency|latency)\$" $line -> min max what]} {
+      dict set figures $clock $edge [lindex $what 0] [list $min $max]
+    } elseif {[regexp "^(\\s*)($number)\\s+network latency (\\S+)\$" $line -> lead value pin]} {
+      # The max column starts where the min column's figure would end
+      set side [expr {[string length $lead] >= 8 ? "max" : "min"}]
+      dict set figures $clock $edge pin $side $pin
+    } elseif {[regexp "^\\s*($number) skew\$" $line]} {
+      continue
+    } else {
+      error "clock latency report: '$line' is not understood"
+    }
+  }
+
+  set latencies {}
+  dict for {clock sources} $ports {
+    foreach edge {rise fall} {
+      foreach what {source latency} {
+        if {![dict exists $figures $clock $edge $what]} {
+          error "clock $clock: no $what figure for the $edge edge; it reaches no register"
+        }
+      }
+      lassign [dict get $figures $clock $edge source] source_min source_max
+      lassign [dict get $figures $clock $edge latency] latency_min latency_max
+      foreach side {min max} latency [list [expr {$latency_min - $source_min}] [expr {$latency_max - $source_max}]] {
+        set pin [expr {[dict exists $figures $clock $edge pin $side] ? [dict get $figures $clock $edge pin $side] : "unnamed"}]
+        foreach port $sources {
+          dict set latencies $port $edge $side [list $latency $pin]
+        }
+        puts [format "Clock tree %s %s %s: %.1f ps at %s" $clock $edge $side $latency $pin]
+      }
+    }
+  }
+  return $latencies
+}
+
+# Writes the latencies into the model's min and max_clock_tree_path arcs:
+# cell_rise takes the rising edge, cell_fall the falling one. Every clock
+# tree arc of the model must have its figure, and every figure its arc.
+proc set_clock_tree_arcs {lib latencies} {
+  set file [open $lib]
+  set lines [split [read $file] "\n"]
+  close $file
+
+  set result {}
+  set set_arcs {}
+  set pin ""
+  set type ""
+  set edge ""
+  set depth 0
+  set pin_depth -1
+  set timing_depth -1
+  set number {-?[0-9]+(?:\.[0-9]+)?}
+  foreach line $lines {
+    if {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)\s*\{} $line -> name]} {
+      set pin $name
+      set pin_depth $depth
+    } elseif {[regexp {^\s*timing\s*\(\s*\)\s*\{} $line]} {
+      set type ""
+      set timing_depth $depth
+    } elseif {[regexp {^\s*timing_type\s*:\s*(\S+)\s*;} $line -> type]} {
+    } elseif {[regexp {^\s*cell_(rise|fall)\s*\(} $line -> edge]} {
+    } elseif {[regexp {^\s*values\s*\(\s*"[^"]*"\s*\)\s*;} $line] && $type in {min_clock_tree_path max_clock_tree_path}} {
+      set side [string range $type 0 2]
+      if {![dict exists $latencies $pin $edge $side]} {
+        error "$lib: $type $edge arc of $pin has no clock latency figure"
+      }
+      lassign [dict get $latencies $pin $edge $side] latency where
+      regsub {"[^"]*"} $line [format {"%.5f"} $latency] line
+      dict set set_arcs $pin $edge $side $latency
+      set edge ""
+    }
+    incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+    if {$type ne "" && $depth <= $timing_depth} {
+      set type ""
+    }
+    if {$pin ne "" && $depth <= $pin_depth} {
+      set pin ""
+      set pin_depth -1
+    }
+    lappend result $line
+  }
+
+  dict for {port edges} $latencies {
+    foreach edge {rise fall} {
+      foreach side {min max} {
+        if {![dict exists $set_arcs $port $edge $side]} {
+          error "$lib: clock port $port has no ${side}_clock_tree_path $edge arc to write"
+        }
+      }
+    }
+  }
+  set file [open $lib w]
+  puts -nonewline $file [join $result "\n"]
+  close $file
+  puts "Clock tree arcs written from the session's latencies: [dict size $latencies] clock ports"
+}
+
 # The SDC leaves out the clock ports' driving cell with ::txs_timing_view
 # set, because write_timing_model would add its delay to every arc.
 if {$task eq "model"} {
@@ -229,6 +370,7 @@ if {$task eq "model"} {
 
   set lib $out_dir/${design}_$name.lib
   write_timing_model -library_name ${design}_$name -cell_name $design $lib.part
+  set_clock_tree_arcs $lib.part [clock_tree_latencies]
   finish $lib
   exit
 }

@@ -308,7 +308,7 @@ took 2 hours and 50 minutes here (R29, `THREADS=10`).
 | `make timing-checks` | flat timing, insertion and skew, offsets, clock slew, SLVT and hold-buffer shares, IR drop of both levels |
 | `make model` | reference-model self-tests, vector check and both Murphi models |
 | `make stage-checks STAGE=4_cts` (or `5_1_grt`) | the clock, offset and flat timing scripts on the tree stage or global route, from estimated parasitics |
-| `make views`, `make views-check` | hand-off views of both levels in `build/views/`, and the top timed on the lane's views against flat timing |
+| `make views`, `make views-check` | hand-off views of both levels in `build/views/`; the top timed on the lane's views against flat timing, and every model's clock tree arcs against the earliest and latest register latency of a session of the same layout (the top linked flat) |
 
 The supply bump points in `signoff/txs.toml` are written by
 `scripts/bump_sources.py` from the top's grid (`build/txs/2_5_pdn.odb`).
