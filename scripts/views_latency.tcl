@@ -58,7 +58,8 @@ read_sdc $::env(LATENCY_SDC)
 
 # Every register clock pin (SRAM clock pins included, clock gates not), by
 # the one clock that reaches it. A pin's arrival less its clock's edge time
-# is its latency; the clocks have no source latency here.
+# is its latency, with the SDC's early derate on the earliest and its late
+# derate on the latest; the clocks have no source latency here.
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
@@ -82,9 +83,8 @@ foreach pin [all_registers -clock_pins] {
   }
   set clock [lindex $clocks 0]
   set name [get_name $clock]
-  set period [get_property $clock period]
-  set waveform [get_property $clock waveform]
-  foreach edge {rise fall} time $waveform {
+  foreach edge {rise fall} time [$clock waveform] {
+    set time [sta::time_sta_ui $time]
     foreach side {min max} {
       set arrival [get_property $pin arrival_${side}_$edge]
       if {![string is double -strict $arrival]} {

@@ -221,10 +221,11 @@ if {$::env(VIEWS_SPEF_SOURCE) ne ""} {
 # arc (its min or max_clock_tree_path) added, but writes only the network
 # delay up to the block's pin: where a block's register is the latest, the
 # max arc falls short by the block's whole insertion, and a port that clocks
-# only blocks gets the wire to their pins. Both arcs of every clock port, for
-# each edge, are therefore written from the session's own clock latencies
-# with the blocks' internal latency included. Where no block view lies below
-# a port, the figures are the ones write_timing_model wrote.
+# only blocks gets the wire to their pins. It also writes the network delay
+# without the session's derates. Both arcs of every clock port, for each
+# edge, are therefore written from the session's own clock latencies, with
+# the blocks' internal latency included and the SDC's early derate on the
+# min arc and its late derate on the max, as sign-off times the registers.
 
 # {port {rise|fall {min|max {latency pin}}}} of every clock whose source is a
 # port, from report_clock_latency -include_internal_latency. The source
