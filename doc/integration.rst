@@ -129,22 +129,27 @@ Port           Frequency   SS               TT               FF               Li
 ``laneN_clk``  491.52 MHz  148 to 209       112 to 158       90 to 130        600
 =============  ==========  ===============  ===============  ===============  =======
 
-The ``core_clk`` figures cover the registers of the top itself. The SS
-model's latest arc for the rising edge reads 195.7 ps, below its earliest
-(304.2 ps), while the model of run R31 read 434.6 ps there. A timing
-session of the same layout with the SS libraries and the view's own
-parasitics puts the top's latest ``core_clk`` register at 406.1 ps
-(``u_core.g_write[0].u_write_stage.stage2_bank``), so the SS arc is wrong
-by about 210 ps. Its cause inside ``write_timing_model`` was not traced,
-and a chip that reads the SS model's clock latency should take 406 ps. The
-same clock reaches the lanes' core-side registers 166 to 191 ps (SS) after
-their pin, and the flat timing of both levels measured the latest
-``core_clk`` register at 456.9 ps (SS) and 298.0 ps (FF) from the port, in
+The models' ``core_clk`` arcs leave out the lanes' registers.
+``write_timing_model`` ranks the registers under a clock port by latency
+with a block view's own clock tree arc added, but writes only the network
+delay up to the block's pin, so wherever a lane register is the latest the
+latest arc falls short by the lane's insertion. The SS model's latest arc
+for the rising edge reads 195.7 ps, below its earliest (304.2 ps), where a
+timing session of the same layout with the SS libraries and the view's own
+parasitics puts the top's own latest ``core_clk`` register at 406.1 ps
+(``u_core.g_write[0].u_write_stage.stage2_bank``). The same clock reaches
+the lanes' core-side registers 166 to 191 ps (SS) after their pin, and a
+chip that balances to these models should take the flat figures: the flat
+timing of both levels measured the latest ``core_clk`` register at 456.9
+ps (SS) and 298.0 ps (FF) from the port, in
 a lane, with 60.3 ps and 55.4 ps of skew. ``eth_clk`` reached its latest
 register at 327.1 ps (SS), with 56.2 ps of skew. Both meet their limits in
 run |run|. The ``laneN_clk`` row is the lane's own model. A lane
 clock passes about 1 ps of wire at the top, so its insertion is the lane's
-own.
+own; by the cause above, the top's models can give its arcs no more than
+that wire, and those of run |run| were not read. The view flow now writes
+both arcs of every clock port from the session's register latencies
+(section 7), but no models written so come from a signed-off layout.
 
 The SRAM clock pins and the next-read loop flops are built early on purpose.
 Their pins, intents and achieved offsets are kept in the Maas-Ymir TXS Clock
@@ -293,7 +298,11 @@ File                         Built from
 ``LEVEL_CORNER.lib``         ``write_timing_model`` on the routed database, one corner a
                              session, with propagated clocks, sign-off's parasitics and the
                              ``func`` constraints without clock drivers. The top's reads the
-                             lane's model of the same corner.
+                             lane's model of the same corner. Each clock port's clock tree
+                             arcs are then written from the session's earliest and latest
+                             register latency, the lane views' own arcs and the SDC's 5%
+                             derates included; the models of run |run| were written before
+                             that step (section 3).
 ``LEVEL_CORNER.spef``        sign-off's extraction where sign-off read the same layout, or
                              else an extraction with the platform's rules. The kit's rules
                              have one corner, so the three files are equal.
@@ -401,9 +410,11 @@ The following was not checked:
 * The views describe the layout of run |run| as it stands, and that layout
   is not signed off. Its worst register clock-pin slew reads 32.2 ps at TT
   against 60 ps, and its worst signal slew 308.2 ps at SS against 320 ps.
-* The SS model's latest ``core_clk`` tree arc for the rising edge reads
-  195.7 ps, below its earliest, where the top's latest register lies at
-  406.1 ps (section 3). Its cause was not traced.
+* The models' latest ``core_clk`` tree arcs leave out the lanes'
+  registers, and at SS the rising edge's reads 195.7 ps, below its
+  earliest, where flat timing puts the latest register at 456.9 ps
+  (section 3). The flow that writes them was mended after run |run|, and
+  no models written by it from a signed-off layout are delivered.
 * Crosstalk, electromigration and the antenna rule at the macro's pins were
   not analysed for a chip-level context.
 * The nets that flat timing joins across a lane pin (section 8) have their

@@ -24,7 +24,13 @@ lane's layout is R30's. R34, `make signoff THREADS=10` at 99fac08 on R33's
 databases, whose stages were all up to date (`runs/r33_run.rst`), gave
 **SIGNOFF PASS** on `txs_lane` (28 checks, lock and record included) and
 on `txs` (30 checks, record and levels included), and every scheduled
-clock pin lies within 20 ps of its intent. Two targets of the project's
+clock pin lies within 20 ps of its intent. The hand-off Liberty models of
+R34 give clock tree arcs that leave out the lanes' registers (known limits
+below). The view flow writes each clock port's arcs from its register
+latencies since 002b165, and a new layout at 9d7829e, R35, was started to
+write and sign off views with it; it had not finished when this was
+written, so the last finished layout is that of 99fac08 (R33's top, R30's
+lane). Two targets of the project's
 own checks miss and stand in `signoff/pending` (open items): idle power
 (27.5% of full load on the downlink slot against 15%) and the egress rate
 with a backlog of sections under 5 PRBs. The write-queue run at depth 2
@@ -112,7 +118,7 @@ The project's own checks are named as such.
 | Hold buffers, lane / top (project check) | under 10% of cell area | 5.08% / 8.87% | R34, 99fac08 |
 | SLVT share, lane / top (project check) | <= 35% | 0.0% / 2.4% | R34, 99fac08 |
 | Idle power, standard cells, downlink slot run (project check, `doc/idle_power.rst`) | <= 15% of full load | top 27.5% (2.491 of 9.060 mW, miss; strobe-pace stress case 50.3%), lane 11.2%, estimate | R34, 99fac08 |
-| Hand-off views against flat timing (project check) | agree | views-check passes; worst setup equal at SS, hold 12.4 ps on the views against 11.9 ps flat at SS, FF hold 6.4 ps against 3.5 ps flat (inside a lane, which the views do not time) | R34, 99fac08 |
+| Hand-off views against flat timing (project check) | agree | views-check passes; worst setup equal at SS, hold 12.4 ps on the views against 11.9 ps flat at SS, FF hold 6.4 ps against 3.5 ps flat (inside a lane, which the views do not time); the comparison of each model's clock tree arcs with register latencies, added at 002b165, has run only on its kept bad case | R34, 99fac08 |
 | Scan shift simulation, every chain (project check) | flushes | 36 of 36 top chains and 4 of 4 lane chains | R34, 99fac08 |
 | Four-state reset simulation, Icarus (project check) | no control output unknown | pass, every reset alone and together | R34, 99fac08 |
 | Write queue runs at each depth (`make wq-depths`) | every run passes at depths 2 to 6 | depths 3 to 6 pass every run; depth 2 fails `test=review` (lane 7 stalls 7 cycles, miss) | wq-depths, c97d83d |
@@ -154,6 +160,11 @@ Each miss below is listed with its figure and cause, and stands in
   before the release and builds the next descriptor only after it
   (specification, section 9.1). Mixes of section sizes are not measured,
   only 16 sections of one size a run.
+- The hand-off views' clock tree arcs (`views_clock_arcs`): the top's
+  Liberty models of R34 leave the lanes' registers out of the latest
+  `core_clk` arc (known limits below). The view flow and its check are
+  mended, but the views have not been written with them from a finished
+  layout: R35, at 9d7829e, had not finished.
 - The write queue at depth 2 (`wq_depth_2`) fails `test=review` (`make
   wq-depths` at c97d83d): with lane 6 in reset at full load, a section of
   lane 7 waits for its bank and lane 7 stalls 7 cycles, which depths 3 to 6
@@ -173,12 +184,19 @@ Each miss below is listed with its figure and cause, and stands in
   instances' early cell delays to 0.85. Flat timing joins the wire of each
   net that crosses a lane pin into one network (`scripts/flat_spef.py`).
   `doc/integration.rst` gives what the views leave out.
-- The top's SS Liberty model (R34) gives its latest `core_clk` tree arc
-  for the rising edge as 195.7 ps, below its earliest (304.2 ps), where a
-  timing session of the same layout and parasitics puts the latest
-  register at 406.1 ps. The cause inside `write_timing_model` was not
-  traced; the integration datasheet (sections 3 and 9) gives the figure to
-  use.
+- The top's Liberty models of R34 leave the lanes' registers out of the
+  latest `core_clk` tree arc: 195.7 ps for the rising edge at SS, below
+  the earliest (304.2 ps), where flat timing puts the latest `core_clk`
+  register, in a lane, at 456.9 ps; at FF 267 ps against 298.0 ps.
+  `write_timing_model` ranks the registers under a clock port by latency
+  with a block view's own clock tree arc added, but writes only the network
+  delay up to the block's pin. By the same cause the top's `laneN_clk`
+  arcs can hold no more than the wire to the lane pins; R34's were not
+  read. The view flow has written both arcs of every clock port from the
+  session's register latencies since 002b165, and `make views-check`
+  compares them with a session of the same layout, but no views written so
+  have been signed off (R35 did not finish). The integration datasheet
+  (sections 3 and 9) gives the figures to use.
 - The ECO stage (`flow/scripts/eco.tcl`) moves cells on failing paths
   between the kit's threshold-voltage flavours, which share one layout, and
   turns a buffer on a hold path into the delay cell of its width where
