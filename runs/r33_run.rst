@@ -136,8 +136,7 @@ gate and lane-pin chains of the free-running core branch hold 69 cells and
 the top, written in this run, gives its latest ``core_clk`` tree arc for
 the rising edge as 195.7 ps, below its earliest (304.2 ps), where a timing
 session of the same layout and parasitics puts the latest register at
-406.1 ps; the cause was not traced, and the integration datasheet states
-it.
+406.1 ps; its cause is given in ``r35_run.rst``.
 
 The routed picture of the top is ``txs_routed_r33.png``, from ``make
 picture-final`` on R33's top database; the lane's layout is R30's

@@ -111,6 +111,9 @@ R33  99fac08  txs       global     +70.0     0         -31.7      0         n/m 
 R33  99fac08  txs       ECO        +1.0      0         +9.7       n/a       n/m     45,804      r33_run.rst
 R34  99fac08  txs_lane  sign-off   +295.4    0         +1.9       0         0       14,560      r33_run.rst
 R34  99fac08  txs       sign-off   +1.0      0         +6.4       0         0       45,804      r33_run.rst
+R35  9d7829e  txs_lane  routed     +295.4    0         +1.5       n/m       n/m     14,560      r35_run.rst
+R35  9d7829e  txs       tree       +3.1      0         +5.1       n/m       n/m     n/m         r35_run.rst
+R35  9d7829e  txs       global     +26.4     0         -9.0       0         n/m     n/m         r35_run.rst
 ===  =======  ========  =========  ========  ========  =========  ========  ======  ==========  ======================
 
 The slack column gives the worst clock of the level (core_clk at both
@@ -184,4 +187,9 @@ scheduled pins tapped again after the band delay) on a copy of R30's
 build, so the top reran from its tree stage and the lane's layout is R30's;
 its tree and global-route rows are the report sessions', and its ECO row
 the stage's own figures after its swaps. R34 is the sign-off of 99fac08 on
-R33's databases, whose stages were all up to date.
+R33's databases, whose stages were all up to date. R35 is ``make signoff`` at
+9d7829e (clock tree arcs of the views written from register latencies) in
+a fresh clone, since R33's databases were no longer at hand; its lane row
+is the flow's own final report, its tree and global-route rows the report
+sessions', and its detailed routing had not ended when its record was
+written.
