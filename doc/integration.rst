@@ -22,8 +22,9 @@ no release run. Each table names its run, and figures that rest on the
 typical-only SRAM views are marked as estimates. In run |run| both levels
 pass every sign-off check. One of the project's own checks on the layout
 misses: idle power reads 27.5% of full load on the downlink slot against
-15% (Maas-Ymir TXS Idle Power, section 1). The macro is therefore not
-signed off.
+15% (Maas-Ymir TXS Idle Power, section 1). The Liberty models of run
+|run| leave the lanes' registers out of their latest ``core_clk`` clock
+tree arcs (section 3). The macro is therefore not signed off.
 
 1  Outline and pins
 ===================
