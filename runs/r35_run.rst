@@ -75,12 +75,21 @@ Global route overflow             0               0
 ================================  ==============  ==============
 
 Global route used 10.90% of the resources, and estimated 1,483,789 um of
-wire. Detailed routing started at about 08:55; its first pass ended after
-48 minutes with 20,204 violations, and it was still repairing them when
-this record was written. The ECO stage, GDS, sign-off of both levels and
-the project's checks, the views among them, had not run, so no view has
-been written with the mended flow from a finished layout, and no
-sign-off figure of R35 exists.
+wire. Detailed routing took from about 08:55 to 11:10 on this machine: its
+first pass ended after 48 minutes with 20,204 violations, its second with
+2,758, and it ended with none. The ECO stage read -72.4 ps of setup and
+-7.8 ps of hold and, after 26 swaps for the offsets, 98 for setup, 1,145
+for hold and one for slew (a 337.9 ps slew against 320 ps), +2.8 and +9.7
+ps. By the stage's own reading, the top's 78 scheduled clock pins lay at
+-80.3 to -34.0 ps (SS) and -39.6 to -15.4 ps (FF) before its trims, and at
+-63.7 to -28.9 ps (SS) and -33.4 to -15.4 ps (FF) after them, against
+-40 and -22 ps: egress FIFO macro 7's write clock, at -63.7 ps, lies
+outside the 20 ps band at SS by that reading, which the project's offset
+check has not yet judged on sign-off's parasitics. The GDS and the flow's final report followed at about
+11:30, and the sign-off of both levels and the project's checks, the views
+among them, were still to come when this record was written. So no view has
+been written with the mended flow from a finished layout, and no sign-off
+figure of R35 exists.
 
 What was not run
 ================
