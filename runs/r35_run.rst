@@ -86,10 +86,26 @@ ps. By the stage's own reading, the top's 78 scheduled clock pins lay at
 -40 and -22 ps: egress FIFO macro 7's write clock, at -63.7 ps, lies
 outside the 20 ps band at SS by that reading, which the project's offset
 check has not yet judged on sign-off's parasitics. The GDS and the flow's final report followed at about
-11:30, and the sign-off of both levels and the project's checks, the views
-among them, were still to come when this record was written. So no view has
+11:30.
+
+The lane's sign-off passed at 11:58, with the lane's figures of R34::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS txs_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+While the top's sign-off ran, the lane's three models and its three
+latency sessions were made by the views targets of ``mk/views.mk`` with
+``VIEWS_DIR`` set to a folder of their own, and ``scripts/views_check.py``
+compared their arcs (``r35_lane_arcs.txt``): every port, edge and side at
+SS, TT and FF lies 0.0 ps from the session, and the check passes. At SS
+``core_clk`` reads 158.0 to 201.0 ps for the rising edge and ``lane_clk``
+141.0 to 219.7 ps, where the lane's model of R34 read 148 to 209 ps for
+``lane_clk``; the arcs now carry the SDC's 5% derates.
+
+The top's sign-off and the project's checks, the top's views among them,
+were still to come when this record was written. So no view of the top has
 been written with the mended flow from a finished layout, and no sign-off
-figure of R35 exists.
+figure of R35's top exists.
 
 What was not run
 ================
