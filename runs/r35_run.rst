@@ -88,7 +88,8 @@ outside the 20 ps band at SS by that reading, which the project's offset
 check has not yet judged on sign-off's parasitics. The GDS and the flow's final report followed at about
 11:30.
 
-The lane's sign-off passed at 11:58, with the lane's figures of R34::
+The lane's sign-off passed at 11:58, at setup +295.4 ps and hold +1.9 ps as in
+R34::
 
     PASS  record       20 of 20 items passed, 0 s
     SIGNOFF PASS txs_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults

@@ -115,6 +115,7 @@ R35  9d7829e  txs_lane  routed     +295.4    0         +1.5       n/m       n/m 
 R35  9d7829e  txs       tree       +3.1      0         +5.1       n/m       n/m     n/m         r35_run.rst
 R35  9d7829e  txs       global     +26.4     0         -9.0       0         n/m     n/m         r35_run.rst
 R35  9d7829e  txs       ECO        +2.8      0         +9.7       n/a       n/m     n/m         r35_run.rst
+R35  9d7829e  txs_lane  sign-off   +295.4    0         +1.9       0         0       14,560      r35_run.rst
 ===  =======  ========  =========  ========  ========  =========  ========  ======  ==========  ======================
 
 The slack column gives the worst clock of the level (core_clk at both
@@ -190,7 +191,8 @@ its tree and global-route rows are the report sessions', and its ECO row
 the stage's own figures after its swaps. R34 is the sign-off of 99fac08 on
 R33's databases, whose stages were all up to date. R35 is ``make signoff`` at
 9d7829e (clock tree arcs of the views written from register latencies) in
-a fresh clone, since R33's databases were no longer at hand; its lane row
+a fresh clone, since R33's databases were no longer at hand; its routed lane row
 is the flow's own final report, its tree and global-route rows the report
 sessions', its ECO row the stage's own figures after its swaps, and its
-sign-off had not ended when its record was written.
+lane's sign-off row sign-off's; the top's sign-off had not ended when its
+record was written.
