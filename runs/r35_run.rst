@@ -108,6 +108,11 @@ were still to come when this record was written. So no view of the top has
 been written with the mended flow from a finished layout, and no sign-off
 figure of R35's top exists.
 
+The routed picture of the top is ``txs_routed_r35.png``, from ``make -f
+flow/flow.mk LEVEL=txs picture-final`` on R35's routed top, reduced by
+``convert -resize 800x800 -colors 64`` as ``make routed-pictures`` does;
+the lane's layout is R30's (``txs_lane_routed_r31.png``).
+
 What was not run
 ================
 
